@@ -1,0 +1,423 @@
+Hackberry-MSF interface
+=======================
+
+Hackberry-MSF is one slice of a media gateway's switching fabric. It takes
+RTP/UDP/IPv4 packets of 256 to 1,500 bytes on four 100GbE AXI4-Stream ingress
+ports, drops the redundant copies of each ST 2022-7 flow, stores the packets
+in a shared buffer of 256 cells of 128 bytes, and sends them to up to 16
+output streams on each of four egress ports. Software sets the streams up and
+moves them between flows over APB3. This document gives what is seen at the
+ports and registers, which is what a testbench checks.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``sN_axis_tdata``
+     - in
+     - 128
+     - clk
+     - Ingress N data, byte 0 in bits 7:0
+   * - ``sN_axis_tkeep``
+     - in
+     - 16
+     - clk
+     - Ingress N byte enables
+   * - ``sN_axis_tlast``
+     - in
+     - 1
+     - clk
+     - Last beat of a packet
+   * - ``sN_axis_tuser``
+     - in
+     - 7
+     - clk
+     - Flow ID, read on beat 0
+   * - ``sN_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - Beat valid
+   * - ``sN_axis_tready``
+     - out
+     - 1
+     - clk
+     - Beat accepted
+   * - ``mN_axis_tdata``
+     - out
+     - 128
+     - clk
+     - Egress N data
+   * - ``mN_axis_tkeep``
+     - out
+     - 16
+     - clk
+     - Egress N byte enables
+   * - ``mN_axis_tlast``
+     - out
+     - 1
+     - clk
+     - Last beat of a packet
+   * - ``mN_axis_tuser``
+     - out
+     - 4
+     - clk
+     - Output stream within the port
+   * - ``mN_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - Beat valid
+   * - ``mN_axis_tready``
+     - in
+     - 1
+     - clk
+     - Beat accepted
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``
+     - in
+     -
+     - pclk
+     - APB3 request
+   * - ``prdata[31:0]``, ``pready``, ``pslverr``
+     - out
+     -
+     - pclk
+     - APB3 response
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - Scan shift enable and test mode, 0 in normal operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     -
+     - Scan chains
+
+N is 0 to 3. Every egress output and every ``tready`` comes from a
+flip-flop, gated only by the reset pins.
+
+Packets
+-------
+
+A beat transfers when TVALID and TREADY are both high. A packet is the beats
+up to and including the one with TLAST. Every beat but the last carries 16
+bytes, and the last carries the bytes that its TKEEP marks, from byte 0 up
+(TKEEP of the form 2^n - 1). The stream holds the IPv4 packet from its
+header on, so byte offsets below count from the IPv4 header.
+
+.. list-table:: Fields read by the ingress
+   :header-rows: 1
+
+   * - Field
+     - Bytes
+     - Beat
+     - Use
+   * - Flow ID
+     - TUSER
+     - 0
+     - Selects the flow, 0 to ``NUM_FLOWS`` - 1
+   * - IPv4 version and header length
+     - 0
+     - 0
+     - Must be 0x45 (no options)
+   * - IPv4 total length
+     - 2 and 3
+     - 0
+     - Sizes the packet in cells (rounded up, at most 12)
+   * - IPv4 protocol
+     - 9
+     - 0
+     - Must be 17 (UDP)
+   * - RTP version, extension, CSRC count
+     - 28
+     - 1
+     - Version (bits 7:6) must be 2
+   * - RTP sequence number
+     - 30 and 31
+     - 1
+     - Big-endian, byte 30 is the high byte
+   * - TS adaptation field control
+     - 43
+     - 2
+     - Bits 5:4, an adaptation field is present when bit 5 is set
+   * - Adaptation field length
+     - 44
+     - 2
+     - Must be non-zero for the flags byte to exist
+   * - random_access_indicator
+     - 45
+     - 2
+     - Bit 6
+
+A packet starts a random-access point (RAP) when its RTP header has no CSRC
+and no extension (byte 28, bits 4:0 zero), byte 40 is the TS sync byte 0x47,
+the adaptation field is present with a non-zero length, and the
+random_access_indicator is set. A packet with CSRCs or an extension is
+forwarded as not starting a RAP.
+
+An ingress drops a packet and counts it when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Counter
+   * - Too few cells free when beat 0 arrives (12 cells are reserved for each packet)
+     - ADMIT_DROP
+   * - Byte 0 is not 0x45, byte 9 is not 17, or the RTP version is not 2
+     - MALFORMED
+   * - TLAST on beat 0, 1 or 2 (the packet has 48 bytes or fewer)
+     - SHORT
+   * - Flow ID at or above ``NUM_FLOWS``
+     - BAD_FLOW
+   * - A duplicate, or a late packet (see below)
+     - DUPLICATE or LATE
+   * - No enabled stream reads its flow, and no pending switch holds it
+     - NO_STREAM
+
+A packet longer than 12 cells (1,536 bytes) is cut after its 96th beat, sent
+on with TLAST on that beat, and counted as OVERSIZE. The ingress discards the
+rest up to TLAST.
+
+Every port counts in RX each packet whose beat 0 it accepts, but not the beats that it discards after a core reset. Each packet
+ends up in exactly one of ACCEPTED, ADMIT_DROP, MALFORMED, SHORT, BAD_FLOW,
+DUPLICATE, LATE and NO_STREAM. An OVERSIZE packet is also counted as
+ACCEPTED when it is accepted. A dropped packet is never sent.
+
+The ingress accepts one beat per cycle from a gap-free packet. A gap in
+TVALID inside a packet can cost up to seven cycles of TREADY low, because each
+writer owns one bank per cycle. The ingress also holds TREADY low on beat 0
+while the merge has not answered for its previous packet, which only very
+short packets can meet.
+
+Seamless merge
+--------------
+
+The two copies of an ST 2022-7 flow can arrive on any ports with any skew.
+For each flow the merge keeps the expected sequence number E (one past the
+newest accepted), a window of the 32 numbers below E with a bit for each
+accepted one, and a count L of consecutive late packets. The entries are
+empty after a core reset. For a packet with sequence number S:
+
+1. On an empty entry the packet is accepted, and E becomes S + 1.
+2. If S - E, modulo 2^16 and read as signed, is zero or positive, the packet
+   is accepted, the window moves up, and E becomes S + 1.
+3. Otherwise, if S is one of the 32 numbers below E, the packet is a
+   duplicate when its bit is set (dropped) and accepted when it is not.
+4. Otherwise the packet is late and dropped, and L counts up. When L would
+   reach the programmed RESYNC count, the packet is accepted and the entry
+   restarts from it (E = S + 1, window holding only S).
+
+Rules 2 and 3 clear L. A sender that restarts its numbers backwards is
+therefore followed again after RESYNC packets, and a jump forward of less
+than 32,768 is followed at once. A RESYNC count of 0 turns resynchronization
+off. Requests from the four ports are decided one at a time in round-robin
+order, and each decision sees every earlier one. When copies of one packet
+arrive on two ports in the same cycle, one is accepted and the other counted
+as a duplicate, and which port wins is free.
+
+Output streams
+--------------
+
+The 64 output streams are numbered s = 16 x N + u, where N is the egress port
+and u the value of TUSER on that port. A stream is enabled and bound to one
+flow by its STREAM_MAP register. Every accepted packet of a flow is sent once
+on every enabled stream bound to it, in acceptance order, and on no other.
+One stored copy serves them all. Each egress port serves its streams
+round-robin, a whole packet at a time, at up to one beat per cycle.
+
+A STREAM_MAP write takes effect in one cycle of ``clk``. Packets accepted
+before it follow the old binding and packets after it the new one. The
+packets that the stream has queued but not started are dropped, so the stream
+starts clean on the new binding, and a pending switch is cancelled. A packet
+that the egress port has already started is sent whole.
+
+Switching
+---------
+
+Writing flow B to SWITCH[s] asks stream s to move from its current flow A to
+B. The move happens only at a packet boundary where A's next packet and B's
+next packet both start a RAP. Until then the stream keeps playing A. From the
+first RAP packet of B that is accepted after the request, the stream holds
+B's packets in a second queue.
+
+When the stream's next packet from A starts a RAP:
+
+- If B has a held packet, the stream switches. A's packets still queued for
+  the stream are dropped, the held packets become the stream's queue, and the
+  result becomes SWITCHED. No packet of A is sent after the first packet of B.
+- If B has nothing held, the stream waits up to SWITCH_TIMEOUT cycles for B's
+  first RAP. If it comes in time, the stream switches as above. Otherwise the
+  stream plays A's packet and the request stays pending for A's next RAP.
+
+If the held packets of B come to more than HOLD_LIMIT cells, the request ends
+with the result ABORTED, the held packets are dropped, and the stream stays on
+A. A request for the stream's current flow cancels any pending request at once
+with the result CANCELLED. A request for the flow already pending is ignored.
+A request for another flow replaces a pending one, whose held packets are
+dropped. A request to a disabled stream is ignored.
+
+Resets
+------
+
+Each reset is synchronized inside the block and released two edges of its
+clock after its pin rises. The reset pins close the port handshakes at once:
+while ``rst_n`` is low every ``sN_axis_tready`` and ``mN_axis_tvalid`` is low,
+and while ``presetn`` is low ``pready`` is low.
+
+A core reset alone empties the buffer, the queues and the merge entries,
+clears the counters and the registers on ``clk`` (all but the APB slave), and
+keeps every TREADY and TVALID low until two cycles after the pin rises. After
+it, each ingress discards beats up to and including the first TLAST, because
+the classifier may resume in the middle of a packet. An egress that was in the
+middle of a packet when the reset came sends one beat with TLAST high and
+TKEEP zero as soon as its port is ready again, so that the receiver never
+joins two packets. A receiver must discard a beat whose TKEEP is zero. Such a
+beat can also appear once after power-up. An APB access in progress waits,
+with PREADY low, until the core is out of reset, and then completes.
+
+An APB reset alone returns the slave to idle and leaves traffic running. The
+registers keep their values.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Reserved bits read as 0. An
+access to an address not listed, a write to a read-only register, or an
+access to a per-flow register of a flow at or above ``NUM_FLOWS`` ends with
+PSLVERR high, writes nothing and reads 0. Every counter is 32 bits, counts up
+and wraps, and is cleared only by a core reset. A read returns the counter as
+it was in the cycle in which the read is performed, without an event of that
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D534601
+     - Block identifier
+   * - 0x004
+     - PARAMS
+     - RO
+     -
+     - [7:0] ``NUM_FLOWS``, [15:8] streams (64), [24:16] cells (256)
+   * - 0x008
+     - FREE_CELLS
+     - RO
+     - 256
+     - [8:0] cells that are free or waiting in a writer's prefetch
+   * - 0x010
+     - RESYNC
+     - RW
+     - 4
+     - [3:0] consecutive late packets that restart a flow's entry (0: never)
+   * - 0x014
+     - SWITCH_TIMEOUT
+     - RW
+     - 4096
+     - [15:0] cycles a stream waits for the new flow's first RAP
+   * - 0x018
+     - HOLD_LIMIT
+     - RW
+     - 64
+     - [8:0] largest number of cells held for a pending switch
+   * - 0x100 + 4s
+     - STREAM_MAP[s]
+     - RW
+     - 0
+     - [31] enable, [6:0] flow
+   * - 0x200 + 4s
+     - SWITCH[s]
+     - RW
+     - 0
+     - Write: [6:0] target flow. Read: [6:0] pending flow, [8] pending,
+       [9] holding, [11:10] last result (0 none, 1 SWITCHED, 2 ABORTED,
+       3 CANCELLED), [22:16] current flow, [31] enabled
+   * - 0x300 + 4s
+     - SENT[s]
+     - RO
+     - 0
+     - Packets sent on stream s
+   * - 0x400 + 0x40N + 4c
+     - PORT_COUNT[N][c]
+     - RO
+     - 0
+     - Counter c of ingress N, in the order RX, ACCEPTED, DUPLICATE, LATE,
+       BAD_FLOW, NO_STREAM, MALFORMED, SHORT, OVERSIZE, ADMIT_DROP (c = 0 to 9)
+   * - 0x800 + 4f
+     - FLOW_ACCEPTED[f]
+     - RO
+     - 0
+     - Packets of flow f accepted
+   * - 0xA00 + 4f
+     - FLOW_DUPLICATE[f]
+     - RO
+     - 0
+     - Duplicates of flow f dropped
+
+An APB transfer completes with PREADY high after about eight ``pclk``
+cycles, because the request and its answer each cross a two-stage
+synchronizer. Register writes take effect in one ``clk`` cycle, in APB order.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two ports with packets of one flow in the same cycle
+     - Decided one after the other, each seeing the first. Which goes first is free.
+   * - STREAM_MAP write while the stream's flow delivers packets
+     - A packet accepted before the write's cycle is queued for the old binding and dropped by the write, unless already started. Which packets fall before the write is free.
+   * - SWITCH write at a packet boundary of the stream
+     - The request applies from the next RAP decision. A RAP packet of B accepted before the write is not held.
+   * - Two SWITCH writes to one stream
+     - The second replaces the first, or is ignored if it names the same flow.
+   * - Counter read while it counts
+     - The value before the events of the read's cycle.
+   * - Packets of a flow with no enabled stream
+     - Dropped and counted as NO_STREAM. The flow's merge entry is still updated.
+
+Latency
+-------
+
+The first beat of a packet of a flow with no switch pending leaves an idle
+egress port at most 30 cycles after it entered the ingress port, even when
+the other three ports start packets in the same cycle.
