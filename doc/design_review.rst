@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below was
+shown with a failing case, fixed in the plan, and is covered by the test or
+run named in the last column. Bench runs are named by their ``+test=`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A fixed read slot visits each bank once in eight cycles, so 17-beat
+       packets that all start on even banks cap an egress port at 94%, and
+       back-to-back 257-byte packets ran at 68% to 81% with a two-cell window.
+     - serious
+     - Writers on four adjacent banks, the other four matched to readers one
+       cycle ahead, reorder entries freed beat by beat, the scheduler two
+       packets ahead, depth set by the read-side cycle model.
+     - Run record "Read-side cycle model", bench run
+       ``patterns``
+   * - R2
+     - A 257-byte packet's one-beat last cell is followed at once by the next
+       packet's first cell, and a one-cell-per-cycle allocator holds TREADY
+       low for 1 to 3 cycles a packet with four ports in lockstep.
+     - serious
+     - Two-entry prefetch per writer, and two grants per cycle (the lowest
+       and highest free bits).
+     - Bench run ``patterns`` (257- and 300-byte lockstep, TREADY never
+       drops)
+   * - R3
+     - With four ports posting merge requests together, the last decision
+       came at cycle 14 to 15 and the first beat out at 28, 2 cycles from the
+       budget.
+     - serious
+     - Flow ID posted at beat 0, reads ahead of write-backs with a
+       forwarding buffer, latency counted in the contended case.
+     - Bench run ``latency`` (all four ports start together, every slot
+       phase)
+   * - R4
+     - A 1,500-byte packet's last beat carries 12 bytes, so a byte count
+       gives 510.6 Gb/s, under 512.
+     - minor
+     - The figure counts 128 bits for each transferred beat, and the byte
+       rate is printed beside it.
+     - Bench run ``workload``
+   * - R5
+     - Once every stream has read flow F's last packet, its first cell is
+       freed and reused. F's next packet then writes a link into the reused
+       cell, sends F's packet to another flow's stream and leaks cells.
+     - serious
+     - A link is written only while some stream still holds the last packet,
+       checked in the read-modify-write slot of its decrements, else the new
+       packet goes straight to the streams' heads. A packet that no stream
+       reads is dropped at acceptance.
+     - Bench run ``multicast`` (sparse and dense flows, a flow with no
+       stream, FREE_CELLS back to 256)
+   * - R6
+     - A sender restart from 1,000 to 40,000 makes 26,536 packets late, about
+       6 s of black output.
+     - serious
+     - Consecutive late packets are counted, and at the programmed RESYNC
+       count the entry restarts from the packet. Checked in the message
+       model.
+     - Protocol model ``merge_messages``, bench run ``merge`` (+39,000 and
+       +26,000)
+   * - R7
+     - A core reset in mid-packet: the classifier resumes with the tail,
+       which is parsed as a header, and the egress drops TVALID without
+       TLAST, so the traffic manager joins two packets.
+     - serious
+     - After a core reset each ingress discards beats through the first
+       TLAST, and an egress left open closes the packet with a TLAST beat of
+       TKEEP zero.
+     - Bench run ``core_reset``
+   * - R8
+     - A synchronous reset lets ports transfer for two or three cycles after
+       the pin falls, and at power-up from random flip-flops.
+     - serious
+     - The reset pins gate TREADY, TVALID and PREADY at once, and the
+       synchronizers release two edges after the pin rises.
+     - Bench run ``reset_phase`` (pins falling at every slot phase, and
+       from the start of simulation)
+   * - R9
+     - A switch request to the stream's own flow holds A's packets in the
+       second queue, takes them at the boundary, and then frees them under
+       the reader.
+     - serious
+     - A request for the current flow cancels any pending request and
+       completes at once, and one for the flow already pending is ignored.
+     - Bench run ``switching`` (X to A, then X to B twice, with FREE_CELLS
+       at idle)
+   * - R10
+     - The free-running crossbar switches stale data through about 1,000
+       long multiplexed wires when the ports are quiet, about 10 mW against
+       a workload of about 31 mW.
+     - serious
+     - Every registered one-hot select is ANDed with its port's valid, so an
+       idle multiplexer outputs constant zero.
+     - Idle-power script after a traffic burst (not yet run)
+   * - R11
+     - ``rst_n`` reaches a synchronizer's D pin with no constraint, and the
+       reset bypass has no timing in ``shift``.
+     - serious
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``
+       in ``func``, and the 4.5 ns input delay in ``shift``.
+     - ``check_setup`` in each mode, in the early sign-off run in CI
+   * - R12
+     - The plan's own flip-flops take 10,000 um2, so its 274 x 172 um outline
+       would sit at 49% to 53%.
+     - minor
+     - The estimate was raised to 13,500 um2 and 296 x 185 um, and the first
+       synthesis sets the outline.
+     - First synthesis count (runs/) and the floorplan check in CI

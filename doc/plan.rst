@@ -1,0 +1,354 @@
+Hackberry-MSF design plan
+=========================
+
+Hackberry-MSF is one slice of a media gateway's switching fabric, closed flat
+on ASAP7 at 1.0 GHz. This document is its specification: the data path, the
+rules of each unit, the clocks and resets, the floorplan and the budgets.
+What is seen at the ports and registers is in the interface document
+(Hackberry-MSF interface).
+
+Data path
+---------
+
+A packet enters on one of four ingress ports, is parsed, and is written at
+one beat per cycle into cells of the shared buffer while the seamless merge
+decides whether it is a new packet of its flow. An accepted packet is linked
+behind its flow's previous packet and counted into every output stream that
+is bound to the flow. Each egress port serves its 16 streams round-robin and
+reads the packet's cells back out of the buffer into a reorder buffer, from
+which the beats leave in order at one beat per cycle. One stored copy serves
+every stream of the flow, so a cell carries a reference count.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress x4
+     - ``msf_ingress``
+     - Input register, header parser, admission, cell writer
+   * - Seamless merge
+     - ``msf_merge``
+     - Flow-table pipeline for ST 2022-7 duplicate removal
+   * - Packet buffer
+     - ``msf_buffer``
+     - Eight bank wrappers, slot counter, write and read crossbars, read
+       allocator
+   * - Cell manager
+     - ``msf_cell_mgr``
+     - Free bitmap, prefetches, admission, cell descriptors, release walker
+   * - Switch controller
+     - ``msf_switch``
+     - Packet reference counts and links, flow tails, 64 output streams,
+       schedulers, switch requests
+   * - Egress x4
+     - ``msf_egress``
+     - Reader, reorder buffer, output register
+   * - Control
+     - ``msf_apb``, ``msf_csr``
+     - APB slave on ``pclk``, registers and counters on ``clk``
+   * - Wrappers
+     - ``msf_sync``, ``msf_reset_sync``, ``msf_clock_gate``,
+       ``msf_bank_ram``, ``msf_flow_ram``
+     - Synchronizers, clock gates and SRAMs
+
+Cells and the crossbar
+----------------------
+
+The buffer holds 256 cells of 128 bytes. A cell is eight beats of 16 bytes,
+and beat k of a cell is stored in bank (s + k) mod 8 at the cell's index,
+where s is the cell's start bank. Each of the eight banks is a 256 x 128
+single-port SRAM (``fakeram_256x128``), so one bank row holds one beat of
+every cell.
+
+A free-running 3-bit slot counter t gives writer w the bank (t + w) mod 8 in
+every cycle. The four writers therefore hold four adjacent banks and walk
+them in ascending order, one a cycle, and a gap-free packet is written at one
+beat per cycle whatever bank its first beat lands on. After a gap in TVALID
+inside a cell the writer waits until its slot comes round to the next beat's
+bank, which costs at most seven cycles.
+
+The other four banks, (t + 4) to (t + 7), are read. One cycle ahead, the read
+allocator matches the four readers to those banks from the beats that each
+still needs, oldest beat first, with a priority between readers that rotates
+every cycle. It registers the match as one-hot selects, and each select is
+ANDed with its reader's valid before it is registered, so that an idle read
+multiplexer outputs constant zero. The bank is read in the next cycle, and the
+8:1 read multiplexer takes the data into the reader's reorder register in the
+cycle after. The reorder depth was set by the read-side cycle model
+(run record "Read-side cycle model").
+
+Ingress
+-------
+
+Every input is registered at the port. The parser takes the flow ID from
+TUSER on beat 0, checks the IPv4 header and reads its total length on beat 0,
+checks the RTP header and reads the sequence number on beat 1, and decides
+the random-access point on beat 2, as the interface document's Packets
+section gives. The flow ID goes to the merge with beat 0, so that arbitration
+and the flow-table read overlap beats 1 and 2, and the sequence number and
+random-access flag follow after beat 2.
+
+A packet is admitted at beat 0 only if 12 cells (1,536 bytes, the largest
+packet) can be reserved for it beside the open reservations of the other
+ports, so an admitted packet is never cut short by a full buffer. Each cell
+that the packet takes uses one cell of its reservation, and the rest is
+returned when the packet ends. A packet that is dropped after beat 0 has its
+written cells released at once and its remaining beats discarded. After a
+core reset each ingress discards beats up to and including the first TLAST.
+
+Seamless merge
+--------------
+
+The merge keeps one 64-bit entry per flow in a 128 x 64 single-port SRAM
+(``fakeram7_128x64``): the expected sequence number, the 32-packet window,
+the count of consecutive late packets and the random-access flag of the
+newest accepted packet. Each entry has a valid bit in flip-flops, cleared by
+the core reset, because SRAM contents are never assumed after power-up. The
+decision rules are in the interface document, section Seamless merge. The
+pipeline that applies them, its read priority, its write-back buffer and its
+forwarding were model-checked before the RTL was written (Hackberry-MSF
+protocol models).
+
+Cell manager
+------------
+
+A 256-bit free bitmap, all free after reset, grants up to two cells per cycle,
+its lowest and highest free bits, into a two-entry prefetch per writer. Two
+entries are needed because a one-beat last cell and the next packet's first
+cell can be taken in consecutive cycles. Each cell has a descriptor (next
+cell of its packet, start bank, index of its last beat, byte count of that
+beat, first and last flags) and a complete flag that the writer sets when it
+writes the descriptor. The egress ports share one descriptor read port in
+turn. The release walker frees a packet by following its cells' links from
+the first cell to the last, waiting at a cell that is still being written.
+
+Switch controller
+-----------------
+
+The switch controller keeps, for each packet and indexed by its first cell, a
+reference count, the link to the next packet of its flow, its random-access
+flag and its length in cells. It keeps the last packet of each flow and the
+state of the 64 output streams: binding, queue head and count, and a pending
+switch with its second queue.
+
+When the merge accepts a packet of flow F, its reference count is set to the
+number of streams that will read it: the enabled streams bound to F, and the
+streams with a switch pending to F that are already holding or for which this
+packet starts a random-access point. A count of zero drops the packet. The
+packet is linked behind F's last packet only while some stream still holds
+that packet, which is checked in the same read-modify-write slot as the last
+packet's decrements. Every stream of F with an empty queue takes the new
+packet as its head. A link is therefore never written into a cell that has
+been freed and reused.
+
+Each egress port has a round-robin scheduler over its 16 streams that offers
+the next packet one packet ahead. Taking it moves the stream's head along the
+link. When the egress port has read all beats of a packet out of the banks,
+one reference is dropped, and at zero the packet's cells are released. A
+switch, a held-cell abort or a stream map write drops the queued packets by
+walking their links and dropping one reference of each.
+
+Egress
+------
+
+The reader takes a packet from the scheduler, reads its cells' descriptors,
+and asks the read allocator for the beats of every complete cell in its
+window. Beats enter the reorder buffer in any order and leave it in order,
+and each entry is freed as its beat leaves. TUSER carries the stream index,
+TKEEP the last beat's byte count, and every output leaves a flip-flop. A flag
+with no reset records a packet left open, and after a core reset the egress
+closes it with one beat whose TLAST is high and TKEEP is zero.
+
+Control
+-------
+
+The APB slave on ``pclk`` passes each access to the ``clk`` domain by a
+four-phase request and acknowledge, each through a two-stage synchronizer,
+with the address and data held stable meanwhile. PREADY stays low until the
+access is done, and while the core is in reset an access waits. The registers
+and counters are listed in the interface document.
+
+Clocks, resets and test
+-----------------------
+
+All core logic runs on ``clk`` (1.0 GHz). The ``pclk`` domain (100 MHz,
+asynchronous) holds only the APB slave. Every crossing goes through
+``msf_sync`` or is data held stable under a synchronized handshake.
+
+Each reset passes through ``msf_reset_sync``, two flip-flops on its clock,
+and the logic uses the result as a synchronous reset, because ASAP7's scan
+flip-flops have no asynchronous reset. The raw pin also gates every TREADY,
+TVALID and PREADY, so no port transfers while its reset pin is low, even
+before the synchronous reset has acted. In ``test_mode`` the synchronizers
+are bypassed.
+
+Full scan uses mux-D scan flip-flops in 16 chains, stitched by placement after
+the first global placement: fifteen chains of ``clk`` registers and one of
+``pclk`` registers, so that no chain crosses a domain. Clock gates sit behind
+``msf_clock_gate``, whose test enable is ``scan_en``. Coarse gates near the
+root of the clock tree serve each ingress, each egress port's reorder buffer,
+the cell tables, the stream tables and the counters, and each enable comes
+straight from a flip-flop on the ungated clock. Synthesis adds the fine gates
+below them.
+
+
+Unit interfaces
+---------------
+
+The units meet only at the signals of ``msf_top``, and the names below are
+theirs. Every unit runs on ``clk`` with the synchronized core reset
+``rst_core_n`` as its synchronous reset, except ``msf_apb`` on ``pclk``.
+A pulse is high for exactly one cycle. Unless a row says otherwise, an
+output comes from a flip-flop, and an input may be used in the cycle in which
+it is high. Types and codes are in ``msf_pkg``.
+
+Writers and the buffer
+~~~~~~~~~~~~~~~~~~~~~~
+
+``slot`` is the free-running 3-bit slot counter t of ``msf_buffer``, reset to
+0. In a cycle in which ``wr_valid[w]`` is high, the buffer writes
+``wr_data[w]`` into bank (t + w) mod 8 at address ``wr_cell[w]``. The ingress
+computes the bank itself from ``slot``, so beat k of a cell whose first beat
+went to bank s must be presented exactly when (t + w) mod 8 equals
+(s + k) mod 8. ``wr_valid``, ``wr_cell`` and ``wr_data`` come from the
+writer's flip-flops, and the buffer places only the 4:1 write multiplexer
+between them and the banks.
+
+Cell allocation and admission
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``alloc_cell[w]`` is the head of writer w's two-entry prefetch and is valid
+while ``alloc_valid[w]`` is high. ``alloc_take[w]`` pops it in that cycle. The
+next entry is visible in the following cycle, so a writer can take a cell in
+two consecutive cycles (review finding R2). The allocator refills the
+prefetches with up to two cells per cycle, the lowest and the highest free
+bits of the free bitmap.
+
+``admit_ok[w]`` high means that writer w may start a packet in this cycle.
+The cell manager raises it only when 12 cells can be reserved for every writer
+that starts in the same cycle, beside the reservations that are still open.
+``pkt_start[w]`` pulses when the writer accepts beat 0 of an admitted packet
+and opens a reservation of 12 cells. Each ``alloc_take[w]`` inside the packet
+uses one cell of it. ``pkt_end[w]`` pulses when the packet is finished
+(written, cut or dropped) and returns the unused rest. A writer never takes a
+13th cell for one packet.
+
+Descriptors and releases from the writers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``desc_we[w]`` writes ``desc_data[w]`` (a ``cell_desc_t``) for cell
+``desc_cell[w]`` and sets its complete flag. The flag is cleared when the cell
+leaves a prefetch. A writer writes a descriptor once, in the cycle after the
+cell's last beat was written, with ``next_cell`` set to the cell it has
+already taken for the next beat (don't care when ``last`` is set).
+
+``rel_valid[w]`` frees the chain of cells that starts at ``rel_cell[w]``. The
+cell manager walks ``next_cell`` from there and frees each cell up to and
+including the first with ``last`` set. A writer releases a packet only after
+the descriptor of its last written cell is written with ``last`` set, and
+never more often than once in four cycles. The cell manager queues these
+releases without back-pressure.
+
+Merge requests
+~~~~~~~~~~~~~~
+
+``mreq_valid[w]`` pulses with beat 0 of every admitted packet, carrying the
+flow ID from TUSER (``mreq_flow``), the packet's first cell (``mreq_cell``)
+and its length in cells (``mreq_cells``, from the IPv4 total length, rounded
+up and limited to 12). ``minfo_valid[w]`` pulses once for the same packet,
+after beat 2 (or earlier at a TLAST that makes the packet short), with the RTP
+sequence number, the random-access flag, and ``minfo_cancel`` set when the
+packet is malformed or short. The merge answers with ``mresp_valid[w]`` and a
+code from ``msf_pkg`` once for every request. A writer has at most one request
+open. It holds TREADY low at beat 0 of the next packet until the answer has
+come.
+
+On ``RESP_ACCEPT`` the packet is already linked into its streams and readers
+may start on its complete cells. On any other code the writer stops writing,
+writes the descriptor of the current cell with ``last`` set, releases the
+packet's chain, and discards the remaining beats up to TLAST.
+``RESP_CANCEL`` answers a cancelled request. The merge does not count it,
+because the ingress has counted the packet as malformed or short.
+
+Accepted packets
+~~~~~~~~~~~~~~~~
+
+The merge hands each accepted packet to the switch controller with
+``acc_valid`` and ``acc_ready`` (a transfer when both are high), carrying the
+ingress port, flow, first cell, length in cells and random-access flag. The
+switch controller answers every transfer in order with ``accr_valid``. With
+``accr_drop`` high no stream reads the packet, no reference is held, and the
+merge answers the writer with ``RESP_NO_STREAM``. Otherwise the reference
+count is set, the packet is linked, and the merge answers ``RESP_ACCEPT``.
+
+``merge_ev_valid`` pulses once for every decided packet that was not
+cancelled, with its port, flow and final code, for the counters.
+
+Packets to the egress ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each egress port p the switch controller offers the next packet that the
+port's scheduler chose: ``pkt_valid[p]``, its first cell ``pkt_cell[p]`` and
+its stream index within the port ``pkt_stream[p]``. ``pkt_take[p]`` takes it
+in that cycle, and the controller then removes it from the stream's queue and
+offers the next. ``pkt_done_valid[p]`` pulses once for every taken packet,
+with its first cell, when all its beats have been read out of the banks. It
+drops one reference of the packet. ``sent_valid[p]`` pulses with the TLAST
+beat of every packet that leaves the port, with its stream index, for the
+counters. The closing beat after a core reset is not counted.
+
+Descriptor reads
+~~~~~~~~~~~~~~~~
+
+Egress port p asks for the descriptor of ``dreq_cell[p]`` by holding
+``dreq_valid[p]`` high until ``dresp_valid[p]`` pulses. The answer carries the
+descriptor and its complete flag. The four ports share one read port in
+turn, so an answer comes within five cycles. A port that gets an incomplete
+descriptor asks again later.
+
+Reads from the buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+Each egress port tells the allocator, for every bank, whether it needs a beat
+from it (``rd_need``), the cell of its oldest such beat (``rd_need_cell``),
+and that beat's age within the port's window (``rd_need_age``, smaller is
+older). The allocator grants at most one bank to each port for the next
+cycle (``rd_grant``, one-hot). The beat's data arrives on ``rd_data`` with
+``rd_data_valid`` two cycles after the grant.
+
+Packet releases from the switch controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a packet's reference count reaches zero, or a switch or a stream map
+write drops packets that were queued, the switch controller passes each
+packet's first cell to the cell manager with ``sw_rel_valid`` and
+``sw_rel_ready``. The cell manager walks the chain as for a writer's release.
+A cell that is not yet complete is waited for, since the writer will finish
+it.
+
+Control registers
+~~~~~~~~~~~~~~~~~
+
+``msf_csr`` drives the configuration: ``resync_count``, ``switch_timeout``,
+``hold_limit``, one-cycle write strobes for a stream map entry
+(``cfg_map_we`` with stream, enable and flow) and for a switch request
+(``cfg_switch_we`` with stream and flow). Status is read by setting
+``stat_stream``; ``stat_data`` holds that stream's status word (the layout of
+the SWITCH register on read) from the next cycle on. ``free_cells`` is the
+number of cells in the free bitmap and the prefetches.
+
+The event inputs (``ev_*``, ``merge_ev_*``, ``sent_*``) are pulses, and each
+adds one to its counter. An event in the same cycle as a read of that counter
+is not seen by the read.
+
+APB crossing
+~~~~~~~~~~~~
+
+``msf_apb`` raises ``apb_req`` with ``apb_addr``, ``apb_wdata`` and
+``apb_write`` held stable. ``msf_csr`` synchronizes the request, performs the
+access once, and raises ``csr_ack`` with ``csr_rdata`` and ``csr_error`` held
+stable. ``msf_apb`` synchronizes the acknowledge, ends the APB transfer, and
+drops the request. ``msf_csr`` then drops the acknowledge, and the slave waits
+for the synchronized acknowledge to fall before it raises the next request.
