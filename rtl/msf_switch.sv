@@ -1,0 +1,829 @@
+// Switch controller
+
+module msf_switch
+  import msf_pkg::*;
+#(
+  parameter int NUM_FLOWS = 64
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // accepted packets from the merge
+  input  logic                  acc_valid,
+  output logic                  acc_ready,
+  input  logic [1:0]            acc_port,
+  input  logic [6:0]            acc_flow,
+  input  logic [7:0]            acc_cell,
+  input  logic [3:0]            acc_cells,
+  input  logic                  acc_rai,
+  output logic                  accr_valid,
+  output logic                  accr_drop,
+
+  // packets to the egress ports
+  output logic [PORTS-1:0]      pkt_valid,
+  output logic [PORTS-1:0][7:0] pkt_cell,
+  output logic [PORTS-1:0][3:0] pkt_stream,
+  input  logic [PORTS-1:0]      pkt_take,
+  input  logic [PORTS-1:0]      pkt_done_valid,
+  input  logic [PORTS-1:0][7:0] pkt_done_cell,
+
+  // packet releases to the cell manager
+  output logic                  rel_valid,
+  output logic [7:0]            rel_cell,
+  input  logic                  rel_ready,
+
+  // control registers
+  input  logic                  cfg_map_we,
+  input  logic [5:0]            cfg_map_stream,
+  input  logic                  cfg_map_enable,
+  input  logic [6:0]            cfg_map_flow,
+  input  logic                  cfg_switch_we,
+  input  logic [5:0]            cfg_switch_stream,
+  input  logic [6:0]            cfg_switch_flow,
+  input  logic [5:0]            stat_stream,
+  output logic [31:0]           stat_data,
+  input  logic [15:0]           switch_timeout,
+  input  logic [8:0]            hold_limit
+);
+
+  localparam logic [1:0] OP_ACCEPT = 2'd0;
+  localparam logic [1:0] OP_TAKE = 2'd1;
+  localparam logic [1:0] OP_DONE = 2'd2;
+  localparam logic [1:0] OP_DROP = 2'd3;
+
+  localparam logic [1:0] ACTION_MAP = 2'd0;
+  localparam logic [1:0] ACTION_REQUEST = 2'd1;
+  localparam logic [1:0] ACTION_COMMIT = 2'd2;
+  localparam logic [1:0] ACTION_ABORT = 2'd3;
+
+  localparam logic [1:0] SEQUENCER_IDLE = 2'd0;
+  localparam logic [1:0] SEQUENCER_WAIT = 2'd1;
+  localparam logic [1:0] SEQUENCER_APPLY = 2'd2;
+
+  localparam int RELEASE_DEPTH = 4;
+  localparam int GROUPS = 8;
+  localparam int FLOW_BITS = (NUM_FLOWS > 64) ? 7 : ((NUM_FLOWS > 32) ? 6 : 5);
+
+  logic table_clk;
+
+  // Stream table
+  logic [STREAMS-1:0]      stream_enable;
+  logic [STREAMS-1:0][6:0] stream_flow;
+  logic [STREAMS-1:0][7:0] stream_head;
+  logic [STREAMS-1:0][7:0] stream_count;
+  logic [STREAMS-1:0]      stream_pending;
+  logic [STREAMS-1:0][6:0] stream_target;
+  logic [STREAMS-1:0]      stream_holding;
+  logic [STREAMS-1:0][7:0] stream_held_head;
+  logic [STREAMS-1:0][7:0] stream_held_count;
+  logic [STREAMS-1:0][1:0] stream_result;
+  logic [STREAMS-1:0]      stream_abort;
+  logic [STREAMS-1:0]      stream_waiting;
+  logic [STREAMS-1:0]      stream_ready;
+  logic [STREAMS-1:0]      stream_commit;
+
+  // Pipeline registers: select, read and commit stages
+  logic                    select_valid;
+  logic [1:0]              select_op;
+  logic [7:0]              select_cell;
+  logic [5:0]              select_stream;
+  logic [6:0]              select_flow;
+  logic [3:0]              select_cells;
+  logic                    select_rai;
+
+  logic                    read_valid;
+  logic [1:0]              read_op;
+  logic [7:0]              read_cell;
+  logic [5:0]              read_stream;
+  logic [6:0]              read_flow;
+  logic [3:0]              read_cells;
+  logic                    read_rai;
+  logic [STREAMS-1:0]      read_bound;
+  logic [STREAMS-1:0]      read_pending;
+  logic [GROUPS-1:0][3:0]  read_group;
+  logic [7:0]              read_last;
+  logic                    read_last_valid;
+  logic                    read_drop;
+
+  logic                    commit_valid;
+  logic [1:0]              commit_op;
+  logic [7:0]              commit_cell;
+  logic [5:0]              commit_stream;
+  logic [6:0]              commit_flow;
+  logic [3:0]              commit_cells;
+  logic                    commit_rai;
+  logic [STREAMS-1:0]      commit_bound;
+  logic [STREAMS-1:0]      commit_pending;
+  logic [6:0]              commit_count;
+  logic [7:0]              commit_last;
+  logic                    commit_last_valid;
+  logic                    commit_drop;
+  logic [6:0]              commit_ref;
+  logic [7:0]              commit_link;
+  logic                    commit_link_rai;
+
+  // Packet table, indexed by first cell, and flow table
+  logic [6:0]              ref_count [CELLS];
+  logic [7:0]              link [CELLS];
+  logic [CELLS-1:0]        link_rai;
+  logic [7:0]              flow_last [NUM_FLOWS];
+  logic [NUM_FLOWS-1:0]    flow_valid;
+
+  // Sequencer
+  logic [1:0]              sequencer_state;
+  logic [1:0]              sequencer_state_next;
+  logic [1:0]              sequencer_action;
+  logic [5:0]              sequencer_stream;
+  logic                    sequencer_enable;
+  logic [6:0]              sequencer_flow;
+  logic                    sequencer_apply;
+
+  // Egress side
+  logic [STREAMS-1:0]      busy;
+  logic [PORTS-1:0]        take_event;
+
+  // Time base for switch waits
+  // It advances only while a stream waits. A stream that starts to wait
+  // takes the deadline from the value that the time base has next cycle.
+  logic [15:0] wait_time;
+  logic [15:0] wait_time_next;
+  logic [15:0] wait_deadline;
+  logic        any_waiting;
+
+  assign any_waiting = |stream_waiting;
+  assign wait_time_next = wait_time + 16'(any_waiting);
+  assign wait_deadline = wait_time_next + switch_timeout;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_time <= '0;
+    end else begin
+      wait_time <= wait_time_next;
+    end
+  end
+
+  // Stream table
+  logic                    accept_commit;
+  logic                    take_commit;
+
+  assign accept_commit = commit_valid & (commit_op == OP_ACCEPT) & !commit_drop;
+  assign take_commit = commit_valid & (commit_op == OP_TAKE);
+  assign sequencer_apply = (sequencer_state == SEQUENCER_APPLY);
+
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
+    logic selected;
+
+    assign selected = sequencer_apply & (sequencer_stream == 6'(stream));
+
+    msf_switch_stream u_stream (
+      .clk            (table_clk),
+      .rst_n          (rst_n),
+      .apply_map      (selected & (sequencer_action == ACTION_MAP)),
+      .apply_request  (selected & (sequencer_action == ACTION_REQUEST)),
+      .apply_commit   (selected & (sequencer_action == ACTION_COMMIT)),
+      .apply_abort    (selected & (sequencer_action == ACTION_ABORT)),
+      .apply_enable   (sequencer_enable),
+      .apply_flow     (sequencer_flow),
+      .accept_bound   (accept_commit & commit_bound[stream]),
+      .accept_pending (accept_commit & commit_pending[stream]),
+      .accept_cell    (commit_cell),
+      .accept_rai     (commit_rai),
+      .accept_cells   (commit_cells),
+      .take           (take_commit & (commit_stream == 6'(stream))),
+      .take_next      (commit_link),
+      .take_next_rai  (commit_link_rai),
+      .wait_time      (wait_time),
+      .wait_deadline  (wait_deadline),
+      .hold_limit     (hold_limit),
+      .enable         (stream_enable[stream]),
+      .flow           (stream_flow[stream]),
+      .head           (stream_head[stream]),
+      .count          (stream_count[stream]),
+      .pending        (stream_pending[stream]),
+      .target         (stream_target[stream]),
+      .holding        (stream_holding[stream]),
+      .held_head      (stream_held_head[stream]),
+      .held_count     (stream_held_count[stream]),
+      .result         (stream_result[stream]),
+      .abort_pending  (stream_abort[stream]),
+      .waiting        (stream_waiting[stream]),
+      .ready          (stream_ready[stream]),
+      .commit_ready   (stream_commit[stream])
+    );
+  end
+
+  // Table clock gate
+  // The tables change only in the commit stage, in a sequencer action and
+  // while a stream waits, and each of those is known a cycle ahead.
+  logic table_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_enable <= 1'b1;
+    end else begin
+      table_enable <= read_valid | commit_valid | (sequencer_state != SEQUENCER_IDLE) | any_waiting;
+    end
+  end
+
+  msf_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_enable),
+    .test_enable (scan_en),
+    .gclk        (table_clk)
+  );
+
+  // Queues into the pipeline
+  logic [PORTS-1:0]       take_queue_valid;
+  logic [PORTS-1:0][11:0] take_queue_data;
+  logic [PORTS-1:0]       take_queue_full;
+  logic [PORTS-1:0]       take_queue_pop;
+  logic [PORTS-1:0]       done_queue_valid;
+  logic [PORTS-1:0][7:0]  done_queue_cell;
+  logic [PORTS-1:0]       done_queue_pop;
+
+  assign take_event = pkt_take & pkt_valid;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port_queue
+    msf_switch_queue #(
+      .WIDTH        (12),
+      .DEPTH        (2),
+      .POINTER_BITS (1)
+    ) u_take_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .push      (take_event[port]),
+      .push_data ({pkt_stream[port], pkt_cell[port]}),
+      .pop       (take_queue_pop[port]),
+      .valid     (take_queue_valid[port]),
+      .data      (take_queue_data[port]),
+      .full      (take_queue_full[port]),
+      .count     ()
+    );
+
+    // Done pulses have no back-pressure. The depth covers a release queue
+    // that stalls while the cell manager waits on a cell still being written.
+    msf_switch_queue #(
+      .WIDTH        (8),
+      .DEPTH        (8),
+      .POINTER_BITS (3)
+    ) u_done_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .push      (pkt_done_valid[port]),
+      .push_data (pkt_done_cell[port]),
+      .pop       (done_queue_pop[port]),
+      .valid     (done_queue_valid[port]),
+      .data      (done_queue_cell[port]),
+      .full      (),
+      .count     ()
+    );
+  end
+
+  // Release queue
+  logic       release_push;
+  logic [2:0] release_count;
+
+  msf_switch_queue #(
+    .WIDTH        (8),
+    .DEPTH        (RELEASE_DEPTH),
+    .POINTER_BITS (2)
+  ) u_release_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (release_push),
+    .push_data (commit_cell),
+    .pop       (rel_ready),
+    .valid     (rel_valid),
+    .data      (rel_cell),
+    .full      (),
+    .count     (release_count)
+  );
+
+  // Queues of dropped packets, (first cell, packet count)
+  logic        walk_a_push;
+  logic        walk_b_push;
+  logic [15:0] walk_a_data;
+  logic [15:0] walk_b_data;
+  logic        walk_a_valid;
+  logic        walk_b_valid;
+  logic [15:0] walk_a_head;
+  logic [15:0] walk_b_head;
+  logic        walk_a_full;
+  logic        walk_b_full;
+  logic        walk_a_pop;
+  logic        walk_b_pop;
+
+  msf_switch_queue #(
+    .WIDTH        (16),
+    .DEPTH        (2),
+    .POINTER_BITS (1)
+  ) u_walk_queue_a (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (walk_a_push),
+    .push_data (walk_a_data),
+    .pop       (walk_a_pop),
+    .valid     (walk_a_valid),
+    .data      (walk_a_head),
+    .full      (walk_a_full),
+    .count     ()
+  );
+
+  msf_switch_queue #(
+    .WIDTH        (16),
+    .DEPTH        (2),
+    .POINTER_BITS (1)
+  ) u_walk_queue_b (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (walk_b_push),
+    .push_data (walk_b_data),
+    .pop       (walk_b_pop),
+    .valid     (walk_b_valid),
+    .data      (walk_b_head),
+    .full      (walk_b_full),
+    .count     ()
+  );
+
+  // Configuration writes, {switch, stream, enable, flow}
+  logic        config_push;
+  logic [14:0] config_push_data;
+  logic        config_valid;
+  logic [14:0] config_data;
+  logic        config_pop;
+
+  assign config_push = cfg_map_we | cfg_switch_we;
+  assign config_push_data = cfg_map_we ? {1'b0, cfg_map_stream, cfg_map_enable, cfg_map_flow}
+                                       : {1'b1, cfg_switch_stream, 1'b0, cfg_switch_flow};
+
+  msf_switch_queue #(
+    .WIDTH        (15),
+    .DEPTH        (4),
+    .POINTER_BITS (2)
+  ) u_config_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (config_push),
+    .push_data (config_push_data),
+    .pop       (config_pop),
+    .valid     (config_valid),
+    .data      (config_data),
+    .full      (),
+    .count     ()
+  );
+
+  // Walk of dropped queues, one packet at a time
+  logic       walk_active;
+  logic [7:0] walk_cell;
+  logic [7:0] walk_left;
+  logic       walk_inflight;
+  logic       walk_issue;
+  logic       drop_commit;
+
+  assign walk_a_pop = !walk_active & walk_a_valid;
+  assign walk_b_pop = !walk_active & !walk_a_valid & walk_b_valid;
+  assign drop_commit = commit_valid & (commit_op == OP_DROP);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+      walk_inflight <= 1'b0;
+    end else begin
+      if (walk_a_pop | walk_b_pop) begin
+        walk_active <= 1'b1;
+      end else if (drop_commit && walk_left == 8'd1) begin
+        walk_active <= 1'b0;
+      end
+      if (walk_issue) begin
+        walk_inflight <= 1'b1;
+      end else if (drop_commit) begin
+        walk_inflight <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_a_pop) begin
+      {walk_cell, walk_left} <= walk_a_head;
+    end else if (walk_b_pop) begin
+      {walk_cell, walk_left} <= walk_b_head;
+    end else if (drop_commit) begin
+      walk_cell <= commit_link;
+      walk_left <= walk_left - 8'd1;
+    end
+  end
+
+  // Select one operation a cycle
+  // An accepted packet always goes first. Done and drop operations go in
+  // only while the release queue has room for every release in flight.
+  logic             accept_transfer;
+  logic [2:0]       release_inflight;
+  logic             release_room;
+  logic [1:0]       take_pointer;
+  logic [1:0]       done_pointer;
+  logic             take_pick_valid;
+  logic [1:0]       take_pick;
+  logic             done_pick_valid;
+  logic [1:0]       done_pick;
+  logic             select_take;
+  logic             select_done;
+
+  assign accept_transfer = acc_valid & acc_ready;
+
+  always_comb begin
+    release_inflight = 3'(select_valid & select_op[1]) + 3'(read_valid & read_op[1]) + 3'(commit_valid & commit_op[1]);
+    release_room = (release_count + release_inflight) < 3'(RELEASE_DEPTH);
+    take_pick_valid = 1'b0;
+    take_pick = '0;
+    done_pick_valid = 1'b0;
+    done_pick = '0;
+    for (int offset = PORTS - 1; offset >= 0; offset--) begin
+      if (take_queue_valid[2'(take_pointer + 2'(offset))]) begin
+        take_pick_valid = 1'b1;
+        take_pick = 2'(take_pointer + 2'(offset));
+      end
+      if (done_queue_valid[2'(done_pointer + 2'(offset))]) begin
+        done_pick_valid = 1'b1;
+        done_pick = 2'(done_pointer + 2'(offset));
+      end
+    end
+    select_take = !accept_transfer & take_pick_valid;
+    select_done = !accept_transfer & !take_pick_valid & done_pick_valid & release_room;
+    walk_issue = !accept_transfer & !take_pick_valid & !select_done & walk_active & !walk_inflight
+                 & release_room;
+    take_queue_pop = '0;
+    done_queue_pop = '0;
+    if (select_take) begin
+      take_queue_pop[take_pick] = 1'b1;
+    end
+    if (select_done) begin
+      done_queue_pop[done_pick] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      take_pointer <= '0;
+      done_pointer <= '0;
+    end else begin
+      select_valid <= accept_transfer | select_take | select_done | walk_issue;
+      if (select_take) begin
+        take_pointer <= take_pick + 2'd1;
+      end
+      if (select_done) begin
+        done_pointer <= done_pick + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_flow <= acc_flow;
+    select_cells <= acc_cells;
+    select_rai <= acc_rai;
+    select_stream <= {take_pick, take_queue_data[take_pick][11:8]};
+    if (accept_transfer) begin
+      select_op <= OP_ACCEPT;
+      select_cell <= acc_cell;
+    end else if (select_take) begin
+      select_op <= OP_TAKE;
+      select_cell <= take_queue_data[take_pick][7:0];
+    end else if (select_done) begin
+      select_op <= OP_DONE;
+      select_cell <= done_queue_cell[done_pick];
+    end else begin
+      select_op <= OP_DROP;
+      select_cell <= walk_cell;
+    end
+  end
+
+  // Select stage: match the streams and find the flow's last packet
+  logic [STREAMS-1:0]     match_bound;
+  logic [STREAMS-1:0]     match_pending;
+  logic [GROUPS-1:0][3:0] group_sum;
+  logic                   select_accept;
+  logic                   flow_in_range;
+
+  assign select_accept = select_valid & (select_op == OP_ACCEPT);
+  assign flow_in_range = (select_flow < 7'(NUM_FLOWS));
+
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      match_bound[stream] = select_accept & stream_enable[stream] & (stream_flow[stream] == select_flow);
+      match_pending[stream] = select_accept & stream_enable[stream] & stream_pending[stream]
+                           & (stream_target[stream] == select_flow) & (stream_holding[stream] | select_rai);
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      group_sum[group] = '0;
+      for (int index = 0; index < 8; index++) begin
+        group_sum[group] = group_sum[group] + 4'(match_bound[group * 8 + index] | match_pending[group * 8 + index]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_op <= select_op;
+    read_cell <= select_cell;
+    read_stream <= select_stream;
+    read_flow <= select_flow;
+    read_cells <= select_cells;
+    read_rai <= select_rai;
+    read_bound <= match_bound;
+    read_pending <= match_pending;
+    read_group <= group_sum;
+    read_drop <= !(|(match_bound | match_pending));
+    read_last <= flow_last[select_flow[FLOW_BITS-1:0]];
+    read_last_valid <= flow_in_range & flow_valid[select_flow[FLOW_BITS-1:0]];
+  end
+
+  // Read stage: packet table read with the commit stage's writes forwarded
+  logic [7:0] table_address;
+  logic [6:0] table_ref;
+  logic [7:0] table_link;
+  logic       table_link_rai;
+  logic [6:0] count_sum;
+  logic       commit_decrement;
+  logic       commit_link_write;
+
+  assign commit_decrement = commit_valid & commit_op[1];
+  assign commit_link_write = accept_commit & commit_last_valid & (commit_ref != 7'd0);
+
+  always_comb begin
+    table_address = (read_op == OP_ACCEPT) ? read_last : read_cell;
+    table_ref = ref_count[table_address];
+    table_link = link[table_address];
+    table_link_rai = link_rai[table_address];
+    if (commit_decrement && commit_cell == table_address) begin
+      table_ref = commit_ref - 7'd1;
+    end
+    if (commit_link_write && commit_last == table_address) begin
+      table_link = commit_cell;
+      table_link_rai = commit_rai;
+    end
+    count_sum = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      count_sum = count_sum + 7'(read_group[group]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+    end else begin
+      commit_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    commit_op <= read_op;
+    commit_cell <= read_cell;
+    commit_stream <= read_stream;
+    commit_flow <= read_flow;
+    commit_cells <= read_cells;
+    commit_rai <= read_rai;
+    commit_bound <= read_bound;
+    commit_pending <= read_pending;
+    commit_count <= count_sum;
+    commit_last <= read_last;
+    commit_last_valid <= read_last_valid;
+    commit_drop <= read_drop;
+    commit_ref <= table_ref;
+    commit_link <= table_link;
+    commit_link_rai <= table_link_rai;
+  end
+
+  // Commit stage
+  // A packet is linked behind the flow's last packet only while some stream
+  // still holds that packet. Otherwise its cell may already be free and in
+  // use by another flow, and the new packet reaches the streams as a head.
+  assign release_push = commit_decrement & (commit_ref == 7'd1);
+
+  always_ff @(posedge table_clk) begin
+    if (accept_commit) begin
+      ref_count[commit_cell] <= commit_count;
+    end
+    if (commit_decrement) begin
+      ref_count[commit_cell] <= commit_ref - 7'd1;
+    end
+    if (commit_link_write) begin
+      link[commit_last] <= commit_cell;
+      link_rai[commit_last] <= commit_rai;
+    end
+  end
+
+  always_ff @(posedge table_clk) begin
+    if (!rst_n) begin
+      flow_valid <= '0;
+    end else begin
+      for (int flow = 0; flow < NUM_FLOWS; flow++) begin
+        if (release_push && flow_last[flow] == commit_cell) begin
+          flow_valid[flow] <= 1'b0;
+        end
+      end
+      if (accept_commit && commit_flow < 7'(NUM_FLOWS)) begin
+        flow_valid[commit_flow[FLOW_BITS-1:0]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge table_clk) begin
+    if (accept_commit && commit_flow < 7'(NUM_FLOWS)) begin
+      flow_last[commit_flow[FLOW_BITS-1:0]] <= commit_cell;
+    end
+  end
+
+  // Answer the merge in order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accr_valid <= 1'b0;
+    end else begin
+      accr_valid <= commit_valid & (commit_op == OP_ACCEPT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accr_drop <= commit_drop;
+  end
+
+  // Accept at most one packet in three cycles, and none while the sequencer
+  // changes a stream, so the select stage always sees the previous packet's
+  // commit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_ready <= 1'b0;
+    end else begin
+      acc_ready <= !accept_transfer & !select_accept & (sequencer_state_next == SEQUENCER_IDLE);
+    end
+  end
+
+  // Egress schedulers
+  logic [STREAMS-1:0] eligible;
+  logic [STREAMS-1:0] frozen;
+
+  always_comb begin
+    frozen = '0;
+    if (sequencer_state != SEQUENCER_IDLE) begin
+      frozen[sequencer_stream] = 1'b1;
+    end
+  end
+
+  assign eligible = stream_ready & ~busy & ~frozen;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_sched
+    msf_switch_sched u_sched (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .eligible   (eligible[port * STREAMS_PER_PORT +: STREAMS_PER_PORT]),
+      .head       (stream_head[port * STREAMS_PER_PORT +: STREAMS_PER_PORT]),
+      .room       (!take_queue_full[port]),
+      .pkt_take   (pkt_take[port]),
+      .pkt_valid  (pkt_valid[port]),
+      .pkt_cell   (pkt_cell[port]),
+      .pkt_stream (pkt_stream[port])
+    );
+  end
+
+  // A taken stream is busy until its take commits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (take_event[port]) begin
+          busy[{2'(port), pkt_stream[port]}] <= 1'b1;
+        end
+      end
+      if (take_commit) begin
+        busy[commit_stream] <= 1'b0;
+      end
+    end
+  end
+
+  // Sequencer for stream map writes, switch requests, switches and aborts
+  // Each action waits until no accepted packet is in the pipeline and the
+  // stream is neither offered nor being taken, then changes the stream in
+  // one cycle and queues the packets that it drops.
+  logic       abort_any;
+  logic [5:0] abort_pick;
+  logic       commit_any;
+  logic [5:0] commit_pick;
+  logic       sequencer_start;
+  logic       sequencer_quiet;
+  logic [1:0] sequencer_port;
+
+  always_comb begin
+    abort_any = |stream_abort;
+    commit_any = |stream_commit;
+    abort_pick = '0;
+    commit_pick = '0;
+    for (int stream = STREAMS - 1; stream >= 0; stream--) begin
+      if (stream_abort[stream]) begin
+        abort_pick = 6'(stream);
+      end
+      if (stream_commit[stream]) begin
+        commit_pick = 6'(stream);
+      end
+    end
+  end
+
+  assign sequencer_start = (sequencer_state == SEQUENCER_IDLE) & !walk_a_full & !walk_b_full
+                     & (abort_any | commit_any | config_valid);
+  assign config_pop = sequencer_start & !abort_any & !commit_any;
+  assign sequencer_port = sequencer_stream[5:4];
+  assign sequencer_quiet = !acc_ready & !select_accept & !(read_valid & (read_op == OP_ACCEPT))
+                     & !(commit_valid & (commit_op == OP_ACCEPT)) & !busy[sequencer_stream]
+                     & !(pkt_valid[sequencer_port] & (pkt_stream[sequencer_port] == sequencer_stream[3:0]));
+
+  always_comb begin
+    sequencer_state_next = sequencer_state;
+    case (sequencer_state)
+      SEQUENCER_IDLE: begin
+        if (sequencer_start) begin
+          sequencer_state_next = SEQUENCER_WAIT;
+        end
+      end
+      SEQUENCER_WAIT: begin
+        if (sequencer_quiet) begin
+          sequencer_state_next = SEQUENCER_APPLY;
+        end
+      end
+      default: begin
+        sequencer_state_next = SEQUENCER_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequencer_state <= SEQUENCER_IDLE;
+    end else begin
+      sequencer_state <= sequencer_state_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sequencer_start) begin
+      if (abort_any) begin
+        sequencer_action <= ACTION_ABORT;
+        sequencer_stream <= abort_pick;
+      end else if (commit_any) begin
+        sequencer_action <= ACTION_COMMIT;
+        sequencer_stream <= commit_pick;
+      end else begin
+        sequencer_action <= config_data[14] ? ACTION_REQUEST : ACTION_MAP;
+        sequencer_stream <= config_data[13:8];
+      end
+      sequencer_enable <= config_data[7];
+      sequencer_flow <= config_data[6:0];
+    end
+  end
+
+  // Queue the packets that the action drops
+  logic       held_drop;
+  logic       request_taken;
+
+  always_comb begin
+    held_drop = ((stream_pending[sequencer_stream] & stream_holding[sequencer_stream]) | stream_abort[sequencer_stream])
+                & (stream_held_count[sequencer_stream] != 8'd0);
+    request_taken = stream_enable[sequencer_stream]
+                    & !(stream_pending[sequencer_stream] & (stream_target[sequencer_stream] == sequencer_flow));
+    walk_a_push = 1'b0;
+    walk_b_push = 1'b0;
+    if (sequencer_apply) begin
+      case (sequencer_action)
+        ACTION_MAP: begin
+          walk_a_push = (stream_count[sequencer_stream] != 8'd0);
+          walk_b_push = held_drop;
+        end
+        ACTION_REQUEST: begin
+          walk_b_push = held_drop & request_taken;
+        end
+        ACTION_COMMIT: begin
+          walk_a_push = stream_commit[sequencer_stream];
+        end
+        default: begin
+          walk_b_push = held_drop;
+        end
+      endcase
+    end
+    walk_a_data = {stream_head[sequencer_stream], stream_count[sequencer_stream]};
+    walk_b_data = {stream_held_head[sequencer_stream], stream_held_count[sequencer_stream]};
+  end
+
+  // Status of one stream, in the SWITCH register's read layout
+  always_ff @(posedge clk) begin
+    stat_data <= {stream_enable[stat_stream], 8'd0, stream_flow[stat_stream], 4'd0,
+                  stream_result[stat_stream], stream_holding[stat_stream],
+                  stream_pending[stat_stream], 1'b0, stream_target[stat_stream]};
+  end
+
+endmodule

@@ -1,0 +1,188 @@
+// Output stream state
+
+module msf_switch_stream
+  import msf_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // sequencer actions on this stream
+  input  logic        apply_map,
+  input  logic        apply_request,
+  input  logic        apply_commit,
+  input  logic        apply_abort,
+  input  logic        apply_enable,
+  input  logic [6:0]  apply_flow,
+
+  // committed packet operations
+  input  logic        accept_bound,
+  input  logic        accept_pending,
+  input  logic [7:0]  accept_cell,
+  input  logic        accept_rai,
+  input  logic [3:0]  accept_cells,
+  input  logic        take,
+  input  logic [7:0]  take_next,
+  input  logic        take_next_rai,
+
+  input  logic [15:0] wait_time,
+  input  logic [15:0] wait_deadline,
+  input  logic [8:0]  hold_limit,
+
+  output logic        enable,
+  output logic [6:0]  flow,
+  output logic [7:0]  head,
+  output logic [7:0]  count,
+  output logic        pending,
+  output logic [6:0]  target,
+  output logic        holding,
+  output logic [7:0]  held_head,
+  output logic [7:0]  held_count,
+  output logic [1:0]  result,
+  output logic        abort_pending,
+  output logic        waiting,
+  output logic        ready,
+  output logic        commit_ready
+);
+
+  logic        head_rai;
+  logic        played;
+  logic [8:0]  held_cells;
+  logic [15:0] deadline;
+  logic        queued;
+  logic        decision;
+  logic        wait_now;
+  logic [9:0]  held_sum;
+  logic        over_limit;
+
+  // A pending switch stops the stream at a RAP head until it is decided
+  assign queued = (count != 8'd0);
+  assign decision = pending & queued & head_rai & !played;
+  assign ready = enable & queued & !decision;
+  assign commit_ready = enable & decision & holding;
+  assign wait_now = enable & decision & !holding;
+
+  assign held_sum = (holding ? 10'(held_cells) : 10'd0) + 10'(accept_cells);
+  assign over_limit = (held_sum > 10'(hold_limit));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      flow <= '0;
+      count <= '0;
+      head_rai <= 1'b0;
+      pending <= 1'b0;
+      target <= '0;
+      holding <= 1'b0;
+      held_count <= '0;
+      held_cells <= '0;
+      result <= SWITCH_NONE;
+      abort_pending <= 1'b0;
+      waiting <= 1'b0;
+      played <= 1'b0;
+    end else if (apply_map) begin
+      enable <= apply_enable;
+      flow <= apply_flow;
+      count <= '0;
+      pending <= 1'b0;
+      holding <= 1'b0;
+      held_count <= '0;
+      held_cells <= '0;
+      abort_pending <= 1'b0;
+      waiting <= 1'b0;
+      played <= 1'b0;
+      if (pending) begin
+        result <= SWITCH_CANCELLED;
+      end
+    end else if (apply_request) begin
+      if (enable && apply_flow == flow) begin
+        pending <= 1'b0;
+        holding <= 1'b0;
+        held_count <= '0;
+        held_cells <= '0;
+        abort_pending <= 1'b0;
+        waiting <= 1'b0;
+        played <= 1'b0;
+        result <= SWITCH_CANCELLED;
+      end else if (enable && !(pending && apply_flow == target)) begin
+        pending <= 1'b1;
+        target <= apply_flow;
+        holding <= 1'b0;
+        held_count <= '0;
+        held_cells <= '0;
+        abort_pending <= 1'b0;
+        waiting <= 1'b0;
+        played <= 1'b0;
+      end
+    end else if (apply_commit) begin
+      if (commit_ready) begin
+        flow <= target;
+        head <= held_head;
+        head_rai <= 1'b1;
+        count <= held_count;
+        pending <= 1'b0;
+        holding <= 1'b0;
+        held_count <= '0;
+        held_cells <= '0;
+        waiting <= 1'b0;
+        played <= 1'b0;
+        result <= SWITCH_DONE;
+      end
+    end else if (apply_abort) begin
+      abort_pending <= 1'b0;
+      held_count <= '0;
+    end else begin
+      // Wait for the new flow's first RAP
+      // The wait time runs only while some stream waits, so a deadline taken
+      // at the start of a wait is reached after exactly the time-out.
+      waiting <= wait_now;
+      if (wait_now && !waiting) begin
+        deadline <= wait_deadline;
+      end
+      if (wait_now && waiting && wait_time == deadline) begin
+        played <= 1'b1;
+      end
+
+      // Queue an accepted packet
+      if (accept_bound) begin
+        if (!queued) begin
+          head <= accept_cell;
+          head_rai <= accept_rai;
+        end
+        count <= count + 8'd1;
+      end
+
+      // Hold it for the pending switch
+      // The packet that goes over the limit is held too, so the abort drops
+      // its reference with the others.
+      if (accept_pending) begin
+        if (!holding) begin
+          held_head <= accept_cell;
+          held_count <= 8'd1;
+        end else begin
+          held_count <= held_count + 8'd1;
+        end
+        if (over_limit) begin
+          pending <= 1'b0;
+          holding <= 1'b0;
+          held_cells <= '0;
+          abort_pending <= 1'b1;
+          result <= SWITCH_ABORTED;
+        end else begin
+          holding <= 1'b1;
+          held_cells <= held_sum[8:0];
+        end
+      end
+
+      // Follow the link after a take
+      if (take) begin
+        if (count != 8'd1) begin
+          head <= take_next;
+          head_rai <= take_next_rai;
+        end
+        count <= count - 8'd1;
+        played <= 1'b0;
+      end
+    end
+  end
+
+endmodule
