@@ -1,0 +1,86 @@
+// APB slave
+
+module msf_apb (
+  input  logic        pclk,
+  input  logic        rst_n,
+  input  logic        port_enable,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [11:0] paddr,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+  output logic        req,
+  output logic [11:0] addr,
+  output logic [31:0] wdata,
+  output logic        write,
+  input  logic        ack,
+  input  logic [31:0] rdata,
+  input  logic        error
+);
+
+  logic ack_synced;
+  logic req_held;
+  logic ready;
+  logic start;
+  logic finish;
+
+  // Synchronize the acknowledge
+  msf_sync u_ack_sync (
+    .clk (pclk),
+    .d   (ack),
+    .q   (ack_synced)
+  );
+
+  // Start once the previous acknowledge has fallen
+  assign start = psel && !req && !ready && !ack_synced;
+
+  // An acknowledge seen in the first cycle of a request can be left over
+  // from an access cut by an APB reset, so the request must be older.
+  assign finish = req && req_held && ack_synced && psel && penable;
+
+  // Request and ready
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      req <= 1'b0;
+      req_held <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      req <= start || (req && !finish);
+      req_held <= req;
+      ready <= finish;
+    end
+  end
+
+  // Hold the access for the core
+  // These registers have no reset, so an APB reset never changes them while
+  // the core may be sampling them.
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      addr <= paddr;
+      wdata <= pwdata;
+      write <= pwrite;
+    end
+  end
+
+  // Take the answer
+  always_ff @(posedge pclk) begin
+    if (finish) begin
+      prdata <= rdata;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      pslverr <= 1'b0;
+    end else begin
+      pslverr <= finish && error;
+    end
+  end
+
+  // Close the handshake while the reset pin is low
+  assign pready = ready && port_enable;
+
+endmodule
