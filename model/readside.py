@@ -1,0 +1,674 @@
+#!/usr/bin/env python3
+# Read-side cycle model
+
+import argparse
+import collections
+import multiprocessing
+import random
+import sys
+import time
+
+BANKS = 8
+PORTS = 4
+BEATS_PER_CELL = 8
+CELLS_PER_PACKET = 12
+POOL_CELLS = 256
+
+# Cycles from a packet's first beat write to its offer at the egress ports
+ACCEPT_DELAY = 10
+
+# Cycles from the last reference to the cells' return to the free bitmap
+RELEASE_DELAY = 4
+
+# Packets an egress port holds, the one being read and two ahead
+PACKET_SLOTS = 3
+
+# Cells with a known descriptor that an egress port can track
+TRACKERS = 8
+
+# Beats past the reorder window for which a descriptor may be read ahead
+LOOKAHEAD = 8
+
+DEPTHS = (1, 2, 3, 4)
+POLICIES = ("rotate", "augment")
+
+
+class Cell:
+    __slots__ = ("index", "start", "beats", "ready", "next", "last")
+
+    def __init__(self, index):
+        self.index = index
+        self.start = 0
+        self.beats = 0
+        self.ready = None
+        self.next = None
+        self.last = False
+
+
+class Packet:
+    __slots__ = ("flow", "destinations", "beats", "cells", "first", "references")
+
+    def __init__(self, flow, destinations, beats):
+        self.flow = flow
+        self.destinations = destinations
+        self.beats = beats
+        self.cells = []
+        self.first = None
+        self.references = len(destinations)
+
+
+class Tracker:
+    """A cell whose descriptor the egress port has read, with its beats' positions."""
+
+    __slots__ = ("start", "beats", "base", "requested", "slot")
+
+    def __init__(self, cell, base, slot):
+        self.start = cell.start
+        self.beats = cell.beats
+        self.base = base
+        self.requested = 0
+        self.slot = slot
+
+
+class PacketSlot:
+    __slots__ = ("packet", "beats", "arrived", "last_known")
+
+    def __init__(self, packet):
+        self.packet = packet
+        self.beats = 0
+        self.arrived = 0
+        self.last_known = False
+
+
+class CellManager:
+    def __init__(self, pool):
+        self.unbounded = pool is None
+        self.free = collections.deque(range(pool or 0))
+        self.issued = pool or 0
+        self.prefetch = [collections.deque() for _ in range(PORTS)]
+        self.reserved = [0] * PORTS
+        self.pending_release = []
+        self.refill_pointer = 0
+
+    def take_free(self):
+        if self.free:
+            return self.free.popleft()
+        if self.unbounded:
+            self.issued += 1
+            return self.issued - 1
+        return None
+
+    def available(self):
+        if self.unbounded:
+            return 1 << 30
+        held = sum(len(entries) for entries in self.prefetch)
+        return len(self.free) + held - sum(self.reserved)
+
+    def refill(self, cycle):
+        # Grant up to two cells a cycle into the prefetches
+        granted = 0
+        for offset in range(PORTS):
+            writer = (self.refill_pointer + offset) % PORTS
+            while len(self.prefetch[writer]) < 2 and granted < 2:
+                index = self.take_free()
+                if index is None:
+                    return
+                self.prefetch[writer].append((index, cycle + 1))
+                granted += 1
+        self.refill_pointer = (self.refill_pointer + 1) % PORTS
+
+    def release(self, cycle, packet):
+        when = cycle + RELEASE_DELAY + len(packet.cells)
+        self.pending_release.append((when, [cell.index for cell in packet.cells]))
+
+    def return_cells(self, cycle):
+        keep = []
+        for when, indices in self.pending_release:
+            if when <= cycle:
+                self.free.extend(indices)
+            else:
+                keep.append((when, indices))
+        self.pending_release = keep
+
+
+class Writer:
+    def __init__(self, port, traffic):
+        self.port = port
+        self.traffic = traffic
+        self.packet = None
+        self.beat = 0
+        self.gap = 0
+        self.decided = False
+        self.admitted = False
+        self.cell = None
+        self.previous = None
+        self.stall_cycles = 0
+        self.dropped = 0
+
+    def step(self, cycle, model):
+        manager = model.manager
+
+        # Start the next packet after its gap
+        if self.packet is None:
+            self.gap, beats, flow = next(self.traffic)
+            self.packet = Packet(flow, model.flow_map[flow], beats)
+            self.beat = 0
+            self.decided = False
+        if self.gap > 0:
+            self.gap -= 1
+            return
+        packet = self.packet
+
+        # Admit at beat 0 against a reservation of 12 cells
+        if not self.decided:
+            self.decided = True
+            self.admitted = manager.available() >= CELLS_PER_PACKET
+            if self.admitted:
+                manager.reserved[self.port] = CELLS_PER_PACKET
+            elif model.measuring:
+                self.dropped += 1
+
+        # Take a cell at each cell boundary
+        if self.admitted and self.beat % BEATS_PER_CELL == 0:
+            prefetch = manager.prefetch[self.port]
+            if not prefetch or prefetch[0][1] > cycle:
+                if model.measuring:
+                    self.stall_cycles += 1
+                return
+            index, _ = prefetch.popleft()
+            manager.reserved[self.port] -= 1
+            cell = Cell(index)
+            cell.start = (cycle + self.port) % BANKS
+            packet.cells.append(cell)
+            if self.previous is not None:
+                self.previous.next = cell
+                self.previous.ready = cycle + 1
+                self.previous = None
+            if self.beat == 0:
+                packet.first = cell
+                model.accepts.append((cycle + ACCEPT_DELAY, packet))
+            self.cell = cell
+
+        # Write the beat into bank (t + w) mod 8
+        if self.admitted:
+            cell = self.cell
+            cell.beats += 1
+            if model.measuring:
+                for port in packet.destinations:
+                    model.offered[port] += 1
+            if self.beat == packet.beats - 1:
+                cell.last = True
+                cell.ready = cycle + 2
+                manager.reserved[self.port] = 0
+            elif cell.beats == BEATS_PER_CELL:
+                self.previous = cell
+
+        self.beat += 1
+        if self.beat == packet.beats:
+            self.packet = None
+
+
+class Egress:
+    def __init__(self, port, depth):
+        self.port = port
+        self.entries = BEATS_PER_CELL * depth
+        self.streams = {}
+        self.stream_pointer = 0
+        self.take = True
+        self.slots = []
+        self.frontier = None
+        self.request = None
+        self.response = None
+        self.trackers = []
+        self.head = 0
+        self.tail = 0
+        self.valid_from = {}
+        self.in_flight = collections.deque()
+        self.need = [None] * BANKS
+        self.grant = None
+        self.sent = 0
+        self.most_trackers = 0
+
+    def offer(self, cycle):
+        # Round robin over the streams with a packet ready
+        flows = sorted(flow for flow, queue in self.streams.items() if queue and queue[0][0] <= cycle)
+        if not flows:
+            return None
+        choice = next((flow for flow in flows if flow >= self.stream_pointer), flows[0])
+        self.stream_pointer = choice + 1
+        return self.streams[choice].popleft()[1]
+
+    def compute_need(self):
+        # Oldest unrequested beat of each bank inside the reorder window
+        need = [None] * BANKS
+        limit = self.head + self.entries
+        found = 0
+        for tracker in self.trackers:
+            if tracker.base >= limit:
+                break
+            for beat in range(tracker.beats):
+                if tracker.requested >> beat & 1:
+                    continue
+                position = tracker.base + beat
+                if position >= limit:
+                    break
+                bank = (tracker.start + beat) % BANKS
+                if need[bank] is None:
+                    need[bank] = (position, tracker, beat)
+                    found += 1
+            if found == BANKS:
+                break
+        return need
+
+    def step(self, cycle, model):
+        # Mark the beat granted for this cycle
+        if self.grant is not None:
+            position, tracker, beat = self.grant
+            tracker.requested |= 1 << beat
+            self.in_flight.append((cycle + 2, position, tracker.slot))
+
+        # Register the needs from this cycle's state
+        next_need = self.compute_need()
+
+        # Write arriving data into the reorder buffer
+        while self.in_flight and self.in_flight[0][0] == cycle:
+            _, position, slot = self.in_flight.popleft()
+            self.valid_from[position] = cycle + 1
+            slot.arrived += 1
+
+        # Move the head beat into the output register
+        if self.valid_from.get(self.head, cycle + 1) <= cycle:
+            del self.valid_from[self.head]
+            self.head += 1
+            if model.measuring:
+                self.sent += 1
+
+        # Take a descriptor answer
+        if self.response is not None and self.response[0] == cycle:
+            _, cell, complete = self.response
+            self.response = None
+            if complete:
+                slot = self.frontier[0]
+                self.trackers.append(Tracker(cell, self.tail, slot))
+                self.tail += cell.beats
+                slot.beats += cell.beats
+                if cell.last:
+                    slot.last_known = True
+                    later = self.slots.index(slot) + 1
+                    if later < len(self.slots):
+                        following = self.slots[later]
+                        self.frontier = (following, following.packet.first)
+                    else:
+                        self.frontier = None
+                else:
+                    self.frontier = (slot, cell.next)
+
+        # Ask for the next descriptor while the window is short of cells
+        if self.request is None and self.response is None and self.frontier is not None:
+            if len(self.trackers) < TRACKERS and self.tail - self.head < self.entries + LOOKAHEAD:
+                self.request = self.frontier[1]
+
+        # Take a packet from the scheduler
+        if self.take:
+            packet = self.offer(cycle)
+            if packet is not None:
+                slot = PacketSlot(packet)
+                self.slots.append(slot)
+                if self.frontier is None and all(other.last_known for other in self.slots[:-1]):
+                    self.frontier = (slot, packet.first)
+
+        # Report packets whose beats have all left the banks
+        for slot in [slot for slot in self.slots if slot.last_known and slot.arrived == slot.beats]:
+            self.slots.remove(slot)
+            model.done(cycle, slot.packet)
+
+        # Retire the oldest cell once all its beats are requested
+        if self.trackers:
+            oldest = self.trackers[0]
+            if oldest.requested == (1 << oldest.beats) - 1:
+                self.trackers.pop(0)
+
+        self.take = len(self.slots) < PACKET_SLOTS
+        self.most_trackers = max(self.most_trackers, len(self.trackers))
+        return next_need
+
+
+def greedy(order, banks, requests):
+    grants = {}
+    taken = set()
+    for reader in order:
+        choices = [bank for bank in banks if bank in requests[reader] and bank not in taken]
+        if choices:
+            bank = min(choices, key=lambda bank: requests[reader][bank][0])
+            grants[reader] = bank
+            taken.add(bank)
+    return grants
+
+
+def augment(order, banks, requests, grants):
+    # Move one matched reader to a free bank so that an unmatched reader gets its bank
+    taken = set(grants.values())
+    holders = {bank: reader for reader, bank in grants.items()}
+    for reader in order:
+        if reader in grants:
+            continue
+        for bank in banks:
+            if bank not in requests[reader]:
+                continue
+            holder = holders[bank]
+            free = [other for other in banks if other in requests[holder] and other not in taken]
+            if free:
+                grants[holder] = free[0]
+                grants[reader] = bank
+                return grants
+    return grants
+
+
+def maximum(order, banks, requests):
+    # Largest matching, then each reader's rank of preference in priority order
+    best = None
+
+    def search(index, taken, chosen, score):
+        nonlocal best
+        if index == len(order):
+            key = (len(chosen), score)
+            if best is None or key > best[0]:
+                best = (key, dict(chosen))
+            return
+        reader = order[index]
+        ranked = sorted(requests[reader], key=lambda bank: requests[reader][bank][0])
+        for rank, bank in enumerate(ranked):
+            if bank not in taken:
+                chosen[reader] = bank
+                search(index + 1, taken | {bank}, chosen, score - rank * 5 ** (PORTS - index))
+                del chosen[reader]
+        search(index + 1, taken, chosen, score - 4 * 5 ** (PORTS - index))
+
+    search(0, frozenset(), {}, 0)
+    return best[1]
+
+
+class Model:
+    def __init__(self, depth, pattern, policy):
+        self.policy = policy
+        self.manager = CellManager(pattern.pool)
+        self.flow_map = pattern.flow_map
+        self.writers = [Writer(port, pattern.traffic(port)) for port in range(PORTS)]
+        self.egress = [Egress(port, depth) for port in range(PORTS)]
+        self.accepts = []
+        self.offered = [0] * PORTS
+        self.measuring = False
+        self.last_grant_bank = [None] * PORTS
+        self.reads = 0
+
+    def done(self, cycle, packet):
+        packet.references -= 1
+        if packet.references == 0:
+            self.manager.release(cycle, packet)
+
+    def allocate(self, cycle):
+        # Requests for the four banks read in the next cycle
+        slot = (cycle + 1) % BANKS
+        banks = [(slot + 4 + offset) % BANKS for offset in range(4)]
+        requests = {}
+        for reader in range(PORTS):
+            need = self.egress[reader].need
+            requests[reader] = {bank: need[bank] for bank in banks
+                                if need[bank] is not None and bank != self.last_grant_bank[reader]}
+
+        # Match readers to banks with a rotating priority
+        order = [(cycle + step) % PORTS for step in range(PORTS)]
+        if self.policy == "maximum":
+            grants = maximum(order, banks, requests)
+        else:
+            grants = greedy(order, banks, requests)
+            if self.policy == "augment":
+                grants = augment(order, banks, requests, grants)
+        return [(grants[reader], requests[reader][grants[reader]]) if reader in grants else None
+                for reader in range(PORTS)]
+
+    def step(self, cycle):
+        # Hand accepted packets to the egress queues
+        if self.accepts and self.accepts[0][0] <= cycle:
+            keep = []
+            for when, packet in self.accepts:
+                if when <= cycle:
+                    for port in packet.destinations:
+                        queue = self.egress[port].streams.setdefault(packet.flow, collections.deque())
+                        queue.append((when, packet))
+                else:
+                    keep.append((when, packet))
+            self.accepts = keep
+
+        grants = self.allocate(cycle)
+
+        # Serve the descriptor port in turn
+        turn = self.egress[cycle % PORTS]
+        if turn.request is not None and turn.response is None:
+            cell = turn.request
+            complete = cell.ready is not None and cell.ready <= cycle
+            turn.response = (cycle + 1, cell, complete)
+            turn.request = None
+
+        needs = [egress.step(cycle, self) for egress in self.egress]
+
+        for writer in self.writers:
+            writer.step(cycle, self)
+        self.manager.refill(cycle)
+        self.manager.return_cells(cycle)
+
+        # Register grants and needs
+        for port, egress in enumerate(self.egress):
+            egress.need = needs[port]
+            if grants[port] is None:
+                egress.grant = None
+                self.last_grant_bank[port] = None
+            else:
+                egress.grant = grants[port][1]
+                self.last_grant_bank[port] = grants[port][0]
+                if self.measuring:
+                    self.reads += 1
+
+    def run(self, warmup, window):
+        for cycle in range(warmup):
+            self.step(cycle)
+        self.measuring = True
+        for cycle in range(warmup, warmup + window):
+            self.step(cycle)
+        return {
+            "rates": [egress.sent / window for egress in self.egress],
+            "offered": [count / window for count in self.offered],
+            "stalls": sum(writer.stall_cycles for writer in self.writers),
+            "drops": sum(writer.dropped for writer in self.writers),
+            "trackers": max(egress.most_trackers for egress in self.egress),
+            "busy": self.reads / (4 * window),
+        }
+
+
+class Pattern:
+    def __init__(self, flow_map, traffic, pool, bound=1.0, required=True, nominal=None):
+        self.flow_map = flow_map
+        self.nominal = nominal
+        self.traffic = traffic
+        self.pool = pool
+        self.bound = bound
+        self.required = required
+
+
+def fixed_traffic(beats, gap, flows, first_gap=None):
+    def traffic(port):
+        count = 0
+        while True:
+            lead = first_gap(port) if first_gap and count == 0 else (gap if count else 0)
+            yield (lead, beats, flows[port][count % len(flows[port])])
+            count += 1
+    return traffic
+
+
+def one_to_one(beats):
+    flow_map = {port: (port,) for port in range(PORTS)}
+    flows = {port: [port] for port in range(PORTS)}
+    return Pattern(flow_map, fixed_traffic(beats, 0, flows), POOL_CELLS, nominal=[1.0] * PORTS)
+
+
+def pairs(beats):
+    # Ingress 2p and 2p+1 each alternate a flow to egress 2p and one to 2p+1
+    flow_map = {}
+    flows = {}
+    for port in range(PORTS):
+        first = port // 2 * 2
+        flow_map[2 * port] = (first,)
+        flow_map[2 * port + 1] = (first + 1,)
+        flows[port] = [2 * port, 2 * port + 1]
+    return Pattern(flow_map, fixed_traffic(beats, 0, flows), POOL_CELLS, nominal=[1.0] * PORTS)
+
+
+def even_start(destinations, pool, bound=1.0, required=True):
+    # Port w starts at cycle w, and a one-cycle gap after every 17-beat packet keeps the start banks even
+    flow_map = {port: destinations(port) for port in range(PORTS)}
+    flows = {port: [port] for port in range(PORTS)}
+    nominal = [17 / 18 * sum(port in flow_map[flow] for flow in flow_map) for port in range(PORTS)]
+    return Pattern(flow_map, fixed_traffic(17, 1, flows, first_gap=lambda port: port), pool, bound,
+                   required=required, nominal=nominal)
+
+
+def random_lengths(seed, fanouts, required=True):
+    generator = random.Random(seed)
+    flow_map = {}
+    for flow in range(16):
+        size = generator.choice(fanouts)
+        flow_map[flow] = tuple(sorted(generator.sample(range(PORTS), size)))
+
+    def traffic(port):
+        local = random.Random(seed * 10 + port)
+        while True:
+            size = local.randint(256, 1500)
+            yield (0, (size + 15) // 16, port * 4 + local.randrange(4))
+    return Pattern(flow_map, traffic, None, required=required)
+
+
+PATTERNS = {
+    "p257": ("257-byte packets back to back, port i to egress i",
+             lambda: one_to_one(17)),
+    "pairs": ("257-byte packets, two ingress ports alternating two flows onto two egress ports",
+              lambda: pairs(17)),
+    "even": ("17-beat packets on even start banks, 1:1",
+             lambda: even_start(lambda port: (port,), POOL_CELLS)),
+    "even_fanin": ("17-beat packets on even start banks, ports 0 and 1 onto egress 0, 2 and 3 onto egress 1",
+                   lambda: even_start(lambda port: (port // 2,), None)),
+    "even_multi": ("17-beat packets on even start banks, each to egress w and w+1",
+                   lambda: even_start(lambda port: (port, (port + 1) % PORTS), None, bound=17 / 18, required=False)),
+    "rand_uni": ("random lengths 256 to 1,500 bytes, random unicast map",
+                 lambda: random_lengths(1, (1,))),
+    "rand_multi": ("random lengths, random multicast map with one port below line rate",
+                   lambda: random_lengths(67, (1, 1, 1, 2))),
+    "rand_full": ("random lengths, random multicast map with all four ports above line rate",
+                  lambda: random_lengths(2, (1, 1, 2, 2, 3), required=False)),
+}
+
+SWEEPS = {
+    "sweep_1to1": ("every length from 16 to 94 beats, 1:1", one_to_one),
+    "sweep_pairs": ("every length from 16 to 94 beats, pairs", pairs),
+}
+
+
+def target(offered, bound):
+    return min(1.0, offered, bound)
+
+
+def run_job(job):
+    policy, name, depth, beats, warmup, window = job
+    start = time.time()
+    if name in PATTERNS:
+        pattern = PATTERNS[name][1]()
+    else:
+        pattern = SWEEPS[name][1](beats)
+    result = Model(depth, pattern, policy).run(warmup, window)
+    offered = pattern.nominal or result["offered"]
+    result["targets"] = [target(load, pattern.bound) for load in offered]
+    result["required"] = pattern.required
+    result["beats"] = beats
+    result["seconds"] = time.time() - start
+    return job, result
+
+
+def sustained(result, tolerance):
+    return all(rate >= goal - tolerance for rate, goal in zip(result["rates"], result["targets"]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Read-side cycle model of the packet buffer and egress ports")
+    parser.add_argument("--policies", default=",".join(POLICIES), help="rotate, augment or maximum")
+    parser.add_argument("--depths", default=",".join(str(depth) for depth in DEPTHS))
+    parser.add_argument("--patterns", default=",".join(list(PATTERNS) + list(SWEEPS)))
+    parser.add_argument("--warmup", type=int, default=3000)
+    parser.add_argument("--window", type=int, default=20000)
+    parser.add_argument("--sweep-warmup", type=int, default=6000)
+    parser.add_argument("--sweep-window", type=int, default=2000)
+    parser.add_argument("--sweep-policies", default="augment")
+    parser.add_argument("--tolerance", type=float, default=0.002)
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+    policies = arguments.policies.split(",")
+    depths = [int(value) for value in arguments.depths.split(",")]
+    names = arguments.patterns.split(",")
+
+    jobs = []
+    for policy in policies:
+        for name in names:
+            for depth in depths:
+                if name in PATTERNS:
+                    jobs.append((policy, name, depth, None, arguments.warmup, arguments.window))
+                elif policy in arguments.sweep_policies.split(","):
+                    for beats in range(16, 95):
+                        jobs.append((policy, name, depth, beats, arguments.sweep_warmup, arguments.sweep_window))
+    results = {}
+    print(f"running {len(jobs)} runs on {arguments.jobs} processes", flush=True)
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        for job, result in pool.imap(run_job, jobs):
+            policy, name, depth, beats, _, _ = job
+            key = (policy, name, depth)
+            margin = min(rate - goal for rate, goal in zip(result["rates"], result["targets"]))
+            if key not in results or margin < results[key][0]:
+                results[key] = (margin, result)
+            if name in PATTERNS or beats == 94:
+                result = results[key][1]
+                state = "ok" if sustained(result, arguments.tolerance) else "short"
+                extra = f" worst at {result['beats']} beats" if result["beats"] else ""
+                print(f"{policy:8s} {name:12s} D={depth} rates {' '.join(f'{rate:.3f}' for rate in result['rates'])}"
+                      f" targets {' '.join(f'{goal:.3f}' for goal in result['targets'])} {state}{extra}"
+                      f" busy {result['busy']:.3f} stalls {result['stalls']} drops {result['drops']}"
+                      f" trackers {result['trackers']}", flush=True)
+    results = {key: value[1] for key, value in results.items()}
+
+    # Lowest port rate against its target, by pattern and depth
+    failed = False
+    for policy in policies:
+        print(f"\npolicy {policy}: lowest port rate (target) by reorder depth in cells,"
+              f" * short of target, + short of target on a pattern at the banks' read capacity")
+        print(f"{'pattern':12s} " + " ".join(f"{'D=' + str(depth):>15s}" for depth in depths))
+        passing = set(depths)
+        for name in names:
+            if (policy, name, depths[0]) not in results:
+                continue
+            cells = []
+            for depth in depths:
+                result = results[(policy, name, depth)]
+                index = min(range(PORTS), key=lambda port: result["rates"][port] - result["targets"][port])
+                mark = "" if sustained(result, arguments.tolerance) else " *"
+                if not result["required"]:
+                    mark = mark.replace("*", "+")
+                cells.append(f"{result['rates'][index]:.3f} ({result['targets'][index]:.3f}){mark}")
+                if mark and result["required"]:
+                    passing.discard(depth)
+            print(f"{name:12s} " + " ".join(f"{cell:>15s}" for cell in cells))
+        if passing:
+            print(f"policy {policy}: smallest depth that sustains every pattern is {min(passing)} cells")
+        else:
+            print(f"policy {policy}: no depth sustains every pattern")
+            failed = failed or policy == policies[-1]
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
