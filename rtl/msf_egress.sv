@@ -1,0 +1,558 @@
+// Egress port
+
+module msf_egress
+  import msf_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 port_enable,
+  output logic [127:0]         m_tdata,
+  output logic [15:0]          m_tkeep,
+  output logic                 m_tlast,
+  output logic [3:0]           m_tuser,
+  output logic                 m_tvalid,
+  input  logic                 m_tready,
+  input  logic                 pkt_valid,
+  input  logic [7:0]           pkt_cell,
+  input  logic [3:0]           pkt_stream,
+  output logic                 pkt_take,
+  output logic                 pkt_done_valid,
+  output logic [7:0]           pkt_done_cell,
+  output logic                 sent_valid,
+  output logic [3:0]           sent_stream,
+  output logic                 dreq_valid,
+  output logic [7:0]           dreq_cell,
+  input  logic                 dresp_valid,
+  input  cell_desc_t           dresp_desc,
+  input  logic                 dresp_complete,
+  output logic [BANKS-1:0]     rd_need,
+  output logic [BANKS-1:0][7:0] rd_need_cell,
+  output logic [BANKS-1:0][4:0] rd_need_age,
+  input  logic [BANKS-1:0]     rd_grant,
+  input  logic                 rd_data_valid,
+  input  logic [127:0]         rd_data
+);
+
+  // Reorder buffer of four cells, as the read-side model sized it
+  localparam int DEPTH_CELLS = 4;
+  localparam int ENTRIES = 8 * DEPTH_CELLS;
+  localparam int ENTRY_BITS = 5;
+  localparam int TRACKERS = 8;
+  localparam int TRACKER_BITS = 3;
+  localparam int SLOTS = 4;
+  localparam int PACKETS_HELD = 3;
+  localparam int LOOKAHEAD = 8;
+
+  // Positions count beats in output order, modulo 128
+  localparam int POSITION_BITS = 7;
+
+  typedef logic [POSITION_BITS-1:0] position_t;
+  typedef logic [TRACKER_BITS-1:0]  tracker_t;
+  typedef logic [1:0]               slot_t;
+
+  // Packets held, oldest at slot_head
+  logic [SLOTS-1:0]       slot_valid;
+  logic [SLOTS-1:0][7:0]  slot_cell;
+  logic [SLOTS-1:0][3:0]  slot_stream;
+  logic [SLOTS-1:0][6:0]  slot_beats;
+  logic [SLOTS-1:0][6:0]  slot_arrived;
+  logic [SLOTS-1:0]       slot_last_known;
+  logic [SLOTS-1:0]       slot_done;
+  slot_t                  slot_head;
+  slot_t                  slot_tail;
+  logic [2:0]             slot_count;
+
+  // Next cell whose descriptor is read
+  logic                   frontier_active;
+  slot_t                  frontier_slot;
+  logic [7:0]             frontier_cell;
+
+  // Cells with a known descriptor, oldest at index 0
+  logic [3:0]                     tracker_count;
+  logic [TRACKERS-1:0][7:0]       tracker_cell;
+  logic [TRACKERS-1:0][2:0]       tracker_start;
+  logic [TRACKERS-1:0][2:0]       tracker_last_beat;
+  logic [TRACKERS-1:0][3:0]       tracker_bytes;
+  logic [TRACKERS-1:0]            tracker_last;
+  slot_t [TRACKERS-1:0]           tracker_slot;
+  position_t [TRACKERS-1:0]       tracker_base;
+  logic [TRACKERS-1:0][7:0]       tracker_requested;
+
+  // Output order
+  position_t head_position;
+  position_t tail_position;
+
+  // Needs as offered to the allocator, and as offered one cycle before
+  tracker_t [BANKS-1:0] offer_tracker;
+  logic [BANKS-1:0][2:0] offer_beat;
+  tracker_t [BANKS-1:0] granted_offer_tracker;
+  logic [BANKS-1:0][2:0] granted_offer_beat;
+  logic                 retired;
+  logic                 retired_before;
+
+  // Reads in flight, two cycles from grant to data
+  logic                  flight1_valid;
+  logic [ENTRY_BITS-1:0] flight1_entry;
+  slot_t                 flight1_slot;
+  logic                  flight1_last;
+  logic [3:0]            flight1_bytes;
+  logic [3:0]            flight1_stream;
+  logic                  flight2_valid;
+  logic [ENTRY_BITS-1:0] flight2_entry;
+  slot_t                 flight2_slot;
+  logic                  flight2_last;
+  logic [3:0]            flight2_bytes;
+  logic [3:0]            flight2_stream;
+
+  // Reorder buffer
+  logic [ENTRIES-1:0]         entry_valid;
+  logic [ENTRIES-1:0][127:0]  entry_data;
+  logic [ENTRIES-1:0]         entry_last;
+  logic [ENTRIES-1:0][3:0]    entry_bytes;
+  logic [ENTRIES-1:0][3:0]    entry_stream;
+
+  // Output register state
+  logic out_valid;
+  logic closing;
+  logic open_packet;
+
+  // Decode the grant
+  // The offer behind a grant was made two cycles earlier, and the trackers may have moved down since.
+  logic      grant_any;
+  tracker_t  grant_offer;
+  logic [2:0] grant_beat;
+  tracker_t  grant_tracker;
+  logic [TRACKERS-1:0] grant_tracker_hit;
+
+  always_comb begin
+    grant_any = |rd_grant;
+    grant_offer = '0;
+    grant_beat = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      grant_offer = grant_offer | (granted_offer_tracker[bank] & {TRACKER_BITS{rd_grant[bank]}});
+      grant_beat = grant_beat | (granted_offer_beat[bank] & {3{rd_grant[bank]}});
+    end
+    grant_tracker = grant_offer - tracker_t'(retired) - tracker_t'(retired_before);
+    for (int index = 0; index < TRACKERS; index++) begin
+      grant_tracker_hit[index] = grant_any && grant_tracker == tracker_t'(index);
+    end
+  end
+
+  // Mark the granted beat
+  logic [TRACKERS-1:0][7:0] requested_now;
+
+  always_comb begin
+    for (int index = 0; index < TRACKERS; index++) begin
+      requested_now[index] = tracker_requested[index] | ({7'd0, grant_tracker_hit[index]} << grant_beat);
+    end
+  end
+
+  // Describe the granted beat for the reorder buffer
+  slot_t                 grant_slot;
+  logic                  grant_last;
+  logic [3:0]            grant_bytes;
+  logic [ENTRY_BITS-1:0] grant_entry;
+
+  always_comb begin
+    grant_slot = tracker_slot[grant_tracker];
+    grant_last = tracker_last[grant_tracker] && grant_beat == tracker_last_beat[grant_tracker];
+    grant_bytes = grant_last ? tracker_bytes[grant_tracker] : 4'd15;
+    grant_entry = tracker_base[grant_tracker][ENTRY_BITS-1:0] + ENTRY_BITS'(grant_beat);
+  end
+
+  // Find the oldest beat still needed from each bank inside the window
+  // The beat granted in this cycle is left out, because its request bit is set only at the clock edge.
+  logic [BANKS-1:0]       need_next;
+  logic [BANKS-1:0][7:0]  need_cell_next;
+  logic [BANKS-1:0][4:0]  need_age_next;
+  tracker_t [BANKS-1:0]   need_tracker_next;
+  logic [BANKS-1:0][2:0]  need_beat_next;
+
+  always_comb begin
+    logic [2:0] beat;
+    position_t offset;
+    need_next = '0;
+    need_cell_next = '0;
+    need_age_next = '0;
+    need_tracker_next = '0;
+    need_beat_next = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = TRACKERS - 1; index >= 0; index--) begin
+        beat = 3'(bank) - tracker_start[index];
+        offset = tracker_base[index] + position_t'(beat) - head_position;
+        if (4'(index) < tracker_count && beat <= tracker_last_beat[index] && !tracker_requested[index][beat]
+            && !(grant_tracker_hit[index] && rd_grant[bank]) && offset < position_t'(ENTRIES)) begin
+          need_next[bank] = 1'b1;
+          need_cell_next[bank] = tracker_cell[index];
+          need_age_next[bank] = offset[4:0];
+          need_tracker_next[bank] = tracker_t'(index);
+          need_beat_next[bank] = beat;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_need <= '0;
+    end else begin
+      rd_need <= need_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_need_cell <= need_cell_next;
+    rd_need_age <= need_age_next;
+    offer_tracker <= need_tracker_next;
+    offer_beat <= need_beat_next;
+    granted_offer_tracker <= offer_tracker;
+    granted_offer_beat <= offer_beat;
+  end
+
+  // Retire the oldest cell once every beat of it is requested
+  logic retire;
+
+  always_comb begin
+    retire = tracker_count != 0 && tracker_requested[0] == 8'((9'd2 << tracker_last_beat[0]) - 9'd1);
+  end
+
+  // Take a descriptor answer
+  logic       push;
+  logic [2:0] push_beats_minus_one;
+  logic [3:0] push_index;
+
+  always_comb begin
+    push = dresp_valid && dresp_complete;
+    push_beats_minus_one = dresp_desc.last_beat;
+    push_index = tracker_count - 4'(retire);
+  end
+
+  // Shift the trackers down on a retire, and add the new cell on top
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < TRACKERS; index++) begin
+      if (retire && index + 1 < TRACKERS) begin
+        tracker_cell[index] <= tracker_cell[index + 1];
+        tracker_start[index] <= tracker_start[index + 1];
+        tracker_last_beat[index] <= tracker_last_beat[index + 1];
+        tracker_bytes[index] <= tracker_bytes[index + 1];
+        tracker_last[index] <= tracker_last[index + 1];
+        tracker_slot[index] <= tracker_slot[index + 1];
+        tracker_base[index] <= tracker_base[index + 1];
+        tracker_requested[index] <= requested_now[index + 1];
+      end else if (!retire) begin
+        tracker_requested[index] <= requested_now[index];
+      end
+      if (push && push_index == 4'(index)) begin
+        tracker_cell[index] <= dreq_cell;
+        tracker_start[index] <= dresp_desc.start_bank;
+        tracker_last_beat[index] <= dresp_desc.last_beat;
+        tracker_bytes[index] <= dresp_desc.last_bytes;
+        tracker_last[index] <= dresp_desc.last;
+        tracker_slot[index] <= frontier_slot;
+        tracker_base[index] <= tail_position;
+        tracker_requested[index] <= '0;
+      end
+    end
+  end
+
+  logic [3:0] tracker_count_next;
+  position_t  tail_position_next;
+
+  always_comb begin
+    tracker_count_next = tracker_count - 4'(retire) + 4'(push);
+    tail_position_next = tail_position;
+    if (push) begin
+      tail_position_next = tail_position + position_t'(push_beats_minus_one) + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tracker_count <= '0;
+      retired <= 1'b0;
+      retired_before <= 1'b0;
+      tail_position <= '0;
+    end else begin
+      tracker_count <= tracker_count_next;
+      retired <= retire;
+      retired_before <= retired;
+      tail_position <= tail_position_next;
+    end
+  end
+
+  // Hold packets from the scheduler
+  logic       take;
+  logic       slot_retire;
+  logic [2:0] slot_count_next;
+
+  always_comb begin
+    take = pkt_valid && pkt_take;
+    slot_retire = slot_valid[slot_head] && slot_done[slot_head];
+    slot_count_next = slot_count + 3'(take) - 3'(slot_retire);
+  end
+
+  // Follow the chain of cells, then the next packet held
+  // A packet taken into the slot that the chain has reached starts the chain in the same cycle.
+  slot_t      next_frontier_slot;
+  slot_t      frontier_slot_next;
+  logic       frontier_active_next;
+  logic [7:0] frontier_cell_next;
+
+  always_comb begin
+    next_frontier_slot = frontier_slot + 1'b1;
+    frontier_slot_next = frontier_slot;
+    frontier_active_next = frontier_active;
+    frontier_cell_next = frontier_cell;
+    if (push && !dresp_desc.last) begin
+      frontier_cell_next = dresp_desc.next_cell;
+    end else if (push) begin
+      frontier_slot_next = next_frontier_slot;
+      frontier_active_next = 1'b0;
+    end
+    if (!frontier_active_next && slot_valid[frontier_slot_next]) begin
+      frontier_active_next = 1'b1;
+      frontier_cell_next = slot_cell[frontier_slot_next];
+    end else if (!frontier_active_next && take && slot_tail == frontier_slot_next) begin
+      frontier_active_next = 1'b1;
+      frontier_cell_next = pkt_cell;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frontier_active <= 1'b0;
+      frontier_slot <= '0;
+    end else begin
+      frontier_active <= frontier_active_next;
+      frontier_slot <= frontier_slot_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frontier_cell <= frontier_cell_next;
+  end
+
+  // Ask for the next descriptor as an answer comes in, while fewer than a window and a cell of beats are known
+  logic      descriptor_room;
+  position_t known_ahead;
+
+  always_comb begin
+    known_ahead = tail_position_next - head_position;
+    descriptor_room = tracker_count_next < 4'(TRACKERS) && known_ahead < position_t'(ENTRIES + LOOKAHEAD);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dreq_valid <= 1'b0;
+    end else if (!dreq_valid || dresp_valid) begin
+      dreq_valid <= frontier_active_next && descriptor_room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!dreq_valid || dresp_valid) begin
+      dreq_cell <= frontier_cell_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_head <= '0;
+      slot_tail <= '0;
+      slot_count <= '0;
+      slot_valid <= '0;
+      pkt_take <= 1'b0;
+    end else begin
+      slot_count <= slot_count_next;
+      pkt_take <= slot_count_next < 3'(PACKETS_HELD);
+      if (take) begin
+        slot_valid[slot_tail] <= 1'b1;
+        slot_tail <= slot_tail + 1'b1;
+      end
+      if (slot_retire) begin
+        slot_valid[slot_head] <= 1'b0;
+        slot_head <= slot_head + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      slot_cell[slot_tail] <= pkt_cell;
+      slot_stream[slot_tail] <= pkt_stream;
+    end
+  end
+
+  // Count the beats of each packet as its descriptors and data come in
+  logic packet_finished;
+
+  assign packet_finished = rd_data_valid && slot_last_known[flight2_slot]
+                           && slot_arrived[flight2_slot] + 7'd1 == slot_beats[flight2_slot];
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < SLOTS; index++) begin
+      if (take && slot_tail == slot_t'(index)) begin
+        slot_beats[index] <= '0;
+        slot_arrived[index] <= '0;
+        slot_last_known[index] <= 1'b0;
+        slot_done[index] <= 1'b0;
+      end else begin
+        if (push && frontier_slot == slot_t'(index)) begin
+          slot_beats[index] <= slot_beats[index] + 7'(push_beats_minus_one) + 7'd1;
+          if (dresp_desc.last) begin
+            slot_last_known[index] <= 1'b1;
+          end
+        end
+        if (rd_data_valid && flight2_slot == slot_t'(index)) begin
+          slot_arrived[index] <= slot_arrived[index] + 7'd1;
+          if (packet_finished) begin
+            slot_done[index] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Report a packet once all its beats have left the banks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pkt_done_valid <= 1'b0;
+    end else begin
+      pkt_done_valid <= packet_finished;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pkt_done_cell <= slot_cell[flight2_slot];
+  end
+
+  // Carry the granted beat's place and flags alongside the bank read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight1_valid <= 1'b0;
+      flight2_valid <= 1'b0;
+    end else begin
+      flight1_valid <= grant_any;
+      flight2_valid <= flight1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight1_entry <= grant_entry;
+    flight1_slot <= grant_slot;
+    flight1_last <= grant_last;
+    flight1_bytes <= grant_bytes;
+    flight1_stream <= slot_stream[grant_slot];
+    flight2_entry <= flight1_entry;
+    flight2_slot <= flight1_slot;
+    flight2_last <= flight1_last;
+    flight2_bytes <= flight1_bytes;
+    flight2_stream <= flight1_stream;
+  end
+
+  // Clock the reorder buffer only when data arrives
+  // The enable comes from a flip-flop on the free-running clock, as the root gate needs it early.
+  logic entry_clock;
+
+  msf_clock_gate u_entry_clock_gate (
+    .clk         (clk),
+    .enable      (flight2_valid),
+    .test_enable (scan_en),
+    .gclk        (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (rd_data_valid && flight2_entry == ENTRY_BITS'(index)) begin
+        entry_data[index] <= rd_data;
+        entry_last[index] <= flight2_last;
+        entry_bytes[index] <= flight2_bytes;
+        entry_stream[index] <= flight2_stream;
+      end
+    end
+  end
+
+  // Move the head beat into the output register
+  logic                  fire;
+  logic                  load;
+  logic [ENTRY_BITS-1:0] head_entry;
+  logic [15:0]           head_keep;
+
+  always_comb begin
+    head_entry = head_position[ENTRY_BITS-1:0];
+    fire = m_tvalid && m_tready;
+    load = entry_valid[head_entry] && (!out_valid || fire);
+    for (int index = 0; index < 16; index++) begin
+      head_keep[index] = 4'(index) <= entry_bytes[head_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      head_position <= '0;
+    end else begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (load && head_entry == ENTRY_BITS'(index)) begin
+          entry_valid[index] <= 1'b0;
+        end
+        if (rd_data_valid && flight2_entry == ENTRY_BITS'(index)) begin
+          entry_valid[index] <= 1'b1;
+        end
+      end
+      if (load) begin
+        head_position <= head_position + 1'b1;
+      end
+    end
+  end
+
+  // Output register
+  // During a core reset it is loaded with the closing beat if a packet was left open.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= open_packet;
+      closing <= open_packet;
+      m_tdata <= '0;
+      m_tkeep <= '0;
+      m_tlast <= 1'b1;
+      m_tuser <= '0;
+    end else if (load) begin
+      out_valid <= 1'b1;
+      closing <= 1'b0;
+      m_tdata <= entry_data[head_entry];
+      m_tkeep <= head_keep;
+      m_tlast <= entry_last[head_entry];
+      m_tuser <= entry_stream[head_entry];
+    end else if (fire) begin
+      out_valid <= 1'b0;
+      closing <= 1'b0;
+    end
+  end
+
+  assign m_tvalid = out_valid & port_enable;
+
+  // Record an open packet across a core reset
+  // This flag has no reset by design, so a closing beat can also follow power-up.
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      open_packet <= !m_tlast;
+    end
+  end
+
+  // Count packets sent, but not the closing beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= fire && m_tlast && !closing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_stream <= m_tuser;
+  end
+
+endmodule
