@@ -22,7 +22,10 @@ run named in the last column. Bench runs are named by their ``+test=`` value.
      - serious
      - Writers on four adjacent banks, the other four matched to readers one
        cycle ahead, reorder entries freed beat by beat, the scheduler two
-       packets ahead, depth set by the read-side cycle model.
+       packets ahead, depth set by the read-side cycle model. The model
+       showed that the greedy match still lost slots (0.981 with two flows
+       onto two ports), so the allocator adds one augmenting move, and the
+       depth is four cells.
      - Run record "Read-side cycle model", bench run
        ``patterns``
    * - R2

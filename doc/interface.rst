@@ -300,8 +300,10 @@ it, each ingress discards beats up to and including the first TLAST, because
 the classifier may resume in the middle of a packet. An egress that was in the
 middle of a packet when the reset came sends one beat with TLAST high and
 TKEEP zero as soon as its port is ready again, so that the receiver never
-joins two packets. A receiver must discard a beat whose TKEEP is zero. Such a
-beat can also appear once after power-up. An APB access in progress waits,
+joins two packets. A receiver must discard a beat whose TKEEP is zero. The
+record of an open packet is kept through a core reset alone and cleared when
+both resets are low together, as at power-up, so no such beat follows a full
+reset. An APB access in progress waits,
 with PREADY low, until the core is out of reset, and then completes.
 
 An APB reset alone returns the slave to idle and leaves traffic running. The

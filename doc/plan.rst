@@ -72,7 +72,11 @@ bank, which costs at most seven cycles.
 The other four banks, (t + 4) to (t + 7), are read. One cycle ahead, the read
 allocator matches the four readers to those banks from the beats that each
 still needs, oldest beat first, with a priority between readers that rotates
-every cycle. It registers the match as one-hot selects, and each select is
+every cycle. A greedy match alone loses read slots when a reader's only
+requested bank goes to a reader that could have taken another one, so one
+augmenting move follows: the first reader left without a bank takes a bank
+from a reader that also wants a bank still free, and that reader moves to the
+free bank. It registers the match as one-hot selects, and each select is
 ANDed with its reader's valid before it is registered, so that an idle read
 multiplexer outputs constant zero. The bank is read in the next cycle, and the
 8:1 read multiplexer takes the data into the reader's reorder register in the

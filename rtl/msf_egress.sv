@@ -9,6 +9,7 @@ module msf_egress
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 port_enable,
+  input  logic                 open_clear,
   output logic [127:0]         m_tdata,
   output logic [15:0]          m_tkeep,
   output logic                 m_tlast,
@@ -535,9 +536,11 @@ module msf_egress
   assign m_tvalid = out_valid & port_enable;
 
   // Record an open packet across a core reset
-  // This flag has no reset by design, so a closing beat can also follow power-up.
+  // A core reset alone keeps this flag, and only a reset of both domains clears it.
   always_ff @(posedge clk) begin
-    if (fire) begin
+    if (open_clear) begin
+      open_packet <= 1'b0;
+    end else if (fire) begin
       open_packet <= !m_tlast;
     end
   end

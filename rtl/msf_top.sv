@@ -112,6 +112,20 @@ module msf_top
     .port_enable (apb_port_enable)
   );
 
+  // Full reset, both domains at once
+  logic apb_reset_seen_n;
+  logic full_reset;
+
+  msf_reset_sync u_apb_reset_core (
+    .clk         (clk),
+    .rst_in_n    (presetn),
+    .test_mode   (test_mode),
+    .rst_out_n   (apb_reset_seen_n),
+    .port_enable ()
+  );
+
+  assign full_reset = !rst_core_n && !apb_reset_seen_n;
+
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
@@ -444,6 +458,7 @@ module msf_top
       .rst_n          (rst_core_n),
       .scan_en        (scan_en),
       .port_enable    (core_port_enable),
+      .open_clear     (full_reset),
       .m_tdata        (m_tdata[port]),
       .m_tkeep        (m_tkeep[port]),
       .m_tlast        (m_tlast[port]),
