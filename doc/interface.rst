@@ -236,10 +236,22 @@ empty after a core reset. For a packet with sequence number S:
    reach the programmed RESYNC count, the packet is accepted and the entry
    restarts from it (E = S + 1, window holding only S).
 
-Rules 2 and 3 clear L. A sender that restarts its numbers backwards is
-therefore followed again after RESYNC packets, and a jump forward of less
-than 32,768 is followed at once. A RESYNC count of 0 turns resynchronization
-off. Requests from the four ports are decided one at a time in round-robin
+An accepted packet clears L. A duplicate leaves the entry as it was, L
+included, because the duplicates of a fast path would otherwise keep clearing
+the count that the slow path's late packets build up after a restart. A
+sender that restarts its numbers more than 32 below E is therefore followed
+again after RESYNC packets, and a jump forward of less than 32,768 from E is
+followed at once. A restart that lands within 32 below E is taken for
+duplicates until the sender passes E. A RESYNC count of 0 turns
+resynchronization off, and lowering it also acts on entries whose count has
+already passed the new value.
+
+The skew between the two paths must stay below the 32-packet window. The
+merge output of a flow follows acceptance order, which can differ from
+sequence order by up to that skew. Around a restart, before the entry has
+settled on the new numbering, a packet from the slow path can be taken for a
+new one or for a duplicate, because sequence numbers alone cannot tell an old
+packet from a jump. After that every packet is accepted once. Requests from the four ports are decided one at a time in round-robin
 order, and each decision sees every earlier one. When copies of one packet
 arrive on two ports in the same cycle, one is accepted and the other counted
 as a duplicate, and which port wins is free.
