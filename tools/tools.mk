@@ -1,0 +1,24 @@
+# Tool commands
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout
+LAYOUT_TOOL := laypnr
+LAYOUT_RUN = $(LAYOUT_TOOL) -exit
+LAYOUT_ROUTE_HOOK := $(CURDIR)/tools/route_hook.tcl
+
+# Equivalence
+EQUIV_TOOL := eqcheck
+EQUIV_RUN = tools/equiv.sh
+
+# Log checks
+LOG_CHECK = tools/check_log.sh
+
+# Versions, for the stamps
+TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1; $(EQUIV_TOOL) --version 2>&1 | head -1)
+
+# Synthesis summary lines
+SYNTH_SCRIPT_FILES := tools/synth.tcl
+SYNTH_SUMMARY = tools/synth_summary.sh
