@@ -1,0 +1,179 @@
+# Hackberry-MSF build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := msf_top
+BUILD := build/flow
+THREADS := 4
+
+include tools/tools.mk
+
+# Sources
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(wildcard rtl/*.sv)
+endif
+
+# Kit views, read in place at run time
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_128x64.lef
+cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+# LVT comes first, so it gives the flops and the clock buffers
+CELL_LIBS := $(call cell_libs,LVT) $(call cell_libs,SLVT)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_128x64.lib
+
+# Flow scripts
+FLOW_COMMON := flow/setup.tcl flow/timing.tcl constraints/func.sdc
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/power_grid.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/report.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/clock_trunk.tcl flow/report.tcl $(LAYOUT_ROUTE_HOOK)
+RULES := $(BUILD)/rules/msf_rules.tcl
+
+# Settings that the scripts read
+export PLATFORM_DIR
+export FLOW_BUILD := $(CURDIR)/$(BUILD)
+export FLOW_SCRIPTS := $(CURDIR)/flow
+export FLOW_THREADS := $(THREADS)
+export FLOW_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
+export FLOW_LIBS := $(CELL_LIBS) $(MACRO_LIBS)
+export FLOW_SDC := $(CURDIR)/constraints/func.sdc
+export FLOW_RULES := $(CURDIR)/$(RULES)
+export FLOW_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
+export FLOW_ROUTE_HOOK := $(LAYOUT_ROUTE_HOOK)
+
+.PHONY: all synth floorplan place cts route picture rules-report flow-checks equiv early \
+        check-floorplan check-floorplan-bad ci-flow clean-flow FORCE
+
+all: route
+
+# Stage stamps
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a stage
+# reruns on a change of content and never on a date alone. Each stamp hashes the one before it.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
+endef
+
+$(BUILD)/rules/stamp: FORCE
+	$(call stamp,flow/rules/write_rules.py $(TECH_LEF) $(TRACKS) $(CELL_LEFS))
+
+$(BUILD)/synth/stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT_FILES) constraints/func.sdc $(CELL_LIBS) $(MACRO_LIBS),$(TOOL_VERSIONS) $(RTL_FILES))
+
+$(BUILD)/floorplan/stamp: $(BUILD)/synth/stamp $(BUILD)/rules/stamp FORCE
+	$(call stamp,$(BUILD)/synth/stamp $(BUILD)/rules/stamp $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS))
+
+$(BUILD)/place/stamp: $(BUILD)/floorplan/stamp FORCE
+	$(call stamp,$(BUILD)/floorplan/stamp $(FLOW_COMMON) $(PLACE_SCRIPTS))
+
+$(BUILD)/cts/stamp: $(BUILD)/place/stamp FORCE
+	$(call stamp,$(BUILD)/place/stamp $(FLOW_COMMON) $(CTS_SCRIPTS))
+
+$(BUILD)/route/stamp: $(BUILD)/cts/stamp FORCE
+	$(call stamp,$(BUILD)/cts/stamp $(FLOW_COMMON) $(ROUTE_SCRIPTS))
+
+# Rules file from the installed kit
+$(RULES): $(BUILD)/rules/stamp
+	python3 flow/rules/write_rules.py --tech-lef $(TECH_LEF) --tracks $(TRACKS) \
+	  $(addprefix --cell-lef ,$(CELL_LEFS)) --output $@
+
+# Synthesis
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/stamp
+	@echo "synth: $(words $(RTL_FILES)) RTL files"
+	rm -rf $(BUILD)/synth/stages
+	SYNTH_OUT=$(CURDIR)/$(BUILD)/synth SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(CURDIR)/constraints/func.sdc \
+	SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" TECH_LEF=$(TECH_LEF) \
+	SYNTH_THREADS=$(THREADS) $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
+	cp constraints/func.sdc $(BUILD)/synth/$(DESIGN).sdc
+	$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log $(BUILD)/synth/$(DESIGN).v
+
+synth: $(BUILD)/synth/$(DESIGN).v
+
+# Layout stages, each saving its database
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/stamp | $(BUILD)/synth/$(DESIGN).v $(RULES)
+	$(LAYOUT_RUN) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || { tail -30 $(BUILD)/floorplan/floorplan.log; exit 1; }
+	grep -E '^(floorplan|pins|scan):' $(BUILD)/floorplan/floorplan.log
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/stamp | $(BUILD)/floorplan/$(DESIGN).odb
+	$(LAYOUT_RUN) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || { tail -30 $(BUILD)/place/place.log; exit 1; }
+	grep -E '^scan:' $(BUILD)/place/place.log
+	head -9 $(BUILD)/place/timing.rpt
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/stamp | $(BUILD)/place/$(DESIGN).odb
+	$(LAYOUT_RUN) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -30 $(BUILD)/cts/cts.log; exit 1; }
+	grep -E '^cts:' $(BUILD)/cts/cts.log
+	head -9 $(BUILD)/cts/timing.rpt
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/stamp | $(BUILD)/cts/$(DESIGN).odb
+	$(LAYOUT_RUN) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -30 $(BUILD)/route/route.log; exit 1; }
+	grep -E '^route:' $(BUILD)/route/route.log
+	head -9 $(BUILD)/route/timing.rpt
+
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+
+# Picture of the placed design
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
+	IMAGE_DEF=$(CURDIR)/$(BUILD)/place/$(DESIGN).def IMAGE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1 || { tail -20 $(BUILD)/place/image.log; exit 1; }
+	@echo "picture: $@"
+
+picture: $(BUILD)/place/$(DESIGN).png
+
+# Rules report on the latest database, placed or routed
+RULES_STAGE ?= place
+rules-report: $(BUILD)/$(RULES_STAGE)/$(DESIGN).odb $(RULES)
+	RULES_DB=$(CURDIR)/$< RULES_REPORT=$(CURDIR)/$(BUILD)/$(RULES_STAGE)/rules.rpt \
+	  $(LAYOUT_RUN) flow/rules/report_rules.tcl > $(BUILD)/$(RULES_STAGE)/rules.log 2>&1 || { cat $(BUILD)/$(RULES_STAGE)/rules.rpt; exit 1; }
+	cat $(BUILD)/$(RULES_STAGE)/rules.rpt
+
+# Constraint, macro and supply checks on the placed design, in both modes
+flow-checks: $(BUILD)/place/$(DESIGN).odb
+	for mode in func shift; do \
+	  CHECK_DB=$(CURDIR)/$< CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    $(LAYOUT_RUN) flow/checks.tcl > $(BUILD)/place/checks_$$mode.log 2>&1 || { tail -30 $(BUILD)/place/checks_$$mode.log; exit 1; }; \
+	  grep '^checks:' $(BUILD)/place/checks_$$mode.log; \
+	done
+	$(LOG_CHECK) $(BUILD)/synth/synth.log $(BUILD)/place/checks_func.log $(BUILD)/place/checks_shift.log $(BUILD)/floorplan/floorplan.log $(BUILD)/place/place.log
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(BUILD)/place/$(DESIGN).odb
+	EQUIV_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" EQUIV_THREADS=$(THREADS) \
+	  $(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/stages $(RTL_FILES)
+
+# Early sign-off on the placed DEF
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run signoff/msf.toml --early $(BUILD)/place/$(DESIGN).def -j $(THREADS)
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def \
+	  --placed $(BUILD)/place/$(DESIGN).def --chains $(BUILD)/place/scan_chains.txt --flow flow
+
+# The check must fail on a floorplan that breaks its targets
+check-floorplan-bad:
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/bad_floorplan.def \
+	  --placed tests/cases/bad_floorplan.def --chains tests/cases/bad_scan_chains.txt --flow flow; then \
+	  echo "check-floorplan-bad: FAIL, the bad floorplan passed"; exit 1; \
+	else echo "check-floorplan-bad: pass, the bad floorplan was refused"; fi
+
+# Continuous integration: synthesis through placement, then the checks
+ci-flow: place flow-checks check-floorplan check-floorplan-bad rules-report equiv early
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,32 @@
+# Placement
+
+source $::env(FLOW_SCRIPTS)/setup.tcl
+read_db $build/floorplan/msf_top.odb
+source $::env(FLOW_SCRIPTS)/timing.tcl
+source $::env(FLOW_RULES)
+set block [ord::get_db_block]
+
+# First global placement
+global_placement -timing_driven -density 0.65
+
+# Stitch the scan chains by location
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Second global placement with the chains
+global_placement -incremental -timing_driven -density 0.65
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+set stage place
+source $::env(FLOW_SCRIPTS)/report.tcl
+
+write_db $build/place/msf_top.odb
+write_def $build/place/msf_top.def
+write_verilog $build/place/msf_top.v

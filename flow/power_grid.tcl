@@ -1,0 +1,41 @@
+# Power grid
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Place straps between the reserved tracks
+# A via stack from M5 to M8 leaves a minimum-width piece on M6 and M7. Strap centres sit on the
+# middle track of each gap between reserved M6 and M7 tracks, and the stack is held on that track.
+set gap_pitch 0.256
+set gap_middle 0.144
+proc strap_offset {origin width} {
+  upvar gap_pitch gap_pitch gap_middle gap_middle
+  set first [expr {$gap_middle + ceil(($origin + $width / 2 + 1.0 - $gap_middle) / $gap_pitch) * $gap_pitch}]
+  return [format %.3f [expr {$first - $width / 2 - $origin}]]
+}
+
+# Core grid
+# M1 and M2 rails, M5 straps that also cross the banks' M4 supply pins, and an M8 and M9 mesh.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.392 -pitch 5.12 \
+  -offset [strap_offset $core_x0 0.12]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.472 -pitch 20.48 \
+  -offset [strap_offset $core_y0 1.6]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.472 -pitch 20.48 \
+  -offset [strap_offset $core_x0 1.6]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -ongrid {M6 M7} -min_width_layers {M6 M7}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid
+# The banks and the flow table join the core's M5 straps through their M4 pins.
+define_pdn_grid -name macros -macro -cells {fakeram.*} -halo [list $halo $halo] -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

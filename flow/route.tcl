@@ -1,0 +1,48 @@
+# Routing
+
+source $::env(FLOW_SCRIPTS)/setup.tcl
+read_db $build/cts/msf_top.odb
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/timing.tcl
+source $::env(FLOW_RULES)
+source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Keep the clock trunk on its layers
+# The hook, where the router has one, holds just the trunk nets to the trunk layers. Without it every
+# clock net is held there, which keeps the rule at the cost of routing resource.
+set trunk [clock_trunk_nets $block {clk pclk}]
+puts "route: [llength $trunk] clock trunk nets for [join $rules_trunk_layers -]"
+if {[info exists ::env(FLOW_ROUTE_HOOK)] && [file exists $::env(FLOW_ROUTE_HOOK)]} {
+  source $::env(FLOW_ROUTE_HOOK)
+} else {
+  set_routing_layers -signal M2-M7 -clock [join $rules_trunk_layers -]
+}
+
+# Take the reserved tracks out of the global router's capacity
+# The detailed router sees the blockages themselves, but the global router needs an adjustment.
+foreach entry $rules_reserved_tracks {
+  set_global_routing_layer_adjustment [lindex $entry 0] [expr {1.0 / $rules_reserved_every}]
+}
+
+# Route
+global_route -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $build/route/drc.rpt -droute_end_iter 64
+check_placement
+
+# Report
+set stage route
+estimate_parasitics -global_routing
+source $::env(FLOW_SCRIPTS)/report.tcl
+
+write_db $build/route/msf_top.odb
+write_def $build/route/msf_top.def
+write_verilog $build/route/msf_top.v
