@@ -24,6 +24,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Gate register enables
+# A gated row needs no hold multiplexer, which halves the cells of the tables and counters.
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
 set_thread_count $threads
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
 
