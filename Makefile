@@ -53,7 +53,7 @@ export FLOW_RULES := $(CURDIR)/$(RULES)
 export FLOW_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 export FLOW_ROUTE_HOOK := $(LAYOUT_ROUTE_HOOK)
 
-.PHONY: all synth floorplan place cts route picture rules-report flow-checks equiv early \
+.PHONY: all test model synth floorplan place cts route picture rules-report flow-checks equiv early \
         check-floorplan check-floorplan-bad ci-flow clean-flow FORCE
 
 all: route
@@ -177,3 +177,13 @@ ci-flow: place flow-checks check-floorplan check-floorplan-bad rules-report equi
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Testbench, design and lock checks of the sign-off, as CI runs them
+SIGNOFF_FUNCTION := lock,design,bench
+test:
+	signoff run signoff/msf.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/test -j $(THREADS)
+
+# Protocol and read-side models, outside CI
+model:
+	model/murphi/run.sh
+	python3 model/readside.py

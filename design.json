@@ -57,13 +57,26 @@
     "top": "msf_tb",
     "files": [
       "model/msf_ref_pkg.sv",
+      "tb/msf_tb_pkg.sv",
+      "tb/msf_tb_source.sv",
+      "tb/msf_tb_sink.sv",
       "tb/msf_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=patterns",
+      "+test=multicast",
+      "+test=merge",
+      "+test=switching",
+      "+test=errors",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",
@@ -76,7 +89,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
     ]
   },
   "goal": {
