@@ -62,7 +62,6 @@ module msf_switch
   localparam logic [1:0] SEQUENCER_APPLY = 2'd2;
 
   localparam int RELEASE_DEPTH = 4;
-  localparam int GROUPS = 8;
   localparam int FLOW_BITS = (NUM_FLOWS > 64) ? 7 : ((NUM_FLOWS > 32) ? 6 : 5);
 
   logic table_clk;
@@ -83,45 +82,14 @@ module msf_switch
   logic [STREAMS-1:0]      stream_ready;
   logic [STREAMS-1:0]      stream_commit;
 
-  // Pipeline registers: select, read and commit stages
-  logic                    select_valid;
-  logic [1:0]              select_op;
-  logic [7:0]              select_cell;
-  logic [5:0]              select_stream;
-  logic [6:0]              select_flow;
-  logic [3:0]              select_cells;
-  logic                    select_rai;
-
-  logic                    read_valid;
-  logic [1:0]              read_op;
-  logic [7:0]              read_cell;
-  logic [5:0]              read_stream;
-  logic [6:0]              read_flow;
-  logic [3:0]              read_cells;
-  logic                    read_rai;
-  logic [STREAMS-1:0]      read_bound;
-  logic [STREAMS-1:0]      read_pending;
-  logic [GROUPS-1:0][3:0]  read_group;
-  logic [7:0]              read_last;
-  logic                    read_last_valid;
-  logic                    read_drop;
-
-  logic                    commit_valid;
-  logic [1:0]              commit_op;
-  logic [7:0]              commit_cell;
-  logic [5:0]              commit_stream;
-  logic [6:0]              commit_flow;
-  logic [3:0]              commit_cells;
-  logic                    commit_rai;
-  logic [STREAMS-1:0]      commit_bound;
-  logic [STREAMS-1:0]      commit_pending;
-  logic [6:0]              commit_count;
-  logic [7:0]              commit_last;
-  logic                    commit_last_valid;
-  logic                    commit_drop;
-  logic [6:0]              commit_ref;
-  logic [7:0]              commit_link;
-  logic                    commit_link_rai;
+  // Operation stage
+  logic                    op_valid;
+  logic [1:0]              op_kind;
+  logic [7:0]              op_cell;
+  logic [5:0]              op_stream;
+  logic [6:0]              op_flow;
+  logic [3:0]              op_cells;
+  logic                    op_rai;
 
   // Packet table, indexed by first cell, and flow table
   logic [6:0]              ref_count [CELLS];
@@ -167,9 +135,7 @@ module msf_switch
   logic                    accept_commit;
   logic                    take_commit;
 
-  assign accept_commit = commit_valid & (commit_op == OP_ACCEPT) & !commit_drop;
-  assign take_commit = commit_valid & (commit_op == OP_TAKE);
-  assign sequencer_apply = (sequencer_state == SEQUENCER_APPLY);
+    assign sequencer_apply = (sequencer_state == SEQUENCER_APPLY);
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
     logic selected;
@@ -185,12 +151,12 @@ module msf_switch
       .apply_abort    (selected & (sequencer_action == ACTION_ABORT)),
       .apply_enable   (sequencer_enable),
       .apply_flow     (sequencer_flow),
-      .accept_bound   (accept_commit & commit_bound[stream]),
-      .accept_pending (accept_commit & commit_pending[stream]),
-      .accept_cell    (commit_cell),
-      .accept_rai     (commit_rai),
-      .accept_cells   (commit_cells),
-      .take           (take_commit & (commit_stream == 6'(stream))),
+      .accept_bound   (accept_commit & match_bound[stream]),
+      .accept_pending (accept_commit & match_pending[stream]),
+      .accept_cell    (op_cell),
+      .accept_rai     (op_rai),
+      .accept_cells   (op_cells),
+      .take           (take_commit & (op_stream == 6'(stream))),
       .take_next      (commit_link),
       .take_next_rai  (commit_link_rai),
       .wait_time      (wait_time),
@@ -214,15 +180,16 @@ module msf_switch
   end
 
   // Table clock gate
-  // The tables change only in the commit stage, in a sequencer action and
-  // while a stream waits, and each of those is known a cycle ahead.
+  // The tables change only in the operation stage, in a sequencer action
+  // and while a stream waits, and each of those is known a cycle ahead.
   logic table_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_enable <= 1'b1;
     end else begin
-      table_enable <= read_valid | commit_valid | (sequencer_state != SEQUENCER_IDLE) | any_waiting;
+      table_enable <= accept_transfer | select_take | select_done | walk_issue | op_valid
+                      | (sequencer_state != SEQUENCER_IDLE) | any_waiting;
     end
   end
 
@@ -292,7 +259,7 @@ module msf_switch
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (release_push),
-    .push_data (commit_cell),
+    .push_data (op_cell),
     .pop       (rel_ready),
     .valid     (rel_valid),
     .data      (rel_cell),
@@ -383,7 +350,7 @@ module msf_switch
 
   assign walk_a_pop = !walk_active & walk_a_valid;
   assign walk_b_pop = !walk_active & !walk_a_valid & walk_b_valid;
-  assign drop_commit = commit_valid & (commit_op == OP_DROP);
+  assign drop_commit = op_valid & (op_kind == OP_DROP);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -418,7 +385,6 @@ module msf_switch
   // An accepted packet always goes first. Done and drop operations go in
   // only while the release queue has room for every release in flight.
   logic             accept_transfer;
-  logic [2:0]       release_inflight;
   logic             release_room;
   logic [1:0]       take_pointer;
   logic [1:0]       done_pointer;
@@ -432,8 +398,7 @@ module msf_switch
   assign accept_transfer = acc_valid & acc_ready;
 
   always_comb begin
-    release_inflight = 3'(select_valid & select_op[1]) + 3'(read_valid & read_op[1]) + 3'(commit_valid & commit_op[1]);
-    release_room = (release_count + release_inflight) < 3'(RELEASE_DEPTH);
+    release_room = (release_count + 3'(op_valid & op_kind[1])) < 3'(RELEASE_DEPTH);
     take_pick_valid = 1'b0;
     take_pick = '0;
     done_pick_valid = 1'b0;
@@ -464,11 +429,11 @@ module msf_switch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_valid <= 1'b0;
+      op_valid <= 1'b0;
       take_pointer <= '0;
       done_pointer <= '0;
     end else begin
-      select_valid <= accept_transfer | select_take | select_done | walk_issue;
+      op_valid <= accept_transfer | select_take | select_done | walk_issue;
       if (select_take) begin
         take_pointer <= take_pick + 2'd1;
       end
@@ -479,144 +444,90 @@ module msf_switch
   end
 
   always_ff @(posedge clk) begin
-    select_flow <= acc_flow;
-    select_cells <= acc_cells;
-    select_rai <= acc_rai;
-    select_stream <= {take_pick, take_queue_data[take_pick][11:8]};
+    op_flow <= acc_flow;
+    op_cells <= acc_cells;
+    op_rai <= acc_rai;
+    op_stream <= {take_pick, take_queue_data[take_pick][11:8]};
     if (accept_transfer) begin
-      select_op <= OP_ACCEPT;
-      select_cell <= acc_cell;
+      op_kind <= OP_ACCEPT;
+      op_cell <= acc_cell;
     end else if (select_take) begin
-      select_op <= OP_TAKE;
-      select_cell <= take_queue_data[take_pick][7:0];
+      op_kind <= OP_TAKE;
+      op_cell <= take_queue_data[take_pick][7:0];
     end else if (select_done) begin
-      select_op <= OP_DONE;
-      select_cell <= done_queue_cell[done_pick];
+      op_kind <= OP_DONE;
+      op_cell <= done_queue_cell[done_pick];
     end else begin
-      select_op <= OP_DROP;
-      select_cell <= walk_cell;
+      op_kind <= OP_DROP;
+      op_cell <= walk_cell;
     end
   end
 
-  // Select stage: match the streams and find the flow's last packet
-  logic [STREAMS-1:0]     match_bound;
-  logic [STREAMS-1:0]     match_pending;
-  logic [GROUPS-1:0][3:0] group_sum;
-  logic                   select_accept;
-  logic                   flow_in_range;
+  // Operation stage
+  // Every operation reads and writes the tables in its one cycle, so the
+  // next operation sees all of its writes and nothing is forwarded. This
+  // also closes the race between a packet's link and the last decrement of
+  // the packet before it.
+  logic               op_accept;
+  logic [STREAMS-1:0] match_bound;
+  logic [STREAMS-1:0] match_pending;
+  logic [STREAMS-1:0] match_any;
+  logic               flow_in_range;
+  logic [6:0]         commit_count;
+  logic               commit_drop;
+  logic [7:0]         commit_last;
+  logic               commit_last_valid;
+  logic [6:0]         commit_ref;
+  logic [7:0]         commit_link;
+  logic               commit_link_rai;
+  logic               commit_decrement;
+  logic               commit_link_write;
 
-  assign select_accept = select_valid & (select_op == OP_ACCEPT);
-  assign flow_in_range = (select_flow < 7'(NUM_FLOWS));
+  assign op_accept = op_valid & (op_kind == OP_ACCEPT);
+  assign flow_in_range = (op_flow < 7'(NUM_FLOWS));
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      match_bound[stream] = select_accept & stream_enable[stream] & (stream_flow[stream] == select_flow);
-      match_pending[stream] = select_accept & stream_enable[stream] & stream_pending[stream]
-                           & (stream_target[stream] == select_flow) & (stream_holding[stream] | select_rai);
+      match_bound[stream] = stream_enable[stream] & (stream_flow[stream] == op_flow);
+      match_pending[stream] = stream_enable[stream] & stream_pending[stream]
+                           & (stream_target[stream] == op_flow) & (stream_holding[stream] | op_rai);
     end
-    for (int group = 0; group < GROUPS; group++) begin
-      group_sum[group] = '0;
-      for (int index = 0; index < 8; index++) begin
-        group_sum[group] = group_sum[group] + 4'(match_bound[group * 8 + index] | match_pending[group * 8 + index]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= select_valid;
+    match_any = match_bound | match_pending;
+    commit_count = '0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      commit_count = commit_count + 7'(match_any[stream]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_op <= select_op;
-    read_cell <= select_cell;
-    read_stream <= select_stream;
-    read_flow <= select_flow;
-    read_cells <= select_cells;
-    read_rai <= select_rai;
-    read_bound <= match_bound;
-    read_pending <= match_pending;
-    read_group <= group_sum;
-    read_drop <= !(|(match_bound | match_pending));
-    read_last <= flow_last[select_flow[FLOW_BITS-1:0]];
-    read_last_valid <= flow_in_range & flow_valid[select_flow[FLOW_BITS-1:0]];
-  end
+  // The flow's last packet is live while its count is above zero, which
+  // flow_valid tracks, so no count is read for an accept.
+  assign commit_drop = !(|match_any);
+  assign commit_last = flow_last[op_flow[FLOW_BITS-1:0]];
+  assign commit_last_valid = flow_in_range & flow_valid[op_flow[FLOW_BITS-1:0]];
+  assign commit_ref = ref_count[op_cell];
+  assign commit_link = link[op_cell];
+  assign commit_link_rai = link_rai[op_cell];
 
-  // Read stage: packet table read with the commit stage's writes forwarded
-  logic [7:0] table_address;
-  logic [6:0] table_ref;
-  logic [7:0] table_link;
-  logic       table_link_rai;
-  logic [6:0] count_sum;
-  logic       commit_decrement;
-  logic       commit_link_write;
+  assign accept_commit = op_accept & !commit_drop;
+  assign take_commit = op_valid & (op_kind == OP_TAKE);
+  assign commit_decrement = op_valid & op_kind[1];
+  assign commit_link_write = accept_commit & commit_last_valid;
+  assign release_push = commit_decrement & (commit_ref == 7'd1);
 
-  assign commit_decrement = commit_valid & commit_op[1];
-  assign commit_link_write = accept_commit & commit_last_valid & (commit_ref != 7'd0);
-
-  always_comb begin
-    table_address = (read_op == OP_ACCEPT) ? read_last : read_cell;
-    table_ref = ref_count[table_address];
-    table_link = link[table_address];
-    table_link_rai = link_rai[table_address];
-    if (commit_decrement && commit_cell == table_address) begin
-      table_ref = commit_ref - 7'd1;
-    end
-    if (commit_link_write && commit_last == table_address) begin
-      table_link = commit_cell;
-      table_link_rai = commit_rai;
-    end
-    count_sum = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      count_sum = count_sum + 7'(read_group[group]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit_valid <= 1'b0;
-    end else begin
-      commit_valid <= read_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    commit_op <= read_op;
-    commit_cell <= read_cell;
-    commit_stream <= read_stream;
-    commit_flow <= read_flow;
-    commit_cells <= read_cells;
-    commit_rai <= read_rai;
-    commit_bound <= read_bound;
-    commit_pending <= read_pending;
-    commit_count <= count_sum;
-    commit_last <= read_last;
-    commit_last_valid <= read_last_valid;
-    commit_drop <= read_drop;
-    commit_ref <= table_ref;
-    commit_link <= table_link;
-    commit_link_rai <= table_link_rai;
-  end
-
-  // Commit stage
+  // Table writes
   // A packet is linked behind the flow's last packet only while some stream
   // still holds that packet. Otherwise its cell may already be free and in
   // use by another flow, and the new packet reaches the streams as a head.
-  assign release_push = commit_decrement & (commit_ref == 7'd1);
-
   always_ff @(posedge table_clk) begin
     if (accept_commit) begin
-      ref_count[commit_cell] <= commit_count;
+      ref_count[op_cell] <= commit_count;
     end
     if (commit_decrement) begin
-      ref_count[commit_cell] <= commit_ref - 7'd1;
+      ref_count[op_cell] <= commit_ref - 7'd1;
     end
     if (commit_link_write) begin
-      link[commit_last] <= commit_cell;
-      link_rai[commit_last] <= commit_rai;
+      link[commit_last] <= op_cell;
+      link_rai[commit_last] <= op_rai;
     end
   end
 
@@ -625,19 +536,19 @@ module msf_switch
       flow_valid <= '0;
     end else begin
       for (int flow = 0; flow < NUM_FLOWS; flow++) begin
-        if (release_push && flow_last[flow] == commit_cell) begin
+        if (release_push && flow_last[flow] == op_cell) begin
           flow_valid[flow] <= 1'b0;
         end
       end
-      if (accept_commit && commit_flow < 7'(NUM_FLOWS)) begin
-        flow_valid[commit_flow[FLOW_BITS-1:0]] <= 1'b1;
+      if (accept_commit && flow_in_range) begin
+        flow_valid[op_flow[FLOW_BITS-1:0]] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge table_clk) begin
-    if (accept_commit && commit_flow < 7'(NUM_FLOWS)) begin
-      flow_last[commit_flow[FLOW_BITS-1:0]] <= commit_cell;
+    if (accept_commit && flow_in_range) begin
+      flow_last[op_flow[FLOW_BITS-1:0]] <= op_cell;
     end
   end
 
@@ -646,7 +557,7 @@ module msf_switch
     if (!rst_n) begin
       accr_valid <= 1'b0;
     end else begin
-      accr_valid <= commit_valid & (commit_op == OP_ACCEPT);
+      accr_valid <= op_accept;
     end
   end
 
@@ -654,14 +565,12 @@ module msf_switch
     accr_drop <= commit_drop;
   end
 
-  // Accept at most one packet in three cycles, and none while the sequencer
-  // changes a stream, so the select stage always sees the previous packet's
-  // commit.
+  // Accept one packet a cycle, and none while the sequencer changes a stream
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acc_ready <= 1'b0;
     end else begin
-      acc_ready <= !accept_transfer & !select_accept & (sequencer_state_next == SEQUENCER_IDLE);
+      acc_ready <= (sequencer_state_next == SEQUENCER_IDLE);
     end
   end
 
@@ -703,7 +612,7 @@ module msf_switch
         end
       end
       if (take_commit) begin
-        busy[commit_stream] <= 1'b0;
+        busy[op_stream] <= 1'b0;
       end
     end
   end
@@ -739,8 +648,7 @@ module msf_switch
                      & (abort_any | commit_any | config_valid);
   assign config_pop = sequencer_start & !abort_any & !commit_any;
   assign sequencer_port = sequencer_stream[5:4];
-  assign sequencer_quiet = !acc_ready & !select_accept & !(read_valid & (read_op == OP_ACCEPT))
-                     & !(commit_valid & (commit_op == OP_ACCEPT)) & !busy[sequencer_stream]
+  assign sequencer_quiet = !acc_ready & !op_accept & !busy[sequencer_stream]
                      & !(pkt_valid[sequencer_port] & (pkt_stream[sequencer_port] == sequencer_stream[3:0]));
 
   always_comb begin
