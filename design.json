@@ -13,6 +13,7 @@
     "rtl/msf_merge_decide.sv",
     "rtl/msf_merge_writeback.sv",
     "rtl/msf_merge.sv",
+    "rtl/msf_buffer_alloc.sv",
     "rtl/msf_buffer.sv",
     "rtl/msf_cell_mgr_queue.sv",
     "rtl/msf_cell_mgr_alloc.sv",

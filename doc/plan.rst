@@ -307,7 +307,10 @@ Descriptor reads
 ~~~~~~~~~~~~~~~~
 
 Egress port p asks for the descriptor of ``dreq_cell[p]`` by holding
-``dreq_valid[p]`` high until ``dresp_valid[p]`` pulses. The answer carries the
+``dreq_valid[p]`` high until ``dresp_valid[p]`` pulses. To save a cycle on
+the first cell of a packet, ``dreq_valid`` and ``dreq_cell`` may follow
+``pkt_valid`` and ``pkt_cell`` through logic rather than come from a
+flip-flop. The answer carries the
 descriptor and its complete flag. The four ports share one read port in
 turn, so an answer comes within five cycles. A port that gets an incomplete
 descriptor asks again later.

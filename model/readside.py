@@ -32,6 +32,9 @@ LOOKAHEAD = 8
 DEPTHS = (1, 2, 3, 4)
 POLICIES = ("rotate", "augment")
 
+# Cycles from the needs that the egress ports register to the registered grant
+ALLOCATOR_CYCLES = 1
+
 
 class Cell:
     __slots__ = ("index", "start", "beats", "ready", "next", "last")
@@ -389,8 +392,10 @@ def maximum(order, banks, requests):
 
 
 class Model:
-    def __init__(self, depth, pattern, policy):
+    def __init__(self, depth, pattern, policy, stages=ALLOCATOR_CYCLES):
         self.policy = policy
+        self.stages = stages
+        self.need_delay = [collections.deque() for _ in range(PORTS)]
         self.manager = CellManager(pattern.pool)
         self.flow_map = pattern.flow_map
         self.writers = [Writer(port, pattern.traffic(port)) for port in range(PORTS)]
@@ -398,7 +403,7 @@ class Model:
         self.accepts = []
         self.offered = [0] * PORTS
         self.measuring = False
-        self.last_grant_bank = [None] * PORTS
+        self.granted_banks = [collections.deque([None] * stages, maxlen=stages) for _ in range(PORTS)]
         self.reads = 0
 
     def done(self, cycle, packet):
@@ -408,13 +413,16 @@ class Model:
 
     def allocate(self, cycle):
         # Requests for the four banks read in the next cycle
+        # Needs reach a later allocator stage a cycle old, and banks granted since they were made are left out.
         slot = (cycle + 1) % BANKS
         banks = [(slot + 4 + offset) % BANKS for offset in range(4)]
         requests = {}
         for reader in range(PORTS):
-            need = self.egress[reader].need
+            history = self.need_delay[reader]
+            history.append(self.egress[reader].need)
+            need = history.popleft() if len(history) >= self.stages else [None] * BANKS
             requests[reader] = {bank: need[bank] for bank in banks
-                                if need[bank] is not None and bank != self.last_grant_bank[reader]}
+                                if need[bank] is not None and bank not in self.granted_banks[reader]}
 
         # Match readers to banks with a rotating priority
         order = [(cycle + step) % PORTS for step in range(PORTS)]
@@ -462,10 +470,10 @@ class Model:
             egress.need = needs[port]
             if grants[port] is None:
                 egress.grant = None
-                self.last_grant_bank[port] = None
+                self.granted_banks[port].append(None)
             else:
                 egress.grant = grants[port][1]
-                self.last_grant_bank[port] = grants[port][0]
+                self.granted_banks[port].append(grants[port][0])
                 if self.measuring:
                     self.reads += 1
 
@@ -577,13 +585,13 @@ def target(offered, bound):
 
 
 def run_job(job):
-    policy, name, depth, beats, warmup, window = job
+    policy, name, depth, beats, warmup, window, stages = job
     start = time.time()
     if name in PATTERNS:
         pattern = PATTERNS[name][1]()
     else:
         pattern = SWEEPS[name][1](beats)
-    result = Model(depth, pattern, policy).run(warmup, window)
+    result = Model(depth, pattern, policy, stages).run(warmup, window)
     offered = pattern.nominal or result["offered"]
     result["targets"] = [target(load, pattern.bound) for load in offered]
     result["required"] = pattern.required
@@ -608,6 +616,7 @@ def main():
     parser.add_argument("--sweep-policies", default="augment")
     parser.add_argument("--tolerance", type=float, default=0.002)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--stages", type=int, default=ALLOCATOR_CYCLES, help="allocator cycles, 1 or 2")
     arguments = parser.parse_args()
     policies = arguments.policies.split(",")
     depths = [int(value) for value in arguments.depths.split(",")]
@@ -618,15 +627,16 @@ def main():
         for name in names:
             for depth in depths:
                 if name in PATTERNS:
-                    jobs.append((policy, name, depth, None, arguments.warmup, arguments.window))
+                    jobs.append((policy, name, depth, None, arguments.warmup, arguments.window, arguments.stages))
                 elif policy in arguments.sweep_policies.split(","):
                     for beats in range(16, 95):
-                        jobs.append((policy, name, depth, beats, arguments.sweep_warmup, arguments.sweep_window))
+                        jobs.append((policy, name, depth, beats, arguments.sweep_warmup, arguments.sweep_window,
+                                     arguments.stages))
     results = {}
     print(f"running {len(jobs)} runs on {arguments.jobs} processes", flush=True)
     with multiprocessing.Pool(arguments.jobs) as pool:
         for job, result in pool.imap(run_job, jobs):
-            policy, name, depth, beats, _, _ = job
+            policy, name, depth, beats, _, _, _ = job
             key = (policy, name, depth)
             margin = min(rate - goal for rate, goal in zip(result["rates"], result["targets"]))
             if key not in results or margin < results[key][0]:

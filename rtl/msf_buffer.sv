@@ -17,65 +17,19 @@ module msf_buffer
   output logic [PORTS-1:0][127:0]          rd_data
 );
 
-  localparam int READ_BANKS = 4;
+  // Slot counter, with its one-hot copies for the crossbars and the allocator
+  logic [BANKS-1:0] slot_onehot;
+  logic [PORTS-1:0] first_onehot;
 
-  // Lowest set bit of a read-bank vector
-  function automatic logic [READ_BANKS-1:0] lowest(input logic [READ_BANKS-1:0] value);
-    return value & (~value + 1'b1);
-  endfunction
-
-  // Match the ports to the read banks for one fixed port order
-  function automatic logic [PORTS-1:0][READ_BANKS-1:0] match_ports(
-    input logic [1:0]                                    first,
-    input logic [PORTS-1:0][READ_BANKS-1:0]              request,
-    input logic [PORTS-1:0][READ_BANKS-1:0][READ_BANKS-1:0] older
-  );
-    logic [PORTS-1:0][READ_BANKS-1:0] match;
-    logic [READ_BANKS-1:0]            free;
-    logic [READ_BANKS-1:0]            open;
-    logic [1:0]                       port;
-    logic                             moved;
-
-    match = '0;
-    free = '1;
-
-    // Give each port in turn its oldest beat among the banks still free
-    for (int step = 0; step < PORTS; step++) begin
-      port = first + 2'(step);
-      open = request[port] & free;
-      for (int bank = 0; bank < READ_BANKS; bank++) begin
-        if (open[bank] && (older[port][bank] | ~open) == '1) begin
-          match[port][bank] = 1'b1;
-        end
-      end
-      free = free & ~match[port];
-    end
-
-    // Move one holder to a free bank so that a port left without one gets the holder's bank
-    moved = 1'b0;
-    for (int step = 0; step < PORTS; step++) begin
-      port = first + 2'(step);
-      for (int bank = 0; bank < READ_BANKS; bank++) begin
-        for (int holder = 0; holder < PORTS; holder++) begin
-          if (!moved && match[port] == '0 && request[port][bank] && match[holder][bank]
-              && (request[holder] & free) != '0) begin
-            moved = 1'b1;
-            match[holder] = lowest(request[holder] & free);
-            match[port] = READ_BANKS'(1) << bank;
-          end
-        end
-      end
-    end
-
-    return match;
-  endfunction
-
-  // Slot counter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot <= '0;
+      slot_onehot <= BANKS'(1);
+      first_onehot <= PORTS'(1);
     end else begin
       slot <= slot + 3'd1;
+      slot_onehot <= {slot_onehot[BANKS-2:0], slot_onehot[BANKS-1]};
+      first_onehot <= {first_onehot[PORTS-2:0], first_onehot[PORTS-1]};
     end
   end
 
@@ -88,7 +42,7 @@ module msf_buffer
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int writer = 0; writer < PORTS; writer++) begin
-        write_select[bank][writer] = wr_valid[writer] && slot == 3'(bank - writer);
+        write_select[bank][writer] = wr_valid[writer] && slot_onehot[(bank + BANKS - writer) % BANKS];
       end
     end
   end
@@ -106,99 +60,31 @@ module msf_buffer
     end
   end
 
-  // Banks read in the next cycle, the first of them closing soonest
-  logic [READ_BANKS-1:0][2:0] read_bank;
+  // Read allocator
+  logic [BANKS-1:0]      read_enable;
+  logic [BANKS-1:0][7:0] read_cell;
 
-  always_comb begin
-    for (int index = 0; index < READ_BANKS; index++) begin
-      read_bank[index] = slot + 3'(5 + index);
-    end
-  end
+  msf_buffer_alloc u_alloc (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .slot_onehot  (slot_onehot),
+    .first_onehot (first_onehot),
+    .rd_need      (rd_need),
+    .rd_need_cell (rd_need_cell),
+    .rd_need_age  (rd_need_age),
+    .rd_grant     (rd_grant),
+    .read_enable  (read_enable),
+    .read_cell    (read_cell)
+  );
 
-  // Requests and ages by read bank
-  // A port's need for the bank granted to it last cycle still shows that beat, so it is ignored.
-  logic [PORTS-1:0][READ_BANKS-1:0]                  request;
-  logic [PORTS-1:0][READ_BANKS-1:0][4:0]             age;
-  logic [PORTS-1:0][READ_BANKS-1:0][READ_BANKS-1:0]  older;
-
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      for (int index = 0; index < READ_BANKS; index++) begin
-        request[port][index] = rd_need[port][read_bank[index]] & ~rd_grant[port][read_bank[index]];
-        age[port][index] = rd_need_age[port][read_bank[index]];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      for (int index = 0; index < READ_BANKS; index++) begin
-        for (int other = 0; other < READ_BANKS; other++) begin
-          if (other == index) begin
-            older[port][index][other] = 1'b1;
-          end else if (other > index) begin
-            older[port][index][other] = age[port][index] <= age[port][other];
-          end else begin
-            older[port][index][other] = age[port][index] < age[port][other];
-          end
-        end
-      end
-    end
-  end
-
-  // Match for every port order and keep the one whose first port the slot names
-  logic [PORTS-1:0][PORTS-1:0][READ_BANKS-1:0] match_by_order;
-  logic [PORTS-1:0][READ_BANKS-1:0]            match;
-
-  always_comb begin
-    for (int first = 0; first < PORTS; first++) begin
-      match_by_order[first] = match_ports(2'(first), request, older);
-    end
-  end
-
-  assign match = match_by_order[slot[1:0]];
-
-  // Grants, addresses and enables by bank
-  logic [PORTS-1:0][BANKS-1:0] grant_next;
-  logic [BANKS-1:0]            read_enable_next;
-  logic [BANKS-1:0][7:0]       read_cell_next;
-
-  always_comb begin
-    grant_next = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      for (int index = 0; index < READ_BANKS; index++) begin
-        grant_next[port][read_bank[index]] = grant_next[port][read_bank[index]] | match[port][index];
-      end
-    end
-  end
-
-  always_comb begin
-    read_enable_next = '0;
-    read_cell_next = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int port = 0; port < PORTS; port++) begin
-        read_enable_next[bank] = read_enable_next[bank] | grant_next[port][bank];
-        read_cell_next[bank] = read_cell_next[bank] | (rd_need_cell[port][bank] & {8{grant_next[port][bank]}});
-      end
-    end
-  end
-
-  // Register the match, then the selects that line up with the banks' data
-  logic [BANKS-1:0]            read_enable;
-  logic [BANKS-1:0][7:0]       read_cell;
+  // Delay the grants to line up with the banks' data
   logic [PORTS-1:0][BANKS-1:0] read_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_grant <= '0;
-      read_enable <= '0;
-      read_cell <= '0;
       read_select <= '0;
       rd_data_valid <= '0;
     end else begin
-      rd_grant <= grant_next;
-      read_enable <= read_enable_next;
-      read_cell <= read_cell_next;
       read_select <= rd_grant;
       for (int port = 0; port < PORTS; port++) begin
         rd_data_valid[port] <= |read_select[port];

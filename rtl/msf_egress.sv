@@ -164,8 +164,27 @@ module msf_egress
     grant_entry = tracker_base[grant_tracker][ENTRY_BITS-1:0] + ENTRY_BITS'(grant_beat);
   end
 
+  // Retire the oldest cell once every beat of it is requested
+  logic retire;
+
+  always_comb begin
+    retire = tracker_count != 0 && tracker_requested[0] == 8'((9'd2 << tracker_last_beat[0]) - 9'd1);
+  end
+
+  // Take a descriptor answer
+  logic       push;
+  logic [2:0] push_beats_minus_one;
+  logic [3:0] push_index;
+
+  always_comb begin
+    push = dresp_valid && dresp_complete;
+    push_beats_minus_one = dresp_desc.last_beat;
+    push_index = tracker_count - 4'(retire);
+  end
+
   // Find the oldest beat still needed from each bank inside the window
   // The beat granted in this cycle is left out, because its request bit is set only at the clock edge.
+  // A descriptor answered in this cycle is offered at once as the youngest cell, under the index that it takes.
   logic [BANKS-1:0]       need_next;
   logic [BANKS-1:0][7:0]  need_cell_next;
   logic [BANKS-1:0][4:0]  need_age_next;
@@ -193,6 +212,15 @@ module msf_egress
           need_beat_next[bank] = beat;
         end
       end
+      beat = 3'(bank) - dresp_desc.start_bank;
+      offset = tail_position + position_t'(beat) - head_position;
+      if (!need_next[bank] && push && beat <= dresp_desc.last_beat && offset < position_t'(ENTRIES)) begin
+        need_next[bank] = 1'b1;
+        need_cell_next[bank] = request_cell;
+        need_age_next[bank] = offset[4:0];
+        need_tracker_next[bank] = tracker_count[TRACKER_BITS-1:0];
+        need_beat_next[bank] = beat;
+      end
     end
   end
 
@@ -213,24 +241,6 @@ module msf_egress
     granted_offer_beat <= offer_beat;
   end
 
-  // Retire the oldest cell once every beat of it is requested
-  logic retire;
-
-  always_comb begin
-    retire = tracker_count != 0 && tracker_requested[0] == 8'((9'd2 << tracker_last_beat[0]) - 9'd1);
-  end
-
-  // Take a descriptor answer
-  logic       push;
-  logic [2:0] push_beats_minus_one;
-  logic [3:0] push_index;
-
-  always_comb begin
-    push = dresp_valid && dresp_complete;
-    push_beats_minus_one = dresp_desc.last_beat;
-    push_index = tracker_count - 4'(retire);
-  end
-
   // Shift the trackers down on a retire, and add the new cell on top
   always_ff @(posedge clk) begin
     for (int index = 0; index < TRACKERS; index++) begin
@@ -247,7 +257,7 @@ module msf_egress
         tracker_requested[index] <= requested_now[index];
       end
       if (push && push_index == 4'(index)) begin
-        tracker_cell[index] <= dreq_cell;
+        tracker_cell[index] <= request_cell;
         tracker_start[index] <= dresp_desc.start_bank;
         tracker_last_beat[index] <= dresp_desc.last_beat;
         tracker_bytes[index] <= dresp_desc.last_bytes;
@@ -345,19 +355,29 @@ module msf_egress
     descriptor_room = tracker_count_next < 4'(TRACKERS) && known_ahead < position_t'(ENTRIES + LOOKAHEAD);
   end
 
+  logic       request_pending;
+  logic [7:0] request_cell;
+  logic       request_now;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dreq_valid <= 1'b0;
-    end else if (!dreq_valid || dresp_valid) begin
-      dreq_valid <= frontier_active_next && descriptor_room;
+      request_pending <= 1'b0;
+    end else if (!request_pending || dresp_valid) begin
+      request_pending <= frontier_active_next && descriptor_room;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!dreq_valid || dresp_valid) begin
-      dreq_cell <= frontier_cell_next;
+    if (!request_pending || dresp_valid) begin
+      request_cell <= frontier_cell_next;
     end
   end
+
+  // Ask for the first cell of a packet in the cycle in which the chain reaches it
+  // No answer can be due while the chain is idle, so the room check sees only registers here.
+  assign request_now = !request_pending && !frontier_active && frontier_active_next && descriptor_room;
+  assign dreq_valid = request_pending | request_now;
+  assign dreq_cell = request_pending ? request_cell : frontier_cell_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -476,18 +496,50 @@ module msf_egress
     end
   end
 
-  // Move the head beat into the output register
+  // Select the head entry from a one-hot copy of the head position
+  logic [ENTRIES-1:0] head_select;
+  logic               head_ready;
+  logic [127:0]       head_data;
+  logic               head_last;
+  logic [3:0]         head_bytes;
+  logic [3:0]         head_stream;
+
+  always_comb begin
+    head_ready = |(entry_valid & head_select);
+    head_data = '0;
+    head_last = 1'b0;
+    head_bytes = '0;
+    head_stream = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      head_data = head_data | (entry_data[index] & {128{head_select[index]}});
+      head_last = head_last | (entry_last[index] & head_select[index]);
+      head_bytes = head_bytes | (entry_bytes[index] & {4{head_select[index]}});
+      head_stream = head_stream | (entry_stream[index] & {4{head_select[index]}});
+    end
+  end
+
+  // Move the head beat into the output register, straight from the banks when it arrives at the head
+  // The data path advances on out_valid, not on TVALID, to keep the reset pin out of the wide enables.
+  // A beat lost to the pin is harmless, because the core reset follows two cycles later.
+  logic                  advance;
   logic                  fire;
+  logic                  bypass;
   logic                  load;
   logic [ENTRY_BITS-1:0] head_entry;
-  logic [15:0]           head_keep;
+  logic                  load_last;
+  logic [3:0]            load_bytes;
+  logic [15:0]           load_keep;
 
   always_comb begin
     head_entry = head_position[ENTRY_BITS-1:0];
+    advance = out_valid && m_tready;
     fire = m_tvalid && m_tready;
-    load = entry_valid[head_entry] && (!out_valid || fire);
+    bypass = !head_ready && rd_data_valid && flight2_entry == head_entry;
+    load = (head_ready || bypass) && (!out_valid || advance);
+    load_last = bypass ? flight2_last : head_last;
+    load_bytes = bypass ? flight2_bytes : head_bytes;
     for (int index = 0; index < 16; index++) begin
-      head_keep[index] = 4'(index) <= entry_bytes[head_entry];
+      load_keep[index] = 4'(index) <= load_bytes;
     end
   end
 
@@ -495,17 +547,19 @@ module msf_egress
     if (!rst_n) begin
       entry_valid <= '0;
       head_position <= '0;
+      head_select <= ENTRIES'(1);
     end else begin
       for (int index = 0; index < ENTRIES; index++) begin
-        if (load && head_entry == ENTRY_BITS'(index)) begin
+        if (load && head_select[index]) begin
           entry_valid[index] <= 1'b0;
         end
-        if (rd_data_valid && flight2_entry == ENTRY_BITS'(index)) begin
+        if (rd_data_valid && !(bypass && load) && flight2_entry == ENTRY_BITS'(index)) begin
           entry_valid[index] <= 1'b1;
         end
       end
       if (load) begin
         head_position <= head_position + 1'b1;
+        head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
       end
     end
   end
@@ -516,20 +570,26 @@ module msf_egress
     if (!rst_n) begin
       out_valid <= open_packet;
       closing <= open_packet;
-      m_tdata <= '0;
       m_tkeep <= '0;
       m_tlast <= 1'b1;
       m_tuser <= '0;
     end else if (load) begin
       out_valid <= 1'b1;
       closing <= 1'b0;
-      m_tdata <= entry_data[head_entry];
-      m_tkeep <= head_keep;
-      m_tlast <= entry_last[head_entry];
-      m_tuser <= entry_stream[head_entry];
-    end else if (fire) begin
+      m_tkeep <= load_keep;
+      m_tlast <= load_last;
+      m_tuser <= bypass ? flight2_stream : head_stream;
+    end else if (advance) begin
       out_valid <= 1'b0;
       closing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_tdata <= '0;
+    end else if (load) begin
+      m_tdata <= bypass ? rd_data : head_data;
     end
   end
 

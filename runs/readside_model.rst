@@ -82,8 +82,10 @@ rotating order.
    bank, and that requests a bank held by a port which also requests a bank
    that is still free, takes the held bank, and the holder moves to the free
    bank. The held bank and the free bank are each chosen lowest j first.
-4. The grant of each port (one-hot over the eight banks) and the address and
-   enable of each read bank are registered.
+4. The grant of each port (one-hot over the eight banks) and the enable of
+   each read bank are registered. The cells are registered by read bank j and
+   mapped to their banks after the register, from a one-hot copy of the slot
+   counter, which keeps that multiplexer off the match path.
 
 Step 2 is four short priority stages once the six age comparisons of each
 port are made, and step 3 is a 16-way priority pick. The rotation is cheapest
@@ -269,6 +271,46 @@ The plan's greedy allocator, lowest port rate against its target:
 Its lost slots were almost all of one kind: a port lost the only bank that
 it requested to a port that could have taken another one, and a read bank
 went unused in that cycle.
+
+Allocator in two cycles
+-----------------------
+
+The match is the longest path of the block, so the model was run with a
+second allocator cycle (``--stages 2``) to see whether the age comparisons
+could be registered ahead of the match. The needs then reach the match a
+cycle old, and a port's requests for the banks granted to it in the last two
+cycles are ignored. The table gives the lowest port rate against its target
+(in parentheses) for the augmenting allocator::
+
+    python3 model/readside.py --policies augment --depths 3,4 --stages 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - One cycle, D = 4
+     - Two cycles, D = 3
+     - Two cycles, D = 4
+   * - pairs
+     - 1.000 (1.000)
+     - 0.989 (1.000)
+     - 1.000 (1.000)
+   * - rand_uni
+     - 0.752 (0.753)
+     - 0.997 (1.000)
+     - 0.999 (1.000)
+   * - rand_multi
+     - 0.489 (0.490)
+     - 0.994 (1.000)
+     - 0.998 (1.000), short
+   * - sweep_pairs
+     - 1.000 (1.000)
+     - 0.968 (1.000) at 21 beats
+     - 0.989 (1.000) at 21 beats
+
+With two cycles no depth up to 4 cells sustains every required pattern, so
+the allocator stays in one cycle. The default of ``--stages`` is 1, and with
+it the model gives the rates of the tables above.
 
 Sizes for the RTL
 -----------------
