@@ -301,7 +301,8 @@ Resets
 ------
 
 Each reset is synchronized inside the block and released two edges of its
-clock after its pin rises. The reset pins close the port handshakes at once:
+clock after its pin rises. A reset pulse must last at least two cycles of its
+clock. The reset pins close the port handshakes at once:
 while ``rst_n`` is low every ``sN_axis_tready`` and ``mN_axis_tvalid`` is low,
 and while ``presetn`` is low ``pready`` is low.
 

@@ -258,12 +258,13 @@ releases without back-pressure.
 Merge requests
 ~~~~~~~~~~~~~~
 
-``mreq_valid[w]`` pulses with beat 0 of every admitted packet, carrying the
+``mreq_valid[w]`` pulses in the cycle after beat 0 of every admitted packet
+is taken, straight from the port register, carrying the
 flow ID from TUSER (``mreq_flow``), the packet's first cell (``mreq_cell``)
 and its length in cells (``mreq_cells``, from the IPv4 total length, rounded
 up and limited to 12). ``minfo_valid[w]`` pulses once for the same packet,
-after beat 2 (or earlier at a TLAST that makes the packet short), with the RTP
-sequence number, the random-access flag, and ``minfo_cancel`` set when the
+while beat 2 is in the port register (or earlier at a TLAST that makes the
+packet short), with the RTP sequence number (valid from beat 1 on), the random-access flag, and ``minfo_cancel`` set when the
 packet is malformed or short. The merge answers with ``mresp_valid[w]`` and a
 code from ``msf_pkg`` once for every request. A writer has at most one request
 open. It holds TREADY low at beat 0 of the next packet until the answer has
@@ -280,7 +281,8 @@ Accepted packets
 ~~~~~~~~~~~~~~~~
 
 The merge hands each accepted packet to the switch controller with
-``acc_valid`` and ``acc_ready`` (a transfer when both are high), carrying the
+``acc_valid`` and ``acc_ready`` (a transfer when both are high, and
+``acc_valid`` leaves the decision register through a multiplexer), carrying the
 ingress port, flow, first cell, length in cells and random-access flag. The
 switch controller answers every transfer in order with ``accr_valid``. With
 ``accr_drop`` high no stream reads the packet, no reference is held, and the

@@ -19,7 +19,7 @@ configuration with Rumur, compiles the verifier with ``-O2 -mcx16`` and runs
 it. It needs ``rumur`` and a C compiler, and it fails when either is missing
 or when any configuration reports an error. Set ``MODEL_BUILD`` to choose the
 work folder (``build/model`` by default) and ``MODEL_THREADS`` for the
-verifier threads (4 by default). A full run takes about five minutes on four
+verifier threads (4 by default). A full run takes about seven minutes on four
 threads and less than 400 MB of memory.
 
 .. list-table:: Results on four threads
@@ -32,23 +32,23 @@ threads and less than 400 MB of memory.
    * - ``messages_r1`` (R = 1)
      - 1,804,426
      - 5,752,676
-     - 9 s
+     - 11 s
    * - ``messages_r2`` (R = 2)
      - 2,831,856
      - 8,731,565
-     - 13 s
+     - 16 s
    * - ``messages_r3`` (R = 3)
      - 3,636,327
      - 11,191,728
-     - 18 s
+     - 21 s
    * - ``pipeline_2port``
-     - 1,494,826
-     - 7,689,452
-     - 49 s
+     - 1,449,088
+     - 8,448,524
+     - 58 s
    * - ``pipeline_3port``
-     - 6,200,860
-     - 14,434,654
-     - 174 s
+     - 8,410,738
+     - 22,257,157
+     - 291 s
 
 Every configuration ends with "No error found". The verifier also checks for
 deadlock, that is a state from which no rule changes the state.
@@ -128,16 +128,18 @@ posts a request with its flow, then sends the sequence number and the cancel
 flag, at the earliest two cycles later (one cycle later when the packet is
 cancelled), and waits for the answer before it posts again. The model holds
 the round-robin arbiter (R), the single-port SRAM with its one-cycle read
-(M), the registered read data and the forwarding multiplexer (D1), the second
-decision stage (D2), the result register (W), the write-back buffer, the
-valid bits in flip-flops and the SRAM contents.
+(M), the forwarding multiplexer on the SRAM output and its register (M), the
+decision stage (D), the result register (W), the write-back buffer, the
+valid bits in flip-flops and the SRAM contents. The arbiter grants a request
+in the cycle in which the ingress posts it, so an uncontended request is
+decided two cycles after the grant and leaves W in the third.
 
 The rule itself is abstracted. A decision either writes a new entry or
 leaves the entry alone (a duplicate), chosen freely, and an entry is a
 version number that each write advances. The checks then compare versions. A
-stale value can lag by at most three writes (one each in D2, W and the
-buffer, which holds one entry per flow), so versions modulo 4 detect every
-stale read. A reference map is updated at each decision.
+stale value can lag by at most two writes (one in W and one in the buffer,
+which holds one entry per flow), so versions modulo 4 detect every stale
+read. A reference map is updated at each decision.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -175,8 +177,8 @@ The model checks these properties:
 
 - Data and ownership: every decision sees exactly the entry that applying all
   earlier decisions in order gives, valid bit included.
-- The newest value of each flow across D2, W, the buffer and the SRAM equals
-  the reference map in every state.
+- The newest value of each flow across W, the buffer and the SRAM equals the
+  reference map in every state.
 - The buffer never overflows and never holds two entries of one flow, and a
   port never has two requests in the pipeline.
 - Progress (two-port configuration): a request whose info has arrived is
@@ -185,7 +187,11 @@ The model checks these properties:
 The model leaves out the decision rule (covered by the message model), flows
 at or above ``NUM_FLOWS`` (answered without a read), the hand-off to the
 switch controller and the ordering of answers and events, the core reset,
-the spare bits of the entry, and the fourth port.
+the spare bits of the entry, and the fourth port. It also leaves out the
+sequence number, which the merge registers in M, one cycle before the info
+must be there. The ingress shows the number from beat 1 on, and a request
+whose info has arrived by D had beat 1 in its port register by M, so the
+registered number is always the packet's own.
 
 Rules that the models fixed
 ---------------------------
@@ -235,17 +241,18 @@ model had to make explicit. They belong in the specification.
    * - The arbiter skips a flow that was read in the previous cycle.
      - Counterexample 6.
    * - The buffer never drains the flow whose read data is in M.
-     - Counterexample 7.
+     - Counterexample 7. The lookup now sits in M beside the SRAM output, where
+       the drained entry is still in the buffer, but the rule is kept.
    * - A full buffer takes the cycle for a drain and no read is granted.
      - Counterexample 8.
    * - The buffer holds one entry per flow, and a new result replaces the
        older one.
-     - Keeps the stale lag at three writes and the lookup to one match.
-   * - A request whose info has not arrived when it reaches D1 leaves the
+     - Keeps the stale lag at two writes and the lookup to one match.
+   * - A request whose info has not arrived when it reaches D leaves the
        pipeline without effect and is read again once the info is there.
-     - A gap in TVALID can delay the info, and waiting in D1 would block
+     - A gap in TVALID can delay the info, and waiting in D would block
        every port.
-   * - A cancelled request is answered at D1 if it is in the pipeline, and at
+   * - A cancelled request is answered at D if it is in the pipeline, and at
        once otherwise. It never changes the entry.
      - A choice, so that a cancel never waits for a read.
 
@@ -293,15 +300,17 @@ after the previous one was answered, so that the order is fixed.
      - R = 4. (0, 10) ACCEPT, (0, 32778) ACCEPT. On a second flow, (0, 10)
        ACCEPT, (0, 32779) LATE.
    * - 6
-     - Two ports read one flow in consecutive cycles. The second read reached
-       D1 while the first decision was still in D2 and saw a stale valid bit.
+     - Two ports read one flow in consecutive cycles. The second read was
+       forwarded while the first decision was still being made and saw a
+       stale valid bit.
      - Copies of one packet posted by three ports in the same cycle: one
        ACCEPT and two DUPLICATE. Then four ports posting packets of one flow
        in consecutive cycles, checked against a reference.
    * - 7
      - A write-back drained in the cycle after a read of its own flow. The
        read had the old SRAM data, and the buffer no longer held the new
-       entry when the read reached D1.
+       entry when the read was forwarded one cycle after the SRAM output
+       was registered.
      - The consecutive-cycle test of row 6 with two flows, so that drains
        fall between the reads.
    * - 8

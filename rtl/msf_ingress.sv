@@ -98,14 +98,15 @@ module msf_ingress
   );
 
   // Gate the clock of the rest
-  // The enable also follows the reset pin, so the gated logic is clocked
-  // through every core reset.
+  // The enable also follows the synchronized reset, so the gated logic is
+  // clocked through every core reset that lasts two cycles or more. The
+  // reset pin is left out to keep it off every register.
   logic gate_enable;
   logic gclk;
   logic logic_busy;
 
   always_ff @(posedge clk) begin
-    gate_enable <= port_busy | logic_busy | !port_enable;
+    gate_enable <= port_busy | logic_busy | !rst_n;
   end
 
   msf_clock_gate u_gate (
@@ -401,28 +402,23 @@ module msf_ingress
   end
 
   // Post the merge request with beat 0
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      mreq_valid <= 1'b0;
-    end else begin
-      mreq_valid <= start;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (state_q == HEAD) begin
-      mreq_flow <= beat_user;
-      mreq_cell <= alloc_cell;
-      mreq_cells <= length_cells;
-    end
-  end
+  // The request leaves the port register without a flip-flop, so that the
+  // merge can read the flow table in the same cycle.
+  assign mreq_valid = start;
+  assign mreq_flow = beat_user;
+  assign mreq_cell = alloc_cell;
+  assign mreq_cells = length_cells;
 
   // Count the beats of the header
+  // The info is sent while beat 2 waits in the port register, before it is
+  // taken, so a slot stall does not delay the decision.
   logic [1:0] packet_beat_q;
   logic       body_go;
+  logic       body_beat;
 
   assign body_go = write_go | drain_go;
-  assign minfo_fire = body_go & info_owed_q & ((packet_beat_q == 2'd2) | ((packet_beat_q == 2'd1) & beat_last));
+  assign body_beat = beat_valid & ((state_q == WRITE) | (state_q == SKIP));
+  assign minfo_fire = body_beat & info_owed_q & ((packet_beat_q == 2'd2) | ((packet_beat_q == 2'd1) & beat_last));
 
   always_ff @(posedge gclk) begin
     if (head_go) begin
@@ -441,7 +437,7 @@ module msf_ingress
   logic        bad_q;
   logic        short_q;
 
-  assign beat_one = beat_valid & (packet_beat_q == 2'd1) & ((state_q == WRITE) | (state_q == SKIP));
+  assign beat_one = body_beat & (packet_beat_q == 2'd1);
 
   always_ff @(posedge gclk) begin
     if (start) begin
@@ -466,28 +462,15 @@ module msf_ingress
     end
   end
 
-  // Send the sequence number and access point after beat 2
+  // Send the sequence number and access point with beat 2
   // A packet that ends on beat 0 sends its cancel one cycle after the
-  // request, so the two never meet in one cycle.
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      minfo_valid <= 1'b0;
-    end else begin
-      minfo_valid <= minfo_fire | single_q;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (single_q) begin
-      minfo_seq <= 16'd0;
-      minfo_rai <= 1'b0;
-      minfo_cancel <= 1'b1;
-    end else begin
-      minfo_seq <= (packet_beat_q == 2'd1) ? beat_seq : seq_q;
-      minfo_rai <= (packet_beat_q == 2'd2) & plain_q & access_point;
-      minfo_cancel <= beat_last | bad_q | ((packet_beat_q == 2'd1) & !version_ok);
-    end
-  end
+  // request, so the two never meet in one cycle. The sequence number is
+  // shown from beat 1 on, because the merge takes it one cycle before the
+  // info.
+  assign minfo_valid = minfo_fire | single_q;
+  assign minfo_seq = beat_one ? beat_seq : seq_q;
+  assign minfo_rai = plain_q & access_point;
+  assign minfo_cancel = single_q | beat_last | bad_q;
 
   // Open and close the reservation
   always_ff @(posedge gclk) begin
@@ -522,7 +505,7 @@ module msf_ingress
   // Keep the clock while anything is under way
   assign logic_busy = (state_q == WRITE) | (state_q == SKIP) | req_open_q | info_owed_q | rel_wait_q
                     | open_q | stop_q | single_q | stage_valid_q | desc_we | wr_valid | rel_valid
-                    | mreq_valid | minfo_valid | pkt_start | pkt_end
+                    | pkt_start | pkt_end
                     | ev_rx | ev_admit_drop | ev_oversize | ev_short | ev_malformed;
 
 endmodule

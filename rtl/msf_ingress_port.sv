@@ -21,9 +21,9 @@ module msf_ingress_port (
 
   // Two entries are needed because TREADY comes from a flip-flop, and one
   // more beat can arrive after a stall. The take decision moves only the
-  // pointers. The entry that the write pointer names loads whenever it is
-  // free and TVALID is high, which keeps the take decision off the wide
-  // enables.
+  // pointers. The entry that the write pointer names loads in every cycle in
+  // which it is free, whatever TVALID is, which keeps both TVALID and the
+  // take decision off the wide enables.
   logic         ready_q;
   logic [1:0]   load_q;
   logic         full_q;
@@ -39,8 +39,12 @@ module msf_ingress_port (
   logic         write_next;
 
   // Accept a beat
+  // The reset pin closes TREADY alone. The logic takes a beat on the
+  // registered TREADY, so the pin reaches no register. A beat that the
+  // classifier did not see transferred is discarded by the synchronous reset
+  // that follows the pin two cycles later.
   assign s_tready = ready_q & port_enable;
-  assign accept = s_tvalid & s_tready;
+  assign accept = s_tvalid & ready_q;
   assign take = beat_take & beat_valid;
   assign full_next = beat_valid & !take & (full_q | accept);
   assign write_next = write_pointer ^ accept;
@@ -69,7 +73,7 @@ module msf_ingress_port (
   // Load the free entry
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (load_q[i] & s_tvalid) begin
+      if (load_q[i]) begin
         entry_data[i] <= s_tdata;
         entry_keep[i] <= s_tkeep;
         entry_last[i] <= s_tlast;

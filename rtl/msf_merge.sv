@@ -80,14 +80,16 @@ module msf_merge
     end
   end
 
-  // Pipeline registers of the read stages (M, D1)
+  // Pipeline registers of the read and decision stages (M, D)
   logic        m_valid;
   logic [1:0]  m_port;
   logic [6:0]  m_flow;
-  logic        d1_valid;
-  logic [1:0]  d1_port;
-  logic [6:0]  d1_flow;
-  logic [63:0] d1_ram;
+  logic        d_valid;
+  logic [1:0]  d_port;
+  logic [6:0]  d_flow;
+  logic        d_entry_valid;
+  logic [63:0] d_entry;
+  logic [15:0] d_seq;
 
   // Decision result (W) and write-back buffer
   logic        w_valid;
@@ -107,8 +109,8 @@ module msf_merge
 
   // Grant one read per cycle, round-robin (R)
   // A flow read in the previous cycle is skipped, because its decision is
-  // still in D2 when this read reaches D1. A full buffer gives the cycle to
-  // a drain, because W can insert in the same cycle.
+  // still in D when this read is forwarded in M. A full buffer gives the
+  // cycle to a drain, because W can insert in the same cycle.
   logic [PORTS-1:0] eligible;
   logic [1:0]       pointer;
   logic [1:0]       grant_port;
@@ -164,14 +166,12 @@ module msf_merge
     .read_data  (ram_read_data)
   );
 
-  // Register the request and the read data (M, D1)
+  // Register the request (M)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_valid <= 1'b0;
-      d1_valid <= 1'b0;
     end else begin
       m_valid <= grant;
-      d1_valid <= m_valid;
     end
   end
 
@@ -180,50 +180,67 @@ module msf_merge
       m_port <= grant_port;
       m_flow <= flow_now[grant_port];
     end
-    if (m_valid) begin
-      d1_port <= m_port;
-      d1_flow <= m_flow;
-      d1_ram <= ram_read_data;
-    end
   end
 
-  // Forward the newest entry of the flow (D1)
+  // Forward the newest entry of the flow (M)
+  // The SRAM output is used in the cycle after the read and registered with
+  // the forwarded value, so the compare in D starts from flip-flops.
   logic [NUM_FLOWS-1:0] flow_valid_q;
   logic                 stored_valid;
   logic                 w_hit;
-  logic                 d1_entry_valid;
-  logic [63:0]          d1_entry;
-  logic                 d1_info;
-  logic                 d1_cancel;
-  logic                 d1_decide;
 
   always_comb begin
     stored_valid = 1'b0;
     for (int flow = 0; flow < NUM_FLOWS; flow++) begin
-      if (d1_flow == 7'(flow)) begin
+      if (m_flow == 7'(flow)) begin
         stored_valid = flow_valid_q[flow];
       end
     end
   end
 
-  assign w_hit = w_valid & w_write & (w_flow == d1_flow);
-  assign d1_entry_valid = w_hit | stored_valid;
-  assign d1_entry = w_hit ? w_entry : (buffer_hit ? buffer_entry : d1_ram);
-  assign d1_info = info_now[d1_port];
-  assign d1_cancel = cancel_now[d1_port];
-  assign d1_decide = d1_valid & d1_info & !d1_cancel;
+  assign w_hit = w_valid & w_write & (w_flow == m_flow);
 
-  // Decide (D1, D2) and register the result (W)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= m_valid;
+    end
+  end
+
+  // Take the sequence number one cycle ahead of the info
+  // An ingress shows it from beat 1 on, and a request with its info in D
+  // had beat 1 in the port register by M at the latest.
+  always_ff @(posedge clk) begin
+    if (m_valid) begin
+      d_port <= m_port;
+      d_flow <= m_flow;
+      d_entry_valid <= w_hit | stored_valid;
+      d_entry <= w_hit ? w_entry : (buffer_hit ? buffer_entry : ram_read_data);
+      d_seq <= seq_now[m_port];
+    end
+  end
+
+  // Decide (D) and register the result (W)
+  logic d_info;
+  logic d_cancel;
+  logic d_decide;
+
+  assign d_info = info_now[d_port];
+  assign d_cancel = cancel_now[d_port];
+  assign d_decide = d_valid & d_info & !d_cancel;
+
   msf_merge_decide u_decide (
     .clk           (clk),
     .rst_n         (rst_n),
-    .valid         (d1_decide),
-    .port          (d1_port),
-    .flow          (d1_flow),
-    .entry_valid   (d1_entry_valid),
-    .entry         (d1_entry),
-    .seq           (seq_now[d1_port]),
-    .rai           (rai_now[d1_port]),
+    .load          (d_valid),
+    .valid         (d_decide),
+    .port          (d_port),
+    .flow          (d_flow),
+    .entry_valid   (d_entry_valid),
+    .entry         (d_entry),
+    .seq           (d_seq),
+    .rai           (rai_now[d_port]),
     .resync_count  (resync_count),
     .result_valid  (w_valid),
     .result_port   (w_port),
@@ -241,7 +258,7 @@ module msf_merge
     .insert       (w_valid & w_write),
     .insert_flow  (w_flow),
     .insert_entry (w_entry),
-    .lookup_flow  (d1_flow),
+    .lookup_flow  (m_flow),
     .lookup_hit   (buffer_hit),
     .lookup_entry (buffer_entry),
     .read_valid   (m_valid),
@@ -266,13 +283,13 @@ module msf_merge
     end
   end
 
-  // Answer a cancel at D1 in the pipeline, at once otherwise
+  // Answer a cancel at D in the pipeline, at once otherwise
   logic [PORTS-1:0] cancel_answer;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       cancel_answer[port] = cancel_now[port] & !busy_now[port];
-      if (d1_valid && d1_port == 2'(port) && d1_info && d1_cancel) begin
+      if (d_valid && d_port == 2'(port) && d_info && d_cancel) begin
         cancel_answer[port] = 1'b1;
       end
     end
@@ -295,7 +312,7 @@ module msf_merge
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
-      if (mreq_valid[port]) begin
+      if (!open_q[port]) begin
         flow_q[port] <= mreq_flow[port];
         cell_q[port] <= mreq_cell[port];
         cells_q[port] <= mreq_cells[port];
@@ -314,20 +331,31 @@ module msf_merge
       end else if (post[port]) begin
         tried_q[port] <= 1'b0;
         busy_q[port] <= 1'b0;
-      end else if (d1_valid && d1_port == 2'(port) && !d1_info) begin
+      end else if (d_valid && d_port == 2'(port) && !d_info) begin
         busy_q[port] <= 1'b0;
       end
     end
   end
 
   // Hand accepted packets to the switch controller and wait for its answers
+  // A packet in W goes straight out when the queue is empty, and is queued
+  // only when it is not taken at once.
+  logic        w_offer;
+  logic [21:0] w_data;
   logic        accepted_pop;
+  logic        accepted_push;
   logic [21:0] accepted_data;
   logic        accepted_valid;
+  logic [21:0] offer_data;
+  logic        transfer;
   logic        pending_valid;
   logic [8:0]  pending_data;
 
-  assign accepted_pop = acc_valid & acc_ready;
+  assign w_offer = w_valid & w_accept;
+  assign w_data = {w_port, w_flow, cell_q[w_port], cells_q[w_port], w_rai};
+  assign transfer = acc_valid & acc_ready;
+  assign accepted_pop = accepted_valid & acc_ready;
+  assign accepted_push = w_offer & !(!accepted_valid & acc_ready);
 
   msf_merge_queue #(
     .WIDTH (22),
@@ -335,19 +363,20 @@ module msf_merge
   ) u_accepted (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (w_valid & w_accept),
-    .push_data ({w_port, w_flow, cell_q[w_port], cells_q[w_port], w_rai}),
+    .push      (accepted_push),
+    .push_data (w_data),
     .pop       (accepted_pop),
     .valid     (accepted_valid),
     .data      (accepted_data)
   );
 
-  assign acc_valid = accepted_valid;
-  assign acc_port = accepted_data[21:20];
-  assign acc_flow = accepted_data[19:13];
-  assign acc_cell = accepted_data[12:5];
-  assign acc_cells = accepted_data[4:1];
-  assign acc_rai = accepted_data[0];
+  assign acc_valid = accepted_valid | w_offer;
+  assign offer_data = accepted_valid ? accepted_data : w_data;
+  assign acc_port = offer_data[21:20];
+  assign acc_flow = offer_data[19:13];
+  assign acc_cell = offer_data[12:5];
+  assign acc_cells = offer_data[4:1];
+  assign acc_rai = offer_data[0];
 
   msf_merge_queue #(
     .WIDTH (9),
@@ -355,7 +384,7 @@ module msf_merge
   ) u_pending (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (accepted_pop),
+    .push      (transfer),
     .push_data ({acc_port, acc_flow}),
     .pop       (accr_valid),
     .valid     (pending_valid),

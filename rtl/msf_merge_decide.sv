@@ -1,10 +1,11 @@
-// Merge decision stages
+// Merge decision stage
 
 module msf_merge_decide (
   input  logic        clk,
   input  logic        rst_n,
 
-  // D1: entry after forwarding, with the packet's fields
+  // D: entry after forwarding, with the packet's fields
+  input  logic        load,
   input  logic        valid,
   input  logic [1:0]  port,
   input  logic [6:0]  flow,
@@ -47,7 +48,7 @@ module msf_merge_decide (
   assign access_unit = entry[52];
   assign spare = entry[63:53];
 
-  // Compare the sequence number with the entry (D1)
+  // Compare the sequence number with the entry
   logic [15:0] distance;
   logic [15:0] index;
   logic        ahead;
@@ -83,49 +84,15 @@ module msf_merge_decide (
     end
   end
 
-  // D1 to D2 registers
-  logic        d2_valid;
-  logic [1:0]  d2_port;
-  logic [6:0]  d2_flow;
-  kind_t       d2_kind;
-  logic [15:0] d2_seq;
-  logic        d2_rai;
-  logic        d2_far;
-  logic [4:0]  d2_shift;
-  logic [4:0]  d2_index;
-  logic [15:0] d2_expected;
-  logic [31:0] d2_window;
-  logic [3:0]  d2_late_count;
-  logic        d2_access_unit;
-  logic [10:0] d2_spare;
+  // Build the new entry
+  // The window shift is taken from the low bits of the distance, which the
+  // subtraction settles first, so it runs beside the compare.
+  logic [31:0] shifted_window;
+  logic [31:0] marked_window;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      d2_valid <= 1'b0;
-    end else begin
-      d2_valid <= valid;
-    end
-  end
+  assign shifted_window = (window << distance[4:0]) << 1;
+  assign marked_window = window | (32'd1 << index[4:0]);
 
-  always_ff @(posedge clk) begin
-    if (valid) begin
-      d2_port <= port;
-      d2_flow <= flow;
-      d2_kind <= kind;
-      d2_seq <= seq;
-      d2_rai <= rai;
-      d2_far <= far;
-      d2_shift <= distance[4:0] + 5'd1;
-      d2_index <= index[4:0];
-      d2_expected <= expected;
-      d2_window <= window;
-      d2_late_count <= late_count;
-      d2_access_unit <= access_unit;
-      d2_spare <= entry_valid ? spare : 11'd0;
-    end
-  end
-
-  // Build the new entry (D2)
   logic [15:0] next_expected;
   logic [31:0] next_window;
   logic [3:0]  next_late_count;
@@ -135,29 +102,29 @@ module msf_merge_decide (
   logic        late;
 
   always_comb begin
-    next_expected = d2_expected;
-    next_window = d2_window;
-    next_late_count = d2_late_count;
-    next_access_unit = d2_access_unit;
+    next_expected = expected;
+    next_window = window;
+    next_late_count = late_count;
+    next_access_unit = access_unit;
     accept = 1'b1;
     write = 1'b1;
     late = 1'b0;
-    case (d2_kind)
+    case (kind)
       KIND_FIRST,
       KIND_RESYNC: begin
-        next_expected = d2_seq + 16'd1;
+        next_expected = seq + 16'd1;
         next_window = 32'd1;
         next_late_count = 4'd0;
-        next_access_unit = d2_rai;
+        next_access_unit = rai;
       end
       KIND_AHEAD: begin
-        next_expected = d2_seq + 16'd1;
-        next_window = d2_far ? 32'd1 : ((d2_window << d2_shift) | 32'd1);
+        next_expected = seq + 16'd1;
+        next_window = far ? 32'd1 : (shifted_window | 32'd1);
         next_late_count = 4'd0;
-        next_access_unit = d2_rai;
+        next_access_unit = rai;
       end
       KIND_INSIDE: begin
-        next_window = d2_window | (32'd1 << d2_index);
+        next_window = marked_window;
         next_late_count = 4'd0;
       end
       KIND_DUPLICATE: begin
@@ -165,31 +132,33 @@ module msf_merge_decide (
         write = 1'b0;
       end
       default: begin
-        next_late_count = (d2_late_count == 4'd15) ? 4'd15 : d2_late_count + 4'd1;
+        next_late_count = (late_count == 4'd15) ? 4'd15 : late_count + 4'd1;
         accept = 1'b0;
         late = 1'b1;
       end
     endcase
   end
 
-  // D2 to W registers
+  // Register the result (W)
+  // The result loads with every request in D, and only the valid bit waits
+  // for the info, which keeps the info off the wide enables.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= d2_valid;
+      result_valid <= valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (d2_valid) begin
-      result_port <= d2_port;
-      result_flow <= d2_flow;
+    if (load) begin
+      result_port <= port;
+      result_flow <= flow;
       result_write <= write;
-      result_entry <= {d2_spare, next_access_unit, next_late_count, next_window, next_expected};
+      result_entry <= {entry_valid ? spare : 11'd0, next_access_unit, next_late_count, next_window, next_expected};
       result_accept <= accept;
       result_late <= late;
-      result_rai <= d2_rai;
+      result_rai <= rai;
     end
   end
 

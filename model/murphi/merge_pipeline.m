@@ -43,6 +43,14 @@ type
     data: version_t;
   end;
 
+  decide_stage_t: record
+    valid: boolean;
+    port: port_t;
+    flow: flow_t;
+    entry_valid: boolean;
+    value: version_t;
+  end;
+
   result_stage_t: record
     valid: boolean;
     port: port_t;
@@ -66,10 +74,9 @@ var
   request: array [port_t] of request_t;
   priority: port_t;
 
-  -- pipeline: read (R), memory (M), decide (D1, D2), write-back (W)
+  -- pipeline: read (R), memory and forwarding (M), decide (D), write-back (W)
   m: read_stage_t;
-  d1: read_stage_t;
-  d2: result_stage_t;
+  d: decide_stage_t;
   w: result_stage_t;
 
   -- tables
@@ -108,10 +115,6 @@ var result: entry_t;
 var s: 0..DEPTH;
 begin
   result.valid := true;
-  if d2.valid & d2.write & d2.flow = flow then
-    result.value := d2.value;
-    return result;
-  end;
   if w.valid & w.write & w.flow = flow then
     result.value := w.value;
     return result;
@@ -188,8 +191,7 @@ ruleset choice: choice_t; outcome: 0..OUTCOMES-1 do
   var used: entry_t;
   var s: 0..DEPTH;
   var next_m: read_stage_t;
-  var next_d1: read_stage_t;
-  var next_d2: result_stage_t;
+  var next_d: decide_stage_t;
   var next_w: result_stage_t;
   var candidate: port_t;
   var p: port_t;
@@ -226,11 +228,11 @@ ruleset choice: choice_t; outcome: 0..OUTCOMES-1 do
       end;
     end;
 
-    -- D1: forward the newest value, then decide or replay
-    next_d2.valid := false;
-    if d1.valid then
-      p := d1.port;
-      f := d1.flow;
+    -- D: decide on the forwarded value, or replay
+    next_w.valid := false;
+    if d.valid then
+      p := d.port;
+      f := d.flow;
       assert request[p].open & request[p].busy "decision for a port without an open request";
       if !info_now[p] then
         request[p].busy := false;
@@ -238,39 +240,47 @@ ruleset choice: choice_t; outcome: 0..OUTCOMES-1 do
         request[p].busy := false;
         answer[p] := true;
       else
-        used.valid := true;
-        if w.valid & w.write & w.flow = f then
-          used.value := w.value;
-        else
-          s := buffer_hit(f);
-          if s < DEPTH then
-            used.value := buffer[s].value;
-          elsif flow_valid[f] then
-            used.value := d1.data;
-          else
-            used.valid := false;
-            undefine used.value;
-          end;
+        assert d.entry_valid = reference[f].valid "decision saw a stale valid bit";
+        if d.entry_valid then
+          assert d.value = reference[f].value "decision saw a stale entry";
         end;
 
-        assert used.valid = reference[f].valid "decision saw a stale valid bit";
-        if used.valid then
-          assert used.value = reference[f].value "decision saw a stale entry";
-        end;
-
-        next_d2.valid := true;
-        next_d2.port := p;
-        next_d2.flow := f;
-        if used.valid then
-          next_d2.write := outcome = 0;
-          next_d2.value := (used.value + 1) % VERSIONS;
+        next_w.valid := true;
+        next_w.port := p;
+        next_w.flow := f;
+        if d.entry_valid then
+          next_w.write := outcome = 0;
+          next_w.value := (d.value + 1) % VERSIONS;
         else
-          next_d2.write := true;
-          next_d2.value := 0;
+          next_w.write := true;
+          next_w.value := 0;
         end;
-        if next_d2.write then
+        if next_w.write then
           reference[f].valid := true;
-          reference[f].value := next_d2.value;
+          reference[f].value := next_w.value;
+        end;
+      end;
+    end;
+
+    -- M: forward the newest value beside the SRAM output
+    next_d.valid := false;
+    if m.valid then
+      f := m.flow;
+      next_d.valid := true;
+      next_d.port := m.port;
+      next_d.flow := f;
+      next_d.entry_valid := true;
+      if w.valid & w.write & w.flow = f then
+        next_d.value := w.value;
+      else
+        s := buffer_hit(f);
+        if s < DEPTH then
+          next_d.value := buffer[s].value;
+        elsif flow_valid[f] then
+          next_d.value := m.data;
+        else
+          next_d.entry_valid := false;
+          undefine next_d.value;
         end;
       end;
     end;
@@ -355,15 +365,11 @@ ruleset choice: choice_t; outcome: 0..OUTCOMES-1 do
     end;
 
     -- advance the pipeline
-    next_d1 := m;
-    next_w := d2;
     m := next_m;
-    d1 := next_d1;
+    d := next_d;
     w := next_w;
-    d2 := next_d2;
     if !m.valid then undefine m.port; undefine m.flow; undefine m.data; end;
-    if !d1.valid then undefine d1.port; undefine d1.flow; undefine d1.data; end;
-    if !d2.valid then undefine d2.port; undefine d2.flow; undefine d2.write; undefine d2.value; end;
+    if !d.valid then undefine d.port; undefine d.flow; undefine d.entry_valid; undefine d.value; end;
     if !w.valid then undefine w.port; undefine w.flow; undefine w.write; undefine w.value; end;
     for t: slot_t do
       if !buffer[t].valid then
@@ -428,10 +434,8 @@ begin
   priority := 0;
   m.valid := false;
   undefine m.port; undefine m.flow; undefine m.data;
-  d1.valid := false;
-  undefine d1.port; undefine d1.flow; undefine d1.data;
-  d2.valid := false;
-  undefine d2.port; undefine d2.flow; undefine d2.write; undefine d2.value;
+  d.valid := false;
+  undefine d.port; undefine d.flow; undefine d.entry_valid; undefine d.value;
   w.valid := false;
   undefine w.port; undefine w.flow; undefine w.write; undefine w.value;
   for t: slot_t do
@@ -471,6 +475,6 @@ invariant "buffer within depth"
 
 invariant "one request of a port in the pipeline"
   forall q: port_t do
-    (m.valid & m.port = q ? 1 : 0) + (d1.valid & d1.port = q ? 1 : 0)
-    + (d2.valid & d2.port = q ? 1 : 0) + (w.valid & w.port = q ? 1 : 0) <= 1
+    (m.valid & m.port = q ? 1 : 0) + (d.valid & d.port = q ? 1 : 0)
+    + (w.valid & w.port = q ? 1 : 0) <= 1
   end;
