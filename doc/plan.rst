@@ -320,12 +320,16 @@ descriptor asks again later.
 Reads from the buffer
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each egress port tells the allocator, for every bank, whether it needs a beat
-from it (``rd_need``), the cell of its oldest such beat (``rd_need_cell``),
-and that beat's age within the port's window (``rd_need_age``, smaller is
-older). The allocator grants at most one bank to each port for the next
-cycle (``rd_grant``, one-hot). The beat's data arrives on ``rd_data`` with
-``rd_data_valid`` two cycles after the grant.
+Each egress port describes its oldest needed beats to the allocator for the
+four banks that the allocator matches in its next cycle, where read bank j is
+bank (t + 5 + j) mod 8 and t is that cycle's slot. It computes them a cycle
+ahead from ``slot``, in read-bank order. ``rd_need[j]`` is high when the port
+needs a beat from read bank j, ``rd_need_cell[j]`` is the cell of its oldest
+such beat, and ``rd_need_older[j][k]`` (for j not equal to k) is high when
+that beat comes before the one of read bank k in the port's output order. The
+allocator grants at most one bank to each port for the next cycle
+(``rd_grant``, one-hot over the eight banks). The beat's data arrives on
+``rd_data`` with ``rd_data_valid`` two cycles after the grant.
 
 Packet releases from the switch controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,9 +9,9 @@ module msf_buffer
   input  logic [PORTS-1:0]                 wr_valid,
   input  logic [PORTS-1:0][7:0]            wr_cell,
   input  logic [PORTS-1:0][127:0]          wr_data,
-  input  logic [PORTS-1:0][BANKS-1:0]      rd_need,
-  input  logic [PORTS-1:0][BANKS-1:0][7:0] rd_need_cell,
-  input  logic [PORTS-1:0][BANKS-1:0][4:0] rd_need_age,
+  input  logic [PORTS-1:0][3:0]            rd_need,
+  input  logic [PORTS-1:0][3:0][7:0]       rd_need_cell,
+  input  logic [PORTS-1:0][3:0][3:0]       rd_need_older,
   output logic [PORTS-1:0][BANKS-1:0]      rd_grant,
   output logic [PORTS-1:0]                 rd_data_valid,
   output logic [PORTS-1:0][127:0]          rd_data
@@ -65,16 +65,16 @@ module msf_buffer
   logic [BANKS-1:0][7:0] read_cell;
 
   msf_buffer_alloc u_alloc (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .slot_onehot  (slot_onehot),
-    .first_onehot (first_onehot),
-    .rd_need      (rd_need),
-    .rd_need_cell (rd_need_cell),
-    .rd_need_age  (rd_need_age),
-    .rd_grant     (rd_grant),
-    .read_enable  (read_enable),
-    .read_cell    (read_cell)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .slot_onehot   (slot_onehot),
+    .first_onehot  (first_onehot),
+    .rd_need       (rd_need),
+    .rd_need_cell  (rd_need_cell),
+    .rd_need_older (rd_need_older),
+    .rd_grant      (rd_grant),
+    .read_enable   (read_enable),
+    .read_cell     (read_cell)
   );
 
   // Delay the grants to line up with the banks' data

@@ -29,9 +29,10 @@ module msf_egress
   input  logic                 dresp_valid,
   input  cell_desc_t           dresp_desc,
   input  logic                 dresp_complete,
-  output logic [BANKS-1:0]     rd_need,
-  output logic [BANKS-1:0][7:0] rd_need_cell,
-  output logic [BANKS-1:0][4:0] rd_need_age,
+  input  logic [2:0]           slot,
+  output logic [3:0]           rd_need,
+  output logic [3:0][7:0]      rd_need_cell,
+  output logic [3:0][3:0]      rd_need_older,
   input  logic [BANKS-1:0]     rd_grant,
   input  logic                 rd_data_valid,
   input  logic [127:0]         rd_data
@@ -46,6 +47,7 @@ module msf_egress
   localparam int SLOTS = 4;
   localparam int PACKETS_HELD = 3;
   localparam int LOOKAHEAD = 8;
+  localparam int READ_BANKS = 4;
 
   // Positions count beats in output order, modulo 128
   localparam int POSITION_BITS = 7;
@@ -80,6 +82,7 @@ module msf_egress
   logic [TRACKERS-1:0]            tracker_last;
   slot_t [TRACKERS-1:0]           tracker_slot;
   position_t [TRACKERS-1:0]       tracker_base;
+  position_t [TRACKERS-1:0]       tracker_offset;
   logic [TRACKERS-1:0][7:0]       tracker_requested;
 
   // Output order
@@ -185,41 +188,84 @@ module msf_egress
   // Find the oldest beat still needed from each bank inside the window
   // The beat granted in this cycle is left out, because its request bit is set only at the clock edge.
   // A descriptor answered in this cycle is offered at once as the youngest cell, under the index that it takes.
+  // Offsets come from tracker_offset, which follows the head, so no subtraction sits on this path.
   logic [BANKS-1:0]       need_next;
   logic [BANKS-1:0][7:0]  need_cell_next;
-  logic [BANKS-1:0][4:0]  need_age_next;
   tracker_t [BANKS-1:0]   need_tracker_next;
   logic [BANKS-1:0][2:0]  need_beat_next;
+  position_t              tail_offset;
+
+  assign tail_offset = tail_position - head_position;
 
   always_comb begin
     logic [2:0] beat;
     position_t offset;
     need_next = '0;
     need_cell_next = '0;
-    need_age_next = '0;
     need_tracker_next = '0;
     need_beat_next = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int index = TRACKERS - 1; index >= 0; index--) begin
         beat = 3'(bank) - tracker_start[index];
-        offset = tracker_base[index] + position_t'(beat) - head_position;
+        offset = tracker_offset[index] + position_t'(beat);
         if (4'(index) < tracker_count && beat <= tracker_last_beat[index] && !tracker_requested[index][beat]
             && !(grant_tracker_hit[index] && rd_grant[bank]) && offset < position_t'(ENTRIES)) begin
           need_next[bank] = 1'b1;
           need_cell_next[bank] = tracker_cell[index];
-          need_age_next[bank] = offset[4:0];
           need_tracker_next[bank] = tracker_t'(index);
           need_beat_next[bank] = beat;
         end
       end
       beat = 3'(bank) - dresp_desc.start_bank;
-      offset = tail_position + position_t'(beat) - head_position;
+      offset = tail_offset + position_t'(beat);
       if (!need_next[bank] && push && beat <= dresp_desc.last_beat && offset < position_t'(ENTRIES)) begin
         need_next[bank] = 1'b1;
         need_cell_next[bank] = request_cell;
-        need_age_next[bank] = offset[4:0];
         need_tracker_next[bank] = tracker_count[TRACKER_BITS-1:0];
         need_beat_next[bank] = beat;
+      end
+    end
+  end
+
+  // Keep the bank of read bank 0 of the allocator's next cycle, (t + 6) mod 8 in this one
+  logic [BANKS-1:0] read_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_base <= BANKS'(1) << 6;
+    end else begin
+      read_base <= BANKS'(1) << (slot + 3'd7);
+    end
+  end
+
+  // Rotate the needs into read-bank order
+  logic [READ_BANKS-1:0]                    read_need_next;
+  logic [READ_BANKS-1:0][7:0]               read_cell_next;
+  logic [READ_BANKS-1:0][TRACKER_BITS+2:0]  read_key;
+
+  always_comb begin
+    read_need_next = '0;
+    read_cell_next = '0;
+    read_key = '0;
+    for (int index = 0; index < READ_BANKS; index++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (read_base[(bank + BANKS - index) % BANKS]) begin
+          read_need_next[index] = read_need_next[index] | need_next[bank];
+          read_cell_next[index] = read_cell_next[index] | need_cell_next[bank];
+          read_key[index] = read_key[index] | {need_tracker_next[bank], need_beat_next[bank]};
+        end
+      end
+    end
+  end
+
+  // Order the oldest beats of the read banks
+  // Trackers are kept oldest first, so tracker index and beat give the order without the ages.
+  logic [READ_BANKS-1:0][READ_BANKS-1:0] read_older_next;
+
+  always_comb begin
+    for (int index = 0; index < READ_BANKS; index++) begin
+      for (int other = 0; other < READ_BANKS; other++) begin
+        read_older_next[index][other] = read_key[index] < read_key[other];
       end
     end
   end
@@ -228,13 +274,33 @@ module msf_egress
     if (!rst_n) begin
       rd_need <= '0;
     end else begin
-      rd_need <= need_next;
+      rd_need <= read_need_next;
+    end
+  end
+
+  // Register the order off the diagonal only, and tie the diagonal low
+  logic [READ_BANKS-1:0][READ_BANKS-1:0] read_older;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < READ_BANKS; index++) begin
+      for (int other = 0; other < READ_BANKS; other++) begin
+        if (other != index) begin
+          read_older[index][other] <= read_older_next[index][other];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < READ_BANKS; index++) begin
+      for (int other = 0; other < READ_BANKS; other++) begin
+        rd_need_older[index][other] = other != index && read_older[index][other];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    rd_need_cell <= need_cell_next;
-    rd_need_age <= need_age_next;
+    rd_need_cell <= read_cell_next;
     offer_tracker <= need_tracker_next;
     offer_beat <= need_beat_next;
     granted_offer_tracker <= offer_tracker;
@@ -252,8 +318,10 @@ module msf_egress
         tracker_last[index] <= tracker_last[index + 1];
         tracker_slot[index] <= tracker_slot[index + 1];
         tracker_base[index] <= tracker_base[index + 1];
+        tracker_offset[index] <= tracker_offset[index + 1] - position_t'(load);
         tracker_requested[index] <= requested_now[index + 1];
       end else if (!retire) begin
+        tracker_offset[index] <= tracker_offset[index] - position_t'(load);
         tracker_requested[index] <= requested_now[index];
       end
       if (push && push_index == 4'(index)) begin
@@ -264,6 +332,7 @@ module msf_egress
         tracker_last[index] <= dresp_desc.last;
         tracker_slot[index] <= frontier_slot;
         tracker_base[index] <= tail_position;
+        tracker_offset[index] <= tail_offset - position_t'(load);
         tracker_requested[index] <= '0;
       end
     end

@@ -257,9 +257,9 @@ module msf_top
   logic                     sw_rel_ready;
 
   // Reads from the buffer
-  logic [PORTS-1:0][BANKS-1:0]       rd_need;
-  logic [PORTS-1:0][BANKS-1:0][7:0]  rd_need_cell;
-  logic [PORTS-1:0][BANKS-1:0][4:0]  rd_need_age;
+  logic [PORTS-1:0][3:0]             rd_need;
+  logic [PORTS-1:0][3:0][7:0]        rd_need_cell;
+  logic [PORTS-1:0][3:0][3:0]        rd_need_older;
   logic [PORTS-1:0][BANKS-1:0]       rd_grant;
   logic [PORTS-1:0]                  rd_data_valid;
   logic [PORTS-1:0][127:0]           rd_data;
@@ -378,7 +378,7 @@ module msf_top
     .wr_data       (wr_data),
     .rd_need       (rd_need),
     .rd_need_cell  (rd_need_cell),
-    .rd_need_age   (rd_need_age),
+    .rd_need_older (rd_need_older),
     .rd_grant      (rd_grant),
     .rd_data_valid (rd_data_valid),
     .rd_data       (rd_data)
@@ -480,7 +480,8 @@ module msf_top
       .dresp_complete (dresp_complete[port]),
       .rd_need        (rd_need[port]),
       .rd_need_cell   (rd_need_cell[port]),
-      .rd_need_age    (rd_need_age[port]),
+      .slot           (slot),
+      .rd_need_older  (rd_need_older[port]),
       .rd_grant       (rd_grant[port]),
       .rd_data_valid  (rd_data_valid[port]),
       .rd_data        (rd_data[port])

@@ -45,7 +45,7 @@ The model follows the rotating crossbar cycle by cycle:
   output head, and an entry is freed when its beat moves into the output
   register.
 * Each port registers, for every bank, its oldest beat that it still needs
-  and its age (position behind the head). The allocator reads these
+  and that beat's position in the output order. The allocator reads these
   registers, so a port's need for the bank that it was granted in the
   previous cycle is stale and is ignored for one cycle.
 * A grant is registered. The bank is read in the next cycle, the data is
@@ -68,30 +68,31 @@ Every cycle the allocator matches the four egress ports to the four banks
 that are read in the next cycle, (t + 5) to (t + 8) mod 8, where t is the
 current slot. The banks are taken in that order, j = 0 to 3, so j = 0 is the
 bank whose read phase ends first. Its inputs come from flip-flops: for each
-port and bank the need bit and the age (5 bits), the grant of the previous
-cycle, and the slot counter, whose low two bits name the first port of the
-rotating order.
+port and read bank the need bit, for each port the order of its needed beats
+across the four read banks (six bits), the match of the previous cycle, and
+the slot counter, whose low two bits name the first port of the rotating
+order.
 
 1. A port's request for a bank is ignored if that bank was granted to it in
-   the previous cycle.
+   the previous cycle. Read bank j + 1 of the previous cycle is read bank j
+   of this one, so this is a shift of the registered match.
 2. The ports are visited in order from the port named by the slot counter
    upwards. Each takes, among its requested banks that an earlier
-   port has not taken, the one with the smallest age. Two beats of one port
-   never have the same age, so no tie arises.
+   port has not taken, the one whose beat comes first in the port's output
+   order. Two beats of one port never share a position, so no tie arises.
 3. One augmenting move follows. The first port in the same order that got no
    bank, and that requests a bank held by a port which also requests a bank
    that is still free, takes the held bank, and the holder moves to the free
    bank. The held bank and the free bank are each chosen lowest j first.
-4. The grant of each port (one-hot over the eight banks) and the enable of
-   each read bank are registered. The cells are registered by read bank j and
-   mapped to their banks after the register, from a one-hot copy of the slot
-   counter, which keeps that multiplexer off the match path.
+4. The grant of each port (one-hot over the eight banks) is registered, and
+   so are the match, the enables and the cells by read bank j. The enables
+   and cells are mapped to their banks after the register, from a one-hot
+   copy of the slot counter, which keeps that multiplexer off the match path.
 
-Step 2 is four short priority stages once the six age comparisons of each
-port are made, and step 3 is a 16-way priority pick. The rotation is cheapest
-as four copies of steps 2 and 3 with fixed orders, selected by the slot
-counter at the end. An exhaustive maximum matching (``--policies maximum``)
-gives the same rates as steps 2 and 3 on the pairs and random patterns,
+Step 2 is four short priority stages, and step 3 is a 16-way priority pick.
+The rotation is cheapest as four copies of steps 2 and 3 with fixed orders,
+selected by the slot counter at the end. An exhaustive maximum matching
+(``--policies maximum``) gives the same rates as steps 2 and 3 on the pairs and random patterns,
 within 0.003 at 2 cells and 0.002 at 3 and 4.
 
 Patterns
@@ -316,9 +317,76 @@ Sizes for the RTL
 -----------------
 
 Up to 7 tracked cells were used at 4 cells on the required patterns, and 8,
-the model's limit, on even_multi. Ages stay below 32, so they fit the 5 bits
-of the need interface. The reorder buffer of 4 cells adds 16,384 data
+the model's limit, on even_multi. Positions behind the head stay below 32. The reorder buffer of 4 cells adds 16,384 data
 flip-flops over the four ports, against 8,192 for 2 cells and 12,288 for 3.
+
+Timing of the allocator
+-----------------------
+
+The first RTL took the needs by bank with a 5-bit age each and did everything
+in the allocator's cycle: it rotated the needs into read-bank order with an
+8:1 multiplexer, compared the ages (six comparisons a port), ran steps 2 and
+3, and mapped the read banks back to banks for the grants, the bank enables
+and the addresses. Synthesized alone at SS with 200 ps on the unit's inputs,
+that path from ``rd_need_age`` to the bank enables was the longest of the
+buffer, and after placement of the whole block it was the worst path of the
+design at -372 ps.
+
+Everything that does not depend on this cycle's grants is now done by the
+egress port in the cycle before, where it follows the need search:
+
+* The port keeps a one-hot copy of the bank of read bank 0, loaded from
+  ``slot``, and rotates its needs and cells into read-bank order.
+* It orders its four needed beats by tracker index and beat within the cell,
+  which follow the output order because the trackers are kept oldest first.
+  This needs no ages, and six 6-bit comparisons replace the allocator's.
+* The window check of the need search adds the beat to a per-tracker offset
+  from the head, kept in flip-flops, instead of subtracting the head.
+* The allocator registers its match by read bank as well as by bank. The
+  stale rule is then a shift of that register, and the bank enables and
+  addresses are mapped from the registered match in front of the banks.
+
+The match itself (steps 1 to 4) is unchanged, so the model's tables above
+stand for the new RTL. The read-side unit testbench printed exactly the same
+per-port rates, waiting counts and packet counts before and after the
+change.
+
+Worst paths by the synthesis estimate at SS, LVT cells, with the unit alone,
+200 ps of input and output delay and 30 ps of uncertainty. The clock was set
+to 850 ps, so that a unit that meets it has every path at or under 850 ps
+(with a 1,000 ps clock the tool trades the slack for area and the figures say
+little).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, 850 ps clock
+     - Before
+     - After
+   * - ``msf_buffer``, worst path
+     - -93 ps, ``port_slot`` and ``rd_need_age`` to ``read_enable``
+     - +6 ps, ``rd_need`` to ``rd_grant``
+   * - ``msf_buffer``, cells
+     - 11,850
+     - 9,650
+   * - ``msf_egress``, need interface
+     - +21 ps, ``head_position`` to ``rd_need_age``
+     - +20 ps, ``granted_offer_tracker`` to the registered order bits
+   * - ``msf_egress``, worst path
+     - -50 ps, ``tail_position`` to ``dreq_valid``
+     - -47 ps, ``tail_position`` to ``dreq_valid``
+
+With a 1,000 ps clock both units meet, the buffer by 6 ps and the egress
+port with its need paths at 922 ps of 955 ps. The report lines of the new
+buffer at 850 ps::
+
+    the clock of 850 ps is met with 6 ps to spare
+    Path from rd_need[5] to u_alloc.rd_grant[8]: arrives at 793.759, is needed at 799.320, slack 5.560
+
+The descriptor request of the egress port (``dreq_valid``, ``dreq_cell``)
+misses an 850 ps clock by 47 ps, as before the change. It is a path to the
+cell manager, not to the allocator, and meets the 1,000 ps clock with its
+200 ps output delay.
 
 Not checked
 -----------
