@@ -51,10 +51,11 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # Resets
 # Both resets are asynchronous at the port and are synchronized inside, so their hold is not timed.
-# Each pin also closes its ports' handshakes at once, through gates to TREADY, TVALID and PREADY, so
-# the bound is one cycle of the pin's own clock and covers those outputs' budgets too.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# Each pin also closes its ports' handshakes at once, through gates to TREADY, TVALID and PREADY.
+# The logic behind those ports sees the reset two edges after the pin falls, so the gates must act
+# within two cycles of the pin's own clock, and the bound covers those outputs' budgets too.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 20000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Scan ports

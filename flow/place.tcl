@@ -19,6 +19,12 @@ global_placement -incremental -timing_driven -density 0.65
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup on the placed wires
+# The tree is not built yet, so this works on ideal clocks and leaves hold to the tree stage.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 improve_placement
 check_placement -verbose
 
