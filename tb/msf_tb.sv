@@ -1,0 +1,1785 @@
+// Hackberry-MSF top-level testbench
+
+module msf_tb;
+
+  import msf_ref_pkg::*;
+  import msf_tb_pkg::*;
+
+  // Clocks and cycle count
+  real period_ns;
+  logic clk = 0;
+  logic pclk = 0;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The APB clock starts off the core clock's edges, as it is asynchronous to it
+  initial begin
+    #0.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Resets and test inputs
+  logic rst_n = 0;
+  logic presetn = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // Ports
+  logic [127:0] s_tdata [4];
+  logic [15:0]  s_tkeep [4];
+  logic         s_tlast [4];
+  logic [6:0]   s_tuser [4];
+  logic         s_tvalid [4];
+  logic         s_tready [4];
+  logic [127:0] m_tdata [4];
+  logic [15:0]  m_tkeep [4];
+  logic         m_tlast [4];
+  logic [3:0]   m_tuser [4];
+  logic         m_tvalid [4];
+  logic         m_tready [4];
+  logic         psel = 0;
+  logic         penable = 0;
+  logic         pwrite = 0;
+  logic [11:0]  paddr = '0;
+  logic [31:0]  pwdata = '0;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+
+  msf_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .s0_axis_tdata  (s_tdata[0]),
+    .s0_axis_tkeep  (s_tkeep[0]),
+    .s0_axis_tlast  (s_tlast[0]),
+    .s0_axis_tuser  (s_tuser[0]),
+    .s0_axis_tvalid (s_tvalid[0]),
+    .s0_axis_tready (s_tready[0]),
+    .s1_axis_tdata  (s_tdata[1]),
+    .s1_axis_tkeep  (s_tkeep[1]),
+    .s1_axis_tlast  (s_tlast[1]),
+    .s1_axis_tuser  (s_tuser[1]),
+    .s1_axis_tvalid (s_tvalid[1]),
+    .s1_axis_tready (s_tready[1]),
+    .s2_axis_tdata  (s_tdata[2]),
+    .s2_axis_tkeep  (s_tkeep[2]),
+    .s2_axis_tlast  (s_tlast[2]),
+    .s2_axis_tuser  (s_tuser[2]),
+    .s2_axis_tvalid (s_tvalid[2]),
+    .s2_axis_tready (s_tready[2]),
+    .s3_axis_tdata  (s_tdata[3]),
+    .s3_axis_tkeep  (s_tkeep[3]),
+    .s3_axis_tlast  (s_tlast[3]),
+    .s3_axis_tuser  (s_tuser[3]),
+    .s3_axis_tvalid (s_tvalid[3]),
+    .s3_axis_tready (s_tready[3]),
+    .m0_axis_tdata  (m_tdata[0]),
+    .m0_axis_tkeep  (m_tkeep[0]),
+    .m0_axis_tlast  (m_tlast[0]),
+    .m0_axis_tuser  (m_tuser[0]),
+    .m0_axis_tvalid (m_tvalid[0]),
+    .m0_axis_tready (m_tready[0]),
+    .m1_axis_tdata  (m_tdata[1]),
+    .m1_axis_tkeep  (m_tkeep[1]),
+    .m1_axis_tlast  (m_tlast[1]),
+    .m1_axis_tuser  (m_tuser[1]),
+    .m1_axis_tvalid (m_tvalid[1]),
+    .m1_axis_tready (m_tready[1]),
+    .m2_axis_tdata  (m_tdata[2]),
+    .m2_axis_tkeep  (m_tkeep[2]),
+    .m2_axis_tlast  (m_tlast[2]),
+    .m2_axis_tuser  (m_tuser[2]),
+    .m2_axis_tvalid (m_tvalid[2]),
+    .m2_axis_tready (m_tready[2]),
+    .m3_axis_tdata  (m_tdata[3]),
+    .m3_axis_tkeep  (m_tkeep[3]),
+    .m3_axis_tlast  (m_tlast[3]),
+    .m3_axis_tuser  (m_tuser[3]),
+    .m3_axis_tvalid (m_tvalid[3]),
+    .m3_axis_tready (m_tready[3]),
+    .psel           (psel),
+    .penable        (penable),
+    .pwrite         (pwrite),
+    .paddr          (paddr),
+    .pwdata         (pwdata),
+    .prdata         (prdata),
+    .pready         (pready),
+    .pslverr        (pslverr)
+  );
+
+  // Drivers and sinks
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    msf_tb_source #(
+      .PORT (port)
+    ) u_source (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .cycle  (cycle),
+      .tdata  (s_tdata[port]),
+      .tkeep  (s_tkeep[port]),
+      .tlast  (s_tlast[port]),
+      .tuser  (s_tuser[port]),
+      .tvalid (s_tvalid[port]),
+      .tready (s_tready[port])
+    );
+
+    msf_tb_sink #(
+      .PORT (port)
+    ) u_sink (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .presetn (presetn),
+      .cycle   (cycle),
+      .tdata  (m_tdata[port]),
+      .tkeep  (m_tkeep[port]),
+      .tlast  (m_tlast[port]),
+      .tuser  (m_tuser[port]),
+      .tvalid (m_tvalid[port]),
+      .tready (m_tready[port])
+    );
+  end
+
+  msf_ref_model model;
+  msf_rng rng;
+  string test_name;
+  int seed;
+  int num_flows;
+  longint release_cycle;
+  int bench_errors = 0;
+  string bench_first_error = "";
+  real watchdog_ns = 60000.0;
+  bit side_access_done;
+  bit bench_ready = 0;
+
+  // Reports
+  function automatic void fail(string message);
+    if (model != null) begin
+      model.error(message);
+      return;
+    end
+    if (bench_errors == 0) bench_first_error = message;
+    bench_errors++;
+    $display("[%0t] ERROR %s", $time, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t] %s: %s", $time, test_name, message);
+  endfunction
+
+  // Access to the drivers and sinks by port number
+  function automatic void push_item(int port, msf_tb_item item);
+    case (port)
+      0: g_port[0].u_source.push(item);
+      1: g_port[1].u_source.push(item);
+      2: g_port[2].u_source.push(item);
+      default: g_port[3].u_source.push(item);
+    endcase
+  endfunction
+
+  function automatic void clear_source(int port);
+    case (port)
+      0: g_port[0].u_source.queue.delete();
+      1: g_port[1].u_source.queue.delete();
+      2: g_port[2].u_source.queue.delete();
+      default: g_port[3].u_source.queue.delete();
+    endcase
+  endfunction
+
+  function automatic bit source_busy(int port);
+    case (port)
+      0: return g_port[0].u_source.busy();
+      1: return g_port[1].u_source.busy();
+      2: return g_port[2].u_source.busy();
+      default: return g_port[3].u_source.busy();
+    endcase
+  endfunction
+
+  function automatic longint first_handshake_after_reset(int port);
+    case (port)
+      0: return g_port[0].u_source.first_handshake_after_reset;
+      1: return g_port[1].u_source.first_handshake_after_reset;
+      2: return g_port[2].u_source.first_handshake_after_reset;
+      default: return g_port[3].u_source.first_handshake_after_reset;
+    endcase
+  endfunction
+
+  function automatic void set_ready(int port, int percent, bit hold);
+    case (port)
+      0: begin g_port[0].u_sink.ready_percent = percent; g_port[0].u_sink.hold = hold; end
+      1: begin g_port[1].u_sink.ready_percent = percent; g_port[1].u_sink.hold = hold; end
+      2: begin g_port[2].u_sink.ready_percent = percent; g_port[2].u_sink.hold = hold; end
+      default: begin g_port[3].u_sink.ready_percent = percent; g_port[3].u_sink.hold = hold; end
+    endcase
+  endfunction
+
+  function automatic int closing_beats(int port);
+    case (port)
+      0: return g_port[0].u_sink.closing_beats;
+      1: return g_port[1].u_sink.closing_beats;
+      2: return g_port[2].u_sink.closing_beats;
+      default: return g_port[3].u_sink.closing_beats;
+    endcase
+  endfunction
+
+  function automatic void seed_ports(int value);
+    g_port[0].u_source.seed(value);
+    g_port[1].u_source.seed(value);
+    g_port[2].u_source.seed(value);
+    g_port[3].u_source.seed(value);
+    g_port[0].u_sink.seed(value);
+    g_port[1].u_sink.seed(value);
+    g_port[2].u_sink.seed(value);
+    g_port[3].u_sink.seed(value);
+  endfunction
+
+  // Port activity, counted at the pins
+  longint in_beats [4];
+  longint in_bytes [4];
+  longint out_beats [4];
+  longint out_bytes [4];
+  longint stalls [4];
+  longint stall_at [4][$];
+  longint idle_at [4][$];
+  bit window_active = 0;
+  bit in_open [4];
+  bit out_open [4];
+  longint last_out_cycle = 0;
+  longint ingress_first [int unsigned];
+  longint egress_first [longint];
+
+  // First beat of a packet at one egress port
+  function automatic bit egress_seen(int port, msf_packet packet);
+    return egress_first.exists((longint'(port) << 32) | packet.tag);
+  endfunction
+
+  function automatic longint egress_cycle(int port, msf_packet packet);
+    return egress_first[(longint'(port) << 32) | packet.tag];
+  endfunction
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      in_beats[p] = 0;
+      in_bytes[p] = 0;
+      out_beats[p] = 0;
+      out_bytes[p] = 0;
+      stalls[p] = 0;
+      in_open[p] = 0;
+      out_open[p] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (s_tvalid[p] && s_tready[p]) begin
+        in_beats[p]++;
+        in_bytes[p] += $countones(s_tkeep[p]);
+        in_open[p] = !s_tlast[p];
+      end
+      if (s_tvalid[p] && !s_tready[p] && rst_n) begin
+        stalls[p]++;
+        if (stall_at[p].size() < 64) stall_at[p].push_back(cycle);
+      end
+      if (m_tvalid[p] && m_tready[p]) begin
+        out_beats[p]++;
+        out_bytes[p] += $countones(m_tkeep[p]);
+        out_open[p] = !m_tlast[p];
+        last_out_cycle = cycle;
+      end
+      if (window_active && m_tready[p] && !m_tvalid[p] && rst_n && idle_at[p].size() < 64) idle_at[p].push_back(cycle);
+      if (!rst_n) out_open[p] = 0;
+    end
+  end
+
+  // Handshakes are closed while a reset pin is low
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        if (s_tready[p]) fail($sformatf("s%0d_axis_tready high while rst_n is low", p));
+        if (m_tvalid[p]) fail($sformatf("m%0d_axis_tvalid high while rst_n is low", p));
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn && pready) fail("pready high while presetn is low");
+    if (!rst_n && psel && penable && pready) fail("APB transfer completed while rst_n is low");
+  end
+
+  // The pins close the handshakes at once, not at the next edge
+  always @(negedge rst_n) begin
+    #0.001;
+    for (int p = 0; p < 4; p++) begin
+      if (s_tready[p] || m_tvalid[p]) fail($sformatf("port %0d handshake still open just after rst_n fell", p));
+    end
+  end
+
+  always @(negedge presetn) begin
+    #0.001;
+    if (pready) fail("pready still high just after presetn fell");
+  end
+
+  // Hand what the ports saw to the model
+  function automatic void collect();
+    msf_send batch[$];
+    msf_tb_received received[$];
+    while (g_port[0].u_source.started.size() != 0) batch.push_back(g_port[0].u_source.started.pop_front());
+    while (g_port[1].u_source.started.size() != 0) batch.push_back(g_port[1].u_source.started.pop_front());
+    while (g_port[2].u_source.started.size() != 0) batch.push_back(g_port[2].u_source.started.pop_front());
+    while (g_port[3].u_source.started.size() != 0) batch.push_back(g_port[3].u_source.started.pop_front());
+    while (batch.size() != 0) begin
+      msf_send same_cycle[$];
+      longint first = batch[0].cycle;
+      foreach (batch[i]) if (batch[i].cycle < first) first = batch[i].cycle;
+      for (int p = 0; p < 4; p++) begin
+        int found = -1;
+        foreach (batch[i]) if (found < 0 && batch[i].cycle == first && batch[i].port == p) found = i;
+        if (found >= 0) begin
+          same_cycle.push_back(batch[found]);
+          batch.delete(found);
+        end
+      end
+      foreach (same_cycle[i]) begin
+        if (!ingress_first.exists(same_cycle[i].packet.tag)) ingress_first[same_cycle[i].packet.tag] = same_cycle[i].cycle;
+      end
+      model.ingress_batch(same_cycle);
+    end
+    while (g_port[0].u_sink.done.size() != 0) received.push_back(g_port[0].u_sink.done.pop_front());
+    while (g_port[1].u_sink.done.size() != 0) received.push_back(g_port[1].u_sink.done.pop_front());
+    while (g_port[2].u_sink.done.size() != 0) received.push_back(g_port[2].u_sink.done.pop_front());
+    while (g_port[3].u_sink.done.size() != 0) received.push_back(g_port[3].u_sink.done.pop_front());
+    foreach (received[i]) begin
+      msf_tb_received packet = received[i];
+      if (packet.beats.size() >= 3) begin
+        int unsigned tag = {packet.beats[2][7:0], packet.beats[2][15:8], packet.beats[2][23:16], packet.beats[2][31:24]};
+        longint key = (longint'(packet.port) << 32) | tag;
+        if (!egress_first.exists(key)) egress_first[key] = packet.first_cycle;
+      end
+      model.egress_packet(packet.port, packet.user, packet.beats, packet.keeps, packet.last_cycle);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (model != null) collect();
+  end
+
+  // Watchdog
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    end
+  end
+
+  // APB master on pclk
+  // The master serves queued accesses one at a time, so that each caller
+  // holds only a short wait and the generated code stays small.
+  msf_tb_apb_request apb_requests[$];
+
+  initial begin
+    msf_tb_apb_request request;
+    int waited;
+    forever begin
+      @(posedge pclk);
+      if (apb_requests.size() != 0) begin
+        request = apb_requests.pop_front();
+        request.start = cycle;
+        psel <= 1;
+        penable <= 0;
+        pwrite <= request.write;
+        paddr <= request.address;
+        pwdata <= request.data;
+        @(posedge pclk);
+        penable <= 1;
+        waited = 0;
+        forever begin
+          @(posedge pclk);
+          if (!presetn) begin
+            request.aborted = 1;
+            break;
+          end
+          if (pready) begin
+            request.read_data = prdata;
+            request.error = pslverr;
+            break;
+          end
+          waited++;
+          if (waited > 600) begin
+            fail($sformatf("APB %s of %03h never completed", request.write ? "write" : "read", request.address));
+            request.aborted = 1;
+            break;
+          end
+        end
+        psel <= 0;
+        penable <= 0;
+        request.finish = cycle;
+        request.done = 1;
+      end
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit aborted,
+                            output longint start, output longint finish);
+    msf_tb_apb_request request = new();
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    apb_requests.push_back(request);
+    while (!request.done) @(posedge pclk);
+    read_data = request.read_data;
+    error = request.error;
+    aborted = request.aborted;
+    start = request.start;
+    finish = request.finish;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error = 0);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    longint start;
+    longint finish;
+    apb_access(1, address, data, unused, error, aborted, start, finish);
+    if (aborted) return;
+    if (error != expect_error) fail($sformatf("APB write of %08h to %03h: PSLVERR %0d, expected %0d", data, address, error, expect_error));
+    if (!error) model.write_register(address, data, start, finish);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
+    bit error;
+    bit aborted;
+    longint start;
+    longint finish;
+    apb_access(0, address, 0, data, error, aborted, start, finish);
+    if (aborted) return;
+    if (error != expect_error) fail($sformatf("APB read of %03h: PSLVERR %0d, expected %0d", address, error, expect_error));
+    if (error && data != 0) fail($sformatf("APB read of %03h ended with PSLVERR but returned %08h, not 0", address, data));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    apb_read(address, value);
+    if ((value & mask) != (expected & mask)) fail($sformatf("%s (%03h) reads %08h, expected %08h under mask %08h", what, address, value, expected, mask));
+  endtask
+
+  task automatic map_stream(int stream, int flow);
+    apb_write(stream_map_addr(stream), 32'h8000_0000 | flow);
+  endtask
+
+  task automatic check_free_cells();
+    apb_expect(ADDR_FREE_CELLS, CELLS, 32'hFFFF_FFFF, "FREE_CELLS at idle");
+  endtask
+
+  task automatic check_port_counters(int port, int counters[$]);
+    foreach (counters[i]) begin
+      int counter = counters[i];
+      logic [31:0] value;
+      int expected = model.port_count[port][counter];
+      int doubt = model.port_doubt[port][counter];
+      apb_read(port_count_addr(port, counter), value);
+      if (int'(value) > expected + doubt || int'(value) < expected - doubt) begin
+        fail($sformatf("PORT_COUNT[%0d] %s reads %0d, expected %0d%s", port, counter_name(counter), value, expected,
+                       doubt == 0 ? "" : $sformatf(" within %0d", doubt)));
+      end
+    end
+  endtask
+
+  task automatic check_all_port_counters(int counters[$]);
+    for (int p = 0; p < 4; p++) check_port_counters(p, counters);
+  endtask
+
+  task automatic check_flow_counters(int flow);
+    apb_expect(flow_accepted_addr(flow), model.flow_accepted[flow], 32'hFFFF_FFFF, $sformatf("FLOW_ACCEPTED[%0d]", flow));
+    apb_expect(flow_duplicate_addr(flow), model.flow_duplicate[flow], 32'hFFFF_FFFF, $sformatf("FLOW_DUPLICATE[%0d]", flow));
+  endtask
+
+  task automatic check_sent(int stream);
+    apb_expect(sent_addr(stream), model.streams[stream].sent, 32'hFFFF_FFFF, $sformatf("SENT[%0d]", stream));
+  endtask
+
+  task automatic check_switch(int stream, string what);
+    logic [31:0] mask;
+    logic [31:0] expected = model.switch_status(stream, mask);
+    apb_expect(switch_addr(stream), expected, mask, $sformatf("SWITCH[%0d] %s", stream, what));
+  endtask
+
+  // Packets
+  int unsigned next_tag = 1;
+  int next_seq [128];
+
+  function automatic msf_packet new_packet(int flow, int length, bit rap = 0);
+    msf_packet packet = msf_packet::build(flow, next_seq[flow], length, rap, next_tag);
+    next_seq[flow] = (next_seq[flow] + 1) & 16'hFFFF;
+    next_tag++;
+    model.remember(packet);
+    return packet;
+  endfunction
+
+  // A packet whose beats from the fourth on each parse as a valid header,
+  // so that a tail taken for a new packet shows up as a RAP of its flow.
+  function automatic msf_packet new_tail_packet(int flow, int length);
+    msf_packet packet = new_packet(flow, length, 0);
+    int fake_seq = (packet.sequence_number() + 1000) & 16'hFFFF;
+    for (int beat = 3; beat < packet.beats(); beat++) begin
+      int base = BEAT_BYTES * beat;
+      packet.set(base + 0, 8'h45);
+      packet.set16(base + 2, 512);
+      packet.set(base + 8, 8'h47);
+      packet.set(base + 9, 8'd17);
+      packet.set(base + 11, 8'h30);
+      packet.set(base + 12, 8'h80);
+      packet.set(base + 13, 8'h40);
+      packet.set16(base + 14, fake_seq);
+    end
+    packet.note = "with header-like tail";
+    return packet;
+  endfunction
+
+  function automatic void send(int port, msf_packet packet, longint not_before = 0, int gap = 0);
+    msf_tb_item item = new(packet, not_before, gap);
+    push_item(port, item);
+  endfunction
+
+  // Wait until every driver is done, the egress ports are quiet and no stream owes a packet
+  task automatic wait_idle(int quiet = 80, int limit = 20000);
+    longint start = cycle;
+    forever begin
+      bit busy = 0;
+      @(posedge clk);
+      for (int p = 0; p < 4; p++) begin
+        if (source_busy(p) || in_open[p] || out_open[p]) busy = 1;
+      end
+      if (!busy && cycle - last_out_cycle > quiet && cycle - start > quiet) begin
+        collect();
+        if (model.owed(0) == 0 || cycle - last_out_cycle > 4 * quiet) break;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("block not idle after %0d cycles", limit));
+        break;
+      end
+    end
+    collect();
+    void'(model.owed(1));
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  // Rates over a window of cycles, in Gb/s
+  longint window_in_beats [4];
+  longint window_out_beats [4];
+  longint window_in_bytes [4];
+  longint window_out_bytes [4];
+  longint window_start;
+
+  function automatic void window_open();
+    window_start = cycle;
+    window_active = 1;
+    for (int p = 0; p < 4; p++) idle_at[p].delete();
+    for (int p = 0; p < 4; p++) begin
+      window_in_beats[p] = in_beats[p];
+      window_out_beats[p] = out_beats[p];
+      window_in_bytes[p] = in_bytes[p];
+      window_out_bytes[p] = out_bytes[p];
+    end
+  endfunction
+
+  function automatic void window_close();
+    window_active = 0;
+    for (int p = 0; p < 4; p++) begin
+      window_in_beats[p] = in_beats[p] - window_in_beats[p];
+      window_out_beats[p] = out_beats[p] - window_out_beats[p];
+      window_in_bytes[p] = in_bytes[p] - window_in_bytes[p];
+      window_out_bytes[p] = out_bytes[p] - window_out_bytes[p];
+    end
+    window_start = cycle - window_start;
+  endfunction
+
+  function automatic real gbps(longint bits);
+    return real'(bits) / (real'(window_start) * period_ns);
+  endfunction
+
+  // Cycles in which an ingress held TREADY low under TVALID, from a cycle on
+  function automatic string stall_list(int port, longint from);
+    string text = "";
+    int count = 0;
+    foreach (stall_at[port][i]) begin
+      if (stall_at[port][i] < from || count >= 6) continue;
+      text = {text, $sformatf(" %0d", stall_at[port][i])};
+      count++;
+    end
+    return text;
+  endfunction
+
+  // Cycles of the window in which a ready egress port had nothing to send
+  function automatic string idle_list(int port);
+    string text = "";
+    foreach (idle_at[port][i]) if (i < 8) text = {text, $sformatf(" %0d", idle_at[port][i])};
+    return text;
+  endfunction
+
+  function automatic int rounded(real value);
+    return $rtoi(value + 0.5);
+  endfunction
+
+  // Reset pulses
+  task automatic core_reset(int cycles, real offset_ns);
+    @(posedge clk);
+    #(offset_ns);
+    rst_n = 0;
+    collect();
+    model.core_reset();
+    for (int p = 0; p < 4; p++) clear_source(p);
+    repeat (cycles) @(posedge clk);
+    #(offset_ns);
+    rst_n = 1;
+    @(posedge clk);
+    release_cycle = cycle;
+  endtask
+
+  // Random permutation of the egress ports
+  function automatic void permutation(output int order [4]);
+    for (int p = 0; p < 4; p++) order[p] = p;
+    for (int p = 3; p > 0; p--) begin
+      int other = rng.range(0, p);
+      int keep = order[p];
+      order[p] = order[other];
+      order[other] = keep;
+    end
+  endfunction
+
+  // Distinct stream indices within one egress port
+  function automatic void pick_users(int count, output int users [$]);
+    users.delete();
+    while (users.size() < count) begin
+      int user = rng.range(0, 15);
+      bit taken = 0;
+      foreach (users[i]) if (users[i] == user) taken = 1;
+      if (!taken) users.push_back(user);
+    end
+  endfunction
+
+  // Back-to-back packets of random lengths, spread over the port's flows
+  function automatic longint fill_port(int port, int flows [$], int beats_wanted, longint start, int low, int high);
+    int beats = 0;
+    while (beats < beats_wanted) begin
+      int flow = flows[rng.range(0, flows.size() - 1)];
+      msf_packet packet = new_packet(flow, rng.range(low, high), rng.chance(12));
+      send(port, packet, start);
+      beats += packet.beats();
+    end
+    return beats;
+  endfunction
+
+  // Sustained workload
+  task automatic test_workload();
+    int order [4];
+    int users [$];
+    int flows [4][$];
+    longint start;
+    real in_rate = 0;
+    real out_rate = 0;
+    real in_byte_rate = 0;
+    real out_byte_rate = 0;
+    int figure;
+    int warm_up = 1000;
+    int window = 4000;
+
+    permutation(order);
+    for (int p = 0; p < 4; p++) begin
+      pick_users(3, users);
+      for (int k = 0; k < 3; k++) begin
+        int flow = 4 * k + p;
+        flows[p].push_back(flow);
+        map_stream(STREAMS_PER_PORT * order[p] + users[k], flow);
+        note($sformatf("flow %0d from ingress %0d to stream %0d on egress %0d", flow, p,
+                       STREAMS_PER_PORT * order[p] + users[k], order[p]));
+      end
+    end
+
+    start = cycle + 16;
+    for (int p = 0; p < 4; p++) void'(fill_port(p, flows[p], warm_up + window + 400, start, 256, 1500));
+    note($sformatf("traffic from cycle %0d, window of %0d cycles after %0d cycles", start, window, warm_up));
+
+    wait_until(start + warm_up);
+    window_open();
+    $display("FIGURE window_start_ns %0d", rounded($realtime));
+    wait_until(start + warm_up + window);
+    window_close();
+    $display("FIGURE window_end_ns %0d", rounded($realtime));
+
+    for (int p = 0; p < 4; p++) begin
+      note($sformatf("port %0d: ingress %0.1f Gb/s, egress %0.1f Gb/s", p, gbps(128 * window_in_beats[p]),
+                     gbps(128 * window_out_beats[p])));
+      if (idle_at[p].size() != 0) note($sformatf("egress %0d idle in cycles%s", p, idle_list(p)));
+      in_rate += gbps(128 * window_in_beats[p]);
+      out_rate += gbps(128 * window_out_beats[p]);
+      in_byte_rate += gbps(8 * window_in_bytes[p]);
+      out_byte_rate += gbps(8 * window_out_bytes[p]);
+    end
+    figure = rounded(in_rate < out_rate ? in_rate : out_rate);
+    note($sformatf("ingress %0.1f Gb/s, egress %0.1f Gb/s in beats", in_rate, out_rate));
+    $display("FIGURE throughput_gbps %0d", figure);
+    $display("byte rate: ingress %0.1f Gb/s, egress %0.1f Gb/s", in_byte_rate, out_byte_rate);
+    if (figure < 512) fail($sformatf("throughput %0d Gb/s misses the specification's 512", figure));
+
+    wait_idle();
+    check_free_cells();
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED});
+  endtask
+
+  // Latency, contended, at every slot phase
+  task automatic test_latency();
+    int worst = 0;
+    for (int p = 0; p < 4; p++) map_stream(STREAMS_PER_PORT * p + 3, 20 + p);
+
+    for (int round = 0; round < 4; round++) begin
+      // Move the merge's round-robin pointer, so that another port is served last
+      if (round > 0) begin
+        send(round - 1, new_packet(19 + round, 256, 0), cycle + 4);
+        wait_until(cycle + 80);
+      end
+      for (int phase = 0; phase < 8; phase++) begin
+        msf_packet packets [4];
+        longint start = cycle + 8;
+        int latency [4];
+        longint begin_cycle;
+        while ((start - release_cycle) % 8 != phase) start++;
+        for (int p = 0; p < 4; p++) begin
+          packets[p] = new_packet(20 + p, 256, 0);
+          send(p, packets[p], start);
+        end
+        begin_cycle = cycle;
+        forever begin
+          bit all = 1;
+          @(posedge clk);
+          collect();
+          for (int p = 0; p < 4; p++) if (!egress_seen(p, packets[p])) all = 0;
+          if (all) break;
+          if (cycle - begin_cycle > 400) begin
+            fail($sformatf("latency: packets of phase %0d not delivered", phase));
+            break;
+          end
+        end
+        for (int p = 0; p < 4; p++) begin
+          if (!egress_seen(p, packets[p]) || !ingress_first.exists(packets[p].tag)) continue;
+          if (ingress_first[packets[p].tag] != ingress_first[packets[0].tag]) begin
+            fail($sformatf("latency: ingress %0d took beat 0 in cycle %0d, ingress 0 in %0d", p,
+                           ingress_first[packets[p].tag], ingress_first[packets[0].tag]));
+          end
+          latency[p] = int'(egress_cycle(p, packets[p]) - ingress_first[packets[p].tag]);
+          if (latency[p] > worst) worst = latency[p];
+        end
+        note($sformatf("round %0d phase %0d: %0d %0d %0d %0d cycles", round, phase, latency[0], latency[1],
+                       latency[2], latency[3]));
+        wait_until(cycle + 24);
+      end
+    end
+
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > 30) fail($sformatf("latency %0d cycles misses the specification's 30", worst));
+    wait_idle();
+    check_free_cells();
+  endtask
+
+  // Read-side patterns and lockstep ingress
+  task automatic report_rates(string pattern, int ports [$], real target, bit ingress_too);
+    foreach (ports[i]) begin
+      int p = ports[i];
+      real in_rate = gbps(128 * window_in_beats[p]);
+      real out_rate = gbps(128 * window_out_beats[p]);
+      note($sformatf("%s: port %0d ingress %0.1f Gb/s, egress %0.1f Gb/s", pattern, p, in_rate, out_rate));
+      if (idle_at[p].size() != 0) note($sformatf("%s: egress %0d idle in cycles%s", pattern, p, idle_list(p)));
+      if (out_rate < target - 0.5) fail($sformatf("%s: egress %0d at %0.1f Gb/s, below %0.1f", pattern, p, out_rate, target));
+      if (ingress_too && in_rate < target - 0.5) fail($sformatf("%s: ingress %0d at %0.1f Gb/s, below %0.1f", pattern, p, in_rate, target));
+    end
+  endtask
+
+  task automatic test_read_patterns();
+    longint start;
+    longint stall_start [4];
+    int users [$];
+    int order [4];
+    real line = 128.0 / period_ns;
+
+    // Send 257 and then 300 bytes on four ports in lockstep, one to one
+    for (int p = 0; p < 4; p++) map_stream(STREAMS_PER_PORT * p + 6, p);
+    start = cycle + 16;
+    for (int p = 0; p < 4; p++) stall_start[p] = stalls[p];
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 130; i++) send(p, new_packet(p, 257, 0), start);
+      for (int i = 0; i < 115; i++) send(p, new_packet(p, 300, 0), start);
+    end
+    wait_until(start + 100);
+    window_open();
+    wait_until(start + 2100);
+    window_close();
+    report_rates("257 bytes one to one", '{0, 1, 2, 3}, line, 1);
+    wait_until(start + 2300);
+    window_open();
+    wait_until(start + 4300);
+    window_close();
+    report_rates("300 bytes one to one", '{0, 1, 2, 3}, line, 1);
+    wait_idle();
+    for (int p = 0; p < 4; p++) begin
+      note($sformatf("lockstep: TREADY low for %0d cycles on ingress %0d", stalls[p] - stall_start[p], p));
+      if (stalls[p] != stall_start[p]) fail($sformatf("lockstep: ingress %0d dropped TREADY for %0d cycles in gap-free traffic, in cycles%s",
+                                                      p, stalls[p] - stall_start[p], stall_list(p, start)));
+    end
+
+    // Alternate two flows on each of two ports onto two egress ports
+    map_stream(STREAMS_PER_PORT * 2 + 7, 4);
+    map_stream(STREAMS_PER_PORT * 3 + 7, 5);
+    map_stream(STREAMS_PER_PORT * 2 + 8, 6);
+    map_stream(STREAMS_PER_PORT * 3 + 8, 7);
+    start = cycle + 16;
+    for (int i = 0; i < 130; i++) begin
+      send(0, new_packet(4 + (i % 2), 257, 0), start);
+      send(1, new_packet(6 + (i % 2), 257, 0), start);
+    end
+    wait_until(start + 150);
+    window_open();
+    wait_until(start + 2150);
+    window_close();
+    report_rates("alternating flows", '{2, 3}, line, 0);
+    wait_idle();
+
+    // Start every 17-beat packet on a bank of one parity, two ingress ports per egress port
+    map_stream(STREAMS_PER_PORT * 0 + 9, 8);
+    map_stream(STREAMS_PER_PORT * 0 + 10, 9);
+    map_stream(STREAMS_PER_PORT * 1 + 9, 10);
+    map_stream(STREAMS_PER_PORT * 1 + 10, 11);
+    start = cycle + 16;
+    for (int i = 0; i < 66; i++) begin
+      send(0, new_packet(8, 257, 0), start + 34 * i);
+      send(1, new_packet(9, 257, 0), start + 34 * i + 17);
+      send(2, new_packet(10, 257, 0), start + 34 * i + 1);
+      send(3, new_packet(11, 257, 0), start + 34 * i + 18);
+    end
+    wait_until(start + 150);
+    window_open();
+    wait_until(start + 2150);
+    window_close();
+    report_rates("one bank parity", '{0, 1}, line, 0);
+    wait_idle();
+
+    // Send random lengths over random maps
+    permutation(order);
+    for (int p = 0; p < 4; p++) begin
+      pick_users(2, users);
+      map_stream(STREAMS_PER_PORT * order[p] + users[0], 12 + 2 * p);
+      map_stream(STREAMS_PER_PORT * order[p] + users[1], 13 + 2 * p);
+    end
+    start = cycle + 16;
+    for (int p = 0; p < 4; p++) begin
+      int flows [$] = '{12 + 2 * p, 13 + 2 * p};
+      void'(fill_port(p, flows, 5300, start, 256, 1500));
+    end
+    wait_until(start + 1000);
+    window_open();
+    wait_until(start + 5000);
+    window_close();
+    report_rates("random lengths and maps", '{0, 1, 2, 3}, line, 1);
+    wait_idle();
+    check_free_cells();
+  endtask
+
+  // Multicast, sparse and dense flows, a flow with no stream
+  task automatic test_multicast();
+    int multicast [5] = '{3, 16 + 5, 16 + 6, 32 + 7, 48 + 9};
+    longint start;
+    longint when;
+
+    foreach (multicast[i]) map_stream(multicast[i], 1);
+    map_stream(32 + 1, 2);
+    map_stream(48 + 2, 3);
+    start = cycle + 16;
+
+    // Send the multicast flow at a quarter of line rate, as egress 1 carries it twice
+    when = start;
+    for (int i = 0; i < 30; i++) begin
+      msf_packet packet = new_packet(1, rng.range(256, 600), rng.chance(20));
+      send(0, packet, when);
+      when += 4 * packet.beats() + rng.range(0, 8);
+    end
+
+    // Send the dense flow at about two thirds of line rate
+    when = start;
+    for (int i = 0; i < 60; i++) begin
+      msf_packet packet = new_packet(2, rng.range(256, 512), 0);
+      send(1, packet, when);
+      when += packet.beats() + packet.beats() / 2;
+    end
+
+    // Send the sparse flow
+    for (int i = 0; i < 8; i++) send(2, new_packet(3, 256, 0), start + 280 * i);
+
+    // Send a flow that no stream reads
+    for (int i = 0; i < 20; i++) send(3, new_packet(4, rng.range(256, 1500), 0), start + 60 * i);
+
+    wait_until(start + 1000);
+    begin
+      logic [31:0] free;
+      apb_read(ADDR_FREE_CELLS, free);
+      note($sformatf("FREE_CELLS %0d under traffic", free));
+    end
+    wait_idle();
+    check_free_cells();
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM});
+    foreach (multicast[i]) check_sent(multicast[i]);
+    check_sent(32 + 1);
+    check_sent(48 + 2);
+    for (int f = 1; f <= 4; f++) check_flow_counters(f);
+  endtask
+
+  // Seamless merge
+  task automatic test_merge();
+    msf_packet path [$];
+    longint start;
+    msf_packet single [$];
+    int resync = 3;
+    int resumed;
+
+    apb_write(ADDR_RESYNC, resync);
+    map_stream(32 + 1, 1);
+    map_stream(48 + 1, 2);
+    map_stream(0 + 1, 3);
+    map_stream(16 + 1, 4);
+    map_stream(16 + 2, 5);
+    start = cycle + 16;
+
+    // Send flow 1 on ingress 0 and 1, the second path 60 cycles behind, with losses on both
+    for (int i = 0; i < 60; i++) path.push_back(new_packet(1, rng.range(256, 400), 0));
+    foreach (path[i]) begin
+      if (!(i inside {10, 11, 25, 40, 50})) send(0, path[i], start);
+      if (!(i inside {15, 30, 31, 41, 50})) send(1, path[i], start + 60);
+    end
+
+    // Send flow 2 on ingress 2 and 3, the second path 40 packets behind and so late
+    path.delete();
+    for (int i = 0; i < 60; i++) path.push_back(new_packet(2, 320, 0));
+    foreach (path[i]) send(2, path[i], start);
+    for (int i = 0; i < 20; i++) send(3, path[i], start + 40 * path[0].beats());
+    wait_idle();
+    note("two paths with skew, losses and late packets done");
+
+    // Send both copies of flow 3 in the same cycle
+    path.delete();
+    start = cycle + 16;
+    for (int i = 0; i < 10; i++) path.push_back(new_packet(3, 288, 0));
+    foreach (path[i]) begin
+      send(0, path[i], start);
+      send(1, path[i], start);
+    end
+    wait_idle();
+    note("copies in the same cycle done");
+
+    // Restart flow 4 on both paths, by +39,000 and then by +26,000
+    path.delete();
+    start = cycle + 16;
+    for (int i = 0; i < 60; i++) begin
+      if (i == 20) next_seq[4] = (next_seq[4] + 39000) & 16'hFFFF;
+      if (i == 40) next_seq[4] = (next_seq[4] + 26000) & 16'hFFFF;
+      path.push_back(new_packet(4, 300, 0));
+    end
+    foreach (path[i]) begin
+      send(2, path[i], start);
+      send(3, path[i], start + 2 * path[0].beats() + 3);
+    end
+
+    // Restart flow 5 on one path
+    for (int i = 0; i < 12; i++) begin
+      if (i == 6) next_seq[5] = (next_seq[5] + 39000) & 16'hFFFF;
+      single.push_back(new_packet(5, 256, 0));
+      send(0, single[i], start + 40 * i);
+    end
+    wait_idle();
+
+    // Check that output resumes within the programmed count after each restart
+    for (int f = 4; f <= 5; f++) begin
+      int late = 0;
+      foreach (model.sends[i]) if (model.sends[i].packet.flow == f && model.sends[i].outcome == CNT_LATE) late++;
+      note($sformatf("flow %0d: %0d late packets with RESYNC %0d", f, late, resync));
+    end
+    resumed = -1;
+    for (int i = 20; i < 40; i++) begin
+      if (egress_seen(1, path[i]) && (resumed < 0 || egress_cycle(1, path[i]) < egress_cycle(1, path[resumed]))) resumed = i;
+    end
+    note($sformatf("flow 4: first packet after the +39,000 restart that left is number %0d of the new numbers", resumed - 19));
+    if (resumed < 0 || resumed - 20 > resync + 2) fail("flow 4 did not resume within RESYNC packets after restarting on both paths");
+    if (!egress_seen(1, path[40])) fail("flow 4 did not follow the +26,000 jump at once");
+    resumed = -1;
+    for (int i = 6; i < 12; i++) begin
+      if (egress_seen(1, single[i]) && resumed < 0) resumed = i;
+    end
+    note($sformatf("flow 5: first packet after the +39,000 restart that left is number %0d of the new numbers", resumed - 5));
+    if (resumed < 0 || resumed - 6 > resync - 1) fail("flow 5 did not resume at the RESYNC-th packet after restarting");
+    // Lower RESYNC below a count that late packets have already built up
+    apb_write(ADDR_RESYNC, 0);
+    map_stream(16 + 3, 6);
+    start = cycle + 8;
+    for (int i = 0; i < 4; i++) send(0, new_packet(6, 256, 0), start);
+    next_seq[6] = (next_seq[6] - 100) & 16'hFFFF;
+    for (int i = 0; i < 5; i++) send(0, new_packet(6, 256, 0), start);
+    wait_idle();
+    apb_write(ADDR_RESYNC, resync);
+    start = cycle + 8;
+    for (int i = 0; i < 3; i++) send(0, new_packet(6, 256, 0), start);
+    wait_idle();
+    note("RESYNC lowered below the late count of flow 6");
+
+    for (int f = 1; f <= 6; f++) check_flow_counters(f);
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_DUPLICATE, CNT_LATE});
+    check_free_cells();
+  endtask
+
+  // Switching between flows
+  int rap_a [$] = '{2, 14, 52, 93};
+  int rap_b [$] = '{12, 27, 36, 72, 103};
+  int rap_c [$] = '{40, 80};
+
+  function automatic bit listed(int value, int values [$]);
+    foreach (values[i]) if (values[i] == value) return 1;
+    return 0;
+  endfunction
+
+  task automatic test_switching();
+    int stream = 32;
+    longint start;
+    msf_packet b_wait;
+    int delay;
+
+    apb_write(ADDR_SWITCH_TIMEOUT, 300);
+    map_stream(stream, 1);
+    map_stream(1, 1);
+    map_stream(17, 2);
+    map_stream(49, 3);
+    start = cycle + 40;
+
+    // Send one 256-byte packet every 40 cycles on each flow
+    for (int n = 0; n < 110; n++) begin
+      msf_packet packet;
+      packet = new_packet(1, 256, listed(n, rap_a));
+      send(0, packet, start + 40 * n);
+      packet = new_packet(2, 256, listed(n, rap_b) || n == 10);
+      if (n == 10) begin
+        packet.set(28, 8'h81);
+        packet.note = "with a CSRC";
+      end
+      if (n == 27) b_wait = packet;
+      send(1, packet, start + 40 * n + 13);
+      packet = new_packet(3, 256, listed(n, rap_c));
+      send(2, packet, start + 40 * n + 26);
+    end
+
+    // Switch at aligned RAPs, holding B's packets
+    wait_until(start + 200);
+    apb_write(switch_addr(stream), 2);
+    check_switch(stream, "after the request to flow 2");
+    wait_until(start + 800);
+    check_switch(stream, "after the aligned switch");
+
+    // Time out on B's RAP, then switch within the next wait
+    wait_until(start + 880);
+    apb_write(switch_addr(stream), 3);
+    wait_until(start + 1420);
+    check_switch(stream, "pending after the time-out");
+    wait_until(start + 1780);
+    check_switch(stream, "after the switch within the wait");
+    if (ingress_first.exists(b_wait.tag) && egress_seen(2, b_wait)) begin
+      delay = int'(egress_cycle(2, b_wait) - ingress_first[b_wait.tag]);
+      note($sformatf("RAP of flow 2 waited %0d cycles for flow 3, SWITCH_TIMEOUT 300", delay));
+      if (delay < 250 || delay > 450) fail($sformatf("RAP packet of the old flow left after %0d cycles, not after the 300-cycle time-out", delay));
+    end else begin
+      fail("RAP packet of flow 2 that should wait for the time-out was not seen");
+    end
+
+    // End the request at the hold limit
+    apb_write(ADDR_HOLD_LIMIT, 6);
+    wait_until(start + 1900);
+    apb_write(switch_addr(stream), 1);
+    wait_until(start + 2260);
+    check_switch(stream, "after the hold limit");
+    apb_write(ADDR_HOLD_LIMIT, 64);
+
+    // Request the own flow, then another flow twice
+    wait_until(start + 2440);
+    apb_write(switch_addr(stream), 3);
+    check_switch(stream, "after a request for the own flow");
+    wait_until(start + 2680);
+    apb_write(switch_addr(stream), 2);
+    wait_until(start + 2900);
+    apb_write(switch_addr(stream), 2);
+    check_switch(stream, "after the repeated request");
+    wait_until(start + 3400);
+    check_switch(stream, "after the switch to flow 2");
+
+    // Cancel a request that holds packets by requesting the own flow
+    wait_until(start + 3480);
+    apb_write(switch_addr(stream), 1);
+    wait_until(start + 3800);
+    check_switch(stream, "holding for flow 1");
+    apb_write(switch_addr(stream), 2);
+    check_switch(stream, "after cancelling by the own flow");
+
+    wait_idle(400);
+    check_switch(stream, "at the end");
+    check_free_cells();
+    check_sent(stream);
+    check_sent(1);
+    check_sent(17);
+    check_sent(49);
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED});
+  endtask
+
+  // Errors, back-pressure and a full buffer
+  task automatic test_errors();
+    longint start;
+    logic [31:0] free;
+    int admitted = 0;
+    int offered = 0;
+
+    for (int p = 0; p < 4; p++) begin
+      map_stream(STREAMS_PER_PORT * p + 2, 1 + p);
+      map_stream(STREAMS_PER_PORT * p + 3, 5 + p);
+      set_ready(p, 75, 0);
+    end
+    start = cycle + 16;
+
+    // Mix good and bad packets with TVALID gaps and egress back-pressure
+    for (int p = 0; p < 4; p++) begin
+      longint when = start;
+      msf_packet bad [$];
+      msf_packet packet;
+      packet = new_packet(5 + p, 300, 0);
+      packet.set(0, 8'h46);
+      packet.ipv4_checksum();
+      packet.note = "IPv4 header with options";
+      bad.push_back(packet);
+      packet = new_packet(5 + p, 300, 0);
+      packet.set(9, 8'd6);
+      packet.ipv4_checksum();
+      packet.note = "TCP";
+      bad.push_back(packet);
+      packet = new_packet(5 + p, 300, 0);
+      packet.set(28, 8'h40);
+      packet.note = "RTP version 1";
+      bad.push_back(packet);
+      bad.push_back(new_packet(5 + p, 16, 0));
+      bad.push_back(new_packet(5 + p, 40, 0));
+      bad.push_back(new_packet(5 + p, 48, 0));
+      bad.push_back(new_packet(num_flows, 300, 0));
+      bad.push_back(new_packet(127, 400, 0));
+      bad.push_back(new_packet(5 + p, 49, 1));
+      bad.push_back(new_packet(1 + p, 1537, 0));
+      bad.push_back(new_packet(1 + p, 2000, 1));
+      for (int i = 0; i < 28; i++) begin
+        if (rng.chance(40) && bad.size() != 0) begin
+          int pick = rng.range(0, bad.size() - 1);
+          packet = bad[pick];
+          bad.delete(pick);
+        end else begin
+          packet = new_packet(1 + p, rng.range(256, 1500), 0);
+        end
+        send(p, packet, when, 20);
+        when += packet.beats() + packet.beats() / 2 + 2;
+      end
+      foreach (bad[i]) begin
+        send(p, bad[i], when, 20);
+        when += bad[i].beats() + bad[i].beats() / 2 + 2;
+      end
+    end
+    wait_idle();
+    note("malformed, short, oversize and bad-flow packets done");
+
+    // Fill the buffer with the egress ports stopped
+    for (int p = 0; p < 4; p++) set_ready(p, 0, 1);
+    wait_until(cycle + 20);
+    collect();
+    model.admission_doubt = 1;
+    start = cycle + 4;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 8; i++) begin
+        send(p, new_packet(1 + p, 1500, 0), start);
+        offered++;
+      end
+    end
+    forever begin
+      bit busy = 0;
+      @(posedge clk);
+      for (int p = 0; p < 4; p++) if (source_busy(p) || in_open[p]) busy = 1;
+      if (!busy || cycle - start > 6000) break;
+    end
+    wait_until(cycle + 20);
+    collect();
+    model.admission_doubt = 0;
+    apb_read(ADDR_FREE_CELLS, free);
+    note($sformatf("FREE_CELLS %0d with the egress ports stopped", free));
+    if (free >= 48) fail($sformatf("FREE_CELLS %0d with the buffer offered 384 cells and no reader", free));
+    for (int p = 0; p < 4; p++) set_ready(p, 100, 0);
+    wait_idle();
+    foreach (model.sends[i]) if (model.sends[i].optional && model.sends[i].delivered) admitted++;
+    model.check_delivery();
+    model.settle_admission();
+    note($sformatf("full buffer: %0d of %0d packets of 12 cells admitted", admitted, offered));
+    if (admitted < 16) fail($sformatf("only %0d packets of 12 cells were admitted into 256 free cells", admitted));
+    if (admitted == offered) fail("no packet was dropped at admission with the buffer full");
+
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_DUPLICATE, CNT_LATE, CNT_BAD_FLOW, CNT_NO_STREAM,
+                              CNT_MALFORMED, CNT_SHORT, CNT_OVERSIZE, CNT_ADMIT_DROP});
+    for (int f = 1; f <= 8; f++) apb_expect(flow_accepted_addr(f), model.flow_accepted[f], 32'hFFFF_FFFF,
+                                            $sformatf("FLOW_ACCEPTED[%0d]", f));
+    check_free_cells();
+  endtask
+
+  // Registers
+  task automatic check_counter_bounds(logic [11:0] address, string what, int port, int counter, int stream);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    longint read_start;
+    longint read_end;
+    int low;
+    int high;
+    apb_access(0, address, 0, value, error, aborted, read_start, read_end);
+    collect();
+    if (error || aborted) begin
+      fail($sformatf("%s read failed", what));
+      return;
+    end
+    if (stream >= 0) begin
+      low = 0;
+      high = 0;
+      foreach (model.sent_cycles[stream][i]) begin
+        if (model.sent_cycles[stream][i] < read_start - WRITE_SLACK) low++;
+        if (model.sent_cycles[stream][i] <= read_end) high++;
+      end
+    end else begin
+      low = model.count_before(port, counter, read_start - WRITE_SLACK);
+      high = model.count_before(port, counter, read_end + 1);
+    end
+    note($sformatf("%s read %0d while counting, between %0d and %0d", what, value, low, high));
+    if (int'(value) < low || int'(value) > high) fail($sformatf("%s read %0d while counting, outside %0d to %0d", what, value, low, high));
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] value;
+    longint start;
+    int errors_reads [$];
+    int ro_writes [$];
+
+    // Read the identification and the reset values
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_read(ADDR_PARAMS, value);
+    if (value[15:8] != 64 || value[24:16] != 256 || value[31:25] != 0) fail($sformatf("PARAMS reads %08h", value));
+    if (value[7:0] < 32 || value[7:0] > 96) fail($sformatf("PARAMS gives %0d flows, outside 32 to 96", value[7:0]));
+    apb_expect(ADDR_FREE_CELLS, 256, 32'hFFFF_FFFF, "FREE_CELLS after reset");
+    apb_expect(ADDR_RESYNC, 4, 32'hFFFF_FFFF, "RESYNC after reset");
+    apb_expect(ADDR_SWITCH_TIMEOUT, 4096, 32'hFFFF_FFFF, "SWITCH_TIMEOUT after reset");
+    apb_expect(ADDR_HOLD_LIMIT, 64, 32'hFFFF_FFFF, "HOLD_LIMIT after reset");
+    apb_expect(stream_map_addr(0), 0, 32'hFFFF_FFFF, "STREAM_MAP[0] after reset");
+    apb_expect(stream_map_addr(63), 0, 32'hFFFF_FFFF, "STREAM_MAP[63] after reset");
+    apb_expect(switch_addr(5), 0, 32'h8000_0F00, "SWITCH[5] after reset");
+    apb_expect(sent_addr(63), 0, 32'hFFFF_FFFF, "SENT[63] after reset");
+    apb_expect(port_count_addr(3, CNT_ADMIT_DROP), 0, 32'hFFFF_FFFF, "PORT_COUNT[3] ADMIT_DROP after reset");
+    apb_expect(flow_accepted_addr(num_flows - 1), 0, 32'hFFFF_FFFF, "last FLOW_ACCEPTED after reset");
+    apb_expect(flow_duplicate_addr(0), 0, 32'hFFFF_FFFF, "FLOW_DUPLICATE[0] after reset");
+
+    // Write every read-write register and its reserved bits
+    apb_write(ADDR_RESYNC, 32'hFFFF_FFFF);
+    apb_expect(ADDR_RESYNC, 32'h0000_000F, 32'hFFFF_FFFF, "RESYNC with every bit written");
+    apb_write(ADDR_RESYNC, 0);
+    apb_expect(ADDR_RESYNC, 0, 32'hFFFF_FFFF, "RESYNC written 0");
+    apb_write(ADDR_RESYNC, 4);
+    apb_write(ADDR_SWITCH_TIMEOUT, 32'hFFFF_FFFF);
+    apb_expect(ADDR_SWITCH_TIMEOUT, 32'h0000_FFFF, 32'hFFFF_FFFF, "SWITCH_TIMEOUT with every bit written");
+    apb_write(ADDR_SWITCH_TIMEOUT, 1234);
+    apb_expect(ADDR_SWITCH_TIMEOUT, 1234, 32'hFFFF_FFFF, "SWITCH_TIMEOUT written 1234");
+    apb_write(ADDR_HOLD_LIMIT, 32'hFFFF_FFFF);
+    apb_expect(ADDR_HOLD_LIMIT, 32'h0000_01FF, 32'hFFFF_FFFF, "HOLD_LIMIT with every bit written");
+    apb_write(ADDR_HOLD_LIMIT, 64);
+    apb_write(stream_map_addr(63), 32'hFFFF_FFFF);
+    apb_expect(stream_map_addr(63), 32'h8000_007F, 32'hFFFF_FFFF, "STREAM_MAP[63] with every bit written");
+    apb_write(stream_map_addr(63), 0);
+    apb_expect(stream_map_addr(63), 0, 32'hFFFF_FFFF, "STREAM_MAP[63] written 0");
+
+    // Provoke PSLVERR with addresses not listed, read-only registers and flows beyond NUM_FLOWS
+    errors_reads = '{12'h00C, 12'h01C, 12'h020, 12'h0FC, 12'h428, 12'h43C, 12'h4E8, 12'h500, 12'h7FC,
+                     12'hC00, 12'hFFC, 12'h002};
+    errors_reads.push_back(flow_accepted_addr(num_flows));
+    errors_reads.push_back(flow_duplicate_addr(num_flows));
+    if (num_flows < 128) errors_reads.push_back(flow_duplicate_addr(127));
+    foreach (errors_reads[i]) apb_read(12'(errors_reads[i]), value, 1);
+    ro_writes = '{12'h000, 12'h004, 12'h008, 12'h30C, 12'h440, 12'h808, 12'hA08};
+    foreach (ro_writes[i]) apb_write(12'(ro_writes[i]), 32'h0000_0055, 1);
+    apb_write(12'h01C, 32'h0000_0011, 1);
+    apb_write(flow_accepted_addr(num_flows), 32'h1, 1);
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    apb_expect(ADDR_FREE_CELLS, 256, 32'hFFFF_FFFF, "FREE_CELLS after a write");
+    apb_expect(ADDR_HOLD_LIMIT, 64, 32'hFFFF_FFFF, "HOLD_LIMIT after a write to 01C");
+    apb_expect(sent_addr(3), 0, 32'hFFFF_FFFF, "SENT[3] after a write");
+    apb_expect(port_count_addr(1, CNT_RX), 0, 32'hFFFF_FFFF, "PORT_COUNT[1] RX after a write");
+
+    // Request a switch on a disabled stream, which is ignored
+    apb_write(switch_addr(40), 5);
+    check_switch(40, "after a request to a disabled stream");
+
+    // Read counters while they count, and write stream maps under traffic
+    map_stream(20, 1);
+    map_stream(52, 1);
+    map_stream(36, 2);
+    start = cycle + 16;
+    for (int i = 0; i < 110; i++) begin
+      send(0, new_packet(1, rng.range(256, 400), 0), start);
+      send(1, new_packet(2, rng.range(256, 400), 0), start);
+    end
+    wait_until(start + 200);
+    for (int round = 0; round < 3; round++) begin
+      check_counter_bounds(port_count_addr(0, CNT_RX), "PORT_COUNT[0] RX", 0, CNT_RX, -1);
+      check_counter_bounds(port_count_addr(1, CNT_ACCEPTED), "PORT_COUNT[1] ACCEPTED", 1, CNT_ACCEPTED, -1);
+      check_counter_bounds(sent_addr(20), "SENT[20]", 0, 0, 20);
+    end
+    map_stream(20, 2);
+    check_switch(20, "after the stream map write");
+    wait_until(cycle + 300);
+    apb_write(stream_map_addr(36), 0);
+    check_switch(36, "after disabling");
+    check_counter_bounds(sent_addr(20), "SENT[20]", 0, 0, 20);
+    wait_idle();
+    check_sent(20);
+    check_sent(52);
+    check_sent(36);
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM});
+    check_flow_counters(1);
+    check_flow_counters(2);
+    check_free_cells();
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    for (int round = 0; round < 2; round++) begin
+      longint start;
+      longint rise;
+      int closing_before [4];
+
+      if (round == 0) for (int p = 0; p < 4; p++) map_stream(STREAMS_PER_PORT * p + 5, 1 + p);
+      start = cycle + 16;
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 8; i++) send(p, new_tail_packet(1 + p, 1024), start);
+      end
+
+      // Wait until every port is inside a packet, in and out
+      wait_until(start + 300 + 37 * round);
+      forever begin
+        bit all = 1;
+        @(posedge clk);
+        for (int p = 0; p < 4; p++) if (!in_open[p] || !out_open[p]) all = 0;
+        if (all) break;
+        if (cycle > start + 900) begin
+          fail("core reset: the ports were never all inside a packet");
+          break;
+        end
+      end
+      for (int p = 0; p < 4; p++) closing_before[p] = closing_beats(p);
+
+      // Start an APB read that waits through the reset, in the first round
+      side_access_done = (round != 0);
+      if (round == 0) begin
+        fork
+          begin
+            logic [31:0] value;
+            bit error;
+            bit aborted;
+            longint read_start;
+            longint read_end;
+            wait_until(cycle + 5);
+            apb_access(0, ADDR_ID, 0, value, error, aborted, read_start, read_end);
+            note($sformatf("APB read started in reset at cycle %0d, done at %0d", read_start, read_end));
+            if (aborted || error || value != ID_VALUE) fail($sformatf("APB read of ID across the core reset gave %08h (PSLVERR %0d, cut short %0d)", value, error, aborted));
+            side_access_done = 1;
+          end
+        join_none
+      end
+
+      // Hold rst_n low for 20 cycles in mid-packet
+      @(posedge clk);
+      #0.4;
+      rst_n = 0;
+      collect();
+      model.core_reset();
+      for (int p = 0; p < 4; p++) clear_source(p);
+      note($sformatf("rst_n low at cycle %0d", cycle));
+      repeat (20) @(posedge clk);
+      #0.6;
+      rst_n = 1;
+      rise = cycle;
+      release_cycle = cycle + 1;
+
+      // Send packets of flows without a stream right behind the tails
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 3; i++) send(p, new_packet(9 + p, 256, 0), 0);
+      end
+
+      // Write a stream map in the first APB cycle after the reset ends, in the second round
+      if (round == 1) wait_until(rise + 2);
+      while (!side_access_done) @(posedge pclk);
+      for (int p = 0; p < 4; p++) map_stream(STREAMS_PER_PORT * p + 5, 1 + p);
+      for (int p = 0; p < 4; p++) begin
+        longint first = first_handshake_after_reset(p);
+        note($sformatf("ingress %0d took its first beat %0d cycles after rst_n rose", p, first - rise));
+        if (first < 0 || first - rise > 4) fail($sformatf("ingress %0d did not take a beat in the first cycles after the reset", p));
+        if (closing_beats(p) != closing_before[p] + 1) fail($sformatf("egress %0d sent %0d closing beats after the reset, expected 1", p,
+                                                                      closing_beats(p) - closing_before[p]));
+      end
+
+      start = cycle + 8;
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 4; i++) send(p, new_packet(1 + p, rng.range(256, 1500), rng.chance(30)), start);
+      end
+      wait_idle();
+      check_free_cells();
+      check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM, CNT_MALFORMED, CNT_SHORT});
+    end
+  endtask
+
+  // APB reset alone with traffic running
+  task automatic apb_reset_pulse(int pclk_cycles, real offset_ns);
+    @(posedge pclk);
+    #(offset_ns);
+    presetn = 0;
+    repeat (pclk_cycles) @(posedge pclk);
+    #(offset_ns);
+    presetn = 1;
+  endtask
+
+  task automatic test_apb_reset();
+    longint start;
+    longint stall_start [4];
+    logic [31:0] value;
+    real offsets [3] = '{2.3, 7.1, 4.4};
+    int hold_values [3] = '{100, 80, 90};
+
+    apb_write(ADDR_SWITCH_TIMEOUT, 1234);
+    for (int p = 0; p < 4; p++) map_stream(STREAMS_PER_PORT * p + 5, 1 + p);
+    start = cycle + 16;
+    for (int p = 0; p < 4; p++) begin
+      int flows [$] = '{1 + p};
+      void'(fill_port(p, flows, 3200, start, 256, 1500));
+      stall_start[p] = stalls[p];
+    end
+    wait_until(start + 100);
+
+    for (int round = 0; round < 3; round++) begin
+      bit error;
+      bit aborted;
+      longint access_start;
+      longint access_end;
+      logic [31:0] previous = model.hold_limit;
+
+      // Reset the APB slave in the setup phase, the access phase or between accesses
+      side_access_done = (round == 2);
+      fork
+        if (round < 2) begin
+          apb_access(1, ADDR_HOLD_LIMIT, hold_values[round], value, error, aborted, access_start, access_end);
+          side_access_done = 1;
+        end
+      join_none
+      repeat (round + 1) @(posedge pclk);
+      apb_reset_pulse(3 + round, offsets[round]);
+      while (!side_access_done) @(posedge pclk);
+
+      // Access the block in the first cycle after the reset ends
+      @(posedge pclk);
+      apb_access(0, ADDR_ID, 0, value, error, aborted, access_start, access_end);
+      if (aborted || error || value != ID_VALUE) fail($sformatf("APB read of ID right after the APB reset gave %08h", value));
+      note($sformatf("round %0d: first access after the APB reset took %0d core cycles", round, access_end - access_start));
+      apb_read(ADDR_HOLD_LIMIT, value);
+      if (value != previous && (round == 2 || value != hold_values[round])) fail($sformatf("HOLD_LIMIT reads %0d after an interrupted write", value));
+      model.hold_limit = value;
+      apb_expect(ADDR_SWITCH_TIMEOUT, 1234, 32'hFFFF_FFFF, "SWITCH_TIMEOUT after the APB reset");
+      check_counter_bounds(port_count_addr(round, CNT_RX), "PORT_COUNT RX after the APB reset", round, CNT_RX, -1);
+    end
+    apb_write(ADDR_HOLD_LIMIT, 77);
+    apb_expect(ADDR_HOLD_LIMIT, 77, 32'hFFFF_FFFF, "HOLD_LIMIT written after the APB resets");
+
+    wait_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (stalls[p] != stall_start[p]) fail($sformatf("ingress %0d dropped TREADY for %0d cycles in gap-free traffic, in cycles%s", p,
+                                                      stalls[p] - stall_start[p], stall_list(p, start)));
+    end
+    check_free_cells();
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED});
+  endtask
+
+  // Reset pins falling at every slot phase
+  task automatic test_resets();
+    for (int phase = 0; phase < 8; phase++) begin
+      longint drop;
+      map_stream(1, 1);
+      map_stream(32 + 1, 2);
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 6; i++) send(p, new_packet(1 + p, 512, 0), 0);
+      end
+      drop = cycle + 120;
+      while ((drop - release_cycle) % 8 != phase) drop++;
+      wait_until(drop);
+
+      // Reset the APB slave under an access in some rounds
+      if (phase < 4) begin
+        side_access_done = 0;
+        fork
+          begin
+            logic [31:0] value;
+            bit error;
+            bit aborted;
+            longint access_start;
+            longint access_end;
+            apb_access(0, ADDR_ID, 0, value, error, aborted, access_start, access_end);
+            side_access_done = 1;
+          end
+        join_none
+        repeat (phase + 1) @(posedge pclk);
+        apb_reset_pulse(3, 1.3 + 2.1 * phase);
+        while (!side_access_done) @(posedge pclk);
+      end
+
+      core_reset(3 + phase, 0.1 + 0.1 * phase);
+      note($sformatf("rst_n fell at slot phase %0d", phase));
+    end
+
+    // Drop both resets together, which clears the record of an open packet
+    map_stream(1, 1);
+    map_stream(32 + 1, 2);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 4; i++) send(p, new_packet(1 + p, 1024, 0), 0);
+    end
+    begin
+      longint limit = cycle + 400;
+      while (!(out_open[0] && out_open[2]) && cycle < limit) @(posedge clk);
+      if (!(out_open[0] && out_open[2])) fail("egress ports 0 and 2 were never inside a packet");
+    end
+    @(posedge clk);
+    #0.3;
+    rst_n = 0;
+    presetn = 0;
+    collect();
+    model.core_reset();
+    for (int p = 0; p < 4; p++) clear_source(p);
+    repeat (12) @(posedge clk);
+    #0.3;
+    presetn = 1;
+    rst_n = 1;
+    @(posedge clk);
+    release_cycle = cycle;
+    note("both resets low together with egress ports inside a packet");
+
+    // Check that traffic still flows normally
+    map_stream(1, 1);
+    map_stream(32 + 1, 2);
+    map_stream(48 + 1, 3);
+    for (int p = 0; p < 3; p++) begin
+      for (int i = 0; i < 6; i++) send(p, new_packet(1 + p, rng.range(256, 1500), 0), cycle + 10);
+    end
+    wait_idle();
+    check_free_cells();
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED});
+  endtask
+
+  // Run
+  task automatic finish_run();
+    int errors = bench_errors + model.errors;
+    string first = bench_first_error != "" ? bench_first_error : model.first_error;
+    real first_time = bench_first_error != "" ? 0.0 : model.first_error_time;
+    errors += g_port[0].u_sink.errors + g_port[1].u_sink.errors + g_port[2].u_sink.errors + g_port[3].u_sink.errors;
+    if (g_port[0].u_sink.errors != 0 && (first == "" || g_port[0].u_sink.first_time < first_time)) begin
+      first = g_port[0].u_sink.first_error;
+      first_time = g_port[0].u_sink.first_time;
+    end
+    if (g_port[1].u_sink.errors != 0 && (first == "" || g_port[1].u_sink.first_time < first_time)) begin
+      first = g_port[1].u_sink.first_error;
+      first_time = g_port[1].u_sink.first_time;
+    end
+    if (g_port[2].u_sink.errors != 0 && (first == "" || g_port[2].u_sink.first_time < first_time)) begin
+      first = g_port[2].u_sink.first_error;
+      first_time = g_port[2].u_sink.first_time;
+    end
+    if (g_port[3].u_sink.errors != 0 && (first == "" || g_port[3].u_sink.first_time < first_time)) begin
+      first = g_port[3].u_sink.first_error;
+      first_time = g_port[3].u_sink.first_time;
+    end
+    note($sformatf("%0d packets checked at the egress ports, %0d cycles", model.delivered_packets, cycle));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %s (%0d errors)", first, errors);
+    $finish;
+  endtask
+
+  initial begin
+    logic [31:0] params;
+    $timeformat(-9, 0, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng = new(seed);
+    seed_ports(seed);
+    model = new(64);
+    if ($test$plusargs("verbose")) model.verbose = 1;
+    for (int f = 0; f < 128; f++) next_seq[f] = rng.range(0, 65535);
+    next_seq[1] = 65530;
+    for (int p = 0; p < 4; p++) set_ready(p, 100, 0);
+    note($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
+
+    // Offer beats and an APB access before any reset has acted
+    if (test_name == "resets") begin
+      for (int p = 0; p < 4; p++) send(p, new_packet(1 + p, 300, 0), 0);
+      psel = 1;
+      penable = 0;
+      paddr = ADDR_ID;
+      #12.0;
+      penable = 1;
+      #20.0;
+      psel = 0;
+      penable = 0;
+    end
+    #80.0;
+    presetn = 1;
+    @(posedge clk);
+    #0.25;
+    rst_n = 1;
+    @(posedge clk);
+    release_cycle = cycle;
+    repeat (4) @(posedge clk);
+
+    apb_read(ADDR_PARAMS, params);
+    num_flows = params[7:0];
+    model.num_flows = num_flows;
+    note($sformatf("NUM_FLOWS %0d", num_flows));
+    if (num_flows < 32 || num_flows > 96) begin
+      fail($sformatf("PARAMS reads %08h, NUM_FLOWS outside 32 to 96", params));
+      num_flows = 32;
+    end
+
+    bench_ready = 1;
+  end
+
+  // Each run has its own process, which keeps the simulator's generated code
+  // in parts that compile in parallel.
+  task automatic wait_for_bench(string name, real limit_ns);
+    while (!bench_ready) @(posedge clk);
+    if (test_name == name) watchdog_ns = limit_ns;
+  endtask
+
+  initial begin
+    wait_for_bench("workload", 30000.0);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait_for_bench("latency", 20000.0);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait_for_bench("patterns", 40000.0);
+    if (test_name == "patterns") begin
+      test_read_patterns();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait_for_bench("multicast", 30000.0);
+    if (test_name == "multicast") begin
+      test_multicast();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait_for_bench("merge", 40000.0);
+    if (test_name == "merge") begin
+      test_merge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait_for_bench("switching", 30000.0);
+    if (test_name == "switching") begin
+      test_switching();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait_for_bench("errors", 40000.0);
+    if (test_name == "errors") begin
+      test_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait_for_bench("apb", 40000.0);
+    if (test_name == "apb") begin
+      test_apb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait_for_bench("core_reset", 30000.0);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait_for_bench("apb_reset", 30000.0);
+    if (test_name == "apb_reset") begin
+      test_apb_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait_for_bench("resets", 30000.0);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    while (!bench_ready) @(posedge clk);
+    if (!(test_name inside {"workload", "latency", "patterns", "multicast", "merge", "switching", "errors", "apb",
+                            "core_reset", "apb_reset", "resets"})) begin
+      fail($sformatf("no test named %s", test_name));
+      finish_run();
+    end
+  end
+
+endmodule
