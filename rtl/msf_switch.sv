@@ -131,11 +131,20 @@ module msf_switch
     end
   end
 
-  // Stream table
+  // Operations, as the stream table and the table clock gate see them
+  logic                    accept_transfer;
+  logic                    select_take;
+  logic                    select_done;
+  logic                    walk_issue;
   logic                    accept_commit;
   logic                    take_commit;
+  logic [STREAMS-1:0]      match_bound;
+  logic [STREAMS-1:0]      match_pending;
+  logic [7:0]              commit_link;
+  logic                    commit_link_rai;
 
-    assign sequencer_apply = (sequencer_state == SEQUENCER_APPLY);
+  // Stream table
+  assign sequencer_apply = (sequencer_state == SEQUENCER_APPLY);
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
     logic selected;
@@ -345,7 +354,6 @@ module msf_switch
   logic [7:0] walk_cell;
   logic [7:0] walk_left;
   logic       walk_inflight;
-  logic       walk_issue;
   logic       drop_commit;
 
   assign walk_a_pop = !walk_active & walk_a_valid;
@@ -384,7 +392,6 @@ module msf_switch
   // Select one operation a cycle
   // An accepted packet always goes first. Done and drop operations go in
   // only while the release queue has room for every release in flight.
-  logic             accept_transfer;
   logic             release_room;
   logic [1:0]       take_pointer;
   logic [1:0]       done_pointer;
@@ -392,8 +399,6 @@ module msf_switch
   logic [1:0]       take_pick;
   logic             done_pick_valid;
   logic [1:0]       done_pick;
-  logic             select_take;
-  logic             select_done;
 
   assign accept_transfer = acc_valid & acc_ready;
 
@@ -463,14 +468,31 @@ module msf_switch
     end
   end
 
+  // Stream matches of an accepted packet
+  // They are compared in the transfer cycle, so the operation stage only
+  // adds the holding state. A sequencer action never falls between the two
+  // cycles, and an accept can only clear a pending switch, which the
+  // operation stage sees in stream_pending.
+  logic [STREAMS-1:0] early_bound;
+  logic [STREAMS-1:0] early_pending;
+
+  always_ff @(posedge clk) begin
+    if (accept_transfer) begin
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        early_bound[stream] <= stream_enable[stream] & (stream_flow[stream] == acc_flow);
+        early_pending[stream] <= stream_enable[stream] & stream_pending[stream]
+                                 & (stream_target[stream] == acc_flow);
+      end
+    end
+  end
+
   // Operation stage
-  // Every operation reads and writes the tables in its one cycle, so the
-  // next operation sees all of its writes and nothing is forwarded. This
-  // also closes the race between a packet's link and the last decrement of
-  // the packet before it.
+  // Each operation reads the tables and decides here, and its packet-table
+  // write lands one cycle later from registers. The next operation reads
+  // that write through a one-entry bypass. The flow table and the streams
+  // are still written here, so the link check against flow_valid sees the
+  // last decrement of the packet before in the same cycle.
   logic               op_accept;
-  logic [STREAMS-1:0] match_bound;
-  logic [STREAMS-1:0] match_pending;
   logic [STREAMS-1:0] match_any;
   logic               flow_in_range;
   logic [6:0]         commit_count;
@@ -478,20 +500,26 @@ module msf_switch
   logic [7:0]         commit_last;
   logic               commit_last_valid;
   logic [6:0]         commit_ref;
-  logic [7:0]         commit_link;
-  logic               commit_link_rai;
   logic               commit_decrement;
   logic               commit_link_write;
+
+  // Packet-table write stage
+  logic [CELLS-1:0]   ref_write_row;
+  logic               ref_write_valid;
+  logic [7:0]         ref_write_cell;
+  logic [6:0]         ref_write_value;
+  logic [CELLS-1:0]   link_write_row;
+  logic               link_write_valid;
+  logic [7:0]         link_write_index;
+  logic [7:0]         link_write_cell;
+  logic               link_write_rai;
 
   assign op_accept = op_valid & (op_kind == OP_ACCEPT);
   assign flow_in_range = (op_flow < 7'(NUM_FLOWS));
 
   always_comb begin
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      match_bound[stream] = stream_enable[stream] & (stream_flow[stream] == op_flow);
-      match_pending[stream] = stream_enable[stream] & stream_pending[stream]
-                           & (stream_target[stream] == op_flow) & (stream_holding[stream] | op_rai);
-    end
+    match_bound = early_bound;
+    match_pending = early_pending & stream_pending & (stream_holding | {STREAMS{op_rai}});
     match_any = match_bound | match_pending;
     commit_count = '0;
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -504,9 +532,20 @@ module msf_switch
   assign commit_drop = !(|match_any);
   assign commit_last = flow_last[op_flow[FLOW_BITS-1:0]];
   assign commit_last_valid = flow_in_range & flow_valid[op_flow[FLOW_BITS-1:0]];
-  assign commit_ref = ref_count[op_cell];
-  assign commit_link = link[op_cell];
-  assign commit_link_rai = link_rai[op_cell];
+
+  // Read through the write in flight
+  always_comb begin
+    commit_ref = ref_count[op_cell];
+    if (ref_write_valid && ref_write_cell == op_cell) begin
+      commit_ref = ref_write_value;
+    end
+    commit_link = link[op_cell];
+    commit_link_rai = link_rai[op_cell];
+    if (link_write_valid && link_write_index == op_cell) begin
+      commit_link = link_write_cell;
+      commit_link_rai = link_write_rai;
+    end
+  end
 
   assign accept_commit = op_accept & !commit_drop;
   assign take_commit = op_valid & (op_kind == OP_TAKE);
@@ -514,20 +553,44 @@ module msf_switch
   assign commit_link_write = accept_commit & commit_last_valid;
   assign release_push = commit_decrement & (commit_ref == 7'd1);
 
-  // Table writes
+  // Register the writes with their rows decoded
   // A packet is linked behind the flow's last packet only while some stream
   // still holds that packet. Otherwise its cell may already be free and in
   // use by another flow, and the new packet reaches the streams as a head.
   always_ff @(posedge table_clk) begin
-    if (accept_commit) begin
-      ref_count[op_cell] <= commit_count;
+    if (!rst_n) begin
+      ref_write_row <= '0;
+      ref_write_valid <= 1'b0;
+      link_write_row <= '0;
+      link_write_valid <= 1'b0;
+    end else begin
+      for (int row = 0; row < CELLS; row++) begin
+        ref_write_row[row] <= (accept_commit | commit_decrement) & (op_cell == 8'(row));
+        link_write_row[row] <= commit_link_write & (commit_last == 8'(row));
+      end
+      ref_write_valid <= accept_commit | commit_decrement;
+      link_write_valid <= commit_link_write;
     end
-    if (commit_decrement) begin
-      ref_count[op_cell] <= commit_ref - 7'd1;
-    end
-    if (commit_link_write) begin
-      link[commit_last] <= op_cell;
-      link_rai[commit_last] <= op_rai;
+  end
+
+  always_ff @(posedge table_clk) begin
+    ref_write_cell <= op_cell;
+    ref_write_value <= op_accept ? commit_count : commit_ref - 7'd1;
+    link_write_index <= commit_last;
+    link_write_cell <= op_cell;
+    link_write_rai <= op_rai;
+  end
+
+  // Table writes
+  always_ff @(posedge table_clk) begin
+    for (int row = 0; row < CELLS; row++) begin
+      if (ref_write_row[row]) begin
+        ref_count[row] <= ref_write_value;
+      end
+      if (link_write_row[row]) begin
+        link[row] <= link_write_cell;
+        link_rai[row] <= link_write_rai;
+      end
     end
   end
 
