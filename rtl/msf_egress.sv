@@ -122,6 +122,8 @@ module msf_egress
   logic out_valid;
   logic closing;
   logic open_packet;
+  logic [7:0] request_cell;
+  logic load;
 
   // Decode the grant
   // The offer behind a grant was made two cycles earlier, and the trackers may have moved down since.
@@ -425,7 +427,6 @@ module msf_egress
   end
 
   logic       request_pending;
-  logic [7:0] request_cell;
   logic       request_now;
 
   always_ff @(posedge clk) begin
@@ -593,7 +594,6 @@ module msf_egress
   logic                  advance;
   logic                  fire;
   logic                  bypass;
-  logic                  load;
   logic [ENTRY_BITS-1:0] head_entry;
   logic                  load_last;
   logic [3:0]            load_bytes;

@@ -3,7 +3,7 @@
 module msf_top
   import msf_pkg::*;
 #(
-  parameter int NUM_FLOWS = 64
+  parameter int NUM_FLOWS = 32
 ) (
   // clocks, resets, test
   input  logic         clk,
