@@ -81,6 +81,15 @@ module msf_apb (
   end
 
   // Close the handshake while the reset pin is low
-  assign pready = ready && port_enable;
+  // Keep the port closed while the logic behind it is in reset
+  // A local copy of the synchronized reset sits beside the port, so the
+  // path to the output stays short.
+  logic port_open;
+
+  always_ff @(posedge pclk) begin
+    port_open <= rst_n;
+  end
+
+  assign pready = ready && port_enable && port_open;
 
 endmodule

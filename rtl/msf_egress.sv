@@ -122,6 +122,16 @@ module msf_egress
   logic out_valid;
   logic closing;
   logic open_packet;
+
+  // Keep the port closed while the logic behind it is in reset
+  // A local copy of the synchronized reset sits beside the port, so the
+  // path to the output stays short.
+  logic port_open;
+
+  always_ff @(posedge clk) begin
+    port_open <= rst_n;
+  end
+
   logic [7:0] request_cell;
   logic load;
 
@@ -601,7 +611,7 @@ module msf_egress
 
   always_comb begin
     head_entry = head_position[ENTRY_BITS-1:0];
-    advance = out_valid && m_tready;
+    advance = out_valid && m_tready && port_open;
     fire = m_tvalid && m_tready;
     bypass = !head_ready && rd_data_valid && flight2_entry == head_entry;
     load = (head_ready || bypass) && (!out_valid || advance);
@@ -662,7 +672,7 @@ module msf_egress
     end
   end
 
-  assign m_tvalid = out_valid & port_enable;
+  assign m_tvalid = out_valid & port_enable & port_open;
 
   // Record an open packet across a core reset
   // A core reset alone keeps this flag, and only a reset of both domains clears it.

@@ -19,6 +19,15 @@ module msf_ingress_port (
   output logic         busy
 );
 
+  // Keep the port closed while the logic behind it is in reset
+  // A local copy of the synchronized reset sits beside the port, so the
+  // path to the output stays short.
+  logic port_open;
+
+  always_ff @(posedge clk) begin
+    port_open <= rst_n;
+  end
+
   // Two entries are needed because TREADY comes from a flip-flop, and one
   // more beat can arrive after a stall. The take decision moves only the
   // pointers. The entry that the write pointer names loads in every cycle in
@@ -43,8 +52,8 @@ module msf_ingress_port (
   // registered TREADY, so the pin reaches no register. A beat that the
   // classifier did not see transferred is discarded by the synchronous reset
   // that follows the pin two cycles later.
-  assign s_tready = ready_q & port_enable;
-  assign accept = s_tvalid & ready_q;
+  assign s_tready = ready_q & port_enable & port_open;
+  assign accept = s_tvalid & ready_q & port_open;
   assign take = beat_take & beat_valid;
   assign full_next = beat_valid & !take & (full_q | accept);
   assign write_next = write_pointer ^ accept;

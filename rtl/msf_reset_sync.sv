@@ -21,7 +21,8 @@ module msf_reset_sync (
   assign rst_out_n = test_mode ? rst_in_n : stage2;
 
   // The reset pin closes the port handshakes at once, before the
-  // synchronous reset reaches the logic behind them.
-  assign port_enable = rst_in_n & rst_out_n;
+  // synchronous reset reaches the logic behind them. Each port also keeps
+  // its own registered copy of the synchronized reset beside its outputs.
+  assign port_enable = rst_in_n;
 
 endmodule
