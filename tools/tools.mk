@@ -13,6 +13,9 @@ LAYOUT_ROUTE_HOOK := $(CURDIR)/tools/route_hook.tcl
 EQUIV_TOOL := eqcheck
 EQUIV_RUN = tools/equiv.sh
 
+# RTL lint
+LINT_RUN = tools/lint.sh
+
 # Log checks
 LOG_CHECK = tools/check_log.sh
 
