@@ -53,7 +53,7 @@ export FLOW_RULES := $(CURDIR)/$(RULES)
 export FLOW_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 export FLOW_ROUTE_HOOK := $(LAYOUT_ROUTE_HOOK)
 
-.PHONY: all test model synth floorplan place cts route picture rules-report flow-checks equiv early \
+.PHONY: all test lint lint-bad model synth floorplan place cts route picture rules-report flow-checks equiv early \
         check-floorplan check-floorplan-bad ci-flow clean-flow FORCE
 
 all: route
@@ -182,6 +182,15 @@ clean-flow:
 SIGNOFF_FUNCTION := lock,design,bench
 test:
 	signoff run signoff/msf.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/test -j $(THREADS)
+
+# RTL lint, and the case that it must refuse
+lint:
+	$(LINT_RUN) msf_top $(RTL_FILES)
+
+lint-bad:
+	@if $(LINT_RUN) forward_top tests/cases/forward_net.sv; then \
+	  echo "lint-bad: FAIL, the forward reference passed"; exit 1; \
+	else echo "lint-bad: pass, the forward reference was refused"; fi
 
 # Protocol and read-side models, outside CI
 model:

@@ -198,6 +198,84 @@ straight from a flip-flop on the ungated clock. Synthesis adds the fine gates
 below them.
 
 
+Floorplan
+---------
+
+The core is a rectangle of about 1.6:1, sized so that the standard cells
+(with scan flip-flops) and the macros fill 46% of it as OpenROAD's
+``initialize_floorplan -utilization`` counts. The eight banks stand upright
+in one row across the middle of the core, as four mirrored pairs (``MY`` and
+``R0``) whose pin edges face a shared channel, because every pin of
+``fakeram_256x128`` is on its left edge. The write multiplexers and the first
+read-multiplexer level sit in those channels. The flow table stands west of
+the row, beside the merge pipeline. Ingress ports are on the west edge and
+egress ports on the east edge, port 0 northmost, and APB, clocks, resets,
+test and scan enter at the north edge. No macro is rotated by 90 degrees.
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has rails
+on M1 and M2, vertical M5 straps that also cross the banks' M4 supply pins,
+and an M8 and M9 mesh. A script writes the manufacturability rules from the
+installed kit into one rules file that the flow applies: clock trunks on M6
+and M7, one site of padding on each side of every cell with five or more
+signal pins, and one track in four on M6 and M7 kept free for chip routing.
+The floorplan check in CI holds the placed design to these targets.
+
+Budgets
+-------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Uncertainty (hold, setup)
+   * - ``clk``
+     - ``func``
+     - 1.0 ns
+     - 10 ps, 30 ps
+   * - ``pclk``
+     - ``func``
+     - 10 ns
+     - 10 ps, 30 ps
+   * - both
+     - ``shift``
+     - 10 ns
+     - 10 ps, 30 ps
+
+Port budgets count from the mean clock arrival at the port registers:
+ingress 400 ps in and out, egress 500 ps, APB 4.5 ns, every port 4.5 ns in
+``shift``. Timing is signed off with 5% OCV at SS and FF, and the two SRAM
+masters carry a further 10% because they have only a typical view. Every
+figure that rests on those views is an estimate.
+
+The reset pins are asynchronous. In ``func`` each keeps a bound of two cycles
+of its own clock from the pin (2 ns for ``rst_n``, 20 ns for ``presetn``),
+which covers its gates into TREADY, TVALID and PREADY, and its hold is not
+timed. In ``shift`` they get the 4.5 ns input delay of every port.
+
+.. list-table:: Latency, first beat in to first beat out
+   :header-rows: 1
+
+   * - Step
+     - Cycles after beat 0 is taken
+   * - Merge request from the port register
+     - 1
+   * - Decision and hand-off to the switch controller, uncontended
+     - 4
+   * - Each port served ahead of it in the merge
+     - +1
+   * - Accept to the packet offered to the egress port
+     - +3
+   * - First cell complete (beats 0 to 7 written, descriptor written)
+     - 10
+   * - Descriptor read, match and bank read, rotation, output register
+     - about 7, plus waits for the descriptor port and the bank
+
+The bench's latency run measures 26 cycles in the contended case (all four
+ports start a packet in the same cycle, at every slot phase) against the
+limit of 30.
+
 Unit interfaces
 ---------------
 
