@@ -1,0 +1,51 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Figures are
+at SS in ``func`` with 5% OCV and 30 ps of setup uncertainty. Placement runs
+use ideal clocks, so hold is indicative only. Overflow and router DRC apply
+from global routing on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - Read-side cycle model
+     - model
+     -
+     -
+     -
+     -
+     -
+     -
+   * - First placement
+     - placement
+     - -372.5
+     - -73,647
+     - +13.0
+     - n/a
+     - n/a
+     - 257,094 cells
+   * - Second placement
+     - placement
+     - -91.8
+     - -43,928
+     - -7.2
+     - n/a
+     - n/a
+     - 46,158 (193,617 cells)
+   * - Third placement
+     - placement
+     - +60.3
+     - 0
+     - -8.7
+     - n/a
+     - n/a
+     - 44,561 (183,254 cells)
