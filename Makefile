@@ -179,7 +179,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Testbench, design and lock checks of the sign-off, as CI runs them
-SIGNOFF_FUNCTION := lock,design,bench
+SIGNOFF_FUNCTION := lock,design,bench,mutants
 test:
 	signoff run signoff/msf.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/test -j $(THREADS)
 
