@@ -190,7 +190,9 @@ An ingress drops a packet and counts it when:
 
    * - Case
      - Counter
-   * - Too few cells free when beat 0 arrives (12 cells are reserved for each packet)
+   * - Too few cells free when beat 0 arrives: a packet is admitted only while
+       FREE_CELLS, less the cells still reserved for open packets, less 8, is
+       at least 12 for every port that starts a packet in that cycle
      - ADMIT_DROP
    * - Byte 0 is not 0x45, byte 9 is not 17, or the RTP version is not 2
      - MALFORMED
@@ -292,7 +294,10 @@ When the stream's next packet from A starts a RAP:
 
 If the held packets of B come to more than HOLD_LIMIT cells, the request ends
 with the result ABORTED, the held packets are dropped, and the stream stays on
-A. A request for the stream's current flow cancels any pending request at once
+A. The held cells of all streams together are also limited, to 188 cells (the
+256 cells, less the 8 kept for the prefetches, less 12 for each of the four
+ports and 12 more), so that holding can never starve admission. A held packet
+that would pass this total aborts its own request in the same way. A request for the stream's current flow cancels any pending request at once
 with the result CANCELLED. A request for the flow already pending is ignored.
 A request for another flow replaces a pending one, whose held packets are
 dropped. A request to a disabled stream is ignored.
@@ -315,8 +320,9 @@ middle of a packet when the reset came sends one beat with TLAST high and
 TKEEP zero as soon as its port is ready again, so that the receiver never
 joins two packets. A receiver must discard a beat whose TKEEP is zero. The
 record of an open packet is kept through a core reset alone and cleared when
-both resets are low together, as at power-up, so no such beat follows a full
-reset. An APB access in progress waits,
+both resets are low together for at least four cycles of a running ``clk``,
+as at power-up, so no such beat follows a full reset. ``clk`` must run while
+``rst_n`` is low. An APB access in progress waits,
 with PREADY low, until the core is out of reset, and then completes.
 
 An APB reset alone returns the slave to idle and leaves traffic running. The
@@ -435,4 +441,5 @@ Latency
 
 The first beat of a packet of a flow with no switch pending leaves an idle
 egress port at most 30 cycles after it entered the ingress port, even when
-the other three ports start packets in the same cycle.
+the other three ingress ports start packets for other egress ports in the
+same cycle, and those egress ports are busy.

@@ -119,14 +119,22 @@ Cell manager
 ------------
 
 A 256-bit free bitmap, all free after reset, grants up to two cells per cycle,
-its lowest and highest free bits, into a two-entry prefetch per writer. Two
+its lowest and highest free bits, into a two-entry prefetch per writer.
+Admission keeps 8 cells back (two for each writer's prefetch) beyond the
+12-cell reservations, so that the cells in the bitmap always cover what the
+open packets still need, and an admitted packet never waits for a cell that
+sits in another writer's prefetch. Two
 entries are needed because a one-beat last cell and the next packet's first
 cell can be taken in consecutive cycles. Each cell has a descriptor (next
 cell of its packet, start bank, index of its last beat, byte count of that
 beat, first and last flags) and a complete flag that the writer sets when it
 writes the descriptor. The egress ports share one descriptor read port in
 turn. The release walker frees a packet by following its cells' links from
-the first cell to the last, waiting at a cell that is still being written.
+the first cell to the last. A release from the switch controller can reach a
+packet whose writer has not finished it (after a switch, an abort or a stream
+map write). When the walker meets a cell that is still being written, it
+sets that release aside and goes on with the others, and comes back to it
+later, so one paused sender never stops the return of cells to the bitmap.
 
 Switch controller
 -----------------
@@ -143,9 +151,11 @@ streams with a switch pending to F that are already holding or for which this
 packet starts a random-access point. A count of zero drops the packet. The
 packet is linked behind F's last packet only while some stream still holds
 that packet, which is checked in the same read-modify-write slot as the last
-packet's decrements. Every stream of F with an empty queue takes the new
-packet as its head. A link is therefore never written into a cell that has
-been freed and reused.
+packet's decrements. The flow's last-packet pointer has a valid bit that is
+cleared in the slot where that packet's count reaches zero, so a cell that
+has been freed and reused by another flow is never taken for F's tail. Every
+stream of F with an empty queue takes the new packet as its head. A link is
+therefore never written into a cell that has been freed and reused.
 
 Each egress port has a round-robin scheduler over its 16 streams that offers
 the next packet one packet ahead. Taking it moves the stream's head along the
@@ -272,9 +282,40 @@ timed. In ``shift`` they get the 4.5 ns input delay of every port.
    * - Descriptor read, match and bank read, rotation, output register
      - about 7, plus waits for the descriptor port and the bank
 
-The bench's latency run measures 26 cycles in the contended case (all four
-ports start a packet in the same cycle, at every slot phase) against the
-limit of 30.
+With every wait at its bound, the sum is 27 cycles: the packet is served
+fourth in the merge and offered at cycle 11, the shared descriptor port
+answers by 16, the needs are registered at 17, the bank and the rotating
+priority can hold the first beat for 7 more cycles (24), and the bank read,
+the reorder register and the output register take 3. Accepts take priority
+over reference-count decrements in the switch controller, so they never wait
+behind them. The bench's latency run measures 26 cycles in the contended case
+(all four ports start a packet in the same cycle, at every slot phase) and in
+the case where the other egress ports are busy, against the limit of 30.
+
+.. list-table:: Size at the first synthesis
+   :header-rows: 1
+
+   * - NUM_FLOWS
+     - Cells
+     - Registers
+   * - 32
+     - 164,249
+     - 47,658
+   * - 64
+     - 174,764
+     - 50,029
+   * - 96
+     - 186,831
+     - 52,408
+
+``NUM_FLOWS`` is 32, the setting nearest the planned size of about 50,000
+instances, which the design still exceeds about threefold. Most of the
+excess comes from tables that the plan keeps in flip-flops: four reorder
+buffers of four cells (16,384 data bits), 256 cell descriptors with four
+write ports, the packet table, 64 output streams and 232 counters of 32 bits.
+ASAP7's scan flip-flops have only an inverted output, so about half of the
+registers also need an inverter. The floorplan is sized from the synthesized
+area, so the outline follows the corrected size.
 
 Unit interfaces
 ---------------
