@@ -289,8 +289,8 @@ priority can hold the first beat for 7 more cycles (24), and the bank read,
 the reorder register and the output register take 3. Accepts take priority
 over reference-count decrements in the switch controller, so they never wait
 behind them. The bench's latency run measures 26 cycles in the contended case
-(all four ports start a packet in the same cycle, at every slot phase) and in
-the case where the other egress ports are busy, against the limit of 30.
+(all four ports start a packet in the same cycle, at every slot phase)
+against the limit of 30.
 
 .. list-table:: Size at the first synthesis
    :header-rows: 1
