@@ -53,7 +53,7 @@ export FLOW_RULES := $(CURDIR)/$(RULES)
 export FLOW_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 export FLOW_ROUTE_HOOK := $(LAYOUT_ROUTE_HOOK)
 
-.PHONY: all test lint lint-bad model synth floorplan place cts route picture rules-report flow-checks equiv early \
+.PHONY: all test lint lint-bad model readme-picture synth floorplan place cts route picture rules-report flow-checks equiv early \
         check-floorplan check-floorplan-bad ci-flow clean-flow FORCE
 
 all: route
@@ -134,6 +134,13 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
 	@echo "picture: $@"
 
 picture: $(BUILD)/place/$(DESIGN).png
+
+# The README's small picture, made from the placed picture with ImageMagick
+doc/images/msf_placed.png: $(BUILD)/place/$(DESIGN).png
+	mkdir -p $(@D)
+	convert $< -resize 640x -colors 16 PNG8:$@
+
+readme-picture: doc/images/msf_placed.png
 
 # Rules report on the latest database, placed or routed
 RULES_STAGE ?= place

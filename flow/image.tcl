@@ -20,4 +20,9 @@ foreach net [$block getNets] {
   }
 }
 
-save_image -resolution 0.25 $::env(IMAGE_PNG)
+# Draw at the resolution asked, in um per pixel
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_PNG)
