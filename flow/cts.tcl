@@ -8,8 +8,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Move the coarse clock gates towards the clock root
-# A gate straight on the clk port net is a coarse gate. It goes below the clk pin with the flop that
-# drives its enable, so the gate's clock arrives ahead of most of the insertion delay.
+# A coarse gate is an instance of the RTL's clock gate wrapper straight on the clk port net. The gates
+# that synthesis infers for register enables stay with their registers. A coarse gate goes below the clk
+# pin with the flop that drives its enable, so the gate's clock arrives ahead of most of the insertion
+# delay.
 proc enable_flop {gate} {
   set net [[$gate findITerm ENA] getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -30,7 +32,7 @@ set root_y [$root_box yMin]
 set gates {}
 foreach iterm [[$root_pin getNet] getITerms] {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *.u_icg [$inst getName]]} {
     lappend gates $inst
   }
 }
