@@ -34,6 +34,14 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
+
+# Save the globally routed design and its report
+# Ideas are judged here, so detailed routing starts only from a database with no overflow.
+file mkdir $build/route
+set stage groute
+source $::env(FLOW_SCRIPTS)/report.tcl
+write_db $build/route/msf_top.groute.odb
+
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $build/route/drc.rpt -droute_end_iter 64
 check_placement
