@@ -49,3 +49,11 @@ from global routing on.
      - n/a
      - n/a
      - 44,561 (183,254 cells)
+   * - First clock tree
+     - clock tree
+     - +33.1
+     - 0
+     - +10.6
+     - n/a
+     - n/a
+     - 45,327 (188,740 cells)
