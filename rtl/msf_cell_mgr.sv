@@ -40,6 +40,7 @@ module msf_cell_mgr
   logic       free_valid;
   logic [7:0] free_cell;
   logic [7:0] walk_cell;
+  logic [7:0] probe_cell;
 
   // Allocation, admission and the free count
   msf_cell_mgr_alloc u_alloc (
@@ -131,19 +132,21 @@ module msf_cell_mgr
 
   // Release walker
   msf_cell_mgr_release u_release (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .rel_valid     (rel_valid),
-    .rel_cell      (rel_cell),
-    .sw_rel_valid  (sw_rel_valid),
-    .sw_rel_cell   (sw_rel_cell),
-    .sw_rel_ready  (sw_rel_ready),
-    .walk_cell     (walk_cell),
-    .walk_next     (descriptor[walk_cell].next_cell),
-    .walk_last     (descriptor[walk_cell].last),
-    .walk_complete (complete[walk_cell]),
-    .free_valid    (free_valid),
-    .free_cell     (free_cell)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rel_valid      (rel_valid),
+    .rel_cell       (rel_cell),
+    .sw_rel_valid   (sw_rel_valid),
+    .sw_rel_cell    (sw_rel_cell),
+    .sw_rel_ready   (sw_rel_ready),
+    .walk_cell      (walk_cell),
+    .walk_next      (descriptor[walk_cell].next_cell),
+    .walk_last      (descriptor[walk_cell].last),
+    .walk_complete  (complete[walk_cell]),
+    .probe_cell     (probe_cell),
+    .probe_complete (complete[probe_cell]),
+    .free_valid     (free_valid),
+    .free_cell      (free_cell)
   );
 
   // Descriptor read port, shared by the egress ports in turn

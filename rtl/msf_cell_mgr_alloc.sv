@@ -315,38 +315,24 @@ module msf_cell_mgr_alloc
   end
 
   // Admission for the next cycle
-  // Writers get distinct ranks, and a writer of rank r may start only when
-  // r + 1 packets fit beside those starting now, so every writer that starts
-  // in one cycle fits.
-  logic [15:0]      headroom_at_least;
-  logic [1:0]       admit_pointer;
+  // Every writer may start only while all four can start at once, so the
+  // rule does not depend on which writers start in the same cycle.
+  logic [15:0] headroom_at_least;
+  logic [3:0]  packets;
 
   always_comb begin
     headroom_at_least = '0;
-    for (int packets = 1; packets < 16; packets++) begin
-      headroom_at_least[packets] = (headroom >= 11'(packets * CELLS_PER_PACKET + PREFETCH_CELLS));
+    for (int count = 1; count < 16; count++) begin
+      headroom_at_least[count] = (headroom >= 11'(count * CELLS_PER_PACKET + PREFETCH_CELLS));
     end
-  end
-
-  for (genvar writer = 0; writer < PORTS; writer++) begin : g_admit
-    logic [3:0] packets;
-
-    assign packets = 4'(charge_count) + 4'(2'(2'(writer) - admit_pointer)) + 4'd1;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        admit_ok[writer] <= 1'b0;
-      end else begin
-        admit_ok[writer] <= headroom_at_least[packets];
-      end
-    end
+    packets = 4'(charge_count) + 4'(PORTS);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      admit_pointer <= '0;
+      admit_ok <= '0;
     end else begin
-      admit_pointer <= admit_pointer + 2'd1;
+      admit_ok <= {PORTS{headroom_at_least[packets]}};
     end
   end
 

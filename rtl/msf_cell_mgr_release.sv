@@ -14,6 +14,8 @@ module msf_cell_mgr_release
   input  logic [7:0]            walk_next,
   input  logic                  walk_last,
   input  logic                  walk_complete,
+  output logic [7:0]            probe_cell,
+  input  logic                  probe_complete,
   output logic                  free_valid,
   output logic [7:0]            free_cell
 );
@@ -66,17 +68,28 @@ module msf_cell_mgr_release
   assign sw_rel_ready = !switch_queue_full;
 
   // Walk state
-  // Writer chains are always complete and go first. A switch chain waits on
-  // an incomplete cell, because its writer is still filling it.
-  logic       writer_active;
-  logic [7:0] writer_cell;
-  logic       switch_active;
-  logic [7:0] switch_cell;
-  logic [1:0] writer_pointer;
-  logic       step_writer;
-  logic       step_switch;
-  logic       load_writer;
-  logic [1:0] load_port;
+  // Writer chains are always complete and go first. A switch chain that
+  // reaches a cell still being written is set aside in a parking slot with
+  // the cell it reached, so that a paused sender never holds up the other
+  // releases. Parked chains are probed in turn and resume once complete.
+  localparam int PARK_SLOTS = 4;
+
+  logic                       writer_active;
+  logic [7:0]                 writer_cell;
+  logic                       switch_active;
+  logic [7:0]                 switch_cell;
+  logic [1:0]                 writer_pointer;
+  logic                       step_writer;
+  logic                       step_switch;
+  logic                       load_writer;
+  logic [1:0]                 load_port;
+  logic [PARK_SLOTS-1:0]      park_valid;
+  logic [PARK_SLOTS-1:0][7:0] park_cell;
+  logic [1:0]                 probe_pointer;
+  logic                       park_any_free;
+  logic [1:0]                 park_free_slot;
+  logic                       park_now;
+  logic                       load_park;
 
   assign walk_cell = writer_active ? writer_cell : switch_cell;
   assign step_writer = writer_active & walk_complete;
@@ -98,7 +111,27 @@ module msf_cell_mgr_release
     end
   end
 
-  assign switch_queue_pop = !switch_active & switch_queue_valid;
+  // Find a free parking slot
+  always_comb begin
+    park_any_free = 1'b0;
+    park_free_slot = '0;
+    for (int slot = PARK_SLOTS - 1; slot >= 0; slot--) begin
+      if (!park_valid[slot]) begin
+        park_any_free = 1'b1;
+        park_free_slot = 2'(slot);
+      end
+    end
+  end
+
+  // Park an incomplete switch chain, or wait on it while every slot is taken
+  // A slot frees within a few cycles of its writer finishing the cell, and at
+  // most one chain per writer is open, so the wait is short.
+  assign park_now = !writer_active & switch_active & !walk_complete & park_any_free;
+
+  // Resume a parked chain ahead of new releases, which are younger
+  assign probe_cell = park_cell[probe_pointer];
+  assign load_park = !switch_active & park_valid[probe_pointer] & probe_complete;
+  assign switch_queue_pop = !switch_active & !load_park & switch_queue_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,6 +139,8 @@ module msf_cell_mgr_release
       switch_active <= 1'b0;
       writer_pointer <= '0;
       free_valid <= 1'b0;
+      park_valid <= '0;
+      probe_pointer <= '0;
     end else begin
       free_valid <= step_writer | step_switch;
       if (load_writer) begin
@@ -114,10 +149,19 @@ module msf_cell_mgr_release
       end else if (step_writer & walk_last) begin
         writer_active <= 1'b0;
       end
-      if (switch_queue_pop) begin
+      if (load_park | switch_queue_pop) begin
         switch_active <= 1'b1;
-      end else if (step_switch & walk_last) begin
+      end else if ((step_switch & walk_last) | park_now) begin
         switch_active <= 1'b0;
+      end
+      if (|park_valid) begin
+        probe_pointer <= probe_pointer + 2'd1;
+      end
+      if (load_park) begin
+        park_valid[probe_pointer] <= 1'b0;
+      end
+      if (park_now) begin
+        park_valid[park_free_slot] <= 1'b1;
       end
     end
   end
@@ -129,10 +173,15 @@ module msf_cell_mgr_release
     end else if (step_writer) begin
       writer_cell <= walk_next;
     end
-    if (switch_queue_pop) begin
+    if (load_park) begin
+      switch_cell <= probe_cell;
+    end else if (switch_queue_pop) begin
       switch_cell <= switch_queue_cell;
     end else if (step_switch) begin
       switch_cell <= walk_next;
+    end
+    if (park_now) begin
+      park_cell[park_free_slot] <= switch_cell;
     end
   end
 

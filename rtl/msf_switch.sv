@@ -62,6 +62,7 @@ module msf_switch
   localparam logic [1:0] SEQUENCER_APPLY = 2'd2;
 
   localparam int RELEASE_DEPTH = 4;
+  localparam logic [7:0] HELD_TOTAL_LIMIT = 8'd188;
   localparam int FLOW_BITS = (NUM_FLOWS > 64) ? 7 : ((NUM_FLOWS > 32) ? 6 : 5);
 
   logic table_clk;
@@ -76,6 +77,8 @@ module msf_switch
   logic [STREAMS-1:0]      stream_holding;
   logic [STREAMS-1:0][7:0] stream_held_head;
   logic [STREAMS-1:0][7:0] stream_held_count;
+  logic [STREAMS-1:0][8:0] stream_held_cells;
+  logic [STREAMS-1:0]      stream_limit_over;
   logic [STREAMS-1:0][1:0] stream_result;
   logic [STREAMS-1:0]      stream_abort;
   logic [STREAMS-1:0]      stream_waiting;
@@ -142,6 +145,7 @@ module msf_switch
   logic [STREAMS-1:0]      match_pending;
   logic [7:0]              commit_link;
   logic                    commit_link_rai;
+  logic                    total_over;
 
   // Stream table
   assign sequencer_apply = (sequencer_state == SEQUENCER_APPLY);
@@ -171,6 +175,7 @@ module msf_switch
       .wait_time      (wait_time),
       .wait_deadline  (wait_deadline),
       .hold_limit     (hold_limit),
+      .total_over     (total_over),
       .enable         (stream_enable[stream]),
       .flow           (stream_flow[stream]),
       .head           (stream_head[stream]),
@@ -180,6 +185,8 @@ module msf_switch
       .holding        (stream_holding[stream]),
       .held_head      (stream_held_head[stream]),
       .held_count     (stream_held_count[stream]),
+      .held_cells     (stream_held_cells[stream]),
+      .limit_over     (stream_limit_over[stream]),
       .result         (stream_result[stream]),
       .abort_pending  (stream_abort[stream]),
       .waiting        (stream_waiting[stream]),
@@ -237,8 +244,10 @@ module msf_switch
       .count     ()
     );
 
-    // Done pulses have no back-pressure. The depth covers a release queue
-    // that stalls while the cell manager waits on a cell still being written.
+    // Done pulses have no back-pressure. A port sends at most one per 16
+    // cycles, and a done operation waits only behind accepts, takes and a
+    // full release queue, which the cell manager drains without waiting on a
+    // paused writer.
     msf_switch_queue #(
       .WIDTH        (8),
       .DEPTH        (8),
@@ -612,6 +621,88 @@ module msf_switch
   always_ff @(posedge table_clk) begin
     if (accept_commit && flow_in_range) begin
       flow_last[op_flow[FLOW_BITS-1:0]] <= op_cell;
+    end
+  end
+
+  // Held cells of all streams
+  // A packet held by several streams counts once for each of them, also for
+  // a stream that it takes past the hold limit. When it would take the total
+  // past the limit, every request that holds it aborts. The total drops by a
+  // stream's held cells when an action switches them in or drops them.
+  logic [STREAMS-1:0] hold_early_kept;
+  logic [STREAMS-1:0] hold_early_new;
+  logic [6:0]         hold_kept_count;
+  logic [6:0]         hold_new_count;
+  logic [6:0]         hold_streams;
+  logic [10:0]        hold_added;
+  logic [10:0]        held_sum_total;
+  logic [7:0]         held_total;
+  logic               held_clear;
+  logic [8:0]         held_released;
+
+  // Count the holding streams in the transfer cycle
+  // The count is taken a cycle early to keep the total off the stream clock
+  // gates. A stream that the accept in the operation stage holds or aborts
+  // is counted by that accept's outcome, since its own state changes only at
+  // the end of this cycle. The outcome is added after the two counts, which
+  // keeps the total check off the adder trees.
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      hold_early_kept[stream] = stream_enable[stream] & stream_pending[stream]
+                                & (stream_target[stream] == acc_flow)
+                                & !(op_accept & match_pending[stream])
+                                & (stream_holding[stream] | acc_rai);
+      hold_early_new[stream] = stream_enable[stream] & (stream_target[stream] == acc_flow)
+                               & op_accept & match_pending[stream] & !stream_limit_over[stream];
+    end
+    hold_kept_count = '0;
+    hold_new_count = '0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      hold_kept_count = hold_kept_count + 7'(hold_early_kept[stream]);
+      hold_new_count = hold_new_count + 7'(hold_early_new[stream]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_transfer) begin
+      hold_streams <= hold_kept_count + (total_over ? 7'd0 : hold_new_count);
+    end
+  end
+
+  // Check the total in the operation stage
+  assign hold_added = 11'(hold_streams) * 11'(op_cells);
+  assign held_sum_total = 11'(held_total) + hold_added;
+  assign total_over = (held_sum_total > 11'(HELD_TOTAL_LIMIT));
+
+  always_comb begin
+    case (sequencer_action)
+      ACTION_MAP: begin
+        held_clear = 1'b1;
+      end
+      ACTION_REQUEST: begin
+        held_clear = stream_enable[sequencer_stream]
+                     & ((stream_flow[sequencer_stream] == sequencer_flow)
+                        | !(stream_pending[sequencer_stream] & (stream_target[sequencer_stream] == sequencer_flow)));
+      end
+      ACTION_COMMIT: begin
+        held_clear = stream_commit[sequencer_stream];
+      end
+      default: begin
+        held_clear = 1'b1;
+      end
+    endcase
+    held_released = (sequencer_apply & held_clear) ? stream_held_cells[sequencer_stream] : 9'd0;
+  end
+
+  // An accept never reaches this stage in the cycle of a sequencer action,
+  // because the sequencer applies only once no accept is in the pipeline.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_total <= '0;
+    end else if (op_accept & !total_over) begin
+      held_total <= held_sum_total[7:0];
+    end else begin
+      held_total <= held_total - held_released[7:0];
     end
   end
 

@@ -27,6 +27,7 @@ module msf_switch_stream
   input  logic [15:0] wait_time,
   input  logic [15:0] wait_deadline,
   input  logic [8:0]  hold_limit,
+  input  logic        total_over,
 
   output logic        enable,
   output logic [6:0]  flow,
@@ -37,6 +38,8 @@ module msf_switch_stream
   output logic        holding,
   output logic [7:0]  held_head,
   output logic [7:0]  held_count,
+  output logic [8:0]  held_cells,
+  output logic        limit_over,
   output logic [1:0]  result,
   output logic        abort_pending,
   output logic        waiting,
@@ -46,13 +49,11 @@ module msf_switch_stream
 
   logic        head_rai;
   logic        played;
-  logic [8:0]  held_cells;
   logic [15:0] deadline;
   logic        queued;
   logic        decision;
   logic        wait_now;
   logic [9:0]  held_sum;
-  logic        over_limit;
 
   // A pending switch stops the stream at a RAP head until it is decided
   assign queued = (count != 8'd0);
@@ -62,7 +63,7 @@ module msf_switch_stream
   assign wait_now = enable & decision & !holding;
 
   assign held_sum = (holding ? 10'(held_cells) : 10'd0) + 10'(accept_cells);
-  assign over_limit = (held_sum > 10'(hold_limit));
+  assign limit_over = (held_sum > 10'(hold_limit));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,6 +131,7 @@ module msf_switch_stream
     end else if (apply_abort) begin
       abort_pending <= 1'b0;
       held_count <= '0;
+      held_cells <= '0;
     end else begin
       // Wait for the new flow's first RAP
       // The wait time runs only while some stream waits, so a deadline taken
@@ -152,8 +154,10 @@ module msf_switch_stream
       end
 
       // Hold it for the pending switch
-      // The packet that goes over the limit is held too, so the abort drops
-      // its reference with the others.
+      // The packet that goes over either limit is held too, so the abort
+      // drops its reference with the others. The held cells stay counted in
+      // the total until the abort action drops them, and a packet that would
+      // pass the total is left out of them.
       if (accept_pending) begin
         if (!holding) begin
           held_head <= accept_cell;
@@ -161,10 +165,12 @@ module msf_switch_stream
         end else begin
           held_count <= held_count + 8'd1;
         end
-        if (over_limit) begin
+        if (limit_over | total_over) begin
           pending <= 1'b0;
           holding <= 1'b0;
-          held_cells <= '0;
+          if (!total_over) begin
+            held_cells <= held_sum[8:0];
+          end
           abort_pending <= 1'b1;
           result <= SWITCH_ABORTED;
         end else begin
