@@ -12,6 +12,11 @@ package msf_ref_pkg;
   localparam int MAX_BEATS = 96;
   localparam int WINDOW = 32;
 
+  // Admission and holding limits of the shared buffer
+  localparam int PREFETCH_CELLS = 8;
+  localparam int ADMIT_CELLS = PORTS * MAX_CELLS + PREFETCH_CELLS;
+  localparam int HELD_TOTAL_LIMIT = 188;
+
   // Port counters, in register order
   localparam int CNT_RX = 0;
   localparam int CNT_ACCEPTED = 1;
@@ -273,6 +278,7 @@ package msf_ref_pkg;
     bit optional;
     bit tie;
     bit delivered;
+    bit admission_dropped;
   endclass
 
   // Merge entry of one flow
@@ -393,6 +399,10 @@ package msf_ref_pkg;
     // Admission is in doubt while the buffer may be full
     bit admission_doubt;
 
+    // Exact admission, while no cell leaves the buffer
+    bit admission_exact;
+    int reserved_cells;
+
     longint sent_cycles[STREAMS][$];
 
     int errors;
@@ -426,6 +436,8 @@ package msf_ref_pkg;
       switch_timeout = 4096;
       hold_limit = 64;
       admission_doubt = 0;
+      admission_exact = 0;
+      reserved_cells = 0;
       for (int f = 0; f < 128; f++) begin
         flows[f].valid = 0;
         accepted[f].delete();
@@ -469,6 +481,7 @@ package msf_ref_pkg;
 
     // Beat 0 of the packets that started in one cycle, in port order
     function void ingress_batch(msf_send batch[$]);
+      if (admission_exact) admit_batch(batch);
       for (int i = 0; i < batch.size(); i++) begin
         for (int j = 0; j < i; j++) begin
           if (batch[j].packet.flow == batch[i].packet.flow && batch[j].outcome == CNT_ACCEPTED) begin
@@ -487,6 +500,20 @@ package msf_ref_pkg;
       end
     endfunction
 
+    // Admit the starts of one cycle while the unreserved cells reach the
+    // admission floor, and drop them otherwise. All starts of a cycle see the
+    // room left before it, which the floor sizes for four of them.
+    function void admit_batch(msf_send batch[$]);
+      int room = unreserved_cells();
+      foreach (batch[i]) batch[i].admission_dropped = room < ADMIT_CELLS;
+      if (verbose) $display("[%0t] model: admission room %0d cells for %0d starts", $time, room, batch.size());
+    endfunction
+
+    // Cells neither stored nor reserved, while no cell leaves the buffer
+    function int unreserved_cells();
+      return CELLS - reserved_cells;
+    endfunction
+
     // Decide one packet as the ingress and the merge will
     function void ingress_packet(msf_send send);
       msf_packet packet = send.packet;
@@ -497,7 +524,8 @@ package msf_ref_pkg;
       remember(packet);
       count(port, CNT_RX, send.cycle);
       send.optional = admission_doubt;
-      if (packet.is_short()) outcome = CNT_SHORT;
+      if (send.admission_dropped) outcome = CNT_ADMIT_DROP;
+      else if (packet.is_short()) outcome = CNT_SHORT;
       else if (packet.is_malformed()) outcome = CNT_MALFORMED;
       else if (flow >= num_flows) outcome = CNT_BAD_FLOW;
       else begin
@@ -508,6 +536,7 @@ package msf_ref_pkg;
       if (outcome == CNT_ACCEPTED && packet.is_oversize()) count(port, CNT_OVERSIZE, send.cycle);
       count(port, outcome, send.cycle);
       if (outcome == CNT_ACCEPTED) begin
+        if (admission_exact) reserved_cells += packet.cells();
         flow_accepted[flow]++;
         accepted[flow].push_back(send);
         hold_for_switches(send);
@@ -516,21 +545,32 @@ package msf_ref_pkg;
       if (verbose) $display("[%0t] model: port %0d %s -> %s", $time, port, packet.describe(), counter_name(outcome));
     endfunction
 
+    // Cells held for pending switches, over all streams
+    function int held_total();
+      int total = 0;
+      for (int s = 0; s < STREAMS; s++) total += streams[s].sw_held_cells;
+      return total;
+    endfunction
+
     // Packets of a pending switch's new flow, from its first RAP on
     function void hold_for_switches(msf_send send);
       for (int s = 0; s < STREAMS; s++) begin
         msf_stream stream = streams[s];
+        int cells = send.packet.cells();
+        int total = held_total();
         if (!stream.enabled || !stream.sw_pending || stream.sw_flow != send.packet.flow) continue;
         if (!stream.sw_holding && !send.packet.is_rap()) continue;
-        stream.sw_holding = 1;
-        stream.sw_held_cells += send.packet.cells();
-        if (stream.sw_held_cells > hold_limit) begin
+        if (stream.sw_held_cells + cells > hold_limit || total + cells > HELD_TOTAL_LIMIT) begin
+          if (verbose) $display("[%0t] model: stream %0d switch to flow %0d aborted at %0d held cells, %0d in all", $time, s,
+                                send.packet.flow, stream.sw_held_cells + cells, total + cells);
           stream.sw_pending = 0;
           stream.sw_holding = 0;
           stream.sw_held_cells = 0;
           stream.sw_result = RESULT_ABORTED;
-          if (verbose) $display("[%0t] model: stream %0d switch to flow %0d aborted", $time, s, send.packet.flow);
+          continue;
         end
+        stream.sw_holding = 1;
+        stream.sw_held_cells += cells;
       end
     endfunction
 
@@ -548,6 +588,7 @@ package msf_ref_pkg;
 
     function void stream_map_write(int s, bit enable, int flow, longint start, longint finish);
       msf_stream stream = streams[s];
+      if (stream.sw_pending) stream.sw_result = RESULT_CANCELLED;
       stream.enabled = enable;
       stream.flow = flow;
       stream.sw_pending = 0;
@@ -650,6 +691,10 @@ package msf_ref_pkg;
         if (index < 0) begin
           error($sformatf("stream %0d: %s was sent but is not due (dropped, duplicate, already sent or out of order)",
                           s, packet.describe()));
+          return;
+        end
+        if (accepted[packet.flow][index].outcome == CNT_ADMIT_DROP) begin
+          error($sformatf("stream %0d: %s was sent after the buffer had settled as dropping it", s, packet.describe()));
           return;
         end
         if (index == stream.next_index + 1 && accepted[packet.flow][index].tie &&
@@ -776,8 +821,13 @@ package msf_ref_pkg;
       foreach (sends[i]) begin
         msf_send send = sends[i];
         if (!send.optional || send.outcome != CNT_ACCEPTED) continue;
-        send.optional = 0;
-        if (send.delivered) continue;
+        if (send.delivered) begin
+          send.optional = 0;
+          continue;
+        end
+
+        // Keep the dropped packet optional in its flow's list, so that no stream owes it
+        send.outcome = CNT_ADMIT_DROP;
         port_count[send.port][CNT_ACCEPTED]--;
         port_count[send.port][CNT_ADMIT_DROP]++;
         if (send.packet.is_oversize()) port_count[send.port][CNT_OVERSIZE]--;

@@ -235,6 +235,34 @@ module msf_tb;
     endcase
   endfunction
 
+  function automatic bit sink_open(int port);
+    case (port)
+      0: return g_port[0].u_sink.open();
+      1: return g_port[1].u_sink.open();
+      2: return g_port[2].u_sink.open();
+      default: return g_port[3].u_sink.open();
+    endcase
+  endfunction
+
+  function automatic longint sink_packets(int port);
+    case (port)
+      0: return g_port[0].u_sink.packets_out;
+      1: return g_port[1].u_sink.packets_out;
+      2: return g_port[2].u_sink.packets_out;
+      default: return g_port[3].u_sink.packets_out;
+    endcase
+  endfunction
+
+  // Beats of the open packet that an egress sink has taken
+  function automatic int sink_beats_taken(int port);
+    case (port)
+      0: return g_port[0].u_sink.partial == null ? 0 : g_port[0].u_sink.partial.beats.size();
+      1: return g_port[1].u_sink.partial == null ? 0 : g_port[1].u_sink.partial.beats.size();
+      2: return g_port[2].u_sink.partial == null ? 0 : g_port[2].u_sink.partial.beats.size();
+      default: return g_port[3].u_sink.partial == null ? 0 : g_port[3].u_sink.partial.beats.size();
+    endcase
+  endfunction
+
   function automatic void seed_ports(int value);
     g_port[0].u_source.seed(value);
     g_port[1].u_source.seed(value);
@@ -260,6 +288,26 @@ module msf_tb;
   longint last_out_cycle = 0;
   longint ingress_first [int unsigned];
   longint egress_first [longint];
+
+  // Egress beat counts at every cycle, while a test records them
+  bit history_active = 0;
+  longint history_cycles [$];
+  longint out_history [4][$];
+
+  function automatic void history_start();
+    history_cycles.delete();
+    for (int p = 0; p < 4; p++) out_history[p].delete();
+    history_active = 1;
+  endfunction
+
+  // Beats that an egress port carried after one cycle, up to another
+  function automatic longint beats_between(int port, longint from, longint to);
+    longint first;
+    if (history_cycles.size() == 0) return -1;
+    first = history_cycles[0];
+    if (from < first || to >= first + out_history[port].size()) return -1;
+    return out_history[port][to - first] - out_history[port][from - first];
+  endfunction
 
   // First beat of a packet at one egress port
   function automatic bit egress_seen(int port, msf_packet packet);
@@ -301,7 +349,9 @@ module msf_tb;
       end
       if (window_active && m_tready[p] && !m_tvalid[p] && rst_n && idle_at[p].size() < 64) idle_at[p].push_back(cycle);
       if (!rst_n) out_open[p] = 0;
+      if (history_active) out_history[p].push_back(out_beats[p]);
     end
+    if (history_active) history_cycles.push_back(cycle);
   end
 
   // Handshakes are closed while a reset pin is low
@@ -793,11 +843,108 @@ module msf_tb;
         wait_until(cycle + 24);
       end
     end
+    wait_idle();
+    note($sformatf("all ports starting together: largest latency %0d cycles", worst));
+
+    latency_busy(worst);
 
     $display("FIGURE latency_cycles %0d", worst);
     if (worst > 30) fail($sformatf("latency %0d cycles misses the specification's 30", worst));
     wait_idle();
     check_free_cells();
+  endtask
+
+  // Latency into an idle egress port while the other three egress ports are busy.
+  // The other ingress ports send back-to-back packets of 17 beats, so each
+  // packet boundary falls one slot phase later than the one before, and a probe
+  // at every third boundary meets all eight phases.
+  task automatic latency_busy(inout int worst);
+    int busy_beats = 17;
+    int probes_per_port = 8;
+    int worst_busy = 0;
+    for (int p = 0; p < 4; p++) begin
+      map_stream(STREAMS_PER_PORT * p + 7, 24 + p);
+      map_stream(STREAMS_PER_PORT * p + 8, 28 + p);
+    end
+
+    for (int measured = 0; measured < 4; measured++) begin
+      msf_packet probes [8];
+      msf_packet traffic [4][$];
+      bit phase_seen [8];
+      longint start = cycle + 16;
+      longint begin_cycle = cycle;
+      int round_worst = 0;
+
+      // Queue the busy traffic and the probes
+      for (int p = 0; p < 4; p++) begin
+        if (p == measured) continue;
+        for (int k = 0; k < 3 * probes_per_port + 3; k++) begin
+          msf_packet packet = new_packet(28 + p, 260, 0);
+          traffic[p].push_back(packet);
+          send(p, packet, start);
+        end
+      end
+      for (int j = 0; j < probes_per_port; j++) begin
+        probes[j] = new_packet(24 + measured, 256, 0);
+        send(measured, probes[j], start + busy_beats * (3 * j + 3));
+      end
+      foreach (phase_seen[i]) phase_seen[i] = 0;
+      history_start();
+
+      // Wait for every probe at its egress port
+      forever begin
+        bit all = 1;
+        @(posedge clk);
+        collect();
+        foreach (probes[j]) if (!egress_seen(measured, probes[j])) all = 0;
+        if (all) break;
+        if (cycle - begin_cycle > 1200) begin
+          fail($sformatf("latency: probes on ingress %0d not delivered with the other egress ports busy", measured));
+          break;
+        end
+      end
+      wait_until(cycle + 2);
+      history_active = 0;
+
+      // Check each probe against the three busy ports
+      foreach (probes[j]) begin
+        longint arrival;
+        longint departure;
+        int latency;
+        int phase;
+        int k = 3 * j + 3;
+        string busy_text = "";
+        if (!egress_seen(measured, probes[j]) || !ingress_first.exists(probes[j].tag)) continue;
+        arrival = ingress_first[probes[j].tag];
+        departure = egress_cycle(measured, probes[j]);
+        latency = int'(departure - arrival);
+        phase = int'((arrival - release_cycle) % 8);
+        phase_seen[phase] = 1;
+        for (int p = 0; p < 4; p++) begin
+          longint carried;
+          if (p == measured) continue;
+          if (!ingress_first.exists(traffic[p][k].tag) || ingress_first[traffic[p][k].tag] != arrival) begin
+            fail($sformatf("latency: probe %0d on ingress %0d did not start in the same cycle as packet %0d on ingress %0d",
+                           j, measured, k, p));
+          end
+          carried = beats_between(p, arrival, departure);
+          busy_text = {busy_text, $sformatf(" %0d", carried)};
+          if (carried < 0 || 4 * carried < 3 * latency) begin
+            fail($sformatf("latency: egress %0d carried %0d beats in the %0d cycles of probe %0d, so it was not busy", p,
+                           carried, latency, j));
+          end
+          if (latency - carried > worst_busy) worst_busy = int'(latency - carried);
+        end
+        if (latency > round_worst) round_worst = latency;
+        if (latency > worst) worst = latency;
+        note($sformatf("busy ports, probe on ingress %0d at slot phase %0d: %0d cycles, busy egress beats meanwhile%s",
+                       measured, phase, latency, busy_text));
+      end
+      foreach (phase_seen[i]) if (!phase_seen[i]) fail($sformatf("latency: no probe on ingress %0d at slot phase %0d", measured, i));
+      note($sformatf("busy ports, ingress %0d measured: largest latency %0d cycles", measured, round_worst));
+      wait_idle();
+    end
+    note($sformatf("busy egress ports idled for at most %0d cycles under a probe", worst_busy));
   endtask
 
   // Read-side patterns and lockstep ingress
@@ -1148,6 +1295,246 @@ module msf_tb;
     check_sent(17);
     check_sent(49);
     check_all_port_counters('{CNT_RX, CNT_ACCEPTED});
+
+    switching_held_total();
+    switching_all_streams();
+    switching_deep_hold();
+  endtask
+
+  // Send one packet of a held flow and let it settle
+  task automatic send_held(int index, int flow, int length, bit rap);
+    send(index, new_packet(flow, length, rap), cycle + 4);
+    wait_until(cycle + 8);
+    while (source_busy(index) || in_open[index]) @(posedge clk);
+    wait_until(cycle + 40);
+  endtask
+
+  // Read FREE_CELLS once the released cells have had time to return
+  task automatic check_held(string what);
+    logic [31:0] free;
+    wait_until(cycle + 200);
+    collect();
+    apb_read(ADDR_FREE_CELLS, free);
+    note($sformatf("%s: %0d cells held in all, FREE_CELLS %0d", what, model.held_total(), free));
+    if (free != CELLS - model.held_total()) fail($sformatf("FREE_CELLS reads %0d %s, expected %0d", free, what,
+                                                            CELLS - model.held_total()));
+  endtask
+
+  // Four streams hold packets of their new flows while the old flows send no
+  // RAP. Sizes bring the total to exactly the 188-cell bound, and the next held
+  // packet passes it. HOLD_LIMIT is 60, above each stream's own hold then.
+  task automatic switching_held_total();
+    int streams [4];
+    int old_flows [4];
+    int new_flows [4];
+
+    apb_write(ADDR_HOLD_LIMIT, 60);
+    for (int i = 0; i < 4; i++) begin
+      streams[i] = STREAMS_PER_PORT * i + 12;
+      old_flows[i] = 20 + i;
+      new_flows[i] = 24 + i;
+      map_stream(streams[i], old_flows[i]);
+    end
+
+    // Start every stream on its old flow
+    for (int i = 0; i < 4; i++) send(i, new_packet(old_flows[i], 256, 0), cycle + 4);
+    wait_idle();
+    for (int i = 0; i < 4; i++) apb_write(switch_addr(streams[i]), new_flows[i]);
+    for (int i = 0; i < 4; i++) check_switch(streams[i], "after the request");
+
+    // Hold 12-cell packets up to 180 cells, then 8 more up to the bound
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 4; i++) send_held(i, new_flows[i], (round == 3 && i == 3) ? 1024 : 1500, round == 0);
+    end
+    check_held("at the bound");
+    for (int i = 0; i < 4; i++) check_switch(streams[i], "holding at the 188-cell bound");
+
+    // Pass the bound with a 2-cell packet, which ends its own request
+    send_held(0, new_flows[0], 256, 0);
+    check_held("after passing the bound");
+    for (int i = 0; i < 4; i++) check_switch(streams[i], "after a held packet passed the bound");
+
+    // Hold up to HOLD_LIMIT on the others, then pass it on one
+    for (int i = 1; i < 4; i++) send_held(i, new_flows[i], 1500, 0);
+    check_held("with two streams at HOLD_LIMIT");
+    for (int i = 0; i < 4; i++) check_switch(streams[i], "holding up to HOLD_LIMIT");
+    send_held(1, new_flows[1], 256, 0);
+    check_held("after passing HOLD_LIMIT");
+    for (int i = 0; i < 4; i++) check_switch(streams[i], "after passing HOLD_LIMIT");
+
+    // Send a RAP on every old flow, so that the two holding streams switch
+    for (int i = 0; i < 4; i++) send(i, new_packet(old_flows[i], 256, 1), cycle + 4);
+    wait_idle(400);
+    for (int i = 0; i < 4; i++) begin
+      check_switch(streams[i], "after the old flows' RAPs");
+      check_sent(streams[i]);
+    end
+    apb_write(ADDR_HOLD_LIMIT, 64);
+    check_free_cells();
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM});
+    for (int i = 0; i < 4; i++) check_flow_counters(new_flows[i]);
+  endtask
+
+  // Wait until the drivers are done and the block has settled, without
+  // asking that every stream has sent its packets
+  task automatic settle();
+    for (int p = 0; p < 4; p++) while (source_busy(p) || in_open[p]) @(posedge clk);
+    wait_until(cycle + 200);
+    collect();
+  endtask
+
+  // Old and new flow of stream 32 x half + index, in the all-streams phase.
+  // Every old flow is read by two streams on two ports, and every new flow is
+  // asked for by two streams that come from different old flows.
+  function automatic int old_flow_of(int index);
+    return index % 16;
+  endfunction
+
+  function automatic int new_flow_of(int index);
+    return 16 + (index < 16 ? index : (index - 16 + 5) % 16);
+  endfunction
+
+  // New flows whose held packets pass HOLD_LIMIT
+  function automatic bit aborts_at_limit(int flow);
+    return (flow - 16) % 4 == 3;
+  endfunction
+
+  // FREE_CELLS while only held packets are stored, each counted once
+  task automatic check_held_once(int half, string what);
+    logic [31:0] free;
+    int held = 0;
+    for (int flow = 16; flow < 32; flow++) begin
+      int cells = 0;
+      for (int index = 0; index < 32; index++) begin
+        msf_stream stream = model.streams[32 * half + index];
+        if (stream.sw_holding && stream.sw_flow == flow && stream.sw_held_cells > cells) cells = stream.sw_held_cells;
+      end
+      held += cells;
+    end
+    apb_read(ADDR_FREE_CELLS, free);
+    note($sformatf("all streams, half %0d %s: %0d cells held, FREE_CELLS %0d", half, what, held, free));
+    if (free != CELLS - held) fail($sformatf("FREE_CELLS reads %0d %s, expected %0d", free, what, CELLS - held));
+  endtask
+
+  task automatic check_half(int half, string what);
+    for (int index = 0; index < 32; index++) check_switch(32 * half + index, what);
+  endtask
+
+  // Send one packet on every old or new flow, each on its own port
+  task automatic send_flows(int first, bit rap, int length = 256);
+    for (int flow = first; flow < first + 16; flow++) send(flow % 4, new_packet(flow, length, rap), cycle + 4);
+  endtask
+
+  // Every stream is bound, switched and switched back, half of the streams
+  // at a time so that the held cells stay below the 188-cell total
+  task automatic switching_all_streams();
+    apb_write(ADDR_SWITCH_TIMEOUT, 30000);
+    for (int half = 0; half < 2; half++) begin
+      int remapped [2] = '{4, 20};
+      note($sformatf("all streams: streams %0d to %0d", 32 * half, 32 * half + 31));
+
+      // Bind two streams to each old flow and play one packet on each
+      for (int index = 0; index < 32; index++) map_stream(32 * half + index, old_flow_of(index));
+      send_flows(0, 0);
+      wait_idle();
+
+      // Hold two packets of the new flow on every stream, up to HOLD_LIMIT
+      apb_write(ADDR_HOLD_LIMIT, 4);
+      for (int index = 0; index < 32; index++) apb_write(switch_addr(32 * half + index), new_flow_of(index));
+      send_flows(16, 1);
+      send_flows(16, 0);
+      settle();
+      check_half(half, "holding exactly HOLD_LIMIT cells");
+      check_held_once(half, "at HOLD_LIMIT");
+
+      // Rebind two holding streams to their own flow, which cancels the switch
+      foreach (remapped[i]) map_stream(32 * half + remapped[i], old_flow_of(remapped[i]));
+
+      // Pass HOLD_LIMIT on a quarter of the new flows
+      for (int flow = 16; flow < 32; flow++) begin
+        if (aborts_at_limit(flow)) send(flow % 4, new_packet(flow, 256, 0), cycle + 4);
+      end
+      settle();
+      check_half(half, "after a quarter passed HOLD_LIMIT");
+      check_held_once(half, "after the aborts");
+
+      // A plain packet and then a RAP on every old flow switch the holding streams
+      send_flows(0, 0);
+      send_flows(0, 1);
+      wait_idle();
+      check_half(half, "after the old flows' RAPs");
+      check_free_cells();
+
+      // Ask every stream for the other flow, and let the old flows' RAPs come first
+      apb_write(ADDR_HOLD_LIMIT, 64);
+      for (int index = 0; index < 32; index++) begin
+        int stream = 32 * half + index;
+        int flow = model.streams[stream].flow == old_flow_of(index) ? new_flow_of(index) : old_flow_of(index);
+        apb_write(switch_addr(stream), flow);
+      end
+      send_flows(0, 0);
+      send_flows(0, 1);
+      settle();
+      check_half(half, "with the old flows' RAPs held or waiting");
+
+      // The new flows' RAPs switch every stream
+      send_flows(16, 0);
+      send_flows(16, 1);
+      wait_idle();
+      check_half(half, "after switching back");
+      for (int index = 0; index < 32; index++) check_sent(32 * half + index);
+      check_free_cells();
+    end
+    apb_write(ADDR_SWITCH_TIMEOUT, 300);
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM});
+    for (int flow = 0; flow < 32; flow++) check_flow_counters(flow);
+  endtask
+
+  // More than 32 packets held on one stream, then a stream map write, after
+  // which a new request must hold and play only its own packets
+  task automatic switching_deep_hold();
+    int stream = 9;
+    int old_flow = 0;
+    int new_flow = 16;
+
+    // Leave both flows to this stream alone
+    for (int other = 0; other < STREAMS; other++) begin
+      if (other == stream || !model.streams[other].enabled) continue;
+      if (model.streams[other].flow == old_flow || model.streams[other].flow == new_flow) apb_write(stream_map_addr(other), 0);
+    end
+    map_stream(stream, old_flow);
+    send(1, new_packet(old_flow, 256, 0), cycle + 4);
+    wait_idle();
+
+    // Hold 34 one-cell packets
+    apb_write(switch_addr(stream), new_flow);
+    send(2, new_packet(new_flow, 100, 1), cycle + 4);
+    for (int i = 0; i < 33; i++) send(2, new_packet(new_flow, 100, 0), cycle + 4);
+    settle();
+    check_switch(stream, "holding 34 packets");
+    check_held("with 34 packets held on one stream");
+
+    // Rebind the stream while it holds them
+    map_stream(stream, old_flow);
+    check_switch(stream, "after the stream map write");
+    wait_until(cycle + 200);
+    check_free_cells();
+
+    // Hold two packets for a new request and switch at the old flow's RAP
+    apb_write(switch_addr(stream), new_flow);
+    send(2, new_packet(new_flow, 256, 1), cycle + 4);
+    send(2, new_packet(new_flow, 256, 0), cycle + 4);
+    settle();
+    check_switch(stream, "holding two packets after the rebind");
+    send(1, new_packet(old_flow, 256, 0), cycle + 4);
+    send(1, new_packet(old_flow, 256, 1), cycle + 4);
+    wait_idle();
+    for (int i = 0; i < 3; i++) send(2, new_packet(new_flow, 256, 0), cycle + 4);
+    wait_idle();
+    check_switch(stream, "after the switch");
+    check_sent(stream);
+    check_free_cells();
+    note("34 held packets and a rebind done");
   endtask
 
   // Errors, back-pressure and a full buffer
@@ -1248,6 +1635,113 @@ module msf_tb;
     for (int f = 1; f <= 8; f++) apb_expect(flow_accepted_addr(f), model.flow_accepted[f], 32'hFFFF_FFFF,
                                             $sformatf("FLOW_ACCEPTED[%0d]", f));
     check_free_cells();
+
+    admission_edge();
+  endtask
+
+  // Stop the egress ports, so that no cell leaves and admission is exact
+  task automatic admission_stop();
+    for (int p = 0; p < 4; p++) set_ready(p, 0, 1);
+    wait_until(cycle + 20);
+    collect();
+    model.admission_exact = 1;
+    model.reserved_cells = 0;
+  endtask
+
+  // Wait until no packet is open, then compare FREE_CELLS with the unreserved cells
+  task automatic admission_settle(string what, int expected);
+    logic [31:0] free;
+    for (int p = 0; p < 4; p++) while (source_busy(p) || in_open[p]) @(posedge clk);
+    wait_until(cycle + 40);
+    collect();
+    if (model.unreserved_cells() != expected) begin
+      fail($sformatf("bench: %s leaves %0d cells unreserved in the model, planned %0d", what, model.unreserved_cells(),
+                     expected));
+    end
+    apb_read(ADDR_FREE_CELLS, free);
+    note($sformatf("admission, %s: %0d cells unreserved, FREE_CELLS %0d", what, expected, free));
+    if (free != expected) fail($sformatf("FREE_CELLS reads %0d %s, expected %0d", free, what, expected));
+  endtask
+
+  // Fill 200 cells, so that exactly the admission floor is left
+  task automatic admission_fill();
+    longint start = cycle + 8;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 4; i++) send(p, new_packet(1 + p, 1500, 0), start);
+    end
+    send(0, new_packet(1, 1024, 0), start);
+    admission_settle("after the fill", ADMIT_CELLS);
+  endtask
+
+  // Run the egress ports again, and every admitted packet must leave whole
+  task automatic admission_drain(msf_packet admitted [$], int ports [$]);
+    model.admission_exact = 0;
+    for (int p = 0; p < 4; p++) set_ready(p, 100, 0);
+    wait_idle();
+    foreach (admitted[i]) begin
+      if (!egress_seen(ports[i], admitted[i])) fail($sformatf("admission: %s never left egress %0d",
+                                                              admitted[i].describe(), ports[i]));
+    end
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_ADMIT_DROP, CNT_SHORT, CNT_MALFORMED, CNT_OVERSIZE});
+    for (int f = 1; f <= 4; f++) check_flow_counters(f);
+    check_free_cells();
+  endtask
+
+  // Admission at its floor of 56 unreserved cells, with the egress ports
+  // stopped. Flow 1 + p is read on egress p.
+  task automatic admission_edge();
+    msf_packet lone [2];
+    msf_packet together [$];
+    msf_packet extra [2];
+    longint start;
+    longint arrival [4];
+    int drops_before [4];
+
+    // Admit a lone 1-cell packet at 56
+    admission_stop();
+    admission_fill();
+    for (int p = 0; p < 4; p++) drops_before[p] = model.port_count[p][CNT_ADMIT_DROP];
+    lone[0] = new_packet(1, 49, 0);
+    send(0, lone[0], cycle + 4);
+    admission_settle("after a lone packet at the floor", ADMIT_CELLS - 1);
+
+    // Drop a lone packet at 55
+    lone[1] = new_packet(2, 256, 0);
+    send(1, lone[1], cycle + 4);
+    admission_settle("after a lone packet one cell below the floor", ADMIT_CELLS - 1);
+    if (model.port_count[0][CNT_ADMIT_DROP] != drops_before[0] || model.port_count[1][CNT_ADMIT_DROP] != drops_before[1] + 1) begin
+      fail("bench: the model did not admit the packet at the floor and drop the one below it");
+    end
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_ADMIT_DROP});
+    admission_drain('{lone[0]}, '{0});
+    note("admission: lone packets done");
+
+    // Start four full-size packets together at 56
+    admission_stop();
+    admission_fill();
+    start = cycle + 4;
+    for (int p = 0; p < 4; p++) begin
+      together.push_back(new_packet(1 + p, 1500, 0));
+      send(p, together[p], start);
+    end
+    admission_settle("after four packets started together at the floor", ADMIT_CELLS - 4 * MAX_CELLS);
+    foreach (together[p]) arrival[p] = ingress_first.exists(together[p].tag) ? ingress_first[together[p].tag] : -1;
+    note($sformatf("admission: four packets started in cycles %0d %0d %0d %0d", arrival[0], arrival[1], arrival[2],
+                   arrival[3]));
+    if (arrival[0] < 0 || arrival[1] != arrival[0] || arrival[2] != arrival[0] || arrival[3] != arrival[0]) begin
+      fail("admission: the four packets at the floor did not start in one cycle");
+    end
+
+    // Drop two packets together with 8 cells left
+    start = cycle + 4;
+    extra[0] = new_packet(3, 256, 0);
+    extra[1] = new_packet(4, 256, 0);
+    send(2, extra[0], start);
+    send(3, extra[1], start);
+    admission_settle("after two packets started together below the floor", ADMIT_CELLS - 4 * MAX_CELLS);
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_ADMIT_DROP});
+    admission_drain(together, '{0, 1, 2, 3});
+    note("admission: four packets together done");
   endtask
 
   // Registers
@@ -1457,6 +1951,77 @@ module msf_tb;
       wait_idle();
       check_free_cells();
       check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM, CNT_MALFORMED, CNT_SHORT});
+    end
+
+    // Drop rst_n around the TLAST beat of every egress port
+    for (int p = 0; p < 4; p++) begin
+      for (int offset = -2; offset <= 2; offset++) reset_around_tlast(p, offset);
+    end
+    check_free_cells();
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM, CNT_MALFORMED, CNT_SHORT});
+  endtask
+
+  // Core reset falling in the cycle of an egress beat with TREADY high, from two
+  // beats before the TLAST beat of a packet to two cycles after it. The pin
+  // gates TVALID at once, so the beat of that cycle is never taken, and the
+  // receiver must see a closing beat exactly when its packet was left open.
+  task automatic reset_around_tlast(int port, int offset);
+    int beats = 19;
+    int stream = STREAMS_PER_PORT * port + 5;
+    longint packets_before = sink_packets(port);
+    longint limit = cycle + 800;
+    int closing_before;
+    bit left_open;
+    bit found = 0;
+
+    // Send back-to-back packets and wait for the second at the egress
+    if (offset == -2) map_stream(stream, 1 + port);
+    for (int i = 0; i < 4; i++) send(port, new_packet(1 + port, 300, 0), cycle + 4);
+    while (sink_packets(port) == packets_before && cycle < limit) @(posedge clk);
+
+    // Find the cycle of the chosen beat
+    while (cycle < limit) begin
+      bit hit;
+      @(posedge clk);
+      #0.2;
+      if (offset > 0) hit = m_tvalid[port] && m_tready[port] && m_tlast[port];
+      else hit = m_tvalid[port] && m_tready[port] && sink_beats_taken(port) == beats - 1 + offset;
+      if (hit) begin
+        found = 1;
+        break;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("core reset at TLAST: egress %0d never offered the beat %0d from its TLAST", port, offset));
+      return;
+    end
+    repeat (offset > 0 ? offset : 0) @(posedge clk);
+    if (offset > 0) #0.2;
+    if (offset == 0 && !m_tlast[port]) fail($sformatf("core reset at TLAST: egress %0d beat %0d carries no TLAST", port, beats - 1));
+
+    // Drop the pin inside that cycle
+    #0.2;
+    rst_n = 0;
+    left_open = sink_open(port);
+    closing_before = closing_beats(port);
+    collect();
+    model.core_reset();
+    for (int p = 0; p < 4; p++) clear_source(p);
+    repeat (4) @(posedge clk);
+    #0.6;
+    rst_n = 1;
+    release_cycle = cycle + 1;
+    if (left_open) note($sformatf("rst_n fell %0d cycles from the TLAST beat of egress %0d, packet left open", offset, port));
+    else note($sformatf("rst_n fell %0d cycles from the TLAST beat of egress %0d, packet closed", offset, port));
+    if (offset <= 0 && !left_open) fail($sformatf("core reset at TLAST: egress %0d had no open packet %0d cycles from its TLAST", port, offset));
+
+    // Send a packet right after, which must not be joined to the open one
+    map_stream(stream, 1 + port);
+    for (int i = 0; i < 2; i++) send(port, new_packet(1 + port, 256, 0), cycle + 4);
+    wait_idle();
+    if (closing_beats(port) != closing_before + left_open) begin
+      fail($sformatf("core reset %0d cycles from TLAST: egress %0d sent %0d closing beats, expected %0d", offset, port,
+                     closing_beats(port) - closing_before, left_open));
     end
   endtask
 
@@ -1726,7 +2291,7 @@ module msf_tb;
   end
 
   initial begin
-    wait_for_bench("switching", 30000.0);
+    wait_for_bench("switching", 120000.0);
     if (test_name == "switching") begin
       test_switching();
       finish_run();
