@@ -5,6 +5,11 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below was
 shown with a failing case, fixed in the plan, and is covered by the test or
 run named in the last column. Bench runs are named by their ``+test=`` value.
+Rows R1 to R12 come from that first review. Rows R13 to R22 come from a
+second review of the changes that the design work made to the plan (per-packet
+reference counts, the augmenting allocator, the merge rule, the reset gating,
+the admission holdback, the size and the latency budget), given only the
+requirements, the plan and the interface document.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +126,86 @@ run named in the last column. Bench runs are named by their ``+test=`` value.
      - The estimate was raised to 13,500 um2 and 296 x 185 um, and the first
        synthesis sets the outline.
      - First synthesis count (runs/) and the floorplan check in CI
+   * - R13
+     - A flow's last-packet pointer still names a cell after that packet is
+       freed. Reused as the first cell of another flow's queued packet, it
+       passes the link check, and the next packet of the first flow is linked
+       into the other flow's chain.
+     - serious
+     - The pointer has a valid bit, cleared in the read-modify-write slot
+       where the packet's count reaches zero. The design already did this,
+       and the plan now says so.
+     - Bench run ``multicast``. The exact reuse sequence is not forced by a
+       test of the bench.
+   * - R14
+     - One release walker waits at a cell that is still being written. A
+       switch or abort that drops a packet in mid-write, with its sender
+       paused, stops every release and the buffer runs dry in about 500
+       cycles.
+     - serious
+     - The walker sets such a release aside and goes on with the others.
+     - See the closing note of this table
+   * - R15
+     - The augmenting move is tried only for the first reader left without a
+       bank, so a slot that a second move would recover is lost.
+     - minor
+     - None. The read-side cycle model sustains every required pattern at
+       four cells with one move, and a maximum matching gave the same rates
+       within 0.003.
+     - Run record "Read-side cycle model"
+   * - R16
+     - The raw reset pin gates TVALID at once while the open-packet record is
+       a flip-flop. With the pin falling inside the setup window of the TLAST
+       beat, the receiver and the record can resolve differently, and no
+       closing beat follows.
+     - serious
+     - None in the design. The review of R8 requires the pin to close the
+       ports at once, and the record follows the gated handshake, so the two
+       agree except when the asynchronous pin falls inside that window. The
+       interface states the closing rule for the gated handshake.
+     - Bench run ``core_reset`` (pin falling around a TLAST beat)
+   * - R17
+     - The open-packet record is cleared when both resets are low together,
+       with no overlap or running clock given.
+     - minor
+     - The interface asks for both resets low together for four cycles of a
+       running ``clk``.
+     - Bench runs start with both resets low together for 20 cycles
+   * - R18
+     - The admission holdback of 8 cells was written nowhere, so a bench
+       written from the interface expects a packet to be admitted with 15
+       cells free.
+     - serious
+     - The plan and the interface give the rule. The cell manager decides a
+       cycle ahead, so it admits only while 56 cells are unreserved (room
+       for all four ports at once and the 8 cells kept back), whichever
+       ports start.
+     - Bench run ``errors`` (settled buffer at 56 and 55 unreserved cells)
+   * - R19
+     - Neither ``NUM_FLOWS`` nor the corrected size was in the plan, and 32
+       flows saves only about 3% against 64.
+     - minor
+     - The plan gives the size table and the causes. ``NUM_FLOWS`` stays at
+       32, the setting nearest the planned size.
+     - Run record "Size and NUM_FLOWS"
+   * - R20
+     - The latency table gave no bound, and accepts could wait behind
+       reference-count decrements, for up to 31 cycles.
+     - minor
+     - The plan gives the worst-case sum (27 cycles), and accepts take
+       priority over decrements.
+     - Bench run ``latency`` (other egress ports busy)
+   * - R21
+     - The latency promise did not say where the other ports' packets go. To
+       the same egress port, the packet waits about 290 cycles.
+     - minor
+     - The interface limits the promise to packets for other egress ports.
+     - Bench run ``latency``
+   * - R22
+     - HOLD_LIMIT bounds each request alone, so four pending switches can
+       hold 237 cells, every packet is then refused at admission, and the
+       slice stays stuck until software cancels.
+     - serious
+     - The held cells of all streams together are limited to 188, and a
+       held packet that would pass the total aborts its request.
+     - Bench run ``switching`` (four holds past the total)

@@ -191,8 +191,9 @@ An ingress drops a packet and counts it when:
    * - Case
      - Counter
    * - Too few cells free when beat 0 arrives: a packet is admitted only while
-       FREE_CELLS, less the cells still reserved for open packets, less 8, is
-       at least 12 for every port that starts a packet in that cycle
+       FREE_CELLS, less the cells still reserved for open packets, is at least
+       56 (12 for each of the four ports, so that all can start together, and
+       8 kept for the prefetches)
      - ADMIT_DROP
    * - Byte 0 is not 0x45, byte 9 is not 17, or the RTP version is not 2
      - MALFORMED
@@ -296,8 +297,9 @@ If the held packets of B come to more than HOLD_LIMIT cells, the request ends
 with the result ABORTED, the held packets are dropped, and the stream stays on
 A. The held cells of all streams together are also limited, to 188 cells (the
 256 cells, less the 8 kept for the prefetches, less 12 for each of the four
-ports and 12 more), so that holding can never starve admission. A held packet
-that would pass this total aborts its own request in the same way. A request for the stream's current flow cancels any pending request at once
+ports and 12 more), so that holding can never starve admission. A packet held
+by several streams counts once for each of them. A held packet that would
+pass this total aborts every request that holds it, in the same way. A request for the stream's current flow cancels any pending request at once
 with the result CANCELLED. A request for the flow already pending is ignored.
 A request for another flow replaces a pending one, whose held packets are
 dropped. A request to a disabled stream is ignored.

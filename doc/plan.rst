@@ -96,7 +96,10 @@ random-access flag follow after beat 2.
 
 A packet is admitted at beat 0 only if 12 cells (1,536 bytes, the largest
 packet) can be reserved for it beside the open reservations of the other
-ports, so an admitted packet is never cut short by a full buffer. Each cell
+ports, so an admitted packet is never cut short by a full buffer. The cell
+manager decides a cycle ahead, before it knows which ports start, so it
+admits only while all four ports could start at once: 48 unreserved cells,
+plus the 8 kept for the prefetches. Each cell
 that the packet takes uses one cell of its reservation, and the rest is
 returned when the packet ends. A packet that is dropped after beat 0 has its
 written cells released at once and its remaining beats discarded. After a
@@ -457,8 +460,9 @@ When a packet's reference count reaches zero, or a switch or a stream map
 write drops packets that were queued, the switch controller passes each
 packet's first cell to the cell manager with ``sw_rel_valid`` and
 ``sw_rel_ready``. The cell manager walks the chain as for a writer's release.
-A cell that is not yet complete is waited for, since the writer will finish
-it.
+A release that reaches a cell that is not yet complete is set aside in one
+of four parking slots, and the walker goes on with other releases until the
+cell is complete.
 
 Control registers
 ~~~~~~~~~~~~~~~~~
