@@ -53,7 +53,7 @@ export FLOW_RULES := $(CURDIR)/$(RULES)
 export FLOW_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 export FLOW_ROUTE_HOOK := $(LAYOUT_ROUTE_HOOK)
 
-.PHONY: all test lint lint-bad model readme-picture synth floorplan place cts route picture rules-report flow-checks equiv early \
+.PHONY: all test lint lint-bad model readme-picture gds signoff synth floorplan place cts route picture rules-report flow-checks equiv early \
         check-floorplan check-floorplan-bad ci-flow clean-flow FORCE
 
 all: route
@@ -121,6 +121,21 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/stamp | $(BUILD)/cts/$(DESIGN).odb
 	$(LAYOUT_RUN) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -30 $(BUILD)/route/route.log; exit 1; }
 	grep -E '^route:' $(BUILD)/route/route.log
 	head -9 $(BUILD)/route/timing.rpt
+
+# Stream the routed design with the cells' drawn layouts
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/gds.py
+	mkdir -p $(@D)
+	klayout -zz -r flow/gds.py -rd def=$(CURDIR)/$(BUILD)/route/$(DESIGN).def -rd out=$(CURDIR)/$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd gds="$(GDS_CELLS)" > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	grep '^gds:' $(BUILD)/final/gds.log
+
+gds: $(BUILD)/final/$(DESIGN).gds
+
+# The whole sign-off, on the routed design and its GDS
+signoff: gds
+	signoff run signoff/msf.toml -j $(THREADS)
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb

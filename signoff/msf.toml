@@ -1,5 +1,6 @@
 include = "signoff/msf.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/synth/msf_top.v"
@@ -27,3 +28,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
