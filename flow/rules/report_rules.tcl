@@ -16,7 +16,8 @@ proc say {text} {
 }
 
 # Padding
-# Neighbours in a row must leave the padding that either cell asks for.
+# Neighbours in a row must leave the padding that either cell asks for. Fillers, which are placed
+# into the free sites after routing and carry only the rails, are not neighbours.
 set padded {}
 foreach name $rules_padded_masters {
   dict set padded $name 1
@@ -27,6 +28,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
   set master [$inst getMaster]
   if {[$master isBlock]} continue
+  if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} continue
   set box [$inst getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [dict exists $padded [$master getName]] [$inst getName]]
 }
