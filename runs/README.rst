@@ -57,3 +57,11 @@ from global routing on.
      - n/a
      - n/a
      - 45,327 (188,740 cells)
+   * - First routed design
+     - detailed route, GDS
+     - +23.2
+     - 0
+     - +11.6
+     - 0
+     - 0 (router)
+     - 46,009 (195,895 cells)
