@@ -363,7 +363,11 @@ cycle.
      - FREE_CELLS
      - RO
      - 256
-     - [8:0] cells that are free or waiting in a writer's prefetch
+     - [8:0] cells that are free or waiting in a writer's prefetch. A
+       packet's cells return once every stream has read all its beats out of
+       the buffer, which an egress port does up to three packets ahead of
+       the beats it sends, so with a port stopped the count can read up to
+       those packets' cells high
    * - 0x010
      - RESYNC
      - RW

@@ -670,6 +670,7 @@ package msf_ref_pkg;
       msf_packet packet;
       int unsigned tag;
       int index;
+      bit rebound;
       if (beats.size() < 3) begin
         error($sformatf("egress %0d stream %0d: packet of %0d beats, shorter than any that is sent", port, s,
                         beats.size()));
@@ -685,8 +686,16 @@ package msf_ref_pkg;
       if (!compare_content(port, s, packet, beats, keeps)) return;
       delivered_packets++;
 
+      // A stream map write that keeps the flow starts the stream over, so a
+      // packet accepted after the write belongs to the new binding
+      rebound = 0;
+      if (stream.map_pending && stream.map_enable && packet.flow == stream.map_flow) begin
+        index = find_accepted(packet.flow, packet, 0);
+        rebound = index >= 0 && accepted[packet.flow][index].cycle + WRITE_SLACK >= stream.map_start;
+      end
+
       // Packet of the flow being played
-      if (stream.has_flow && packet.flow == stream.cur_flow) begin
+      if (stream.has_flow && packet.flow == stream.cur_flow && !rebound) begin
         index = find_accepted(packet.flow, packet, stream.next_index);
         if (index < 0) begin
           error($sformatf("stream %0d: %s was sent but is not due (dropped, duplicate, already sent or out of order)",

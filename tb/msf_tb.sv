@@ -633,6 +633,14 @@ module msf_tb;
     while (cycle < target) @(posedge clk);
   endtask
 
+  // Wait until the drivers are done and the block has settled, without
+  // asking that every stream has sent its packets
+  task automatic settle();
+    for (int p = 0; p < 4; p++) while (source_busy(p) || in_open[p]) @(posedge clk);
+    wait_until(cycle + 200);
+    collect();
+  endtask
+
   // Rates over a window of cycles, in Gb/s
   longint window_in_beats [4];
   longint window_out_beats [4];
@@ -1095,6 +1103,37 @@ module msf_tb;
     check_sent(32 + 1);
     check_sent(48 + 2);
     for (int f = 1; f <= 4; f++) check_flow_counters(f);
+
+    multicast_deep_queue();
+  endtask
+
+  // A queue of 70 packets on one stream while its egress port is stopped
+  task automatic multicast_deep_queue();
+    int stream = 32;
+    int flow = 5;
+    int depth = 70;
+    logic [31:0] free;
+
+    map_stream(stream, flow);
+    set_ready(2, 0, 1);
+    wait_until(cycle + 20);
+    for (int i = 0; i < depth; i++) send(0, new_packet(flow, 100, 0), cycle + 4);
+    settle();
+    apb_read(ADDR_FREE_CELLS, free);
+    note($sformatf("%0d one-cell packets queued on stream %0d, FREE_CELLS %0d", depth, stream, free));
+
+    // The stopped port may already have read the cells of the packets next in line
+    if (free < CELLS - depth || free > CELLS - depth + MAX_CELLS) begin
+      fail($sformatf("FREE_CELLS reads %0d with %0d packets queued, expected %0d to %0d", free, depth, CELLS - depth,
+                     CELLS - depth + MAX_CELLS));
+    end
+    check_port_counters(0, '{CNT_RX, CNT_ACCEPTED});
+
+    // Drain the queue, which must leave whole and in order
+    set_ready(2, 100, 0);
+    wait_idle();
+    check_sent(stream);
+    check_free_cells();
   endtask
 
   // Seamless merge
@@ -1196,6 +1235,36 @@ module msf_tb;
     for (int f = 1; f <= 6; f++) check_flow_counters(f);
     check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_DUPLICATE, CNT_LATE});
     check_free_cells();
+
+    merge_back_to_back();
+  endtask
+
+  // Copies of two flows on all four ports, one cycle apart, so that each
+  // decision reads the entry that the decision before it has just written.
+  // Packets of four beats give a decision in every cycle, and a third flow
+  // replaces some copies.
+  task automatic merge_back_to_back();
+    msf_packet path [$];
+    longint start = cycle + 16;
+
+    map_stream(16 + 4, 7);
+    map_stream(32 + 4, 8);
+    map_stream(48 + 4, 9);
+    for (int i = 0; i < 60; i++) path.push_back(new_packet(7 + rng.range(0, 1), 64, rng.chance(20)));
+    for (int p = 0; p < 4; p++) begin
+      foreach (path[i]) begin
+        if ((i + p) % 5 == 0) send(p, new_packet(9, 64, 0), start + p);
+        else send(p, path[i], start + p);
+      end
+    end
+    wait_idle();
+    for (int f = 7; f <= 9; f++) check_flow_counters(f);
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_DUPLICATE, CNT_LATE});
+    check_sent(16 + 4);
+    check_sent(32 + 4);
+    check_sent(48 + 4);
+    check_free_cells();
+    note("copies on four ports one cycle apart done");
   endtask
 
   // Switching between flows
@@ -1296,9 +1365,10 @@ module msf_tb;
     check_sent(49);
     check_all_port_counters('{CNT_RX, CNT_ACCEPTED});
 
-    switching_held_total();
     switching_all_streams();
-    switching_deep_hold();
+    switching_deep_hold(9, 0, 34, 1);
+    switching_deep_hold(32, 1, 66, 0);
+    switching_held_total();
   endtask
 
   // Send one packet of a held flow and let it settle
@@ -1373,14 +1443,6 @@ module msf_tb;
     check_free_cells();
     check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM});
     for (int i = 0; i < 4; i++) check_flow_counters(new_flows[i]);
-  endtask
-
-  // Wait until the drivers are done and the block has settled, without
-  // asking that every stream has sent its packets
-  task automatic settle();
-    for (int p = 0; p < 4; p++) while (source_busy(p) || in_open[p]) @(posedge clk);
-    wait_until(cycle + 200);
-    collect();
   endtask
 
   // Old and new flow of stream 32 x half + index, in the all-streams phase.
@@ -1488,53 +1550,58 @@ module msf_tb;
     apb_write(ADDR_SWITCH_TIMEOUT, 300);
     check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM});
     for (int flow = 0; flow < 32; flow++) check_flow_counters(flow);
+
+    // Disable every stream for the phases that follow
+    for (int stream = 0; stream < STREAMS; stream++) apb_write(stream_map_addr(stream), 0);
   endtask
 
-  // More than 32 packets held on one stream, then a stream map write, after
-  // which a new request must hold and play only its own packets
-  task automatic switching_deep_hold();
-    int stream = 9;
-    int old_flow = 0;
-    int new_flow = 16;
+  // Many one-cell packets held on one stream. With a rebind, the stream map
+  // write cancels the request, and a new request must then hold and play only
+  // its own packets. Without one, the old flow's RAP switches to all of them.
+  task automatic switching_deep_hold(int stream, int port, int held, bit rebind);
+    int old_flow = 2 * port;
+    int new_flow = 16 + 2 * port;
 
-    // Leave both flows to this stream alone
-    for (int other = 0; other < STREAMS; other++) begin
-      if (other == stream || !model.streams[other].enabled) continue;
-      if (model.streams[other].flow == old_flow || model.streams[other].flow == new_flow) apb_write(stream_map_addr(other), 0);
-    end
     map_stream(stream, old_flow);
-    send(1, new_packet(old_flow, 256, 0), cycle + 4);
+    send(port, new_packet(old_flow, 256, 0), cycle + 4);
     wait_idle();
 
-    // Hold 34 one-cell packets
+    // Hold the one-cell packets
+    apb_write(ADDR_HOLD_LIMIT, 100);
     apb_write(switch_addr(stream), new_flow);
-    send(2, new_packet(new_flow, 100, 1), cycle + 4);
-    for (int i = 0; i < 33; i++) send(2, new_packet(new_flow, 100, 0), cycle + 4);
+    send(2 + port, new_packet(new_flow, 100, 1), cycle + 4);
+    for (int i = 1; i < held; i++) send(2 + port, new_packet(new_flow, 100, 0), cycle + 4);
     settle();
-    check_switch(stream, "holding 34 packets");
-    check_held("with 34 packets held on one stream");
+    check_switch(stream, $sformatf("holding %0d packets", held));
+    check_held($sformatf("with %0d packets held on stream %0d", held, stream));
 
     // Rebind the stream while it holds them
-    map_stream(stream, old_flow);
-    check_switch(stream, "after the stream map write");
-    wait_until(cycle + 200);
-    check_free_cells();
+    if (rebind) begin
+      map_stream(stream, old_flow);
+      check_switch(stream, "after the stream map write");
+      wait_until(cycle + 200);
+      check_free_cells();
 
-    // Hold two packets for a new request and switch at the old flow's RAP
-    apb_write(switch_addr(stream), new_flow);
-    send(2, new_packet(new_flow, 256, 1), cycle + 4);
-    send(2, new_packet(new_flow, 256, 0), cycle + 4);
-    settle();
-    check_switch(stream, "holding two packets after the rebind");
-    send(1, new_packet(old_flow, 256, 0), cycle + 4);
-    send(1, new_packet(old_flow, 256, 1), cycle + 4);
+      // Hold two packets for a new request
+      apb_write(switch_addr(stream), new_flow);
+      send(2 + port, new_packet(new_flow, 256, 1), cycle + 4);
+      send(2 + port, new_packet(new_flow, 256, 0), cycle + 4);
+      settle();
+      check_switch(stream, "holding two packets after the rebind");
+    end
+
+    // Switch at the old flow's RAP, then follow the new flow
+    send(port, new_packet(old_flow, 256, 0), cycle + 4);
+    send(port, new_packet(old_flow, 256, 1), cycle + 4);
     wait_idle();
-    for (int i = 0; i < 3; i++) send(2, new_packet(new_flow, 256, 0), cycle + 4);
+    for (int i = 0; i < 3; i++) send(2 + port, new_packet(new_flow, 256, 0), cycle + 4);
     wait_idle();
     check_switch(stream, "after the switch");
     check_sent(stream);
     check_free_cells();
-    note("34 held packets and a rebind done");
+    apb_write(stream_map_addr(stream), 0);
+    apb_write(ADDR_HOLD_LIMIT, 64);
+    note($sformatf("%0d held packets on stream %0d done", held, stream));
   endtask
 
   // Errors, back-pressure and a full buffer
@@ -2082,6 +2149,7 @@ module msf_tb;
       apb_expect(ADDR_SWITCH_TIMEOUT, 1234, 32'hFFFF_FFFF, "SWITCH_TIMEOUT after the APB reset");
       check_counter_bounds(port_count_addr(round, CNT_RX), "PORT_COUNT RX after the APB reset", round, CNT_RX, -1);
     end
+    apb_reset_at_completion();
     apb_write(ADDR_HOLD_LIMIT, 77);
     apb_expect(ADDR_HOLD_LIMIT, 77, 32'hFFFF_FFFF, "HOLD_LIMIT written after the APB resets");
 
@@ -2092,6 +2160,46 @@ module msf_tb;
     end
     check_free_cells();
     check_all_port_counters('{CNT_RX, CNT_ACCEPTED});
+  endtask
+
+  // APB reset in the cycle in which an access completes, then an access at once
+  task automatic apb_reset_at_completion();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    longint access_start;
+    longint access_end;
+
+    for (int round = 0; round < 2; round++) begin
+      side_access_done = 0;
+      fork
+        begin
+          logic [31:0] unused;
+          apb_access(0, ADDR_SWITCH_TIMEOUT, 0, unused, error, aborted, access_start, access_end);
+          side_access_done = 1;
+        end
+      join_none
+
+      // Drop the pin while PREADY is high
+      wait (psel && penable);
+      wait (pready);
+      #(1.0 + 3.0 * round);
+      presetn = 0;
+      note($sformatf("presetn low in the completion cycle of a read, round %0d", round));
+      repeat (3) @(posedge pclk);
+      #1.5;
+      presetn = 1;
+      while (!side_access_done) @(posedge pclk);
+
+      // Access the block in the first cycle after the reset ends
+      apb_access(0, ADDR_ID, 0, value, error, aborted, access_start, access_end);
+      if (aborted || error || value != ID_VALUE) fail($sformatf("APB read of ID right after a reset at completion gave %08h", value));
+      apb_access(1, ADDR_HOLD_LIMIT, 55 + round, value, error, aborted, access_start, access_end);
+      if (aborted || error) fail("APB write right after a reset at completion failed");
+      model.hold_limit = 55 + round;
+      apb_expect(ADDR_HOLD_LIMIT, 55 + round, 32'hFFFF_FFFF, "HOLD_LIMIT written right after a reset at completion");
+      apb_expect(ADDR_SWITCH_TIMEOUT, 1234, 32'hFFFF_FFFF, "SWITCH_TIMEOUT after a reset at completion");
+    end
   endtask
 
   // Reset pins falling at every slot phase
