@@ -143,8 +143,11 @@ requirements, the plan and the interface document.
        paused, stops every release and the buffer runs dry in about 500
        cycles.
      - serious
-     - The walker sets such a release aside and goes on with the others.
-     - See the closing note of this table
+     - The walker parks such a release in one of four slots and goes on
+       with the others until the cell is complete.
+     - No bench run pauses a sender after its packet was dropped. The cell
+       manager's own unit test did, outside the repository, and failed on
+       the walker before the change.
    * - R15
      - The augmenting move is tried only for the first reader left without a
        bank, so a slot that a second move would recover is lost.
