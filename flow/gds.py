@@ -19,7 +19,7 @@ for path in gds.split():
     library.read(path)
     drawn.append(library)
 config.macro_layouts = drawn
-config.macro_resolution_mode = 1
+config.macro_resolution_mode = 0
 options.lefdef_config = config
 
 # Read the design and write the stream
