@@ -25,3 +25,11 @@ TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -
 # Synthesis summary lines
 SYNTH_SCRIPT_FILES := tools/synth.tcl
 SYNTH_SUMMARY = tools/synth_summary.sh
+
+# Tools that the build needs on the path
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "check-tools: $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) found"
