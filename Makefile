@@ -8,6 +8,7 @@ DESIGN := msf_top
 BUILD := build/flow
 THREADS := 4
 
+.DEFAULT_GOAL := all
 include tools/tools.mk
 
 # Sources
