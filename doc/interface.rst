@@ -205,6 +205,8 @@ An ingress drops a packet and counts it when:
      - DUPLICATE or LATE
    * - No enabled stream reads its flow, and no pending switch holds it
      - NO_STREAM
+   * - Every stream that reads it is on a full egress port (see Egress share)
+     - EGRESS_FULL
 
 A packet longer than 12 cells (1,536 bytes) is cut after its 96th beat, sent
 on with TLAST on that beat, and counted as OVERSIZE. The ingress discards the
@@ -212,7 +214,7 @@ rest up to TLAST.
 
 Every port counts in RX each packet whose beat 0 it accepts, but not the beats that it discards after a core reset. Each packet
 ends up in exactly one of ACCEPTED, ADMIT_DROP, MALFORMED, SHORT, BAD_FLOW,
-DUPLICATE, LATE and NO_STREAM. An OVERSIZE packet is also counted as
+DUPLICATE, LATE, NO_STREAM and EGRESS_FULL. An OVERSIZE packet is also counted as
 ACCEPTED when it is accepted. A dropped packet is never sent.
 
 The ingress accepts one beat per cycle from a gap-free packet. A gap in
@@ -268,6 +270,25 @@ flow by its STREAM_MAP register. Every accepted packet of a flow is sent once
 on every enabled stream bound to it, in acceptance order, and on no other.
 One stored copy serves them all. Each egress port serves its streams
 round-robin, a whole packet at a time, at up to one beat per cycle.
+
+Egress share
+------------
+
+Each egress port may have at most 48 cells queued for its streams. A packet
+counts its length in cells (from the IPv4 total length, at most 12) once for
+each stream of the port that holds it, in the ordinary and the held queues,
+from its acceptance until the port has read its last beat out of the buffer
+or dropped it. When an accepted packet would take a port past 48 cells, it is
+left out for every stream of that port, and the port's EGRESS_DROP counter
+counts it once. The other ports still take it. A stream that would have held
+the packet for a pending switch ends the request with the result ABORTED, and
+its held packets are dropped. A packet that no stream takes because every
+port that reads it is full is counted as EGRESS_FULL by its ingress.
+
+The share keeps one stopped or overloaded port from filling the buffer. Four
+full ports hold 192 cells, which leaves the 56 that admission needs and 8
+more, so the other ports keep running at their offered rate while one, two or
+three ports are stopped. EGRESS_CELLS reads a port's queued cells.
 
 A STREAM_MAP write takes effect in one cycle of ``clk``. Packets accepted
 before it follow the old binding and packets after it the new one. The
@@ -383,6 +404,17 @@ cycle.
      - RW
      - 64
      - [8:0] largest number of cells held for a pending switch
+   * - 0x020 + 4N
+     - EGRESS_DROP[N]
+     - RO
+     - 0
+     - Packets left out of egress port N's streams because the port was full
+   * - 0x030 + 4N
+     - EGRESS_CELLS[N]
+     - RO
+     - 0
+     - [8:0] cells queued for egress port N's streams, as the egress share
+       counts them
    * - 0x100 + 4s
      - STREAM_MAP[s]
      - RW
@@ -405,7 +437,8 @@ cycle.
      - RO
      - 0
      - Counter c of ingress N, in the order RX, ACCEPTED, DUPLICATE, LATE,
-       BAD_FLOW, NO_STREAM, MALFORMED, SHORT, OVERSIZE, ADMIT_DROP (c = 0 to 9)
+       BAD_FLOW, NO_STREAM, MALFORMED, SHORT, OVERSIZE, ADMIT_DROP, EGRESS_FULL
+       (c = 0 to 10)
    * - 0x800 + 4f
      - FLOW_ACCEPTED[f]
      - RO
@@ -437,6 +470,8 @@ Where requests meet
      - The request applies from the next RAP decision. A RAP packet of B accepted before the write is not held.
    * - Two SWITCH writes to one stream
      - The second replaces the first, or is ignored if it names the same flow.
+   * - A packet accepted for a full egress port in the cycle in which the port finishes reading another packet
+     - The check may or may not see the cells of the packet that was read. Which it sees is free.
    * - Counter read while it counts
      - The value before the events of the read's cycle.
    * - Packets of a flow with no enabled stream

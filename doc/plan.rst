@@ -118,6 +118,14 @@ pipeline that applies them, its read priority, its write-back buffer and its
 forwarding were model-checked before the RTL was written (Hackberry-MSF
 protocol models).
 
+A port's request is read as soon as its flow ID is known, so that the read
+overlaps beats 1 and 2. A read whose sequence number and random-access flag
+have not arrived by the decision stage decides nothing: the entry read is
+discarded and the request is read again once they are there. A port that
+pauses inside its header therefore never decides from an entry older than a
+decision that another port made meanwhile, and it never holds up the other
+ports' requests.
+
 Cell manager
 ------------
 
@@ -159,6 +167,14 @@ cleared in the slot where that packet's count reaches zero, so a cell that
 has been freed and reused by another flow is never taken for F's tail. Every
 stream of F with an empty queue takes the new packet as its head. A link is
 therefore never written into a cell that has been freed and reused.
+
+Each egress port counts the cells queued for its streams, and a packet that
+would take a port past 48 cells is left out for all of that port's streams,
+as the interface document's Egress share section gives. The packet table
+keeps each packet's length in cells, so that a read-out or a drop takes the
+same amount off its port as the acceptance added. The four shares and the
+admission margin together come to 248 of the 256 cells, so a port that has
+stopped can never hold cells that admission needs for the others.
 
 Each egress port has a round-robin scheduler over its 16 streams that offers
 the next packet one packet ahead. Taking it moves the stream's head along the
