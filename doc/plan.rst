@@ -249,6 +249,19 @@ and M7, one site of padding on each side of every cell with five or more
 signal pins, and one track in four on M6 and M7 kept free for chip routing.
 The floorplan check in CI holds the placed design to these targets.
 
+The M8 and M9 straps are 1.6 um wide on a 20.48 um pitch, and the chip feeds
+them from above, not along their whole length. The slice sits under the
+chip's flip-chip bump array, taken here as a 40 um pitch in both directions
+with VDD and VSS alternating as a checkerboard, the first bump 20 um inside
+the die's south-west corner. Each rail therefore has a bump every 80 um along
+a row and every 40 um between rows, about 30 over the slice. A bump lands on
+the nearest M9 strap of its rail through a 16 um pad, which is modelled as
+three feed points on that strap at the bump's height and 6 um either side.
+``scripts/feed_points.py`` writes these points from the routed DEF into the
+sign-off configuration, so they follow the outline. The drop limit of 3% per
+rail is the slice's own share. The chip's drop from its bumps down is not
+part of it.
+
 Budgets
 -------
 

@@ -1,4 +1,4 @@
-include = "signoff/msf.limits.toml"
+include = ["signoff/msf.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 3
 
