@@ -202,7 +202,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Testbench, design and lock checks of the sign-off, as CI runs them
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 test:
 	signoff run signoff/msf.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/test -j $(THREADS)
 
