@@ -25,13 +25,14 @@ TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_128x64.lef
-cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 # LVT comes first, so it gives the flops and the clock buffers
-CELL_LIBS := $(call cell_libs,LVT) $(call cell_libs,SLVT)
+CELL_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS)
+FAST_CELL_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_128x64.lib
 
 # Flow scripts
@@ -39,7 +40,9 @@ FLOW_COMMON := flow/setup.tcl flow/timing.tcl constraints/func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/power_grid.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/report.tcl
-ROUTE_SCRIPTS := flow/route.tcl flow/clock_trunk.tcl flow/report.tcl $(LAYOUT_ROUTE_HOOK)
+ROUTE_SCRIPTS := flow/route.tcl flow/clock_trunk.tcl flow/fill.tcl flow/report.tcl $(LAYOUT_ROUTE_HOOK)
+ECO_SCRIPTS := flow/eco.tcl flow/fill.tcl flow/report.tcl
+ECO_SCRIPT ?= flow/eco_timing.tcl
 RULES := $(BUILD)/rules/msf_rules.tcl
 
 # Settings that the scripts read
@@ -49,15 +52,16 @@ export FLOW_SCRIPTS := $(CURDIR)/flow
 export FLOW_THREADS := $(THREADS)
 export FLOW_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
 export FLOW_LIBS := $(CELL_LIBS) $(MACRO_LIBS)
+export FLOW_FAST_LIBS := $(FAST_CELL_LIBS) $(MACRO_LIBS)
 export FLOW_SDC := $(CURDIR)/constraints/func.sdc
 export FLOW_RULES := $(CURDIR)/$(RULES)
 export FLOW_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 export FLOW_ROUTE_HOOK := $(LAYOUT_ROUTE_HOOK)
 
-.PHONY: all test lint lint-bad model readme-picture gds signoff synth floorplan place cts route picture rules-report flow-checks equiv early \
+.PHONY: all test lint lint-bad model readme-picture gds signoff synth floorplan place cts route eco picture rules-report flow-checks equiv early \
         check-floorplan check-floorplan-bad ci-flow clean-flow FORCE
 
-all: route
+all: eco
 
 # Stage stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a stage
@@ -85,6 +89,9 @@ $(BUILD)/cts/stamp: $(BUILD)/place/stamp FORCE
 
 $(BUILD)/route/stamp: $(BUILD)/cts/stamp FORCE
 	$(call stamp,$(BUILD)/cts/stamp $(FLOW_COMMON) $(ROUTE_SCRIPTS))
+
+$(BUILD)/eco/stamp: $(BUILD)/route/stamp FORCE
+	$(call stamp,$(BUILD)/route/stamp $(FLOW_COMMON) $(ECO_SCRIPTS) $(ECO_SCRIPT))
 
 # Rules file from the installed kit
 $(RULES): $(BUILD)/rules/stamp
@@ -123,11 +130,17 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/stamp | $(BUILD)/cts/$(DESIGN).odb
 	grep -E '^route:' $(BUILD)/route/route.log
 	head -9 $(BUILD)/route/timing.rpt
 
+# ECO round on the routed database
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/stamp | $(BUILD)/route/$(DESIGN).odb
+	ECO_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) $(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -30 $(BUILD)/eco/eco.log; exit 1; }
+	grep -E '^eco:' $(BUILD)/eco/eco.log
+	head -9 $(BUILD)/eco/timing.rpt
+
 # Stream the routed design with the cells' drawn layouts
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/gds.py
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/eco/$(DESIGN).odb flow/gds.py
 	mkdir -p $(@D)
-	klayout -zz -r flow/gds.py -rd def=$(CURDIR)/$(BUILD)/route/$(DESIGN).def -rd out=$(CURDIR)/$@ \
+	klayout -zz -r flow/gds.py -rd def=$(CURDIR)/$(BUILD)/eco/$(DESIGN).def -rd out=$(CURDIR)/$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  -rd gds="$(GDS_CELLS)" > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 	grep '^gds:' $(BUILD)/final/gds.log
@@ -142,6 +155,7 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
 
 # Picture of the placed design
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl

@@ -39,6 +39,21 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 3 -format end >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 
+# Report the coarse clock gates' enables
+# Their gates sit near the clock root, so each enable has less of the period than an ordinary register.
+set coarse_enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *.u_icg [$inst getName]]} {
+    lappend coarse_enables [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/ENA"]]
+  }
+}
+set enables [open $report_file a]
+puts $enables "coarse_gate_enables [llength $coarse_enables]"
+close $enables
+if {[llength $coarse_enables] > 0} {
+  report_checks -path_delay max -to $coarse_enables -group_path_count 20 -format end >> $report_file
+}
+
 set handle [open $report_file]
 puts [join [lrange [split [read $handle] \n] 0 8] \n]
 close $handle

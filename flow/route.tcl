@@ -42,14 +42,11 @@ set stage groute
 source $::env(FLOW_SCRIPTS)/report.tcl
 write_db $build/route/msf_top.groute.odb
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $build/route/drc.rpt -droute_end_iter 64
+source $::env(FLOW_SCRIPTS)/fill.tcl
 check_placement
 
-# Fill the rows
-# The kit's checks want every row filled. Fillers carry only the rails, so they go in after routing.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $build/route/drc.rpt -droute_end_iter 64
 check_placement
 
 # Report

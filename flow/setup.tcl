@@ -9,8 +9,16 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
+
+# Read both corners
+# Setup is repaired at SS and hold at FF, as sign-off times them. The SRAMs have one typical view,
+# which stands in at both.
+define_corners slow fast
 foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FLOW_FAST_LIBS) {
+  read_liberty -corner fast $lib
 }
 
 # Bar cells from repair

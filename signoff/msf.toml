@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/msf_top.v"
-def = "build/flow/route/msf_top.def"
+def = "build/flow/eco/msf_top.def"
 gds = "build/flow/final/msf_top.gds"
 
 [[macro]]
