@@ -38,19 +38,27 @@ module msf_csr
   input  logic [6:0]            merge_ev_flow,
   input  logic [2:0]            merge_ev_code,
   input  logic [PORTS-1:0]      sent_valid,
-  input  logic [PORTS-1:0][3:0] sent_stream
+  input  logic [PORTS-1:0][3:0] sent_stream,
+  input  logic [PORTS-1:0]      egress_drop,
+  input  logic [PORTS-1:0][5:0] egress_cells
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D53_4601;
   localparam logic [31:0] PARAMS_VALUE = {7'd0, 9'(CELLS), 8'(STREAMS), 8'(NUM_FLOWS)};
   localparam logic [31:0] SWITCH_READ_MASK = 32'h807F_0F7F;
-  localparam int MERGE_CODES = 5;
+  // EGRESS_FULL follows the package's port counters, and the merge answers
+  // it with its own code (msf_merge)
+  localparam logic [2:0] RESP_EGRESS_FULL = 3'd6;
+  localparam int CNT_EGRESS_FULL = PORT_COUNTERS;
+  localparam int PORT_COUNT_WORDS = PORT_COUNTERS + 1;
+  localparam int MERGE_CODES = 6;
   localparam int MERGE_COUNTERS = PORTS * MERGE_CODES;
   localparam int MERGE_INDEX_BITS = $clog2(MERGE_COUNTERS);
   localparam int FLOW_COUNTERS = 2 * NUM_FLOWS;
   localparam int FLOW_INDEX_BITS = $clog2(FLOW_COUNTERS);
   localparam int INGRESS_EVENTS = 5;
   localparam int INGRESS_COUNTER [INGRESS_EVENTS] = '{CNT_RX, CNT_MALFORMED, CNT_SHORT, CNT_OVERSIZE, CNT_ADMIT_DROP};
+  localparam int MERGE_COUNTER [MERGE_CODES] = '{CNT_ACCEPTED, CNT_DUPLICATE, CNT_LATE, CNT_BAD_FLOW, CNT_NO_STREAM, CNT_EGRESS_FULL};
 
   typedef enum logic [2:0] {
     IDLE,
@@ -144,6 +152,8 @@ module msf_csr
   logic       hit_resync;
   logic       hit_timeout;
   logic       hit_hold;
+  logic       hit_egress_drop;
+  logic       hit_egress_cells;
   logic       hit_map;
   logic       hit_switch;
   logic       hit_sent;
@@ -163,14 +173,17 @@ module msf_csr
   assign hit_resync = access_addr == 12'h010;
   assign hit_timeout = access_addr == 12'h014;
   assign hit_hold = access_addr == 12'h018;
+  assign hit_egress_drop = aligned && access_addr[11:4] == 8'h02;
+  assign hit_egress_cells = aligned && access_addr[11:4] == 8'h03;
   assign hit_map = aligned && access_addr[11:8] == 4'h1;
   assign hit_switch = aligned && access_addr[11:8] == 4'h2;
   assign hit_sent = aligned && access_addr[11:8] == 4'h3;
-  assign hit_port = aligned && access_addr[11:8] == 4'h4 && access_addr[5:2] < 4'(PORT_COUNTERS);
+  assign hit_port = aligned && access_addr[11:8] == 4'h4 && access_addr[5:2] < 4'(PORT_COUNT_WORDS);
   assign hit_accepted = aligned && access_addr[11:9] == 3'b100 && 8'(word) < 8'(NUM_FLOWS);
   assign hit_duplicate = aligned && access_addr[11:9] == 3'b101 && 8'(word) < 8'(NUM_FLOWS);
 
-  assign read_only = hit_id || hit_params || hit_free || hit_sent || hit_port || hit_accepted || hit_duplicate;
+  assign read_only = hit_id || hit_params || hit_free || hit_egress_drop || hit_egress_cells || hit_sent || hit_port
+                     || hit_accepted || hit_duplicate;
   assign writable = hit_resync || hit_timeout || hit_hold || hit_map || hit_switch;
   assign decode_error = access_write ? !writable : !(read_only || writable);
   assign write_now = state == DECODE && access_write && writable;
@@ -244,7 +257,8 @@ module msf_csr
   end
 
   assign counter_clear = !rst_n || !reset_delayed_n;
-  assign counter_activity = (|ev_rx) || (|ev_malformed) || (|ev_short) || (|ev_oversize) || (|ev_admit_drop) || merge_ev_valid || (|sent_valid) || merge_busy || flow_busy || (|sent_busy);
+  assign counter_activity = (|ev_rx) || (|ev_malformed) || (|ev_short) || (|ev_oversize) || (|ev_admit_drop) || merge_ev_valid || (|sent_valid) || merge_busy || flow_busy || (|sent_busy)
+                            || (|egress_drop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -287,13 +301,39 @@ module msf_csr
     end
   end
 
+  // Egress share drops, one incrementer per egress port
+  // A packet can be left out of several ports in one cycle.
+  logic [PORTS-1:0]                   egress_event;
+  logic [PORTS-1:0][COUNTER_BITS-1:0] egress_drop_counts;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egress_event <= '0;
+    end else begin
+      egress_event <= egress_drop;
+    end
+  end
+
+  always_ff @(posedge counter_clock) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (counter_clear) begin
+        egress_drop_counts[port] <= '0;
+      end else if (egress_event[port]) begin
+        egress_drop_counts[port] <= egress_drop_counts[port] + 1'b1;
+      end
+    end
+  end
+
   // Merge outcomes per port
+  // Each code has a slot, and EGRESS_FULL takes the one after NO_STREAM.
   logic                                        merge_port_event;
+  logic [2:0]                                  merge_port_slot;
   logic [MERGE_INDEX_BITS-1:0]                 merge_port_index;
   logic [MERGE_COUNTERS-1:0][COUNTER_BITS-1:0] merge_counts;
 
-  assign merge_port_event = merge_ev_valid && merge_ev_code <= RESP_NO_STREAM;
-  assign merge_port_index = MERGE_INDEX_BITS'(merge_ev_port) * MERGE_INDEX_BITS'(MERGE_CODES) + MERGE_INDEX_BITS'(merge_ev_code);
+  assign merge_port_event = merge_ev_valid && (merge_ev_code <= RESP_NO_STREAM || merge_ev_code == RESP_EGRESS_FULL);
+  assign merge_port_slot = (merge_ev_code == RESP_EGRESS_FULL) ? 3'd5 : merge_ev_code;
+  assign merge_port_index = MERGE_INDEX_BITS'(merge_ev_port) * MERGE_INDEX_BITS'(MERGE_CODES) + MERGE_INDEX_BITS'(merge_port_slot);
 
   msf_csr_counters #(
     .COUNT (MERGE_COUNTERS)
@@ -361,7 +401,7 @@ module msf_csr
         port_counts[port][INGRESS_COUNTER[kind]] = ingress_counts[port][kind];
       end
       for (int code = 0; code < MERGE_CODES; code++) begin
-        port_counts[port][CNT_ACCEPTED + code] = merge_counts[port * MERGE_CODES + code];
+        port_counts[port][MERGE_COUNTER[code]] = merge_counts[port * MERGE_CODES + code];
       end
     end
   end
@@ -382,17 +422,18 @@ module msf_csr
       access_error <= decode_error;
       select_id <= !access_write && hit_id;
       select_params <= !access_write && hit_params;
-      select_misc <= !access_write && (hit_free || hit_resync || hit_timeout || hit_hold || hit_map);
+      select_misc <= !access_write && (hit_free || hit_resync || hit_timeout || hit_hold || hit_egress_cells || hit_map);
       select_switch <= !access_write && hit_switch;
       select_sent <= !access_write && hit_sent;
-      select_port <= !access_write && hit_port;
+      select_port <= !access_write && (hit_port || hit_egress_drop);
       select_flow <= !access_write && (hit_accepted || hit_duplicate);
       flow_read_index <= hit_duplicate ? FLOW_INDEX_BITS'(word) + FLOW_INDEX_BITS'(NUM_FLOWS) : FLOW_INDEX_BITS'(word);
     end
   end
 
   // Read the register groups
-  // Only bit 31 and bits 15:0 of the small registers can be set.
+  // Only bit 31 and bits 15:0 of the small registers can be set. The
+  // EGRESS_DROP counters share the read register of the port counters.
   logic [16:0] misc_value;
   logic [16:0] misc_word;
   logic [31:0] sent_word;
@@ -413,6 +454,9 @@ module msf_csr
     if (hit_hold) begin
       misc_value = 17'(hold_limit);
     end
+    if (hit_egress_cells) begin
+      misc_value = 17'(egress_cells[access_addr[3:2]]);
+    end
     if (hit_map) begin
       misc_value = {map_enable[access_addr[7:2]], 9'd0, map_flow[access_addr[7:2]]};
     end
@@ -422,7 +466,7 @@ module msf_csr
     if (state == READ) begin
       misc_word <= misc_value;
       sent_word <= sent_counts[access_addr[7:6]][access_addr[5:2]];
-      port_word <= port_counts[access_addr[7:6]][access_addr[5:2]];
+      port_word <= hit_egress_drop ? egress_drop_counts[access_addr[3:2]] : port_counts[access_addr[7:6]][access_addr[5:2]];
       flow_word <= flow_padded[flow_read_index];
     end
   end

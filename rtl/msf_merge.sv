@@ -30,6 +30,7 @@ module msf_merge
   output logic                   acc_rai,
   input  logic                   accr_valid,
   input  logic                   accr_drop,
+  input  logic                   accr_full,
 
   // control and counters
   input  logic [3:0]             resync_count,
@@ -38,6 +39,10 @@ module msf_merge
   output logic [6:0]             ev_flow,
   output logic [2:0]             ev_code
 );
+
+  // Answer for a packet that only full egress ports would have read
+  // msf_csr counts the same code as EGRESS_FULL.
+  localparam logic [2:0] RESP_EGRESS_FULL = 3'd6;
 
   // Open requests, one per port
   logic [PORTS-1:0]       open_q;
@@ -443,7 +448,7 @@ module msf_merge
         answer_code_q[port] <= w_late ? RESP_LATE : RESP_DUPLICATE;
         answer_flow_q[port] <= w_flow;
       end else if (pending_valid && accr_valid && pending_data[8:7] == 2'(port)) begin
-        answer_code_q[port] <= accr_drop ? RESP_NO_STREAM : RESP_ACCEPT;
+        answer_code_q[port] <= accr_drop ? (accr_full ? RESP_EGRESS_FULL : RESP_NO_STREAM) : RESP_ACCEPT;
         answer_flow_q[port] <= pending_data[6:0];
       end
     end

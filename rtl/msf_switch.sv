@@ -19,6 +19,7 @@ module msf_switch
   input  logic                  acc_rai,
   output logic                  accr_valid,
   output logic                  accr_drop,
+  output logic                  accr_full,
 
   // packets to the egress ports
   output logic [PORTS-1:0]      pkt_valid,
@@ -44,7 +45,11 @@ module msf_switch
   input  logic [5:0]            stat_stream,
   output logic [31:0]           stat_data,
   input  logic [15:0]           switch_timeout,
-  input  logic [8:0]            hold_limit
+  input  logic [8:0]            hold_limit,
+
+  // egress share
+  output logic [PORTS-1:0]      egress_drop,
+  output logic [PORTS-1:0][5:0] egress_cells
 );
 
   localparam logic [1:0] OP_ACCEPT = 2'd0;
@@ -63,6 +68,7 @@ module msf_switch
 
   localparam int RELEASE_DEPTH = 4;
   localparam logic [7:0] HELD_TOTAL_LIMIT = 8'd188;
+  localparam logic [7:0] PORT_SHARE = 8'd48;
   localparam int FLOW_BITS = (NUM_FLOWS > 64) ? 7 : ((NUM_FLOWS > 32) ? 6 : 5);
 
   logic table_clk;
@@ -72,13 +78,13 @@ module msf_switch
   logic [STREAMS-1:0][6:0] stream_flow;
   logic [STREAMS-1:0][7:0] stream_head;
   logic [STREAMS-1:0][7:0] stream_count;
+  logic [STREAMS-1:0]      stream_gap;
   logic [STREAMS-1:0]      stream_pending;
   logic [STREAMS-1:0][6:0] stream_target;
   logic [STREAMS-1:0]      stream_holding;
   logic [STREAMS-1:0][7:0] stream_held_head;
   logic [STREAMS-1:0][7:0] stream_held_count;
   logic [STREAMS-1:0][8:0] stream_held_cells;
-  logic [STREAMS-1:0]      stream_limit_over;
   logic [STREAMS-1:0][1:0] stream_result;
   logic [STREAMS-1:0]      stream_abort;
   logic [STREAMS-1:0]      stream_waiting;
@@ -90,6 +96,7 @@ module msf_switch
   logic [1:0]              op_kind;
   logic [7:0]              op_cell;
   logic [5:0]              op_stream;
+  logic [1:0]              op_port;
   logic [6:0]              op_flow;
   logic [3:0]              op_cells;
   logic                    op_rai;
@@ -98,6 +105,7 @@ module msf_switch
   logic [6:0]              ref_count [CELLS];
   logic [7:0]              link [CELLS];
   logic [CELLS-1:0]        link_rai;
+  logic [3:0]              packet_cells [CELLS];
   logic [7:0]              flow_last [NUM_FLOWS];
   logic [NUM_FLOWS-1:0]    flow_valid;
 
@@ -139,10 +147,13 @@ module msf_switch
   logic                    select_take;
   logic                    select_done;
   logic                    walk_issue;
+  logic                    op_accept;
   logic                    accept_commit;
   logic                    take_commit;
   logic [STREAMS-1:0]      match_bound;
   logic [STREAMS-1:0]      match_pending;
+  logic [STREAMS-1:0]      share_refuse;
+  logic [STREAMS-1:0]      share_skip;
   logic [7:0]              commit_link;
   logic                    commit_link_rai;
   logic                    total_over;
@@ -164,8 +175,10 @@ module msf_switch
       .apply_abort    (selected & (sequencer_action == ACTION_ABORT)),
       .apply_enable   (sequencer_enable),
       .apply_flow     (sequencer_flow),
-      .accept_bound   (accept_commit & match_bound[stream]),
-      .accept_pending (accept_commit & match_pending[stream]),
+      .accept_bound   (op_accept & match_bound[stream]),
+      .accept_pending (op_accept & match_pending[stream]),
+      .accept_refuse  (op_accept & share_refuse[stream]),
+      .accept_skip    (accept_commit & share_skip[stream]),
       .accept_cell    (op_cell),
       .accept_rai     (op_rai),
       .accept_cells   (op_cells),
@@ -180,13 +193,13 @@ module msf_switch
       .flow           (stream_flow[stream]),
       .head           (stream_head[stream]),
       .count          (stream_count[stream]),
+      .gap            (stream_gap[stream]),
       .pending        (stream_pending[stream]),
       .target         (stream_target[stream]),
       .holding        (stream_holding[stream]),
       .held_head      (stream_held_head[stream]),
       .held_count     (stream_held_count[stream]),
       .held_cells     (stream_held_cells[stream]),
-      .limit_over     (stream_limit_over[stream]),
       .result         (stream_result[stream]),
       .abort_pending  (stream_abort[stream]),
       .waiting        (stream_waiting[stream]),
@@ -285,22 +298,22 @@ module msf_switch
     .count     (release_count)
   );
 
-  // Queues of dropped packets, (first cell, packet count)
+  // Queues of dropped packets, (egress port, first cell, packet count)
   logic        walk_a_push;
   logic        walk_b_push;
-  logic [15:0] walk_a_data;
-  logic [15:0] walk_b_data;
+  logic [17:0] walk_a_data;
+  logic [17:0] walk_b_data;
   logic        walk_a_valid;
   logic        walk_b_valid;
-  logic [15:0] walk_a_head;
-  logic [15:0] walk_b_head;
+  logic [17:0] walk_a_head;
+  logic [17:0] walk_b_head;
   logic        walk_a_full;
   logic        walk_b_full;
   logic        walk_a_pop;
   logic        walk_b_pop;
 
   msf_switch_queue #(
-    .WIDTH        (16),
+    .WIDTH        (18),
     .DEPTH        (2),
     .POINTER_BITS (1)
   ) u_walk_queue_a (
@@ -316,7 +329,7 @@ module msf_switch
   );
 
   msf_switch_queue #(
-    .WIDTH        (16),
+    .WIDTH        (18),
     .DEPTH        (2),
     .POINTER_BITS (1)
   ) u_walk_queue_b (
@@ -360,6 +373,7 @@ module msf_switch
 
   // Walk of dropped queues, one packet at a time
   logic       walk_active;
+  logic [1:0] walk_port;
   logic [7:0] walk_cell;
   logic [7:0] walk_left;
   logic       walk_inflight;
@@ -389,9 +403,9 @@ module msf_switch
 
   always_ff @(posedge clk) begin
     if (walk_a_pop) begin
-      {walk_cell, walk_left} <= walk_a_head;
+      {walk_port, walk_cell, walk_left} <= walk_a_head;
     end else if (walk_b_pop) begin
-      {walk_cell, walk_left} <= walk_b_head;
+      {walk_port, walk_cell, walk_left} <= walk_b_head;
     end else if (drop_commit) begin
       walk_cell <= commit_link;
       walk_left <= walk_left - 8'd1;
@@ -457,6 +471,7 @@ module msf_switch
     end
   end
 
+  // The port bits of the stream carry the egress port of a done or a drop
   always_ff @(posedge clk) begin
     op_flow <= acc_flow;
     op_cells <= acc_cells;
@@ -471,27 +486,62 @@ module msf_switch
     end else if (select_done) begin
       op_kind <= OP_DONE;
       op_cell <= done_queue_cell[done_pick];
+      op_stream[5:4] <= done_pick;
     end else begin
       op_kind <= OP_DROP;
       op_cell <= walk_cell;
+      op_stream[5:4] <= walk_port;
     end
   end
 
+  assign op_port = op_stream[5:4];
+
   // Stream matches of an accepted packet
-  // They are compared in the transfer cycle, so the operation stage only
-  // adds the holding state. A sequencer action never falls between the two
-  // cycles, and an accept can only clear a pending switch, which the
-  // operation stage sees in stream_pending.
-  logic [STREAMS-1:0] early_bound;
-  logic [STREAMS-1:0] early_pending;
+  // They are compared in the transfer cycle with the holding state, so the
+  // operation stage only applies the egress share. A sequencer action never
+  // falls between the two cycles. An accept in the operation stage changes
+  // the pending, holding and gap state only of streams of its own flow, so a
+  // packet of that flow waits a cycle (see acc_ready). A stream with a gap
+  // skips its flow's packets, and its port counts them as left out.
+  logic [STREAMS-1:0]    bound_next;
+  logic [STREAMS-1:0]    pending_next;
+  logic [PORTS-1:0]      gapped_next;
+  logic [PORTS-1:0][7:0] share_next;
+  logic [PORTS-1:0][7:0] hold_next;
+  logic [STREAMS-1:0]    early_bound;
+  logic [STREAMS-1:0]    early_pending;
+  logic [PORTS-1:0]      early_gapped;
+  logic [PORTS-1:0][7:0] share_add;
+  logic [PORTS-1:0][7:0] hold_add;
+
+  // Cells that the packet adds to each port's share and to the held total
+  // Each matching stream adds the packet's cells, in one adder tree a port.
+  always_comb begin
+    gapped_next = '0;
+    share_next = '0;
+    hold_next = '0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      bound_next[stream] = stream_enable[stream] & (stream_flow[stream] == acc_flow) & !stream_gap[stream];
+      pending_next[stream] = stream_enable[stream] & stream_pending[stream]
+                             & (stream_target[stream] == acc_flow)
+                             & (stream_holding[stream] | acc_rai);
+      if (stream_enable[stream] && stream_flow[stream] == acc_flow && stream_gap[stream]) begin
+        gapped_next[stream / STREAMS_PER_PORT] = 1'b1;
+      end
+      share_next[stream / STREAMS_PER_PORT] = share_next[stream / STREAMS_PER_PORT]
+                                              + 8'(acc_cells & {4{bound_next[stream] | pending_next[stream]}});
+      hold_next[stream / STREAMS_PER_PORT] = hold_next[stream / STREAMS_PER_PORT]
+                                             + 8'(acc_cells & {4{pending_next[stream]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (accept_transfer) begin
-      for (int stream = 0; stream < STREAMS; stream++) begin
-        early_bound[stream] <= stream_enable[stream] & (stream_flow[stream] == acc_flow);
-        early_pending[stream] <= stream_enable[stream] & stream_pending[stream]
-                                 & (stream_target[stream] == acc_flow);
-      end
+      early_bound <= bound_next;
+      early_pending <= pending_next;
+      early_gapped <= gapped_next;
+      share_add <= share_next;
+      hold_add <= hold_next;
     end
   end
 
@@ -501,7 +551,6 @@ module msf_switch
   // that write through a one-entry bypass. The flow table and the streams
   // are still written here, so the link check against flow_valid sees the
   // last decrement of the packet before in the same cycle.
-  logic               op_accept;
   logic [STREAMS-1:0] match_any;
   logic               flow_in_range;
   logic [6:0]         commit_count;
@@ -509,6 +558,7 @@ module msf_switch
   logic [7:0]         commit_last;
   logic               commit_last_valid;
   logic [6:0]         commit_ref;
+  logic [3:0]         commit_cells;
   logic               commit_decrement;
   logic               commit_link_write;
 
@@ -522,13 +572,35 @@ module msf_switch
   logic [7:0]         link_write_index;
   logic [7:0]         link_write_cell;
   logic               link_write_rai;
+  logic               cells_write;
+  logic [3:0]         cells_write_value;
 
   assign op_accept = op_valid & (op_kind == OP_ACCEPT);
   assign flow_in_range = (op_flow < 7'(NUM_FLOWS));
 
+  // Egress share
+  // A port that the packet would take past its share is left out whole, and
+  // its streams that would have held the packet abort their requests. Its
+  // streams with packets queued then skip the flow until their queues are
+  // empty, if another stream takes the packet (see msf_switch_stream).
+  logic [PORTS-1:0][5:0] port_cells;
+  logic [PORTS-1:0][7:0] share_sum;
+  logic [PORTS-1:0]      share_full;
+
   always_comb begin
-    match_bound = early_bound;
-    match_pending = early_pending & stream_pending & (stream_holding | {STREAMS{op_rai}});
+    for (int port = 0; port < PORTS; port++) begin
+      share_sum[port] = 8'(port_cells[port]) + share_add[port];
+      share_full[port] = (share_sum[port] > PORT_SHARE);
+    end
+  end
+
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      match_bound[stream] = early_bound[stream] & !share_full[stream / STREAMS_PER_PORT];
+      match_pending[stream] = early_pending[stream] & !share_full[stream / STREAMS_PER_PORT];
+      share_refuse[stream] = early_pending[stream] & share_full[stream / STREAMS_PER_PORT];
+      share_skip[stream] = early_bound[stream] & share_full[stream / STREAMS_PER_PORT];
+    end
     match_any = match_bound | match_pending;
     commit_count = '0;
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -547,6 +619,10 @@ module msf_switch
     commit_ref = ref_count[op_cell];
     if (ref_write_valid && ref_write_cell == op_cell) begin
       commit_ref = ref_write_value;
+    end
+    commit_cells = packet_cells[op_cell];
+    if (cells_write && ref_write_cell == op_cell) begin
+      commit_cells = cells_write_value;
     end
     commit_link = link[op_cell];
     commit_link_rai = link_rai[op_cell];
@@ -570,6 +646,7 @@ module msf_switch
     if (!rst_n) begin
       ref_write_row <= '0;
       ref_write_valid <= 1'b0;
+      cells_write <= 1'b0;
       link_write_row <= '0;
       link_write_valid <= 1'b0;
     end else begin
@@ -578,6 +655,7 @@ module msf_switch
         link_write_row[row] <= commit_link_write & (commit_last == 8'(row));
       end
       ref_write_valid <= accept_commit | commit_decrement;
+      cells_write <= accept_commit;
       link_write_valid <= commit_link_write;
     end
   end
@@ -585,6 +663,7 @@ module msf_switch
   always_ff @(posedge table_clk) begin
     ref_write_cell <= op_cell;
     ref_write_value <= op_accept ? commit_count : commit_ref - 7'd1;
+    cells_write_value <= op_cells;
     link_write_index <= commit_last;
     link_write_cell <= op_cell;
     link_write_rai <= op_rai;
@@ -595,6 +674,9 @@ module msf_switch
     for (int row = 0; row < CELLS; row++) begin
       if (ref_write_row[row]) begin
         ref_count[row] <= ref_write_value;
+      end
+      if (ref_write_row[row] && cells_write) begin
+        packet_cells[row] <= cells_write_value;
       end
       if (link_write_row[row]) begin
         link[row] <= link_write_cell;
@@ -626,52 +708,27 @@ module msf_switch
 
   // Held cells of all streams
   // A packet held by several streams counts once for each of them, also for
-  // a stream that it takes past the hold limit. When it would take the total
+  // a stream that it takes past the hold limit, but not for the streams of
+  // a full egress port, which leave it out. When it would take the total
   // past the limit, every request that holds it aborts. The total drops by a
   // stream's held cells when an action switches them in or drops them.
-  logic [STREAMS-1:0] hold_early_kept;
-  logic [STREAMS-1:0] hold_early_new;
-  logic [6:0]         hold_kept_count;
-  logic [6:0]         hold_new_count;
-  logic [6:0]         hold_streams;
-  logic [10:0]        hold_added;
   logic [10:0]        held_sum_total;
   logic [7:0]         held_total;
   logic               held_clear;
   logic [8:0]         held_released;
 
-  // Count the holding streams in the transfer cycle
-  // The count is taken a cycle early to keep the total off the stream clock
-  // gates. A stream that the accept in the operation stage holds or aborts
-  // is counted by that accept's outcome, since its own state changes only at
-  // the end of this cycle. The outcome is added after the two counts, which
-  // keeps the total check off the adder trees.
-  always_comb begin
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      hold_early_kept[stream] = stream_enable[stream] & stream_pending[stream]
-                                & (stream_target[stream] == acc_flow)
-                                & !(op_accept & match_pending[stream])
-                                & (stream_holding[stream] | acc_rai);
-      hold_early_new[stream] = stream_enable[stream] & (stream_target[stream] == acc_flow)
-                               & op_accept & match_pending[stream] & !stream_limit_over[stream];
-    end
-    hold_kept_count = '0;
-    hold_new_count = '0;
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      hold_kept_count = hold_kept_count + 7'(hold_early_kept[stream]);
-      hold_new_count = hold_new_count + 7'(hold_early_new[stream]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept_transfer) begin
-      hold_streams <= hold_kept_count + (total_over ? 7'd0 : hold_new_count);
-    end
-  end
-
   // Check the total in the operation stage
-  assign hold_added = 11'(hold_streams) * 11'(op_cells);
-  assign held_sum_total = 11'(held_total) + hold_added;
+  // Each port's held cells were multiplied out in the transfer cycle, so
+  // the check only adds those of the ports that take the packet.
+  always_comb begin
+    held_sum_total = 11'(held_total);
+    for (int port = 0; port < PORTS; port++) begin
+      if (!share_full[port]) begin
+        held_sum_total = held_sum_total + 11'(hold_add[port]);
+      end
+    end
+  end
+
   assign total_over = (held_sum_total > 11'(HELD_TOTAL_LIMIT));
 
   always_comb begin
@@ -715,18 +772,45 @@ module msf_switch
     end
   end
 
+  // A packet that only full ports would have read is dropped as full
   always_ff @(posedge clk) begin
     accr_drop <= commit_drop;
+    accr_full <= |(share_full | early_gapped);
   end
 
-  // Accept one packet a cycle, and none while the sequencer changes a stream
+  // Count each port's queued cells
+  // An accept adds its cells for every stream of the port that takes it, and
+  // a done or a drop takes one stream's cells off the port that it names.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acc_ready <= 1'b0;
+      port_cells <= '0;
     end else begin
-      acc_ready <= (sequencer_state_next == SEQUENCER_IDLE);
+      for (int port = 0; port < PORTS; port++) begin
+        if (op_accept && !share_full[port]) begin
+          port_cells[port] <= share_sum[port][5:0];
+        end else if (commit_decrement && op_port == 2'(port)) begin
+          port_cells[port] <= port_cells[port] - 6'(commit_cells);
+        end
+      end
     end
   end
+
+  assign egress_cells = port_cells;
+  assign egress_drop = (share_full | early_gapped) & {PORTS{op_accept}};
+
+  // Accept one packet a cycle, and none while the sequencer changes a stream
+  // A packet of the flow that the operation stage accepts waits a cycle.
+  logic acc_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_open <= 1'b0;
+    end else begin
+      acc_open <= (sequencer_state_next == SEQUENCER_IDLE);
+    end
+  end
+
+  assign acc_ready = acc_open & !(op_accept & (op_flow == acc_flow));
 
   // Egress schedulers
   logic [STREAMS-1:0] eligible;
@@ -802,7 +886,7 @@ module msf_switch
                      & (abort_any | commit_any | config_valid);
   assign config_pop = sequencer_start & !abort_any & !commit_any;
   assign sequencer_port = sequencer_stream[5:4];
-  assign sequencer_quiet = !acc_ready & !op_accept & !busy[sequencer_stream]
+  assign sequencer_quiet = !acc_open & !op_accept & !busy[sequencer_stream]
                      & !(pkt_valid[sequencer_port] & (pkt_stream[sequencer_port] == sequencer_stream[3:0]));
 
   always_comb begin
@@ -877,8 +961,8 @@ module msf_switch
         end
       endcase
     end
-    walk_a_data = {stream_head[sequencer_stream], stream_count[sequencer_stream]};
-    walk_b_data = {stream_held_head[sequencer_stream], stream_held_count[sequencer_stream]};
+    walk_a_data = {sequencer_port, stream_head[sequencer_stream], stream_count[sequencer_stream]};
+    walk_b_data = {sequencer_port, stream_held_head[sequencer_stream], stream_held_count[sequencer_stream]};
   end
 
   // Status of one stream, in the SWITCH register's read layout

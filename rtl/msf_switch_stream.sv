@@ -17,6 +17,8 @@ module msf_switch_stream
   // committed packet operations
   input  logic        accept_bound,
   input  logic        accept_pending,
+  input  logic        accept_refuse,
+  input  logic        accept_skip,
   input  logic [7:0]  accept_cell,
   input  logic        accept_rai,
   input  logic [3:0]  accept_cells,
@@ -33,13 +35,13 @@ module msf_switch_stream
   output logic [6:0]  flow,
   output logic [7:0]  head,
   output logic [7:0]  count,
+  output logic        gap,
   output logic        pending,
   output logic [6:0]  target,
   output logic        holding,
   output logic [7:0]  held_head,
   output logic [7:0]  held_count,
   output logic [8:0]  held_cells,
-  output logic        limit_over,
   output logic [1:0]  result,
   output logic        abort_pending,
   output logic        waiting,
@@ -54,6 +56,7 @@ module msf_switch_stream
   logic        decision;
   logic        wait_now;
   logic [9:0]  held_sum;
+  logic        limit_over;
 
   // A pending switch stops the stream at a RAP head until it is decided
   assign queued = (count != 8'd0);
@@ -70,6 +73,7 @@ module msf_switch_stream
       enable <= 1'b0;
       flow <= '0;
       count <= '0;
+      gap <= 1'b0;
       head_rai <= 1'b0;
       pending <= 1'b0;
       target <= '0;
@@ -84,6 +88,7 @@ module msf_switch_stream
       enable <= apply_enable;
       flow <= apply_flow;
       count <= '0;
+      gap <= 1'b0;
       pending <= 1'b0;
       holding <= 1'b0;
       held_count <= '0;
@@ -120,6 +125,7 @@ module msf_switch_stream
         head <= held_head;
         head_rai <= 1'b1;
         count <= held_count;
+        gap <= 1'b0;
         pending <= 1'b0;
         holding <= 1'b0;
         held_count <= '0;
@@ -179,11 +185,31 @@ module msf_switch_stream
         end
       end
 
+      // Stop taking the flow behind a packet left out on a full port
+      // The packets of a flow are linked in one chain for all its streams,
+      // so a stream with packets queued can take the next one only behind
+      // the one that it left out. It starts again from an empty queue.
+      if (accept_skip && queued) begin
+        gap <= 1'b1;
+      end
+
+      // Leave it out on a full egress port
+      // The request ends as at a limit, but the packet is neither held nor
+      // counted, so the abort drops only the packets held before it.
+      if (accept_refuse) begin
+        pending <= 1'b0;
+        holding <= 1'b0;
+        abort_pending <= 1'b1;
+        result <= SWITCH_ABORTED;
+      end
+
       // Follow the link after a take
       if (take) begin
         if (count != 8'd1) begin
           head <= take_next;
           head_rai <= take_next_rai;
+        end else begin
+          gap <= 1'b0;
         end
         count <= count - 8'd1;
         played <= 1'b0;

@@ -227,6 +227,7 @@ module msf_top
   logic                     acc_rai;
   logic                     accr_valid;
   logic                     accr_drop;
+  logic                     accr_full;
 
   // Merge events
   logic                     merge_ev_valid;
@@ -250,6 +251,10 @@ module msf_top
   logic [PORTS-1:0]         dresp_valid;
   cell_desc_t [PORTS-1:0]   dresp_desc;
   logic [PORTS-1:0]         dresp_complete;
+
+  // Egress share, from the switch controller to the registers
+  logic [PORTS-1:0]         egress_drop;
+  logic [PORTS-1:0][5:0]    egress_cells;
 
   // Packet releases from the switch controller
   logic                     sw_rel_valid;
@@ -361,6 +366,7 @@ module msf_top
     .acc_rai       (acc_rai),
     .accr_valid    (accr_valid),
     .accr_drop     (accr_drop),
+    .accr_full     (accr_full),
     .resync_count  (resync_count),
     .ev_valid      (merge_ev_valid),
     .ev_port       (merge_ev_port),
@@ -427,6 +433,7 @@ module msf_top
     .acc_rai           (acc_rai),
     .accr_valid        (accr_valid),
     .accr_drop         (accr_drop),
+    .accr_full         (accr_full),
     .pkt_valid         (pkt_valid),
     .pkt_cell          (pkt_cell),
     .pkt_stream        (pkt_stream),
@@ -446,7 +453,9 @@ module msf_top
     .stat_stream       (stat_stream),
     .stat_data         (stat_data),
     .switch_timeout    (switch_timeout),
-    .hold_limit        (hold_limit)
+    .hold_limit        (hold_limit),
+    .egress_drop       (egress_drop),
+    .egress_cells      (egress_cells)
   );
 
   // Egress ports
@@ -547,7 +556,9 @@ module msf_top
     .merge_ev_flow     (merge_ev_flow),
     .merge_ev_code     (merge_ev_code),
     .sent_valid        (sent_valid),
-    .sent_stream       (sent_stream)
+    .sent_stream       (sent_stream),
+    .egress_drop       (egress_drop),
+    .egress_cells      (egress_cells)
   );
 
 endmodule
