@@ -285,6 +285,15 @@ the packet for a pending switch ends the request with the result ABORTED, and
 its held packets are dropped. A packet that no stream takes because every
 port that reads it is full is counted as EGRESS_FULL by its ingress.
 
+A flow's packets are linked in one chain for all its streams, so a stream
+cannot skip one packet and take the next. When a port leaves out a packet
+that a stream on another port takes, each stream of the full port that still
+has packets of the flow queued takes none of the flow's packets until its
+queue is empty, and its port counts every packet that it so misses in
+EGRESS_DROP. A stream with an empty queue only misses the packet that was
+left out. Held queues count against the share too, so a pending switch can
+never hold more than 48 cells, whatever HOLD_LIMIT says.
+
 The share keeps one stopped or overloaded port from filling the buffer. Four
 full ports hold 192 cells, which leaves the 56 that admission needs and 8
 more, so the other ports keep running at their offered rate while one, two or
