@@ -9,6 +9,10 @@ LAYOUT_TOOL := laypnr
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit
 LAYOUT_ROUTE_HOOK := $(CURDIR)/tools/route_hook.tcl
 
+# Gate-level simulation
+SIM_TOOL := poppy
+SIM_RUN = tools/sim.sh
+
 # Equivalence
 EQUIV_TOOL := eqcheck
 EQUIV_RUN = tools/equiv.sh
@@ -29,7 +33,7 @@ SYNTH_SUMMARY = tools/synth_summary.sh
 # Tools that the build needs on the path
 .PHONY: check-tools
 check-tools:
-	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL); do \
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
-	@echo "check-tools: $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) found"
+	@echo "check-tools: $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) found"
