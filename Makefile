@@ -55,7 +55,8 @@ export FLOW_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 export FLOW_ROUTE_HOOK := $(LAYOUT_ROUTE_HOOK)
 
 .PHONY: all test lint lint-bad model readme-picture gds signoff synth floorplan place cts route picture rules-report flow-checks equiv early \
-        check-floorplan check-floorplan-bad ci-flow clean-flow FORCE
+        check-floorplan check-floorplan-bad ci-flow clean-flow own-checks bad-cases scan-shift scan-shift-bad four-state \
+        four-state-bad slvt-share slvt-share-bad outline outline-bad idle-power idle-power-bad FORCE
 
 all: route
 
@@ -134,9 +135,13 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/gds.py
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-# The whole sign-off, on the routed design and its GDS
+# The whole sign-off, on the routed design and its GDS, then the project's own checks
+# The own checks run after a failed sign-off too, so one run shows every miss.
 signoff: gds
-	signoff run signoff/msf.toml -j $(THREADS)
+	status=0; \
+	signoff run signoff/msf.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks WORKLOAD_REPORT=build/signoff/msf/report.json || status=1; \
+	exit $$status
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
@@ -194,6 +199,104 @@ check-floorplan-bad:
 	  --placed tests/cases/bad_floorplan.def --chains tests/cases/bad_scan_chains.txt --flow flow; then \
 	  echo "check-floorplan-bad: FAIL, the bad floorplan passed"; exit 1; \
 	else echo "check-floorplan-bad: pass, the bad floorplan was refused"; fi
+
+# Own checks of the targets that sign-off does not measure
+# They only read what the flow left under CHECK_BUILD and build nothing. To check another build, set
+# CHECK_BUILD and not BUILD, which would make the flow targets write there.
+CHECK_BUILD := $(BUILD)
+CHECK_DIR := build/checks
+FINAL_STAGE := route
+SYNTH_NETLIST := $(CHECK_BUILD)/synth/$(DESIGN).v
+PLACED_NETLIST := $(CHECK_BUILD)/place/$(DESIGN).v
+FINAL_NETLIST := $(CHECK_BUILD)/$(FINAL_STAGE)/$(DESIGN).v
+FINAL_DEF := $(CHECK_BUILD)/$(FINAL_STAGE)/$(DESIGN).def
+FLOORPLAN_DEF := $(CHECK_BUILD)/floorplan/$(DESIGN).def
+SCAN_CHAINS := $(CHECK_BUILD)/place/scan_chains.txt
+FOUR_STATE_NETLISTS := $(SYNTH_NETLIST) $(FINAL_NETLIST)
+POWER_THREADS := 2
+WORKLOAD_REPORT :=
+OWN_CHECKS := scan-shift four-state slvt-share outline idle-power
+
+# Run one check at a time, because the simulations and the power runs are heavy
+.NOTPARALLEL: own-checks bad-cases
+own-checks: $(OWN_CHECKS)
+
+# Cell models for gate-level simulation
+# The kit ships RVT models only. LVT and SLVT cells have the same functions, so each set is the RVT set renamed.
+CELL_MODEL_FILES := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SIM_MODELS := $(CHECK_DIR)/models/cells_L.v $(CHECK_DIR)/models/cells_SL.v tb/models/fakeram_256x128.sv \
+              tb/models/fakeram7_128x64.sv
+
+$(CHECK_DIR)/models/cells_%.v: $(CELL_MODEL_FILES)
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# Check commands
+SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --models $(SIM_MODELS) --bench scripts/gate_tb.sv \
+             --sim "$(SIM_RUN)"
+FOUR_STATE = python3 scripts/four_state.py --models $(SIM_MODELS) --bench scripts/gate_tb.sv --sim "$(SIM_RUN)"
+OUTLINE = python3 scripts/outline.py --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# Scan shift through every chain of the final netlist
+scan-shift: $(SIM_MODELS)
+	$(SCAN_SHIFT) --netlist $(FINAL_NETLIST) --work $(CHECK_DIR)/scan_shift
+
+# Control outputs after reset, from an all-X start
+# Synthesis ties scan_out low, so the final netlist, where the chains drive it, is run too.
+four-state: $(SIM_MODELS)
+	status=0; \
+	for netlist in $(FOUR_STATE_NETLISTS); do \
+	  $(FOUR_STATE) --netlist $$netlist --work $(CHECK_DIR)/four_state/$$(basename $$(dirname $$netlist)) || status=1; \
+	done; \
+	exit $$status
+
+# SLVT share of the final netlist
+slvt-share:
+	python3 scripts/slvt_share.py --netlist $(FINAL_NETLIST)
+
+# Utilization and outline at the floorplan and after routing
+outline:
+	$(OUTLINE) --floorplan $(FLOORPLAN_DEF) --routed $(FINAL_DEF)
+
+# Idle standard-cell power against the workload's
+# Sign-off measures both windows on the design that signoff/msf.toml names, whatever CHECK_BUILD says.
+idle-power:
+	python3 scripts/idle_power.py --config signoff/msf.toml --work $(CHECK_DIR)/idle_power --threads $(POWER_THREADS) \
+	  $(if $(WORKLOAD_REPORT),--workload-report $(WORKLOAD_REPORT))
+
+# Run a check on a bad input, which must fail with the finding that the pattern matches
+define expect_failure
+	@mkdir -p $(CHECK_DIR)
+	@if $(2) 2>&1 | tee $(CHECK_DIR)/$(1).log; then \
+	  echo "$(1): FAIL, the bad input passed"; exit 1; \
+	fi
+	@if ! grep -qE '$(3)' $(CHECK_DIR)/$(1).log; then \
+	  echo "$(1): FAIL, the check stopped without the expected finding"; exit 1; \
+	fi
+	@echo "$(1): pass, the bad input was refused"
+endef
+
+# Bad inputs, each of which must fail
+# The broken chain is made in the placed netlist, which CI builds, so the case runs without routing.
+scan-shift-bad: $(SIM_MODELS)
+	$(call expect_failure,$@,$(SCAN_SHIFT) --netlist $(PLACED_NETLIST) --work $(CHECK_DIR)/scan_shift_bad --break-chain 5,^scan: chain 5 length .*: FAIL)
+
+four-state-bad: $(SIM_MODELS)
+	$(call expect_failure,$@,$(FOUR_STATE) --netlist $(SYNTH_NETLIST) --work $(CHECK_DIR)/four_state_bad --unreset m0_axis_tlast,^four-state: FAIL: .*m0_axis_tlast)
+
+slvt-share-bad:
+	$(call expect_failure,$@,python3 scripts/slvt_share.py --netlist tests/cases/slvt_over.v,^slvt: FAIL: SLVT share)
+
+outline-bad:
+	$(call expect_failure,$@,$(OUTLINE) --floorplan tests/cases/bad_outline_floorplan.def --routed tests/cases/bad_outline_routed.def,^outline: 4 failed)
+
+idle-power-bad:
+	$(call expect_failure,$@,python3 scripts/idle_power.py --judge tests/cases/idle_power_workload.json tests/cases/idle_power_idle.json,^idle: FAIL: idle standard-cell power)
+
+# Bad cases for CI, after ci-flow has built the placed design
+CI_BAD_CASES := check-floorplan-bad lint-bad scan-shift-bad four-state-bad slvt-share-bad outline-bad idle-power-bad
+
+bad-cases: $(CI_BAD_CASES)
 
 # Continuous integration: synthesis through placement, then the checks
 ci-flow: place flow-checks check-floorplan check-floorplan-bad rules-report equiv early

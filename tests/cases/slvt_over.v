@@ -1,0 +1,46 @@
+// SLVT share over the limit
+// Three of ten cells are SLVT. With the fill and taps counted, the share would pass.
+module slvt_over (a, b, y);
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  wire n5;
+  wire n6;
+  wire n7;
+  wire n8;
+  wire n9;
+  NAND2xp5_ASAP7_75t_SL u1 (.A(a), .B(b), .Y(n1));
+  INVx1_ASAP7_75t_SL u2 (.A(n1), .Y(n2));
+  BUFx2_ASAP7_75t_SL u3 (.A(n2), .Y(n3));
+  INVx1_ASAP7_75t_L u4 (.A(n3), .Y(n4));
+  INVx1_ASAP7_75t_L u5 (.A(n4), .Y(n5));
+  INVx1_ASAP7_75t_L u6 (.A(n5), .Y(n6));
+  INVx1_ASAP7_75t_L u7 (.A(n6), .Y(n7));
+  INVx1_ASAP7_75t_L u8 (.A(n7), .Y(n8));
+  INVx1_ASAP7_75t_L u9 (.A(n8), .Y(n9));
+  BUFx2_ASAP7_75t_L u10 (.A(n9), .Y(y));
+  TAPCELL_ASAP7_75t_L tap_0 ();
+  TAPCELL_ASAP7_75t_L tap_1 ();
+  FILLER_ASAP7_75t_L fill_0 ();
+  FILLER_ASAP7_75t_L fill_1 ();
+  FILLER_ASAP7_75t_L fill_2 ();
+  FILLER_ASAP7_75t_L fill_3 ();
+  FILLER_ASAP7_75t_L fill_4 ();
+  FILLER_ASAP7_75t_L fill_5 ();
+  FILLER_ASAP7_75t_L fill_6 ();
+  FILLER_ASAP7_75t_L fill_7 ();
+  FILLER_ASAP7_75t_L fill_8 ();
+  FILLER_ASAP7_75t_L fill_9 ();
+  FILLERxp5_ASAP7_75t_L fill_10 ();
+  FILLERxp5_ASAP7_75t_L fill_11 ();
+  FILLERxp5_ASAP7_75t_L fill_12 ();
+  FILLERxp5_ASAP7_75t_L fill_13 ();
+  FILLERxp5_ASAP7_75t_L fill_14 ();
+  FILLERxp5_ASAP7_75t_L fill_15 ();
+  FILLERxp5_ASAP7_75t_L fill_16 ();
+  FILLERxp5_ASAP7_75t_L fill_17 ();
+endmodule
