@@ -128,6 +128,8 @@ proc move_off_end {order first_stages} {
 
 # Connect each chain from scan_in to scan_out
 # SDFH has only QN, so every stage inverts the shifted data.
+set scan_out_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set listing [open $::env(FLOW_BUILD)/place/scan_chains.txt w]
 foreach entry $chains {
   lassign $entry chain domain order
@@ -161,6 +163,20 @@ foreach entry $chains {
       odb::dbNet_destroy $tied
     }
   }
+
+  # Gate the scan output with scan_en
+  # A chain may end on a flop without a reset, so in functional mode the port is held low rather than
+  # showing a flop that stays unknown after reset.
+  set last [lindex $order end]
+  set gate [odb::dbInst_create $block $scan_out_master "scan_out_gate_$chain"]
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm VDD] connect [$block findNet VDD]
+  [$gate findITerm VSS] connect [$block findNet VSS]
+  set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $net
   $scan_out connect $net
 
   puts $listing "chain $chain $domain [llength $order] scan_in\[$chain\] scan_out\[$chain\]"

@@ -37,8 +37,11 @@ class Netlist:
                     self.drivers[pins[pin]] = name
         self.aliases = {plain(left): plain(right) for left, right in ASSIGN.findall(text)}
 
-    def trace(self, net):
-        """Cell that drives a net past buffers and inverters, and the inverters on the way."""
+    def trace(self, net, enable=None):
+        """Cell that drives a net past buffers and inverters, and the inverters on the way.
+
+        With an enable net given, an AND2 with that net on one input is passed too, as the gate
+        that holds a scan output low in functional mode."""
         inversions = 0
         for _ in range(64):
             net = self.aliases.get(net, net)
@@ -46,6 +49,12 @@ class Netlist:
             if name is None:
                 return net, inversions
             master, pins = self.cells[name]
+            if enable is not None and master.startswith("AND2"):
+                inputs = [pins.get("A"), pins.get("B")]
+                enabled = [self.trace(other)[0] == enable for other in inputs]
+                if enabled.count(True) == 1:
+                    net = inputs[enabled.index(False)]
+                    continue
             if not master.startswith(BUFFERS + ("INV",)):
                 return name, inversions
             inversions += master.startswith("INV")

@@ -78,7 +78,7 @@ def main():
         inversions = len(flops)
         broken = 0
         for sink, net, source in zip(sinks, sink_nets, sources):
-            found, count = netlist.trace(net) if net else ("nothing", 0)
+            found, count = netlist.trace(net, enable="scan_en") if net else ("nothing", 0)
             inversions += count
             if found != source:
                 broken += 1
