@@ -54,6 +54,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
+# APB reset into the core
+# The open-packet record, a core register, also clears on presetn. In shift its functional input is
+# deselected by scan_en, so the path takes the shift period from the port, as every port does, and not
+# the one core cycle of the crossings above.
+set_max_delay 10000 -from [get_ports presetn] -to [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -15,6 +15,10 @@ source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 # Second global placement with the chains
 global_placement -incremental -timing_driven -density 0.65
 
+# Buffer the ports
+# Every port gets its own buffer, so no port pin meets logic, such as the reset gates on the handshakes.
+buffer_ports -inputs -outputs
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
