@@ -83,6 +83,25 @@ multiplexer outputs constant zero. The bank is read in the next cycle, and the
 cycle after. The reorder depth was set by the read-side cycle model
 (run record "Read-side cycle model").
 
+A beat that several readers need is read once for all of them. A cell has
+exactly one beat in each bank, so the cell index names the beat of a read
+bank. In the greedy match a bank that an earlier reader took stays open to a
+later reader that asks it for the same cell, and both are granted it. The
+augmenting move only takes a bank from a reader that reads it alone. Each
+reader has its own 8:1 read multiplexer, so any number of readers can select
+one bank in the same cycle. A reader without a grant can also join a read in
+the cycle in which the bank is read, when the cell is one of its four oldest
+tracked cells and it still needs that beat. Its select is registered beside
+the grants, so the data arrives as for a grant. It joins only a beat that lies
+inside its window less one entry and that it does not offer to the allocator
+in that cycle, so that no beat is ever read twice for one reader.
+
+Without the shared read, multicast can load one bank beyond its read slots.
+If each ingress repeats a 17-beat packet to all four egress ports and 55 beats
+that no stream reads, every packet starts on the same bank and puts three
+beats there. Four readers then need 48 reads of that bank in every 72 cycles,
+where only 36 can be made, and each port falls from its offered 94% to 71%.
+
 Ingress
 -------
 
@@ -479,8 +498,16 @@ needs a beat from read bank j, ``rd_need_cell[j]`` is the cell of its oldest
 such beat, and ``rd_need_older[j][k]`` (for j not equal to k) is high when
 that beat comes before the one of read bank k in the port's output order. The
 allocator grants at most one bank to each port for the next cycle
-(``rd_grant``, one-hot over the eight banks). The beat's data arrives on
-``rd_data`` with ``rd_data_valid`` two cycles after the grant.
+(``rd_grant``, one-hot over the eight banks). Ports whose oldest beats of a
+read bank are in the same cell can be granted that bank together. The beat's
+data arrives on ``rd_data`` with ``rd_data_valid`` two cycles after the grant.
+
+``rd_read[j]`` and ``rd_read_cell[j]`` come from flip-flops and show the reads
+of the current cycle, where read bank j is bank (t + 4 + j) mod 8 and t is the
+current slot. A port that sees no grant in this cycle may raise ``rd_join[j]``,
+through logic, for a beat of that cell that it still needs, and the buffer
+then selects that bank for the port as for a grant. The data arrives two
+cycles after the join.
 
 Packet releases from the switch controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

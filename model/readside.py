@@ -26,11 +26,17 @@ PACKET_SLOTS = 3
 # Cells with a known descriptor that an egress port can track
 TRACKERS = 8
 
+# Oldest tracked cells whose beats a port may take from another port's read
+JOIN_TRACKERS = 4
+
 # Beats past the reorder window for which a descriptor may be read ahead
 LOOKAHEAD = 8
 
+# Cells that may be queued for one egress port's streams
+EGRESS_SHARE = 48
+
 DEPTHS = (1, 2, 3, 4)
-POLICIES = ("rotate", "augment")
+POLICIES = ("augment", "share_join")
 
 # Cycles from the needs that the egress ports register to the registered grant
 ALLOCATOR_CYCLES = 1
@@ -49,12 +55,13 @@ class Cell:
 
 
 class Packet:
-    __slots__ = ("flow", "destinations", "beats", "cells", "first", "references")
+    __slots__ = ("flow", "destinations", "beats", "length", "cells", "first", "references", "accepted")
 
     def __init__(self, flow, destinations, beats):
         self.flow = flow
         self.destinations = destinations
         self.beats = beats
+        self.length = -(-beats // BEATS_PER_CELL)
         self.cells = []
         self.first = None
         self.references = len(destinations)
@@ -63,9 +70,11 @@ class Packet:
 class Tracker:
     """A cell whose descriptor the egress port has read, with its beats' positions."""
 
-    __slots__ = ("start", "beats", "base", "requested", "slot")
+    __slots__ = ("cell", "start", "beats", "base", "requested", "slot", "known")
 
-    def __init__(self, cell, base, slot):
+    def __init__(self, cell, base, slot, known):
+        self.known = known
+        self.cell = cell.index
         self.start = cell.start
         self.beats = cell.beats
         self.base = base
@@ -189,6 +198,7 @@ class Writer:
                 self.previous = None
             if self.beat == 0:
                 packet.first = cell
+                packet.accepted = cycle
                 model.accepts.append((cycle + ACCEPT_DELAY, packet))
             self.cell = cell
 
@@ -203,6 +213,9 @@ class Writer:
                 cell.last = True
                 cell.ready = cycle + 2
                 manager.reserved[self.port] = 0
+                # Release a packet that no stream reads once it is written
+                if packet.references == 0:
+                    manager.release(cycle, packet)
             elif cell.beats == BEATS_PER_CELL:
                 self.previous = cell
 
@@ -231,6 +244,8 @@ class Egress:
         self.grant = None
         self.sent = 0
         self.most_trackers = 0
+        self.stops = []
+        self.joined = False
 
     def offer(self, cycle):
         # Round robin over the streams with a packet ready
@@ -263,15 +278,45 @@ class Egress:
                 break
         return need
 
+    def join(self, cycle, reading):
+        # Oldest cell first, then read-bank order
+        # The beat offered to the allocator is left out, because the allocator may grant it in this cycle.
+        # The window is one beat short, and a cell must have been known when the offers now at the allocator
+        # were made, so the beat was offered then or has an older beat on its bank, and no later offer names it.
+        limit = self.head + self.entries - 1
+        for tracker in self.trackers[:JOIN_TRACKERS]:
+            if tracker.known > cycle - 2:
+                break
+            for bank, cell in reading:
+                beat = (bank - tracker.start) % BANKS
+                position = tracker.base + beat
+                if cell != tracker.cell or beat >= tracker.beats or position >= limit:
+                    continue
+                if tracker.requested >> beat & 1:
+                    continue
+                offered = self.need[bank]
+                if offered is not None and offered[1] is tracker and offered[2] == beat:
+                    continue
+                tracker.requested |= 1 << beat
+                self.in_flight.append((cycle + 2, position, tracker.slot))
+                self.joined = True
+                return
+
     def step(self, cycle, model):
         # Mark the beat granted for this cycle
         if self.grant is not None:
             position, tracker, beat = self.grant
+            assert not tracker.requested >> beat & 1, "beat read twice"
             tracker.requested |= 1 << beat
             self.in_flight.append((cycle + 2, position, tracker.slot))
 
         # Register the needs from this cycle's state
         next_need = self.compute_need()
+
+        # Join a read of another port's grant in this cycle
+        self.joined = False
+        if self.grant is None and model.late_join:
+            self.join(cycle, model.reading)
 
         # Write arriving data into the reorder buffer
         while self.in_flight and self.in_flight[0][0] == cycle:
@@ -279,8 +324,9 @@ class Egress:
             self.valid_from[position] = cycle + 1
             slot.arrived += 1
 
-        # Move the head beat into the output register
-        if self.valid_from.get(self.head, cycle + 1) <= cycle:
+        # Move the head beat into the output register unless the port is held not ready
+        stopped = any(start <= cycle < start + length for start, length in self.stops)
+        if not stopped and self.valid_from.get(self.head, cycle + 1) <= cycle:
             del self.valid_from[self.head]
             self.head += 1
             if model.measuring:
@@ -292,7 +338,7 @@ class Egress:
             self.response = None
             if complete:
                 slot = self.frontier[0]
-                self.trackers.append(Tracker(cell, self.tail, slot))
+                self.trackers.append(Tracker(cell, self.tail, slot, cycle))
                 self.tail += cell.beats
                 slot.beats += cell.beats
                 if cell.last:
@@ -323,7 +369,7 @@ class Egress:
         # Report packets whose beats have all left the banks
         for slot in [slot for slot in self.slots if slot.last_known and slot.arrived == slot.beats]:
             self.slots.remove(slot)
-            model.done(cycle, slot.packet)
+            model.done(cycle, slot.packet, self.port)
 
         # Retire the oldest cell once all its beats are requested
         if self.trackers:
@@ -367,6 +413,43 @@ def augment(order, banks, requests, grants):
     return grants
 
 
+def shared_greedy(order, banks, requests, prefer):
+    # A bank already taken for the same beat is open to a later reader, which then shares its read
+    grants = {}
+    reading = {}
+    for reader in order:
+        wanted = requests[reader]
+        joinable = [bank for bank in banks if bank in wanted and reading.get(bank) == wanted[bank][1].cell]
+        free = [bank for bank in banks if bank in wanted and bank not in reading]
+        choices = joinable if prefer and joinable else joinable + free
+        if choices:
+            bank = min(choices, key=lambda bank: wanted[bank][0])
+            grants[reader] = bank
+            reading.setdefault(bank, wanted[bank][1].cell)
+    return grants
+
+
+def shared_augment(order, banks, requests, grants):
+    # Only a reader that holds its bank alone can move to a free bank
+    taken = set(grants.values())
+    holders = collections.defaultdict(list)
+    for reader, bank in grants.items():
+        holders[bank].append(reader)
+    for reader in order:
+        if reader in grants:
+            continue
+        for bank in banks:
+            if bank not in requests[reader] or len(holders[bank]) != 1:
+                continue
+            holder = holders[bank][0]
+            free = [other for other in banks if other in requests[holder] and other not in taken]
+            if free:
+                grants[holder] = free[0]
+                grants[reader] = bank
+                return grants
+    return grants
+
+
 def maximum(order, banks, requests):
     # Largest matching, then each reader's rank of preference in priority order
     best = None
@@ -400,22 +483,49 @@ class Model:
         self.flow_map = pattern.flow_map
         self.writers = [Writer(port, pattern.traffic(port)) for port in range(PORTS)]
         self.egress = [Egress(port, depth) for port in range(PORTS)]
+        for port, start, length in pattern.stops:
+            self.egress[port].stops.append((start, length))
         self.accepts = []
         self.offered = [0] * PORTS
         self.measuring = False
         self.granted_banks = [collections.deque([None] * stages, maxlen=stages) for _ in range(PORTS)]
         self.reads = 0
+        self.deliveries = 0
+        self.share = pattern.share
+        self.late_join = policy.endswith("_join") or "_join_" in policy
+        self.reading = []
+        self.queued = [0] * PORTS
+        self.most_queued = 0
+        self.egress_drops = 0
 
-    def done(self, cycle, packet):
+    def done(self, cycle, packet, port):
+        self.queued[port] -= packet.length
         packet.references -= 1
         if packet.references == 0:
             self.manager.release(cycle, packet)
 
+    def hand_off(self, when, packet):
+        # Leave a packet out for a port whose share it would overrun
+        for port in packet.destinations:
+            if self.share is not None and self.queued[port] + packet.length > self.share:
+                packet.references -= 1
+                if self.measuring:
+                    self.egress_drops += 1
+                continue
+            self.queued[port] += packet.length
+            self.most_queued = max(self.most_queued, self.queued[port])
+            queue = self.egress[port].streams.setdefault(packet.flow, collections.deque())
+            queue.append((when, packet))
+
+    @staticmethod
+    def read_banks(cycle):
+        slot = (cycle + 1) % BANKS
+        return [(slot + 4 + offset) % BANKS for offset in range(4)]
+
     def allocate(self, cycle):
         # Requests for the four banks read in the next cycle
         # Needs reach a later allocator stage a cycle old, and banks granted since they were made are left out.
-        slot = (cycle + 1) % BANKS
-        banks = [(slot + 4 + offset) % BANKS for offset in range(4)]
+        banks = self.read_banks(cycle)
         requests = {}
         for reader in range(PORTS):
             history = self.need_delay[reader]
@@ -426,8 +536,18 @@ class Model:
 
         # Match readers to banks with a rotating priority
         order = [(cycle + step) % PORTS for step in range(PORTS)]
+
+        # Start the order at the port whose oldest packet was accepted first
+        if self.policy.endswith("_oldest"):
+            ages = [min((slot.packet.accepted for slot in egress.slots), default=1 << 40) for egress in self.egress]
+            first = min(range(PORTS), key=lambda reader: (ages[reader], order.index(reader)))
+            order = [(first + step) % PORTS for step in range(PORTS)]
+
         if self.policy == "maximum":
             grants = maximum(order, banks, requests)
+        elif self.policy.startswith("share"):
+            grants = shared_greedy(order, banks, requests, self.policy.startswith("share_prefer"))
+            grants = shared_augment(order, banks, requests, grants)
         else:
             grants = greedy(order, banks, requests)
             if self.policy == "augment":
@@ -441,9 +561,7 @@ class Model:
             keep = []
             for when, packet in self.accepts:
                 if when <= cycle:
-                    for port in packet.destinations:
-                        queue = self.egress[port].streams.setdefault(packet.flow, collections.deque())
-                        queue.append((when, packet))
+                    self.hand_off(when, packet)
                 else:
                     keep.append((when, packet))
             self.accepts = keep
@@ -475,7 +593,12 @@ class Model:
                 egress.grant = grants[port][1]
                 self.granted_banks[port].append(grants[port][0])
                 if self.measuring:
-                    self.reads += 1
+                    self.deliveries += 1
+        reading = {grant[0]: grant[1][1].cell for grant in grants if grant is not None}
+        self.reading = [(bank, reading[bank]) for bank in self.read_banks(cycle) if bank in reading]
+        if self.measuring:
+            self.reads += len(self.reading)
+            self.deliveries += sum(egress.joined for egress in self.egress)
 
     def run(self, warmup, window):
         for cycle in range(warmup):
@@ -487,20 +610,24 @@ class Model:
             "rates": [egress.sent / window for egress in self.egress],
             "offered": [count / window for count in self.offered],
             "stalls": sum(writer.stall_cycles for writer in self.writers),
-            "drops": sum(writer.dropped for writer in self.writers),
+            "drops": sum(writer.dropped for writer in self.writers) + self.egress_drops,
+            "queued": self.most_queued,
+            "shared": 1 - self.reads / self.deliveries if self.deliveries else 0.0,
             "trackers": max(egress.most_trackers for egress in self.egress),
             "busy": self.reads / (4 * window),
         }
 
 
 class Pattern:
-    def __init__(self, flow_map, traffic, pool, bound=1.0, required=True, nominal=None):
+    def __init__(self, flow_map, traffic, pool, bound=1.0, required=True, nominal=None, share=None):
         self.flow_map = flow_map
         self.nominal = nominal
         self.traffic = traffic
         self.pool = pool
         self.bound = bound
         self.required = required
+        self.share = share
+        self.stops = []
 
 
 def fixed_traffic(beats, gap, flows, first_gap=None):
@@ -555,6 +682,48 @@ def random_lengths(seed, fanouts, required=True):
     return Pattern(flow_map, traffic, None, required=required)
 
 
+def bank_load(multicast_beats, filler, destinations, variant):
+    # Each ingress repeats one multicast packet and filler that no stream reads, a multiple of 8 beats in all.
+    # Every multicast packet then starts on the same bank, and staggered writers take turns through the period.
+    start_bank, staggered = variant[:2]
+    period = multicast_beats + sum(filler)
+    assert period % BANKS == 0
+    flow_map = {}
+    for port in range(PORTS):
+        flow_map[port] = destinations(port)
+        flow_map[PORTS + port] = ()
+
+    def traffic(port):
+        offset = port * period // PORTS // BANKS * BANKS if staggered else 0
+        yield (BANKS + (start_bank - port) % BANKS + offset, multicast_beats, port)
+        for beats in filler:
+            yield (0, beats, PORTS + port)
+        while True:
+            yield (0, multicast_beats, port)
+            for beats in filler:
+                yield (0, beats, PORTS + port)
+
+    nominal = [multicast_beats / period * sum(port in flow_map[flow] for flow in range(PORTS))
+               for port in range(PORTS)]
+    pattern = Pattern(flow_map, traffic, POOL_CELLS, nominal=nominal, share=EGRESS_SHARE)
+    if len(variant) > 2:
+        pattern.stops = variant[2]
+        pattern.required = False
+    return pattern
+
+
+def every_port(port):
+    return tuple(range(PORTS))
+
+
+def port_pair(port):
+    return (port // 2 * 2, port // 2 * 2 + 1)
+
+
+def other_ports(port):
+    return tuple(other for other in range(PORTS) if other != port)
+
+
 PATTERNS = {
     "p257": ("257-byte packets back to back, port i to egress i",
              lambda: one_to_one(17)),
@@ -574,10 +743,38 @@ PATTERNS = {
                   lambda: random_lengths(2, (1, 1, 2, 2, 3), required=False)),
 }
 
+LENGTHS = tuple(range(16, 95))
+START_BANKS = tuple((bank, staggered) for staggered in (False, True) for bank in range(BANKS))
+
+# Egress ports held not ready for a while at cycle 1,000, one after another
+STOPS = tuple((0, False, tuple((port, 1000 + port * length // 2, length) for port in range(ports)))
+              for ports in (1, 2, 3) for length in (100, 200))
+
+# Name, traffic, pattern for one variant, variants, and whether the short sweep window is used
 SWEEPS = {
-    "sweep_1to1": ("every length from 16 to 94 beats, 1:1", one_to_one),
-    "sweep_pairs": ("every length from 16 to 94 beats, pairs", pairs),
+    "sweep_1to1": ("every length from 16 to 94 beats, 1:1", one_to_one, LENGTHS, True),
+    "sweep_pairs": ("every length from 16 to 94 beats, pairs", pairs, LENGTHS, True),
+    "mc_all": ("17-beat packet to all four ports and 55 beats that no stream reads, every 72 cycles",
+               lambda variant: bank_load(17, (55,), every_port, variant), START_BANKS, False),
+    "mc_all_dup": ("as mc_all, the 55 beats as two 17-beat duplicates and a 21-beat packet",
+                   lambda variant: bank_load(17, (17, 17, 21), every_port, variant), START_BANKS, False),
+    "mc_pairs": ("17-beat packet to ports 2p and 2p+1 and 23 beats that no stream reads, every 40 cycles",
+                 lambda variant: bank_load(17, (23,), port_pair, variant), START_BANKS, False),
+    "mc_three": ("17-beat packet to the three other ports and 39 beats that no stream reads, every 56 cycles",
+                 lambda variant: bank_load(17, (39,), other_ports, variant), START_BANKS, False),
+    "mc_long": ("25-beat packet to all four ports and 79 beats that no stream reads, every 104 cycles",
+                lambda variant: bank_load(25, (79,), every_port, variant), START_BANKS, False),
+    "mc_all_stop": ("mc_all on bank 0, with one to three egress ports stopped for 100 or 200 cycles",
+                    lambda variant: bank_load(17, (55,), every_port, variant), STOPS, False),
 }
+
+
+def variant_name(variant):
+    if not isinstance(variant, tuple):
+        return f"{variant} beats"
+    if len(variant) > 2:
+        return f"{len(variant[2])} ports stopped {variant[2][0][2]} cycles"
+    return f"bank {variant[0]}{' staggered' if variant[1] else ''}"
 
 
 def target(offered, bound):
@@ -585,36 +782,42 @@ def target(offered, bound):
 
 
 def run_job(job):
-    policy, name, depth, beats, warmup, window, stages = job
+    policy, name, depth, variant, warmup, window, stages = job
     start = time.time()
     if name in PATTERNS:
         pattern = PATTERNS[name][1]()
     else:
-        pattern = SWEEPS[name][1](beats)
+        pattern = SWEEPS[name][1](variant)
     result = Model(depth, pattern, policy, stages).run(warmup, window)
     offered = pattern.nominal or result["offered"]
     result["targets"] = [target(load, pattern.bound) for load in offered]
     result["required"] = pattern.required
-    result["beats"] = beats
+    result["variant"] = variant
+    result["lossless"] = pattern.share is not None
     result["seconds"] = time.time() - start
     return job, result
 
 
 def sustained(result, tolerance):
+    if result["lossless"] and result["drops"]:
+        return False
     return all(rate >= goal - tolerance for rate, goal in zip(result["rates"], result["targets"]))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Read-side cycle model of the packet buffer and egress ports")
-    parser.add_argument("--policies", default=",".join(POLICIES), help="rotate, augment or maximum")
+    parser.add_argument("--policies", default=",".join(POLICIES),
+                        help="rotate, augment, maximum, share, share_prefer or share_join,"
+                             " share_join_oldest starts the order at the port with the oldest packet")
     parser.add_argument("--depths", default=",".join(str(depth) for depth in DEPTHS))
     parser.add_argument("--patterns", default=",".join(list(PATTERNS) + list(SWEEPS)))
     parser.add_argument("--warmup", type=int, default=3000)
     parser.add_argument("--window", type=int, default=20000)
     parser.add_argument("--sweep-warmup", type=int, default=6000)
     parser.add_argument("--sweep-window", type=int, default=2000)
-    parser.add_argument("--sweep-policies", default="augment")
+    parser.add_argument("--sweep-policies", default=",".join(POLICIES))
     parser.add_argument("--tolerance", type=float, default=0.002)
+    parser.add_argument("--each", action="store_true", help="print every variant of a sweep, not only the worst")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--stages", type=int, default=ALLOCATOR_CYCLES, help="allocator cycles, 1 or 2")
     arguments = parser.parse_args()
@@ -629,26 +832,37 @@ def main():
                 if name in PATTERNS:
                     jobs.append((policy, name, depth, None, arguments.warmup, arguments.window, arguments.stages))
                 elif policy in arguments.sweep_policies.split(","):
-                    for beats in range(16, 95):
-                        jobs.append((policy, name, depth, beats, arguments.sweep_warmup, arguments.sweep_window,
-                                     arguments.stages))
+                    _, _, variants, short = SWEEPS[name]
+                    warmup = arguments.sweep_warmup if short else arguments.warmup
+                    window = arguments.sweep_window if short else arguments.window
+                    for variant in variants:
+                        jobs.append((policy, name, depth, variant, warmup, window, arguments.stages))
+    remaining = collections.Counter(job[:3] for job in jobs)
     results = {}
     print(f"running {len(jobs)} runs on {arguments.jobs} processes", flush=True)
     with multiprocessing.Pool(arguments.jobs) as pool:
         for job, result in pool.imap(run_job, jobs):
-            policy, name, depth, beats, _, _, _ = job
+            policy, name, depth = job[:3]
             key = (policy, name, depth)
+            # Rank a lossy run below every lossless one
             margin = min(rate - goal for rate, goal in zip(result["rates"], result["targets"]))
+            margin -= 1 if result["lossless"] and result["drops"] else 0
             if key not in results or margin < results[key][0]:
                 results[key] = (margin, result)
-            if name in PATTERNS or beats == 94:
+            remaining[key] -= 1
+            if arguments.each and job[3] is not None:
+                print(f"{policy:8s} {name:12s} D={depth} {variant_name(job[3])}: rates"
+                      f" {' '.join(f'{rate:.3f}' for rate in result['rates'])} drops {result['drops']}"
+                      f" shared {result['shared']:.3f}", flush=True)
+            if remaining[key] == 0:
                 result = results[key][1]
                 state = "ok" if sustained(result, arguments.tolerance) else "short"
-                extra = f" worst at {result['beats']} beats" if result["beats"] else ""
+                extra = f" worst at {variant_name(result['variant'])}" if result["variant"] is not None else ""
+                queued = f" queued {result['queued']}" if result["lossless"] else ""
                 print(f"{policy:8s} {name:12s} D={depth} rates {' '.join(f'{rate:.3f}' for rate in result['rates'])}"
                       f" targets {' '.join(f'{goal:.3f}' for goal in result['targets'])} {state}{extra}"
-                      f" busy {result['busy']:.3f} stalls {result['stalls']} drops {result['drops']}"
-                      f" trackers {result['trackers']}", flush=True)
+                      f" busy {result['busy']:.3f} shared {result['shared']:.3f} stalls {result['stalls']}"
+                      f" drops {result['drops']}{queued} trackers {result['trackers']}", flush=True)
     results = {key: value[1] for key, value in results.items()}
 
     # Lowest port rate against its target, by pattern and depth

@@ -13,6 +13,9 @@ module msf_buffer
   input  logic [PORTS-1:0][3:0][7:0]       rd_need_cell,
   input  logic [PORTS-1:0][3:0][3:0]       rd_need_older,
   output logic [PORTS-1:0][BANKS-1:0]      rd_grant,
+  output logic [3:0]                       rd_read,
+  output logic [3:0][7:0]                  rd_read_cell,
+  input  logic [PORTS-1:0][3:0]            rd_join,
   output logic [PORTS-1:0]                 rd_data_valid,
   output logic [PORTS-1:0][127:0]          rd_data
 );
@@ -73,9 +76,27 @@ module msf_buffer
     .rd_need_cell  (rd_need_cell),
     .rd_need_older (rd_need_older),
     .rd_grant      (rd_grant),
+    .rd_read       (rd_read),
+    .rd_read_cell  (rd_read_cell),
     .read_enable   (read_enable),
     .read_cell     (read_cell)
   );
+
+  // Map each port's join from read banks to banks
+  // Read bank j of this cycle is bank (t + 4 + j) mod 8. A port joins only while it has no grant.
+  logic [PORTS-1:0][BANKS-1:0] join_select;
+
+  always_comb begin
+    join_select = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int index = 0; index < 4; index++) begin
+          join_select[port][bank] = join_select[port][bank]
+                                    | (rd_join[port][index] & slot_onehot[(bank + 2 * BANKS - 4 - index) % BANKS]);
+        end
+      end
+    end
+  end
 
   // Delay the grants to line up with the banks' data
   logic [PORTS-1:0][BANKS-1:0] read_select;
@@ -85,7 +106,7 @@ module msf_buffer
       read_select <= '0;
       rd_data_valid <= '0;
     end else begin
-      read_select <= rd_grant;
+      read_select <= rd_grant | join_select;
       for (int port = 0; port < PORTS; port++) begin
         rd_data_valid[port] <= |read_select[port];
       end

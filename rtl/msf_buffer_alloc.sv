@@ -11,6 +11,8 @@ module msf_buffer_alloc
   input  logic [PORTS-1:0][3:0][7:0]            rd_need_cell,
   input  logic [PORTS-1:0][3:0][3:0]            rd_need_older,
   output logic [PORTS-1:0][BANKS-1:0]           rd_grant,
+  output logic [3:0]                            rd_read,
+  output logic [3:0][7:0]                       rd_read_cell,
   output logic [BANKS-1:0]                      read_enable,
   output logic [BANKS-1:0][7:0]                 read_cell
 );
@@ -50,6 +52,20 @@ module msf_buffer_alloc
     end
   end
 
+  // Find the ports that want the same beat of a read bank
+  // A cell has one beat in each bank, so the cell names the beat.
+  read_set_t [PORTS-1:0][PORTS-1:0] same_beat;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      for (int other = 0; other < PORTS; other++) begin
+        for (int index = 0; index < READ_BANKS; index++) begin
+          same_beat[port][other][index] = other != port && rd_need_cell[port][index] == rd_need_cell[other][index];
+        end
+      end
+    end
+  end
+
   // Match for each fixed port order
   read_set_t [PORTS-1:0][PORTS-1:0] match_by_order;
 
@@ -62,32 +78,44 @@ module msf_buffer_alloc
     read_set_t [PORTS-1:0] destination;
     read_set_t             taken;
 
-    // Give each port in turn its oldest beat among the banks still free
+    // Give each port in turn its oldest beat among the banks still free or read for that beat
     always_comb begin
       read_set_t open;
-      read_set_t available;
+      read_set_t blocked;
       int port;
-      available = '1;
+      int earlier;
       greedy = '0;
       for (int step = 0; step < PORTS; step++) begin
         port = (first + step) % PORTS;
-        open = request[port] & available;
+        blocked = '0;
+        for (int prior = 0; prior < step; prior++) begin
+          earlier = (first + prior) % PORTS;
+          blocked = blocked | (greedy[earlier] & ~same_beat[port][earlier]);
+        end
+        open = request[port] & ~blocked;
         for (int index = 0; index < READ_BANKS; index++) begin
           greedy[port][index] = open[index] && (older[port][index] | ~open) == '1;
         end
-        available = available & ~greedy[port];
       end
-      free = available;
+      free = ~(greedy[0] | greedy[1] | greedy[2] | greedy[3]);
     end
 
     // Find a port left without a bank whose bank's holder can move to a free one
+    // Only a holder that reads its bank alone can move, because the others would lose the beat.
     // A holder's destination is its lowest requested free bank, a priority pick over four bits.
     always_comb begin
       read_set_t spare;
+      read_set_t others;
       int port;
       for (int holder = 0; holder < PORTS; holder++) begin
+        others = '0;
+        for (int other = 0; other < PORTS; other++) begin
+          if (other != holder) begin
+            others = others | greedy[other];
+          end
+        end
         spare = request[holder] & free;
-        reachable[holder] = greedy[holder] & {READ_BANKS{spare != '0}};
+        reachable[holder] = greedy[holder] & ~others & {READ_BANKS{spare != '0}};
         destination[holder] = spare & (~spare + 1'b1);
       end
       for (int step = 0; step < PORTS; step++) begin
@@ -175,6 +203,7 @@ module msf_buffer_alloc
   end
 
   // Register the matched cells by read bank
+  // Ports that share a read ask for the same cell, so the OR gives that cell.
   logic [READ_BANKS-1:0][7:0] matched_cell;
   logic [READ_BANKS-1:0][7:0] read_bank_cell;
 
@@ -190,6 +219,10 @@ module msf_buffer_alloc
   always_ff @(posedge clk) begin
     read_bank_cell <= matched_cell;
   end
+
+  // Show the reads of this cycle to the ports, which may join them
+  assign rd_read = read_bank_enable;
+  assign rd_read_cell = read_bank_cell;
 
   // Map read banks to banks in front of the banks
   // Read bank j of the previous cycle is (t + 4 + j) mod 8 in this one. The mapping sits after the register to keep it off the match path.

@@ -34,6 +34,9 @@ module msf_egress
   output logic [3:0][7:0]      rd_need_cell,
   output logic [3:0][3:0]      rd_need_older,
   input  logic [BANKS-1:0]     rd_grant,
+  input  logic [3:0]           rd_read,
+  input  logic [3:0][7:0]      rd_read_cell,
+  output logic [3:0]           rd_join,
   input  logic                 rd_data_valid,
   input  logic [127:0]         rd_data
 );
@@ -43,6 +46,8 @@ module msf_egress
   localparam int ENTRIES = 8 * DEPTH_CELLS;
   localparam int ENTRY_BITS = 5;
   localparam int TRACKERS = 8;
+  localparam int JOIN_TRACKERS = 4;
+  localparam int JOIN_BITS = 2;
   localparam int TRACKER_BITS = 3;
   localparam int SLOTS = 4;
   localparam int PACKETS_HELD = 3;
@@ -157,12 +162,133 @@ module msf_egress
     end
   end
 
-  // Mark the granted beat
+  // Keep the bank of read bank 0 of the allocator's next cycle, (t + 6) mod 8 in this one
+  logic [BANKS-1:0] read_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_base <= BANKS'(1) << 6;
+    end else begin
+      read_base <= BANKS'(1) << (slot + 3'd7);
+    end
+  end
+
+  // Find the beats of the oldest cells that the reads of this cycle could also give this port
+  // Read bank j of this cycle is bank (t + 4 + j) mod 8, two below the bank that read_base marks.
+  // The window is one beat short, so the beat was inside it when the offer now at the allocator was
+  // made. That offer therefore names this beat or an older one of its bank, and the next offer does too.
+  logic [READ_BANKS-1:0][BANKS-1:0]         reading_bank;
+  logic [BANKS-1:0][JOIN_TRACKERS-1:0]      join_usable;
+  logic [READ_BANKS-1:0][JOIN_TRACKERS-1:0] join_hit;
+  tracker_t [READ_BANKS-1:0]                offered_tracker;
+
+  always_comb begin
+    logic [2:0] beat;
+    position_t offset;
+    for (int index = 0; index < READ_BANKS; index++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        reading_bank[index][bank] = read_base[(bank + BANKS + 2 - index) % BANKS];
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 0; index < JOIN_TRACKERS; index++) begin
+        beat = 3'(bank) - tracker_start[index];
+        offset = tracker_offset[index] + position_t'(beat);
+        join_usable[bank][index] = 4'(index) < tracker_count && beat <= tracker_last_beat[index]
+                                   && !tracker_requested[index][beat] && offset < position_t'(ENTRIES - 1);
+      end
+    end
+  end
+
+  // Leave out the beat that this port offers for the same bank in this cycle, since it may be granted
+  // Read bank j of this cycle is read bank j - 1 of the allocator's current match. The offers are
+  // taken from a copy of rd_need, which keeps this logic off the flip-flops that start the allocator's path.
+  logic [READ_BANKS-2:0] offered_need;
+
+  always_comb begin
+    logic usable;
+    logic offered;
+    for (int index = 0; index < READ_BANKS; index++) begin
+      offered_tracker[index] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        offered_tracker[index] = offered_tracker[index]
+                                 | (offer_tracker[bank] & {TRACKER_BITS{reading_bank[index][bank]}});
+      end
+      offered_tracker[index] = offered_tracker[index] - tracker_t'(retired);
+      for (int tracker = 0; tracker < JOIN_TRACKERS; tracker++) begin
+        usable = 1'b0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          usable = usable | (join_usable[bank][tracker] & reading_bank[index][bank]);
+        end
+        offered = 1'b0;
+        if (index != 0) begin
+          offered = offered_need[index - 1] && offered_tracker[index] == tracker_t'(tracker);
+        end
+        join_hit[index][tracker] = rd_read[index] && rd_read_cell[index] == tracker_cell[tracker]
+                                   && usable && !offered;
+      end
+    end
+  end
+
+  // Work out the beat of each tracked cell in each read bank, binary and one-hot
+  logic [READ_BANKS-1:0][JOIN_TRACKERS-1:0][2:0] read_bank_beat;
+  logic [READ_BANKS-1:0][JOIN_TRACKERS-1:0][7:0] read_bank_beat_onehot;
+
+  always_comb begin
+    for (int index = 0; index < READ_BANKS; index++) begin
+      for (int tracker = 0; tracker < JOIN_TRACKERS; tracker++) begin
+        read_bank_beat[index][tracker] = slot + 3'd4 + 3'(index) - tracker_start[tracker];
+        read_bank_beat_onehot[index][tracker] = 8'd1 << read_bank_beat[index][tracker];
+      end
+    end
+  end
+
+  // Join the read of the oldest such beat while this port has no grant
+  logic                                     join_found;
+  logic                                     join_valid;
+  logic [READ_BANKS-1:0][JOIN_TRACKERS-1:0] join_pick;
+  logic [READ_BANKS-1:0]                    join_read;
+  tracker_t                                 join_tracker;
+  logic [2:0]                               join_beat;
+
+  always_comb begin
+    join_found = 1'b0;
+    join_pick = '0;
+    for (int tracker = 0; tracker < JOIN_TRACKERS; tracker++) begin
+      for (int index = 0; index < READ_BANKS; index++) begin
+        if (join_hit[index][tracker] && !join_found) begin
+          join_found = 1'b1;
+          join_pick[index][tracker] = 1'b1;
+        end
+      end
+    end
+    join_valid = join_found && !grant_any;
+    join_read = '0;
+    join_tracker = '0;
+    join_beat = '0;
+    for (int index = 0; index < READ_BANKS; index++) begin
+      for (int tracker = 0; tracker < JOIN_TRACKERS; tracker++) begin
+        join_read[index] = join_read[index] | join_pick[index][tracker];
+        join_tracker = join_tracker | (tracker_t'(tracker) & {TRACKER_BITS{join_pick[index][tracker]}});
+        join_beat = join_beat | (read_bank_beat[index][tracker] & {3{join_pick[index][tracker]}});
+      end
+    end
+  end
+
+  assign rd_join = join_read & {READ_BANKS{join_valid}};
+
+  // Mark the granted or joined beat
   logic [TRACKERS-1:0][7:0] requested_now;
 
   always_comb begin
     for (int index = 0; index < TRACKERS; index++) begin
       requested_now[index] = tracker_requested[index] | ({7'd0, grant_tracker_hit[index]} << grant_beat);
+    end
+    for (int tracker = 0; tracker < JOIN_TRACKERS; tracker++) begin
+      for (int index = 0; index < READ_BANKS; index++) begin
+        requested_now[tracker] = requested_now[tracker]
+                                 | (read_bank_beat_onehot[index][tracker] & {8{join_valid && join_pick[index][tracker]}});
+      end
     end
   end
 
@@ -177,6 +303,38 @@ module msf_egress
     grant_last = tracker_last[grant_tracker] && grant_beat == tracker_last_beat[grant_tracker];
     grant_bytes = grant_last ? tracker_bytes[grant_tracker] : 4'd15;
     grant_entry = tracker_base[grant_tracker][ENTRY_BITS-1:0] + ENTRY_BITS'(grant_beat);
+  end
+
+  // Describe a joined beat one cycle later, beside the granted beats in flight
+  // The trackers may have moved down by one in between.
+  logic                  joined;
+  logic [JOIN_BITS-1:0]  joined_offer;
+  logic [2:0]            joined_beat;
+  tracker_t              joined_tracker;
+  slot_t                 joined_slot;
+  logic                  joined_last;
+  logic [3:0]            joined_bytes;
+  logic [ENTRY_BITS-1:0] joined_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      joined <= 1'b0;
+    end else begin
+      joined <= join_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    joined_offer <= join_tracker[JOIN_BITS-1:0];
+    joined_beat <= join_beat;
+  end
+
+  always_comb begin
+    joined_tracker = tracker_t'(joined_offer) - tracker_t'(retired);
+    joined_slot = tracker_slot[joined_tracker];
+    joined_last = tracker_last[joined_tracker] && joined_beat == tracker_last_beat[joined_tracker];
+    joined_bytes = joined_last ? tracker_bytes[joined_tracker] : 4'd15;
+    joined_entry = tracker_base[joined_tracker][ENTRY_BITS-1:0] + ENTRY_BITS'(joined_beat);
   end
 
   // Retire the oldest cell once every beat of it is requested
@@ -239,17 +397,6 @@ module msf_egress
     end
   end
 
-  // Keep the bank of read bank 0 of the allocator's next cycle, (t + 6) mod 8 in this one
-  logic [BANKS-1:0] read_base;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_base <= BANKS'(1) << 6;
-    end else begin
-      read_base <= BANKS'(1) << (slot + 3'd7);
-    end
-  end
-
   // Rotate the needs into read-bank order
   logic [READ_BANKS-1:0]                    read_need_next;
   logic [READ_BANKS-1:0][7:0]               read_cell_next;
@@ -285,8 +432,10 @@ module msf_egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_need <= '0;
+      offered_need <= '0;
     end else begin
       rd_need <= read_need_next;
+      offered_need <= read_need_next[READ_BANKS-2:0];
     end
   end
 
@@ -537,7 +686,7 @@ module msf_egress
       flight2_valid <= 1'b0;
     end else begin
       flight1_valid <= grant_any;
-      flight2_valid <= flight1_valid;
+      flight2_valid <= flight1_valid | joined;
     end
   end
 
@@ -547,11 +696,19 @@ module msf_egress
     flight1_last <= grant_last;
     flight1_bytes <= grant_bytes;
     flight1_stream <= slot_stream[grant_slot];
-    flight2_entry <= flight1_entry;
-    flight2_slot <= flight1_slot;
-    flight2_last <= flight1_last;
-    flight2_bytes <= flight1_bytes;
-    flight2_stream <= flight1_stream;
+    if (joined) begin
+      flight2_entry <= joined_entry;
+      flight2_slot <= joined_slot;
+      flight2_last <= joined_last;
+      flight2_bytes <= joined_bytes;
+      flight2_stream <= slot_stream[joined_slot];
+    end else begin
+      flight2_entry <= flight1_entry;
+      flight2_slot <= flight1_slot;
+      flight2_last <= flight1_last;
+      flight2_bytes <= flight1_bytes;
+      flight2_stream <= flight1_stream;
+    end
   end
 
   // Clock the reorder buffer only when data arrives

@@ -266,6 +266,9 @@ module msf_top
   logic [PORTS-1:0][3:0][7:0]        rd_need_cell;
   logic [PORTS-1:0][3:0][3:0]        rd_need_older;
   logic [PORTS-1:0][BANKS-1:0]       rd_grant;
+  logic [3:0]                        rd_read;
+  logic [3:0][7:0]                   rd_read_cell;
+  logic [PORTS-1:0][3:0]             rd_join;
   logic [PORTS-1:0]                  rd_data_valid;
   logic [PORTS-1:0][127:0]           rd_data;
 
@@ -386,6 +389,9 @@ module msf_top
     .rd_need_cell  (rd_need_cell),
     .rd_need_older (rd_need_older),
     .rd_grant      (rd_grant),
+    .rd_read       (rd_read),
+    .rd_read_cell  (rd_read_cell),
+    .rd_join       (rd_join),
     .rd_data_valid (rd_data_valid),
     .rd_data       (rd_data)
   );
@@ -492,6 +498,9 @@ module msf_top
       .slot           (slot),
       .rd_need_older  (rd_need_older[port]),
       .rd_grant       (rd_grant[port]),
+      .rd_read        (rd_read),
+      .rd_read_cell   (rd_read_cell),
+      .rd_join        (rd_join[port]),
       .rd_data_valid  (rd_data_valid[port]),
       .rd_data        (rd_data[port])
     );

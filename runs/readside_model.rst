@@ -3,22 +3,211 @@ Read-side cycle model
 
 The reorder depth of the egress ports and the policy of the read allocator
 were set with a cycle model of the buffer's read side, ``model/readside.py``.
-It runs in about four minutes on four processes and prints each run as it
-finishes, then the tables below::
+It runs the augmenting allocator and the allocator with shared reads at every
+depth, prints each run as it finishes, and then prints the tables below. It
+takes about 26 minutes on two processes::
 
-    python3 model/readside.py
+    python3 model/readside.py --jobs 2
 
 Result
 ------
 
 With the allocator described below, a reorder buffer of 4 cells (32 beat
 entries, 4,096 bits) per egress port sustains one beat per cycle on every
-port for every required pattern. At 3 cells the random multicast pattern
+port for every required pattern, and every multicast pattern that loads one
+bank runs at its offered rate with no packet lost. A bank read is delivered
+to every port that needs that beat. At 3 cells the random multicast pattern
 loses 0.2% on its three oversubscribed ports (0.998, steady over 60,000
 cycles). The plan's allocator, a plain greedy match in rotating reader order,
 does not reach line rate at any depth: two ingress ports alternating two flows
 onto two egress ports run at 0.981 with 4 cells, and random lengths at 0.993
 to 0.997.
+
+Multicast that overloads one bank
+---------------------------------
+
+Each ingress repeats 72 gap-free beats: one 17-beat packet that all four
+egress ports send, and 55 beats that no stream reads (duplicates, or a flow
+with no stream), which are written into the buffer and released. Because 72
+is a multiple of 8, every 17-beat packet of a port starts on the same bank,
+and the ports can be lined up so that all four start on one bank b. Each
+packet then has three beats in b and two in every other bank. Every egress
+port is offered 4 x 17 = 68 beats in 72 cycles (0.944). If every reader
+reads its own copy, bank b must give 4 packets x 3 beats x 4 readers = 48
+reads in 72 cycles, but it is a read bank in only 36 of them. The augmenting
+allocator therefore holds every port at 36 / 48 of its offered rate (0.708).
+The queues then grow to the 48-cell egress share and packets are dropped.
+The read load of a bank stays within its write load only while every written
+beat is read once.
+
+The fix lets one bank read serve every port that needs that beat. A cell has
+exactly one beat in each bank, so a port's oldest needed beat of a read bank
+is named by its cell. The allocator compares the cells that the ports ask for
+on each read bank, and a bank that an earlier port took stays open to a later
+port that asks it for the same cell. Both get the grant, and each selects the
+bank with its own 8:1 read multiplexer. This alone makes the four copies of a
+packet share their reads while the ports keep up with the writers, because
+they then ask for the beats of a cell in the cycle in which it completes. It
+is not enough where the ports read one packet at different points of their
+order (mc_three, one phase of sixteen), or after a port has been held not
+ready. A port without a grant may therefore also join a read of the current
+cycle for a beat of one of its four oldest cells. The allocator shows the
+four cells being read, and the port's select is registered beside the grants.
+
+Model figures at 4 cells, lowest port rate against its target, worst phase
+of the sixteen (eight start banks, with the four ports' packets started
+together or staggered through the period). Drops are counted over the
+window, at admission and at the egress share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Augmenting allocator
+     - Shared in the allocator only
+     - Shared, with the late join
+     - Target
+   * - mc_all
+     - 0.708, 1,112 dropped
+     - 0.944
+     - 0.944
+     - 0.944
+   * - mc_all_dup
+     - 0.708, 1,112 dropped
+     - 0.944
+     - 0.944
+     - 0.944
+   * - mc_pairs
+     - 0.708, 667 dropped
+     - 0.850
+     - 0.850
+     - 0.850
+   * - mc_three
+     - 0.708, 952 dropped
+     - 0.708, 951 dropped
+     - 0.910
+     - 0.911
+   * - mc_long
+     - 0.710, 577 dropped
+     - 0.961
+     - 0.961
+     - 0.962
+
+The figures come from the default run, and the middle column from::
+
+    python3 model/readside.py --policies share --sweep-policies share --depths 4 \
+        --patterns mc_all,mc_all_dup,mc_pairs,mc_three,mc_long --jobs 2
+
+The same pattern was run on the RTL in a copy of the testbench with one more
+run, which is not part of the repository: every ingress sends 90 periods of a
+257-byte packet to one stream on each egress port and an 880-byte packet of a
+flow that no stream reads, at all 16 phases, and the rates are taken over
+4,320 cycles after 1,080:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Egress rate, every port and phase
+     - Packets dropped at admission
+     - Reads of the hot bank in 72 cycles
+     - Beats it delivers in 72 cycles
+   * - Before
+     - 90.7 Gb/s (0.709)
+     - 33 to 178 in each run
+     - 36
+     - 36
+   * - After
+     - 120.9 Gb/s (0.944)
+     - 0
+     - 20 to 30
+     - 48
+
+Before the change the scoreboard also failed on the packets that admission
+dropped. After it, every run ended with ``BENCH PASS``, with TREADY never low,
+and at three of the phases the ports made 180 to 345 late joins in the
+window.
+
+Other ways were tried in the model. The first two remain as choices of
+``--policies``:
+
+* Sharing only in the allocator (``share``): mc_three at bank 6 staggered
+  stays at 0.708, because its ports read one packet at different points of
+  their orders and never ask for the same beat as their oldest.
+* Preferring a bank that another port reads for the same beat over an older
+  beat (``share_prefer``): mc_all and mc_three fall to 0.718 and 0.707,
+  because the ports then leave their oldest beats behind and drift apart.
+* Comparing the cells a cycle ahead, which would take the compare off the
+  match path: a beat can then be shared only from the second cycle in which
+  both ports ask for it, and mc_all falls to 0.716.
+* Joining only the bank of the first port in the order: mc_all 0.789.
+
+Recovery after the egress ports are held not ready is not reached. With one
+to three ports stopped for 100 or 200 cycles on mc_all (``mc_all_stop``,
+stops from cycle 1,000, measured from 3,000), the lowest port comes back only
+to 0.81 to 0.95, and packets keep being dropped in the window. Once the ports
+read a packet at different times, bank b again needs more reads than it has,
+their queues fill, and each port drops different packets, so they stay
+apart. Starting the rotating order at the port with the oldest packet
+(``share_join_oldest``) recovers fully in three of the six cases and to 0.91
+to 0.93 in the others, but the egress ports have no packet age to compare,
+so it would need an acceptance number for each packet from the switch
+controller. Lowest port rate and packets dropped over the window::
+
+    python3 model/readside.py --policies augment,share,share_join,share_join_oldest \
+        --sweep-policies augment,share,share_join,share_join_oldest --depths 4 \
+        --patterns mc_all_stop --each --jobs 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports stopped
+     - Augmenting
+     - Shared in the allocator only
+     - Shared, with the late join
+     - Shared, oldest port first
+   * - 1 for 100 cycles
+     - 0.708, 1,112
+     - 0.954, 0
+     - 0.839, 349
+     - 0.944, 0
+   * - 1 for 200 cycles
+     - 0.708, 1,112
+     - 0.708, 1,112
+     - 0.846, 350
+     - 0.952, 0
+   * - 2 for 100 cycles
+     - 0.708, 1,112
+     - 0.708, 1,112
+     - 0.811, 409
+     - 0.946, 0
+   * - 2 for 200 cycles
+     - 0.708, 1,112
+     - 0.814, 474
+     - 0.946, 9
+     - 0.918, 133
+   * - 3 for 100 cycles
+     - 0.708, 1,112
+     - 0.708, 1,108
+     - 0.830, 233
+     - 0.920, 64
+   * - 3 for 200 cycles
+     - 0.708, 1,112
+     - 0.753, 771
+     - 0.832, 193
+     - 0.907, 164
+
+The copy of the testbench shows the same on the RTL. With egress ports held
+not ready as above and the rates taken about 3,000 cycles after the stops,
+the lowest port ran at 0.863, 0.944, 0.878, 0.856, 0.834 and 0.693 of line
+rate for the six cases in the order of the table (0.944 offered), and the
+last four dropped packets at admission. The RTL has no egress share yet, so
+a stopped port's queue there grows until admission drops packets.
+
+The figures move a lot with small changes, since the ports fall either into
+step or out of it. The pattern holds one bank at 48 reads a packet period
+whenever the ports are out of step, so no read policy alone can be sure to
+recover it while the traffic goes on.
 
 What was modelled
 -----------------
@@ -52,14 +241,23 @@ The model follows the rotating crossbar cycle by cycle:
   registered after the 8:1 read multiplexer one cycle later, and written into
   the reorder buffer in the cycle after that. A packet is reported done, and
   its reference dropped, when all its beats have arrived.
-* The egress ports are always ready.
+* A bank read can be delivered to several ports in the same cycle, as the
+  allocator and the late join below decide. Packets that no stream reads are
+  written in full and released after their last beat. That holds their cells
+  a little longer than the RTL, which stops writing at the merge's answer.
+* The multicast patterns count each port's queued cells as the egress share
+  does, and leave a packet out for a port that it would take past 48 cells.
+* The egress ports are always ready, except in mc_all_stop.
 
 Left out: the merge and its flow table (a packet is offered to the egress
 ports 10 cycles after its first beat is written), switch requests, streams
 with pending switches, TVALID gaps at the ingress, and every reset. Patterns
 whose egress ports are oversubscribed run with an unbounded cell pool, so that
 one port's backlog does not drop packets that other ports would have sent.
-The others use the 256-cell pool with admission.
+The others use the 256-cell pool with admission, and only the multicast
+patterns have the egress share. The model offers a descriptor to the
+allocator in the cycle after its answer, where the RTL offers it at once, so
+its late join waits one cycle longer for a new cell than the RTL's.
 
 Read allocator
 --------------
@@ -77,19 +275,30 @@ order.
    the previous cycle. Read bank j + 1 of the previous cycle is read bank j
    of this one, so this is a shift of the registered match.
 2. The ports are visited in order from the port named by the slot counter
-   upwards. Each takes, among its requested banks that an earlier
-   port has not taken, the one whose beat comes first in the port's output
-   order. Two beats of one port never share a position, so no tie arises.
+   upwards. Each takes, among its requested banks that no earlier port has
+   taken, or that earlier ports have taken for the same cell, the one whose
+   beat comes first in the port's output order. Two beats of one port never
+   share a position, so no tie arises.
 3. One augmenting move follows. The first port in the same order that got no
-   bank, and that requests a bank held by a port which also requests a bank
-   that is still free, takes the held bank, and the holder moves to the free
-   bank. The held bank and the free bank are each chosen lowest j first.
+   bank, and that requests a bank held by a single port which also requests a
+   bank that is still free, takes the held bank, and the holder moves to the
+   free bank. The held bank and the free bank are each chosen lowest j first.
 4. The grant of each port (one-hot over the eight banks) is registered, and
    so are the match, the enables and the cells by read bank j. The enables
    and cells are mapped to their banks after the register, from a one-hot
    copy of the slot counter, which keeps that multiplexer off the match path.
+   The registered enables and cells are also shown to the egress ports.
+5. In the next cycle, while the banks are read, a port that has no grant
+   compares the four cells being read with its four oldest tracked cells. It
+   joins the read of the first beat that it still needs, oldest cell first and
+   then in read-bank order, and its select is registered with the grants. It
+   leaves out the beat that it offers to the allocator for the same bank in
+   that cycle, and a beat in the last entry of its window. The offer then in
+   the allocator names that beat or an older one of the bank, and so does the
+   next, so no beat is read twice for one port.
 
-Step 2 is four short priority stages, and step 3 is a 16-way priority pick.
+Step 2 is four short priority stages, with a compare of the cells of each
+pair of ports on each read bank, and step 3 is a 16-way priority pick.
 The rotation is cheapest as four copies of steps 2 and 3 with fixed orders,
 selected by the slot counter at the end. An exhaustive maximum matching
 (``--policies maximum``) gives the same rates as steps 2 and 3 on the pairs and random patterns,
@@ -139,29 +348,57 @@ Patterns
      - p257 and pairs at every length from 16 to 94 beats (256 to 1,500
        bytes), the worst length shown
      - 256
+   * - mc_all
+     - Each ingress repeats a 17-beat packet to all four egress ports and a
+       55-beat packet that no stream reads (72 cycles, offered 0.944)
+     - 256, share
+   * - mc_all_dup
+     - As mc_all, the 55 beats as two 17-beat duplicates and a 21-beat packet
+     - 256, share
+   * - mc_pairs
+     - A 17-beat packet to egress 2p and 2p + 1 and 23 beats that no stream
+       reads (40 cycles, offered 0.850)
+     - 256, share
+   * - mc_three
+     - A 17-beat packet to the three other egress ports and 39 beats that no
+       stream reads (56 cycles, offered 0.911)
+     - 256, share
+   * - mc_long
+     - A 25-beat packet (four beats in the start bank) to all four egress
+       ports and 79 beats that no stream reads (104 cycles, offered 0.962)
+     - 256, share
+   * - mc_all_stop
+     - mc_all on one bank, with one, two or three egress ports held not ready
+       for 100 or 200 cycles from cycle 1,000, one after another
+     - 256, share
 
 Fixed patterns are measured over 20,000 cycles after 3,000, and the sweeps
 over 2,000 cycles after 6,000, because a pattern that loads every read bank
-in every cycle can never make up a beat lost while it settles. A port
-sustains its target when its rate is within 0.002 of it. The target is 1.0,
-or the offered rate where that is lower (even, and the light ports of the
-random patterns).
+in every cycle can never make up a beat lost while it settles. The multicast
+patterns are swept over sixteen phases: the start bank 0 to 7, with the four
+ingress ports' multicast packets started within eight cycles of each other or
+staggered by 16 cycles each. They are measured over 20,000 cycles after
+3,000. A port sustains its target when its rate is within 0.002 of it. The
+target is 1.0, or the offered rate where that is lower (even, the light ports
+of the random patterns and the multicast patterns). On a pattern marked
+share, a port that drops a packet misses its target whatever its rate.
 
-Two patterns cannot run at line rate on every port, whatever the depth. In
-even_multi every beat is read twice, and the even banks hold 9 of every 68
-beats against 8 on the odd banks, so four ports at 1.0 would need 0.53 reads
-per cycle from an even bank against the 0.5 that its four read slots in eight
-cycles give. Their mean is bounded by 17/18 (0.944), which the model reaches
-(busy 0.944 to 0.945), though the augmenting move shares it unevenly (0.937
-to 0.949 at 3 cells). In rand_full every port is oversubscribed, so the four
-read banks must be read in every cycle. It reaches 0.996 to 0.997 at 4
-cells. Neither counts towards the chosen depth.
+Three patterns do not count towards the chosen depth. In even_multi every
+beat is read twice, and the even banks hold 9 of every 68 beats against 8 on
+the odd banks, so four ports at 1.0 would need 0.53 reads per cycle from an
+even bank against the 0.5 that its four read slots in eight cycles give,
+unless the two copies of a beat share a read. Without shared reads the mean
+is bounded by 17/18 (0.944). With them the two ports that read a packet share
+enough reads at 4 cells to run at 1.0, and at 2 and 3 cells they still meet
+the old bound only on average. In rand_full every port is oversubscribed, so
+the four read banks must be read in every cycle. It reaches 0.996 to 0.997 at
+4 cells. mc_all_stop is discussed above.
 
 Rates with the chosen allocator
 -------------------------------
 
-Rate of egress ports 0 to 3 in beats per cycle, and busy, the share of the
-four read slots per cycle that were used.
+Rate of egress ports 0 to 3 in beats per cycle, with shared reads. For the
+multicast patterns the phase with the lowest port is shown.
 
 .. list-table::
    :header-rows: 1
@@ -197,10 +434,10 @@ four read slots per cycle that were used.
      - 1.000 1.000
      - 1.000 on ports 0 and 1
    * - even_multi
-     - 0.810 0.809 0.809 0.809
-     - 0.932 0.947 0.937 0.948
-     - 0.937 0.947 0.944 0.949
-     - 0.945 0.947 0.946 0.941
+     - 0.809 all
+     - 0.919 0.947 0.933 0.949
+     - 0.939 0.950 0.943 0.950
+     - 1.000 all
      - mean 0.944
    * - rand_uni
      - 0.938 0.752 0.270 0.945
@@ -209,16 +446,16 @@ four read slots per cycle that were used.
      - 1.000 0.752 0.270 1.000
      - 1.000 0.753 0.270 1.000
    * - rand_multi
-     - 0.915 0.917 0.489 0.925
+     - 0.911 0.913 0.489 0.920
      - 0.984 0.984 0.489 0.985
      - 0.998 0.998 0.489 0.998
      - 1.000 1.000 0.489 1.000
      - 1.000 1.000 0.490 1.000
    * - rand_full
-     - 0.884 0.884 0.883 0.883
-     - 0.971 0.975 0.974 0.971
-     - 0.994 0.993 0.993 0.992
-     - 0.997 0.997 0.997 0.996
+     - 0.881 0.884 0.881 0.880
+     - 0.974 0.973 0.973 0.973
+     - 0.992 0.990 0.992 0.991
+     - 0.996 0.997 0.997 0.996
      - 1.000
    * - sweep_1to1
      - 1.000 all
@@ -232,13 +469,46 @@ four read slots per cycle that were used.
      - 1.000 all
      - 1.000 all
      - 1.000
+   * - mc_all, mc_all_dup
+     - 0.911 0.911 0.910 0.911, 128 dropped
+     - 0.944 all
+     - 0.944 all
+     - 0.944 all
+     - 0.944
+   * - mc_pairs
+     - 0.708 all, 665 dropped
+     - 0.850 all
+     - 0.850 all
+     - 0.850 all
+     - 0.850
+   * - mc_three
+     - 0.708 all, 952 dropped
+     - 0.791 0.739 0.711 0.737, 749 dropped
+     - 0.911 0.910 0.911 0.911
+     - 0.911 0.910 0.911 0.911
+     - 0.911
+   * - mc_long
+     - 0.937 all, 50 dropped
+     - 0.961 0.962 0.961 0.962
+     - 0.961 0.962 0.961 0.962
+     - 0.961 0.962 0.961 0.962
+     - 0.962
+   * - mc_all_stop
+     - 0.751 0.849 0.765 0.849
+     - 0.779 0.762 0.761 0.761
+     - 0.850 0.836 0.825 0.826
+     - 0.895 0.856 0.862 0.811
+     - 0.944, not required
 
 With one cell the pairs patterns fill the pool, and admission then starves
 ports 2 and 3. No ingress stalled for want of a prefetched cell in any run.
 With this allocator no 256-cell run from two cells up dropped a packet, while
 the greedy one dropped 41 to 703 packets in pairs.
 
-The plan's greedy allocator, lowest port rate against its target:
+The plan's greedy allocator, lowest port rate against its target, which the
+default run leaves out::
+
+    python3 model/readside.py --policies rotate --patterns pairs,rand_uni,rand_multi,rand_full
 
 .. list-table::
    :header-rows: 1
@@ -311,14 +581,20 @@ cycles are ignored. The table gives the lowest port rate against its target
 
 With two cycles no depth up to 4 cells sustains every required pattern, so
 the allocator stays in one cycle. The default of ``--stages`` is 1, and with
-it the model gives the rates of the tables above.
+it the model gives the rates of the tables above. These runs were made
+without shared reads, and the late join does not model a second cycle.
 
 Sizes for the RTL
 -----------------
 
-Up to 7 tracked cells were used at 4 cells on the required patterns, and 8,
-the model's limit, on even_multi. Positions behind the head stay below 32. The reorder buffer of 4 cells adds 16,384 data
+Up to 7 tracked cells were used at 4 cells on every pattern with shared
+reads, against 8, the model's limit, on even_multi without them. Positions
+behind the head stay below 32. The reorder buffer of 4 cells adds 16,384 data
 flip-flops over the four ports, against 8,192 for 2 cells and 12,288 for 3.
+The late join looks only at the four oldest tracked cells, which halves its
+compare logic. With all eight the model gave the same rates at 4 cells on
+every required and multicast pattern, and figures on mc_all_stop that move
+either way.
 
 Timing of the allocator
 -----------------------
@@ -388,11 +664,100 @@ misses an 850 ps clock by 47 ps, as before the change. It is a path to the
 cell manager, not to the allocator, and meets the 1,000 ps clock with its
 200 ps output delay.
 
+Timing of the shared read
+-------------------------
+
+The shared read adds to the allocator a compare of the cells of every pair
+of ports on every read bank (24 compares of 8 bits), a term for each earlier
+port in each greedy stage, and a check that a holder reads its bank alone.
+The egress port adds the late join. It reads ``rd_need`` through a copy of
+its own (``offered_need``), because the first synthesis had the join's load
+on the ``rd_need`` flip-flops, where the allocator's path starts, and lost
+30 ps there. The joined beat's place in the reorder buffer is looked up one
+cycle later from registered tracker and beat numbers, beside the granted
+beats in flight, so only the tracker's request bit is set in the join's own
+cycle.
+
+Synthesis of the whole block with the flow's script at SS, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Cells
+     - 171,339
+     - 174,821
+   * - Registers
+     - 48,652
+     - 48,688
+   * - Area (um2)
+     - 39,434
+     - 39,830
+   * - Layout estimate, 1,000 ps clock
+     - met, 7 ps spare
+     - met, 6 ps spare
+
+The 36 added flip-flops are in the egress ports, nine each: the copy of the
+three offers that the join can meet, and the joined flag, tracker (2 bits)
+and beat (3 bits). The allocator and the buffer add none.
+
+The tool trades spare time for area at 1,000 ps, so the block was also
+synthesized at 900 ps and timed with OpenSTA, ideal clocks and no wires.
+Slack of the worst path into each group of flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints, 900 ps clock
+     - Before (ps)
+     - After (ps)
+   * - Allocator, ``rd_grant``
+     - 113.5
+     - 81.5
+   * - Allocator, ``matched``
+     - 141.4
+     - 116.2
+   * - Allocator, ``read_bank_cell``
+     - 111.3
+     - 84.1
+   * - Allocator, ``read_bank_enable``
+     - 121.9
+     - 89.3
+   * - Buffer, ``read_select`` (the join)
+     - 470.3 (from the reset)
+     - 139.1 (``tracker_start`` through the join)
+   * - Egress, ``read_older``
+     - 109.2
+     - 100.4
+   * - Egress, ``rd_need_cell``
+     - 184.6
+     - 132.2
+   * - Egress, ``tracker_requested``
+     - 251.2
+     - 141.9
+
+Paths that did not change moved by up to 40 ps between syntheses that
+changed other logic, so single figures carry that much noise. The allocator
+alone (LVT cells, 50 ps input delay) misses a 700 ps clock by 175 ps against
+140 before, and a 750 ps clock by 126 ps against 80, with 2,614 cells against
+1,973. The allocator's paths are therefore about 25 to 45 ps longer. The
+placed block had them at 33 to 36 ps of slack after the clock tree (run
+record "First clock tree"), so the routed block may now miss at the
+allocator by a few picoseconds. The egress need paths lose 10 to 50 ps in
+these runs, partly from the join's load on the tracker flip-flops. The join
+path from the egress trackers to ``read_select`` crosses from the egress
+strip to the bank row and back in one cycle, which this estimate cannot see.
+
 Not checked
 -----------
 
-The model has not been compared with the RTL cycle by cycle. Its descriptor
-port serves the egress ports in fixed turns and answers in the next cycle,
+The block with shared reads has not been placed, routed or timed with
+parasitics, so its closure at 1.0 GHz is not shown. The testbench has no run
+of the multicast patterns yet, so only the copy described above ran them on
+the RTL, and only mc_all. The model has not been compared with the RTL cycle
+by cycle. Its descriptor port serves the egress ports in fixed turns and answers in the next cycle,
 while the cell manager as built picks the requesting ports round-robin and
 answers two cycles after the pick. Latency was not measured. The random
 patterns use one fixed seed each, and the sweeps start all ports in the same
