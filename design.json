@@ -77,7 +77,8 @@
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=share"
     ]
   },
   "spec": "doc/plan.rst",

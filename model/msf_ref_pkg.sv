@@ -16,6 +16,7 @@ package msf_ref_pkg;
   localparam int PREFETCH_CELLS = 8;
   localparam int ADMIT_CELLS = PORTS * MAX_CELLS + PREFETCH_CELLS;
   localparam int HELD_TOTAL_LIMIT = 188;
+  localparam int EGRESS_SHARE = 48;
 
   // Port counters, in register order
   localparam int CNT_RX = 0;
@@ -28,7 +29,8 @@ package msf_ref_pkg;
   localparam int CNT_SHORT = 7;
   localparam int CNT_OVERSIZE = 8;
   localparam int CNT_ADMIT_DROP = 9;
-  localparam int PORT_COUNTERS = 10;
+  localparam int CNT_EGRESS_FULL = 10;
+  localparam int PORT_COUNTERS = 11;
 
   // Switch results
   localparam int RESULT_NONE = 0;
@@ -47,6 +49,14 @@ package msf_ref_pkg;
 
   // Cycles of doubt around a register write, for packets decided near it
   localparam longint WRITE_SLACK = 40;
+
+  function automatic logic [11:0] egress_drop_addr(int port);
+    return 12'h020 + 12'(4 * port);
+  endfunction
+
+  function automatic logic [11:0] egress_cells_addr(int port);
+    return 12'h030 + 12'(4 * port);
+  endfunction
 
   function automatic logic [11:0] stream_map_addr(int stream);
     return 12'h100 + 12'(4 * stream);
@@ -84,6 +94,7 @@ package msf_ref_pkg;
       CNT_SHORT: return "SHORT";
       CNT_OVERSIZE: return "OVERSIZE";
       CNT_ADMIT_DROP: return "ADMIT_DROP";
+      CNT_EGRESS_FULL: return "EGRESS_FULL";
       default: return "?";
     endcase
   endfunction
@@ -279,6 +290,17 @@ package msf_ref_pkg;
     bit tie;
     bit delivered;
     bit admission_dropped;
+
+    // Egress ports that read it, that may have left it out, and that sent it
+    bit [PORTS-1:0] readers;
+    bit [PORTS-1:0] share_doubt;
+    bit [PORTS-1:0] delivered_on;
+  endclass
+
+  // A packet counted in an egress port's share for one stream
+  class msf_share_entry;
+    msf_send send;
+    int cells;
   endclass
 
   // Merge entry of one flow
@@ -405,6 +427,12 @@ package msf_ref_pkg;
 
     longint sent_cycles[STREAMS][$];
 
+    // Egress shares, as upper bounds: a packet stays counted for a stream
+    // until the stream sends it or a later packet, or the block is idle
+    msf_share_entry share_queue[STREAMS][$];
+    int flow_doubt[128];
+    int share_doubt_packets[PORTS];
+
     int errors;
     string first_error;
     real first_error_time;
@@ -443,11 +471,14 @@ package msf_ref_pkg;
         accepted[f].delete();
         flow_accepted[f] = 0;
         flow_duplicate[f] = 0;
+        flow_doubt[f] = 0;
       end
       for (int s = 0; s < STREAMS; s++) begin
         streams[s].reset();
         sent_cycles[s].delete();
+        share_queue[s].delete();
       end
+      for (int p = 0; p < PORTS; p++) share_doubt_packets[p] = 0;
       for (int p = 0; p < PORTS; p++) begin
         for (int c = 0; c < PORT_COUNTERS; c++) begin
           port_count[p][c] = 0;
@@ -533,6 +564,12 @@ package msf_ref_pkg;
         if (outcome == CNT_ACCEPTED && !flow_has_reader(flow, packet.is_rap())) outcome = CNT_NO_STREAM;
       end
       send.outcome = outcome;
+      if (outcome == CNT_ACCEPTED && share_take(send)) begin
+        port_doubt[port][CNT_ACCEPTED]++;
+        port_doubt[port][CNT_EGRESS_FULL]++;
+        if (packet.is_oversize()) port_doubt[port][CNT_OVERSIZE]++;
+        flow_doubt[flow]++;
+      end
       if (outcome == CNT_ACCEPTED && packet.is_oversize()) count(port, CNT_OVERSIZE, send.cycle);
       count(port, outcome, send.cycle);
       if (outcome == CNT_ACCEPTED) begin
@@ -543,6 +580,94 @@ package msf_ref_pkg;
       end
       if (outcome == CNT_DUPLICATE) flow_duplicate[flow]++;
       if (verbose) $display("[%0t] model: port %0d %s -> %s", $time, port, packet.describe(), counter_name(outcome));
+    endfunction
+
+    // Does a stream take an accepted packet of its flow
+    function bit stream_takes(msf_stream stream, int flow, bit rap);
+      if (!stream.enabled) return 0;
+      if (stream.flow == flow) return 1;
+      return stream.sw_pending && stream.sw_flow == flow && (stream.sw_holding || rap);
+    endfunction
+
+    // Cells that an egress port may have queued for its streams
+    function int share_upper(int port);
+      int total = 0;
+      for (int s = STREAMS_PER_PORT * port; s < STREAMS_PER_PORT * (port + 1); s++) begin
+        foreach (share_queue[s][i]) total += share_queue[s][i].cells;
+      end
+      return total;
+    endfunction
+
+    // Count an accepted packet into the shares of the ports that read it.
+    // A port that may pass its 48 cells may leave the packet out, which is
+    // free to the port's read-out timing, so the packet is optional there.
+    // Returns 1 when every port that reads it may leave it out.
+    function bit share_take(msf_send send);
+      int cells = send.packet.cells();
+      int added[PORTS];
+      bit all_doubt = 1;
+      for (int p = 0; p < PORTS; p++) added[p] = 0;
+      for (int s = 0; s < STREAMS; s++) begin
+        if (stream_takes(streams[s], send.packet.flow, send.packet.is_rap())) begin
+          added[s / STREAMS_PER_PORT] += cells;
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (added[p] == 0) continue;
+        send.readers[p] = 1;
+        if (share_upper(p) + added[p] > EGRESS_SHARE) begin
+          send.share_doubt[p] = 1;
+          share_doubt_packets[p]++;
+          if (share_doubt_packets[p] == 1 || verbose) begin
+            $display("[%0t] model: egress %0d may be past its share of %0d cells (up to %0d queued) at %s", $time, p,
+                     EGRESS_SHARE, share_upper(p), send.packet.describe());
+          end
+        end else begin
+          all_doubt = 0;
+        end
+      end
+      for (int s = 0; s < STREAMS; s++) begin
+        if (stream_takes(streams[s], send.packet.flow, send.packet.is_rap())) begin
+          msf_share_entry entry = new();
+          entry.send = send;
+          entry.cells = cells;
+          share_queue[s].push_back(entry);
+        end
+      end
+      return all_doubt;
+    endfunction
+
+    // A stream sent a packet, so it holds none accepted before it
+    function void share_release(int s, msf_send send);
+      while (share_queue[s].size() != 0 && share_queue[s][0].send.cycle <= send.cycle) begin
+        void'(share_queue[s].pop_front());
+      end
+    endfunction
+
+    // The block is idle, so no port holds a packet
+    function void share_idle();
+      for (int s = 0; s < STREAMS; s++) share_queue[s].delete();
+    endfunction
+
+    // A full egress port ended a pending switch
+    function void share_abort(int s);
+      streams[s].sw_pending = 0;
+      streams[s].sw_holding = 0;
+      streams[s].sw_held_cells = 0;
+      streams[s].sw_result = RESULT_ABORTED;
+    endfunction
+
+    // Copies of one packet whose order of decision is free: either copy may
+    // be the one accepted
+    function void copies_either(msf_packet packet);
+      msf_send copies[$];
+      foreach (sends[i]) if (sends[i].packet == packet) copies.push_back(sends[i]);
+      foreach (copies[i]) begin
+        if (copies[i].outcome == CNT_ACCEPTED || copies[i].outcome == CNT_DUPLICATE) begin
+          port_doubt[copies[i].port][CNT_ACCEPTED]++;
+          port_doubt[copies[i].port][CNT_DUPLICATE]++;
+        end
+      end
     endfunction
 
     // Cells held for pending switches, over all streams
@@ -588,6 +713,22 @@ package msf_ref_pkg;
 
     function void stream_map_write(int s, bit enable, int flow, longint start, longint finish);
       msf_stream stream = streams[s];
+
+      // A write that no packet has shown yet binds the packets accepted
+      // after it until this one, which the egress may still send if started
+      if (stream.map_pending) begin
+        stream.has_flow = stream.map_enable;
+        if (stream.map_enable) begin
+          stream.cur_flow = stream.map_flow;
+          stream.next_index = accepted[stream.map_flow].size();
+          foreach (accepted[stream.map_flow][i]) begin
+            if (accepted[stream.map_flow][i].cycle + WRITE_SLACK >= stream.map_start) begin
+              stream.next_index = i;
+              break;
+            end
+          end
+        end
+      end
       if (stream.sw_pending) stream.sw_result = RESULT_CANCELLED;
       stream.enabled = enable;
       stream.flow = flow;
@@ -659,8 +800,15 @@ package msf_ref_pkg;
 
     function void deliver(msf_stream stream, msf_send send, longint cycle);
       send.delivered = 1;
+      send.delivered_on[stream.index / STREAMS_PER_PORT] = 1;
       stream.sent++;
       sent_cycles[stream.index].push_back(cycle);
+      share_release(stream.index, send);
+    endfunction
+
+    // A packet that a stream may skip: in doubt at admission or on a full port
+    function bit skippable(msf_send send, int s);
+      return send.optional || send.share_doubt[s / STREAMS_PER_PORT];
     endfunction
 
     // One packet left an egress port
@@ -715,7 +863,7 @@ package msf_ref_pkg;
           index = stream.next_index;
         end
         for (int i = stream.next_index; i < index; i++) begin
-          if (!accepted[packet.flow][i].optional) begin
+          if (!skippable(accepted[packet.flow][i], s)) begin
             error($sformatf("stream %0d: %s is missing before %s", s, accepted[packet.flow][i].packet.describe(),
                             packet.describe()));
             break;
@@ -741,7 +889,7 @@ package msf_ref_pkg;
           error($sformatf("stream %0d: %s was accepted before the stream map write", s, packet.describe()));
         end
         for (int i = 0; i < index; i++) begin
-          if (accepted[packet.flow][i].cycle > stream.map_end + WRITE_SLACK && !accepted[packet.flow][i].optional) begin
+          if (accepted[packet.flow][i].cycle > stream.map_end + WRITE_SLACK && !skippable(accepted[packet.flow][i], s)) begin
             error($sformatf("stream %0d: %s is missing after the stream map write", s,
                             accepted[packet.flow][i].packet.describe()));
             break;
@@ -806,7 +954,7 @@ package msf_ref_pkg;
           if (!stream.map_enable) continue;
           foreach (accepted[stream.map_flow][i]) begin
             msf_send send = accepted[stream.map_flow][i];
-            if (send.cycle > stream.map_end + WRITE_SLACK && !send.optional) begin
+            if (send.cycle > stream.map_end + WRITE_SLACK && !skippable(send, s)) begin
               total++;
               if (report) error($sformatf("stream %0d: %s not sent", s, send.packet.describe()));
             end
@@ -815,7 +963,7 @@ package msf_ref_pkg;
         end
         if (!stream.has_flow) continue;
         for (int i = stream.next_index; i < accepted[stream.cur_flow].size(); i++) begin
-          if (!accepted[stream.cur_flow][i].optional) begin
+          if (!skippable(accepted[stream.cur_flow][i], s)) begin
             total++;
             if (report && total <= 8) error($sformatf("stream %0d: %s not sent", s,
                                                       accepted[stream.cur_flow][i].packet.describe()));
@@ -835,7 +983,13 @@ package msf_ref_pkg;
           continue;
         end
 
-        // Keep the dropped packet optional in its flow's list, so that no stream owes it
+        // Keep the dropped packet optional in its flow's list, so that no stream owes it.
+        // A packet that every full egress port left out was admitted and counted as
+        // EGRESS_FULL instead, which the port counters cannot tell apart from here.
+        if (send.readers != 0 && (send.share_doubt & send.readers) == send.readers) begin
+          port_doubt[send.port][CNT_ADMIT_DROP]++;
+          port_doubt[send.port][CNT_EGRESS_FULL]++;
+        end
         send.outcome = CNT_ADMIT_DROP;
         port_count[send.port][CNT_ACCEPTED]--;
         port_count[send.port][CNT_ADMIT_DROP]++;
@@ -853,7 +1007,7 @@ package msf_ref_pkg;
         if (!stream.has_flow || stream.map_pending) continue;
         foreach (accepted[stream.cur_flow][i]) begin
           msf_send send = accepted[stream.cur_flow][i];
-          if (send.optional && send.delivered && i >= stream.next_index) begin
+          if (send.optional && send.delivered && i >= stream.next_index && !send.share_doubt[s / STREAMS_PER_PORT]) begin
             error($sformatf("stream %0d: %s sent on another stream but not here", s, send.packet.describe()));
           end
         end

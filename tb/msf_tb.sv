@@ -280,6 +280,7 @@ module msf_tb;
   longint out_beats [4];
   longint out_bytes [4];
   longint stalls [4];
+  longint inner_stalls [4];
   longint stall_at [4][$];
   longint idle_at [4][$];
   bit window_active = 0;
@@ -325,6 +326,7 @@ module msf_tb;
       out_beats[p] = 0;
       out_bytes[p] = 0;
       stalls[p] = 0;
+      inner_stalls[p] = 0;
       in_open[p] = 0;
       out_open[p] = 0;
     end
@@ -339,6 +341,7 @@ module msf_tb;
       end
       if (s_tvalid[p] && !s_tready[p] && rst_n) begin
         stalls[p]++;
+        if (in_open[p]) inner_stalls[p]++;
         if (stall_at[p].size() < 64) stall_at[p].push_back(cycle);
       end
       if (m_tvalid[p] && m_tready[p]) begin
@@ -556,7 +559,13 @@ module msf_tb;
   endtask
 
   task automatic check_flow_counters(int flow);
-    apb_expect(flow_accepted_addr(flow), model.flow_accepted[flow], 32'hFFFF_FFFF, $sformatf("FLOW_ACCEPTED[%0d]", flow));
+    logic [31:0] value;
+    int doubt = model.flow_doubt[flow];
+    apb_read(flow_accepted_addr(flow), value);
+    if (int'(value) > model.flow_accepted[flow] || int'(value) < model.flow_accepted[flow] - doubt) begin
+      fail($sformatf("FLOW_ACCEPTED[%0d] reads %0d, expected %0d%s", flow, value, model.flow_accepted[flow],
+                     doubt == 0 ? "" : $sformatf(" less up to %0d left out by full egress ports", doubt)));
+    end
     apb_expect(flow_duplicate_addr(flow), model.flow_duplicate[flow], 32'hFFFF_FFFF, $sformatf("FLOW_DUPLICATE[%0d]", flow));
   endtask
 
@@ -627,6 +636,7 @@ module msf_tb;
     end
     collect();
     void'(model.owed(1));
+    model.share_idle();
   endtask
 
   task automatic wait_until(longint target);
@@ -800,6 +810,13 @@ module msf_tb;
     if (figure < 512) fail($sformatf("throughput %0d Gb/s misses the specification's 512", figure));
 
     wait_idle();
+
+    // Keep every port quiet with the clocks running, for idle power
+    $display("FIGURE idle_window_start_ns %0d", rounded($realtime));
+    wait_until(cycle + 2000);
+    $display("FIGURE idle_window_end_ns %0d", rounded($realtime));
+    note("idle window of 2000 cycles done");
+
     check_free_cells();
     check_all_port_counters('{CNT_RX, CNT_ACCEPTED});
   endtask
@@ -1055,6 +1072,76 @@ module msf_tb;
     report_rates("random lengths and maps", '{0, 1, 2, 3}, line, 1);
     wait_idle();
     check_free_cells();
+
+    patterns_multicast_start_bank();
+  endtask
+
+  // Every ingress repeats 72 gap-free beats: a 17-beat packet of a flow that
+  // one stream on every egress port reads, then 55 beats of flows that no
+  // stream reads. Ingress w starts w cycles ahead of ingress 0, so writer w's
+  // slot offset puts every 17-beat packet on the same start bank, and each
+  // egress port is offered 68 beats in 72 cycles. Each of the eight slot
+  // phases is tried.
+  task automatic patterns_multicast_start_bank();
+    int period = 72;
+    int offered = 68;
+    int warm_up = 4;
+    int measured = 20;
+    int fillers [3] = '{288, 288, 304};
+    int drops [4];
+    logic [31:0] value;
+
+    for (int w = 0; w < 4; w++) begin
+      for (int p = 0; p < 4; p++) map_stream(STREAMS_PER_PORT * p + 11 + w, 20 + w);
+    end
+    for (int phase = 0; phase < 8; phase++) begin
+      longint start = cycle + 16;
+      longint stall_start [4];
+      while ((start - release_cycle) % 8 != phase) start++;
+      for (int w = 0; w < 4; w++) begin
+        stall_start[w] = stalls[w];
+        for (int k = 0; k < warm_up + measured + 2; k++) begin
+          send(w, new_packet(20 + w, 272, 0), start - w);
+          foreach (fillers[i]) send(w, new_packet(24 + w, fillers[i], 0), start - w);
+        end
+      end
+
+      // Measure whole periods after the warm-up
+      wait_until(start + warm_up * period);
+      window_open();
+      wait_until(start + (warm_up + measured) * period);
+      window_close();
+      for (int p = 0; p < 4; p++) begin
+        real rate = real'(window_out_beats[p]) / real'(measured * period);
+        note($sformatf("one start bank, slot phase %0d: egress %0d carried %0d beats in %0d cycles, %0.3f beats a cycle",
+                       phase, p, window_out_beats[p], measured * period, rate));
+
+        // Allow one 17-beat packet that a window edge can cut, since a queue
+        // that keeps up stays within the 30-cycle latency
+        if (window_out_beats[p] < offered * measured - 17) begin
+          fail($sformatf("one start bank, slot phase %0d: egress %0d at %0.3f beats a cycle, below the offered %0d in %0d",
+                         phase, p, rate, offered, period));
+        end
+      end
+      wait_idle();
+      for (int w = 0; w < 4; w++) begin
+        if (stalls[w] != stall_start[w]) fail($sformatf("one start bank, slot phase %0d: ingress %0d dropped TREADY for %0d cycles in gap-free traffic",
+                                                        phase, w, stalls[w] - stall_start[w]));
+      end
+    end
+
+    // Nothing may be dropped at admission
+    for (int w = 0; w < 4; w++) begin
+      apb_read(port_count_addr(w, CNT_ADMIT_DROP), value);
+      drops[w] = int'(value);
+    end
+    note($sformatf("one start bank: ADMIT_DROP %0d %0d %0d %0d", drops[0], drops[1], drops[2], drops[3]));
+    foreach (drops[w]) if (drops[w] != 0) fail($sformatf("one start bank: ingress %0d dropped %0d packets at admission", w, drops[w]));
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM, CNT_ADMIT_DROP});
+    for (int w = 0; w < 4; w++) begin
+      for (int p = 0; p < 4; p++) check_sent(STREAMS_PER_PORT * p + 11 + w);
+    end
+    check_free_cells();
   endtask
 
   // Multicast, sparse and dense flows, a flow with no stream
@@ -1105,13 +1192,15 @@ module msf_tb;
     for (int f = 1; f <= 4; f++) check_flow_counters(f);
 
     multicast_deep_queue();
+    multicast_drained_head();
+    multicast_cell_reuse();
   endtask
 
-  // A queue of 70 packets on one stream while its egress port is stopped
+  // A queue of 48 packets, the egress share, on one stream while its egress port is stopped
   task automatic multicast_deep_queue();
     int stream = 32;
     int flow = 5;
-    int depth = 70;
+    int depth = EGRESS_SHARE;
     logic [31:0] free;
 
     map_stream(stream, flow);
@@ -1134,6 +1223,112 @@ module msf_tb;
     wait_idle();
     check_sent(stream);
     check_free_cells();
+  endtask
+
+  // Wait until an egress port has sent a packet
+  task automatic wait_egress(int port, msf_packet packet, int limit, string what);
+    longint start = cycle;
+    while (!egress_seen(port, packet) && cycle - start < limit) begin
+      @(posedge clk);
+      collect();
+    end
+    if (!egress_seen(port, packet)) fail($sformatf("%s: egress %0d did not send %s within %0d cycles", what, port,
+                                                   packet.describe(), limit));
+  endtask
+
+  // A stream that has sent its flow's last packet must take the next one as
+  // its head while a stream on a stopped port still holds that last packet.
+  // In the second round the stopped port's slots are full of another flow's
+  // packets, so the packet is still queued on its stream.
+  task automatic multicast_drained_head();
+    int flow = 10;
+    int other_flow = 11;
+    int drained = 11;
+    int stopped = 16 + 11;
+
+    map_stream(drained, flow);
+    map_stream(stopped, flow);
+    map_stream(16 + 12, other_flow);
+    for (int round = 0; round < 2; round++) begin
+      msf_packet last;
+      msf_packet next;
+
+      // Stop egress 1, and fill its slots with packets that cannot finish
+      set_ready(1, 0, 1);
+      wait_until(cycle + 20);
+      if (round == 1) begin
+        send(1, new_packet(other_flow, 640, 0), cycle + 4);
+        for (int i = 0; i < 3; i++) send(1, new_packet(other_flow, 256, 0), cycle + 4);
+        settle();
+      end
+
+      // Send the last packet, which only the running port sends
+      last = new_packet(flow, 1500, 0);
+      send(0, last, cycle + 4);
+      wait_egress(0, last, 1000, "drained head");
+      wait_until(cycle + 20);
+
+      // Send the next packet, which the drained stream must send at once
+      next = new_packet(flow, 300, 0);
+      send(0, next, cycle + 4);
+      wait_egress(0, next, 400, "drained head");
+      if (egress_seen(1, last)) fail("drained head: stopped egress 1 sent a packet");
+      note($sformatf("round %0d: stream %0d sent the next packet while stream %0d held the last one", round, drained,
+                     stopped));
+
+      // Run egress 1, which must send both packets in order
+      set_ready(1, 100, 0);
+      wait_idle();
+      if (!egress_seen(1, last) || !egress_seen(1, next) || egress_cycle(1, next) < egress_cycle(1, last)) begin
+        fail($sformatf("drained head: stream %0d did not send %s and then %s", stopped, last.describe(), next.describe()));
+      end
+    end
+    check_sent(drained);
+    check_sent(stopped);
+    check_sent(16 + 12);
+    check_free_cells();
+  endtask
+
+  // A flow's last packet is sent and freed, so its first cell can be granted
+  // again while the flow still points at it. Each round sends one one-cell
+  // packet of flow 12 on ingress 0, waits until both its streams have sent it,
+  // then sends four one-cell packets of flow 13 on the same ingress. With one
+  // writer busy, the refills of its two-entry prefetch take the extreme free
+  // cells, so the freed cell comes back within the first three, and a later
+  // packet of flow 13 is linked into it. Stream 40 of flow 13 is stopped, so
+  // the packet in the reused cell and its link are still live when the next
+  // packet of flow 12 arrives.
+  task automatic multicast_cell_reuse();
+    int flow = 12;
+    int reused_by = 13;
+    int streams [3] = '{12, 16 + 13, 40};
+    msf_packet packet;
+
+    map_stream(streams[0], flow);
+    map_stream(streams[1], flow);
+    map_stream(streams[2], reused_by);
+    set_ready(2, 0, 1);
+    wait_until(cycle + 20);
+    for (int round = 0; round < 6; round++) begin
+      packet = new_packet(flow, 100, 0);
+      send(0, packet, cycle + 4);
+      wait_egress(0, packet, 400, "cell reuse");
+      wait_egress(1, packet, 400, "cell reuse");
+      wait_until(cycle + 40);
+      for (int i = 0; i < 4; i++) send(0, new_packet(reused_by, 100, 0), cycle + 4);
+      settle();
+    end
+
+    // The next packet of flow 12 goes to its own streams, not behind flow 13
+    packet = new_packet(flow, 100, 0);
+    send(0, packet, cycle + 4);
+    wait_egress(0, packet, 400, "cell reuse");
+    wait_egress(1, packet, 400, "cell reuse");
+    set_ready(2, 100, 0);
+    wait_idle();
+    foreach (streams[i]) check_sent(streams[i]);
+    check_free_cells();
+    note("flow 12 after its last cell was reused by flow 13 done");
   endtask
 
   // Seamless merge
@@ -1237,6 +1432,10 @@ module msf_tb;
     check_free_cells();
 
     merge_back_to_back();
+    merge_header_pause(1);
+    merge_header_pause(1000);
+    merge_write_back_wait(resync);
+    merge_short_packets();
   endtask
 
   // Copies of two flows on all four ports, one cycle apart, so that each
@@ -1265,6 +1464,192 @@ module msf_tb;
     check_sent(48 + 4);
     check_free_cells();
     note("copies on four ports one cycle apart done");
+  endtask
+
+  // Ingress 0 and 1 repeat a 64-byte packet of flow 17 numbered 1,000 below
+  // its newest, which is late, and ingress 2 and 3 do the same for flow 18,
+  // with TVALID gaps. Each late decision writes the count of late packets
+  // back, and a gap in a header makes its port read the flow table again, so
+  // the entries of both flows wait in the write-back buffer side by side and
+  // each decision must find its flow's newest count in whichever slot it
+  // waits. With RESYNC at 15, exactly the 15th copy restarts its flow and the
+  // copies after it are duplicates, whichever port they come from.
+  task automatic merge_write_back_wait(int resync);
+    int copies = 20;
+    int counters [3] = '{CNT_ACCEPTED, CNT_LATE, CNT_DUPLICATE};
+    int expected [3] = '{1, 14, 2 * 20 - 15};
+    logic [31:0] value;
+
+    apb_write(ADDR_RESYNC, 15);
+    map_stream(16 + 7, 17);
+    map_stream(32 + 7, 18);
+    send(0, new_packet(17, 256, 0), cycle + 4);
+    send(2, new_packet(18, 256, 0), cycle + 4);
+    wait_idle();
+    for (int round = 0; round < 20; round++) begin
+      msf_packet late [2];
+      int totals [2][3];
+      longint start;
+
+      // Read the counters before the round
+      for (int f = 0; f < 2; f++) begin
+        foreach (counters[k]) begin
+          totals[f][k] = 0;
+          for (int p = 2 * f; p < 2 * f + 2; p++) begin
+            apb_read(port_count_addr(p, counters[k]), value);
+            totals[f][k] -= int'(value);
+          end
+        end
+      end
+
+      // Send the copies, and let the restart set the number that each flow expects next
+      start = cycle + 16;
+      for (int f = 0; f < 2; f++) begin
+        next_seq[17 + f] = (next_seq[17 + f] - 1000) & 16'hFFFF;
+        late[f] = new_packet(17 + f, 64, 0);
+        for (int i = 0; i < copies; i++) begin
+          send(2 * f, late[f], start, 40);
+          send(2 * f + 1, late[f], start, 40);
+        end
+      end
+      wait_idle();
+
+      // Which copy is late, accepted or a duplicate is free, so only the sums are fixed
+      for (int f = 0; f < 2; f++) begin
+        foreach (counters[k]) begin
+          for (int p = 2 * f; p < 2 * f + 2; p++) begin
+            apb_read(port_count_addr(p, counters[k]), value);
+            totals[f][k] += int'(value);
+            model.port_doubt[p][counters[k]] += copies;
+          end
+          if (totals[f][k] != expected[k]) begin
+            fail($sformatf("round %0d: %0d copies of a late packet of flow %0d with RESYNC 15 counted %0d %s, expected %0d",
+                           round, 2 * copies, 17 + f, totals[f][k], counter_name(counters[k]), expected[k]));
+          end
+        end
+      end
+      note($sformatf("round %0d: 2 x %0d copies of a late packet on flows 17 and 18: %0d and %0d late", round, copies,
+                     totals[0][1], totals[1][1]));
+    end
+    apb_write(ADDR_RESYNC, resync);
+    check_flow_counters(17);
+    check_flow_counters(18);
+    check_sent(16 + 7);
+    check_sent(32 + 7);
+    check_free_cells();
+    note("late copies of two flows done");
+  endtask
+
+  // One flow on each port, in 64-byte packets back to back, all accepted.
+  // Every packet has a take and a done besides its accept in the switch
+  // controller, four times the rate of 256-byte packets.
+  task automatic merge_short_packets();
+    longint start = cycle + 16;
+    for (int p = 0; p < 4; p++) map_stream(STREAMS_PER_PORT * p + 6, 13 + p);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 60; i++) send(p, new_packet(13 + p, 64, rng.chance(20)), start + p);
+    end
+    wait_idle();
+    for (int f = 13; f <= 16; f++) check_flow_counters(f);
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_DUPLICATE, CNT_LATE});
+    for (int p = 0; p < 4; p++) check_sent(STREAMS_PER_PORT * p + 6);
+    check_free_cells();
+    note("64-byte packets of one flow on each port done");
+  endtask
+
+  // Ingress 0 pauses after beat 0 of the packet that flow 10 expects, while
+  // ingress 1 sends the other copy without a gap. Which copy is decided first
+  // is free, but exactly one must be accepted, and the next two packets on
+  // both ports must follow. Ingress 2 and 3 keep sending other flows
+  // meanwhile, into idle egress ports, within the latency limit.
+  task automatic merge_header_pause(int pause);
+    int flow = 10;
+    msf_packet packets [3];
+    msf_packet others [$];
+    int accepted_before = 0;
+    int duplicates_before = 0;
+    logic [31:0] value;
+    int accepted_now = 0;
+    int duplicates_now = 0;
+    int worst = 0;
+    longint start;
+    msf_tb_item item;
+
+    map_stream(5, flow);
+    map_stream(32 + 5, 11);
+    map_stream(48 + 5, 12);
+
+    // Set the number that the flow expects
+    if (pause == 1) begin
+      msf_packet first = new_packet(flow, 256, 0);
+      send(0, first, cycle + 4);
+      send(1, first, cycle + 4);
+      wait_idle();
+    end
+    for (int p = 0; p < 2; p++) begin
+      apb_read(port_count_addr(p, CNT_ACCEPTED), value);
+      accepted_before += int'(value);
+      apb_read(port_count_addr(p, CNT_DUPLICATE), value);
+      duplicates_before += int'(value);
+    end
+
+    // Pause ingress 0 after beat 0, and send the other copy on ingress 1
+    start = cycle + 8;
+    foreach (packets[i]) packets[i] = new_packet(flow, 256, 0);
+    item = new(packets[0], start);
+    item.pause_beat = 1;
+    item.pause_cycles = pause;
+    push_item(0, item);
+    send(1, packets[0], start + 1);
+    for (int i = 1; i < 3; i++) begin
+      send(0, packets[i], start);
+      send(1, packets[i], start + 1);
+    end
+
+    // Send other flows on ingress 2 and 3 through the pause
+    for (int i = 0; i < (pause > 100 ? 8 : 2); i++) begin
+      for (int p = 2; p < 4; p++) begin
+        msf_packet packet = new_packet(9 + p, 256, 0);
+        others.push_back(packet);
+        send(p, packet, start + 40 + 100 * i);
+      end
+    end
+    wait_idle();
+    foreach (packets[i]) model.copies_either(packets[i]);
+
+    // Exactly one copy of each packet is accepted
+    for (int p = 0; p < 2; p++) begin
+      apb_read(port_count_addr(p, CNT_ACCEPTED), value);
+      accepted_now += int'(value);
+      apb_read(port_count_addr(p, CNT_DUPLICATE), value);
+      duplicates_now += int'(value);
+    end
+    note($sformatf("pause of %0d cycles after beat 0: %0d accepted and %0d duplicates on ingress 0 and 1", pause,
+                   accepted_now - accepted_before, duplicates_now - duplicates_before));
+    if (accepted_now - accepted_before != 3 || duplicates_now - duplicates_before != 3) begin
+      fail($sformatf("pause of %0d cycles after beat 0: ingress 0 and 1 counted %0d accepted and %0d duplicates, expected 3 and 3",
+                     pause, accepted_now - accepted_before, duplicates_now - duplicates_before));
+    end
+    foreach (packets[i]) if (!egress_seen(0, packets[i])) fail($sformatf("pause: %s never left egress 0", packets[i].describe()));
+    check_sent(5);
+
+    // The other ports' packets kept their latency
+    foreach (others[i]) begin
+      int port = 2 + i % 2;
+      int latency;
+      if (!egress_seen(port, others[i]) || !ingress_first.exists(others[i].tag)) begin
+        fail($sformatf("pause: %s never left egress %0d", others[i].describe(), port));
+        continue;
+      end
+      latency = int'(egress_cycle(port, others[i]) - ingress_first[others[i].tag]);
+      if (latency > worst) worst = latency;
+      if (latency > 30) fail($sformatf("pause: %s took %0d cycles from ingress %0d to egress, over 30", others[i].describe(),
+                                       latency, port));
+    end
+    note($sformatf("pause of %0d cycles: other ports' largest latency %0d cycles", pause, worst));
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_DUPLICATE, CNT_LATE});
+    check_flow_counters(flow);
+    check_free_cells();
   endtask
 
   // Switching between flows
@@ -1367,8 +1752,112 @@ module msf_tb;
 
     switching_all_streams();
     switching_deep_hold(9, 0, 34, 1);
-    switching_deep_hold(32, 1, 66, 0);
+    switching_deep_hold(32, 1, 44, 0);
     switching_held_total();
+    switching_held_head();
+    switching_parked_releases();
+  endtask
+
+  // A stream switching to flow 29 must take flow 29's next RAP as its held
+  // head while a stream on a stopped port still holds flow 29's last packet,
+  // and play the held packets after the switch.
+  task automatic switching_held_head();
+    int switching = 32 + 13;
+    int playing = 48 + 13;
+    int old_flow = 28;
+    int new_flow = 29;
+    msf_packet held [3];
+    msf_packet last;
+
+    map_stream(switching, old_flow);
+    map_stream(playing, new_flow);
+    send(0, new_packet(old_flow, 256, 0), cycle + 4);
+    send(1, new_packet(new_flow, 256, 0), cycle + 4);
+    wait_idle();
+
+    // Leave the last packet of flow 29 with the stopped stream
+    set_ready(3, 0, 1);
+    wait_until(cycle + 20);
+    last = new_packet(new_flow, 1500, 0);
+    send(1, last, cycle + 4);
+    settle();
+
+    // Hold three packets of flow 29 for the switching stream
+    apb_write(switch_addr(switching), new_flow);
+    foreach (held[i]) begin
+      held[i] = new_packet(new_flow, 256, i == 0);
+      send(1, held[i], cycle + 4);
+    end
+    settle();
+    check_switch(switching, "holding behind a packet of a stopped stream");
+
+    // Switch at the old flow's RAP, and play the held packets
+    send(0, new_packet(old_flow, 256, 1), cycle + 4);
+    wait_egress(2, held[2], 1000, "held head");
+    check_switch(switching, "after the switch behind a stopped stream");
+    set_ready(3, 100, 0);
+    wait_idle();
+    foreach (held[i]) if (!egress_seen(3, held[i])) fail($sformatf("held head: %s never left egress 3", held[i].describe()));
+    check_sent(switching);
+    check_sent(playing);
+    check_free_cells();
+    apb_write(stream_map_addr(switching), 0);
+    apb_write(stream_map_addr(playing), 0);
+    note("held head behind a stopped stream done");
+  endtask
+
+  // Three streams on stopped egress ports have a packet queued whose sender
+  // pauses after its second cell. Rebinding the streams drops the packets
+  // while their cells are still being written, so the cell manager sets the
+  // three releases aside at once and resumes them when the senders go on.
+  // The order of the writes changes each round, so that each stream's
+  // release takes the third parking slot in some round.
+  task automatic switching_parked_releases();
+    for (int p = 0; p < 3; p++) begin
+      map_stream(STREAMS_PER_PORT * p + 14, 5 + p);
+      send(p, new_packet(5 + p, 256, 0), cycle + 4);
+    end
+    wait_idle();
+    for (int round = 0; round < 6; round++) begin
+      int order [3];
+      msf_packet paused [3];
+      longint start;
+      for (int i = 0; i < 3; i++) order[i] = (round + i) % 3;
+      if (round >= 3) begin
+        int keep = order[0];
+        order[0] = order[1];
+        order[1] = keep;
+      end
+
+      // Fill the slots of the stopped ports with packets that cannot finish
+      for (int p = 0; p < 3; p++) begin
+        map_stream(STREAMS_PER_PORT * p + 14, 5 + p);
+        set_ready(p, 0, 1);
+      end
+      start = cycle + 8;
+      for (int p = 0; p < 3; p++) begin
+        msf_tb_item item;
+        send(p, new_packet(5 + p, 640, 0), start);
+        for (int i = 0; i < 3; i++) send(p, new_packet(5 + p, 256, 0), start);
+        paused[p] = new_packet(5 + p, 1024, 0);
+        item = new(paused[p], start);
+        item.pause_beat = 17 + 3 * round;
+        item.pause_cycles = 900;
+        push_item(p, item);
+      end
+      wait_until(start + 200);
+
+      // Rebind the streams while the paused packets are queued
+      foreach (order[i]) map_stream(STREAMS_PER_PORT * order[i] + 14, 8 + order[i]);
+      for (int p = 0; p < 3; p++) set_ready(p, 100, 0);
+      wait_idle(80, 4000);
+      for (int p = 0; p < 3; p++) if (egress_seen(p, paused[p])) fail($sformatf("parked releases: %s was sent after its stream was rebound",
+                                                                             paused[p].describe()));
+      check_free_cells();
+    end
+    for (int p = 0; p < 3; p++) apb_write(stream_map_addr(STREAMS_PER_PORT * p + 14), 0);
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM});
+    note("releases parked while their senders paused done");
   endtask
 
   // Send one packet of a held flow and let it settle
@@ -1390,15 +1879,17 @@ module msf_tb;
                                                             CELLS - model.held_total()));
   endtask
 
-  // Four streams hold packets of their new flows while the old flows send no
-  // RAP. Sizes bring the total to exactly the 188-cell bound, and the next held
-  // packet passes it. HOLD_LIMIT is 60, above each stream's own hold then.
+  // Four streams, one on each egress port, hold packets of their new flows
+  // while the old flows send no RAP. Each holds 47 cells, which brings the
+  // total to exactly the 188-cell bound and leaves each port one cell of its
+  // share for the old flow's one-cell RAP. HOLD_LIMIT is 48, so a one-cell
+  // packet more passes only the total.
   task automatic switching_held_total();
     int streams [4];
     int old_flows [4];
     int new_flows [4];
 
-    apb_write(ADDR_HOLD_LIMIT, 60);
+    apb_write(ADDR_HOLD_LIMIT, 48);
     for (int i = 0; i < 4; i++) begin
       streams[i] = STREAMS_PER_PORT * i + 12;
       old_flows[i] = 20 + i;
@@ -1412,28 +1903,26 @@ module msf_tb;
     for (int i = 0; i < 4; i++) apb_write(switch_addr(streams[i]), new_flows[i]);
     for (int i = 0; i < 4; i++) check_switch(streams[i], "after the request");
 
-    // Hold 12-cell packets up to 180 cells, then 8 more up to the bound
+    // Hold three 12-cell packets and one of 11 cells on every stream
     for (int round = 0; round < 4; round++) begin
-      for (int i = 0; i < 4; i++) send_held(i, new_flows[i], (round == 3 && i == 3) ? 1024 : 1500, round == 0);
+      for (int i = 0; i < 4; i++) send_held(i, new_flows[i], round == 3 ? 1408 : 1500, round == 0);
     end
     check_held("at the bound");
     for (int i = 0; i < 4; i++) check_switch(streams[i], "holding at the 188-cell bound");
 
-    // Pass the bound with a 2-cell packet, which ends its own request
-    send_held(0, new_flows[0], 256, 0);
+    // Pass the bound with a one-cell packet, which ends its own request
+    send_held(0, new_flows[0], 100, 0);
     check_held("after passing the bound");
     for (int i = 0; i < 4; i++) check_switch(streams[i], "after a held packet passed the bound");
 
-    // Hold up to HOLD_LIMIT on the others, then pass it on one
-    for (int i = 1; i < 4; i++) send_held(i, new_flows[i], 1500, 0);
-    check_held("with two streams at HOLD_LIMIT");
-    for (int i = 0; i < 4; i++) check_switch(streams[i], "holding up to HOLD_LIMIT");
-    send_held(1, new_flows[1], 256, 0);
+    // Lower HOLD_LIMIT below the holds, and pass it on one stream
+    apb_write(ADDR_HOLD_LIMIT, 47);
+    send_held(1, new_flows[1], 100, 0);
     check_held("after passing HOLD_LIMIT");
     for (int i = 0; i < 4; i++) check_switch(streams[i], "after passing HOLD_LIMIT");
 
-    // Send a RAP on every old flow, so that the two holding streams switch
-    for (int i = 0; i < 4; i++) send(i, new_packet(old_flows[i], 256, 1), cycle + 4);
+    // Send a one-cell RAP on every old flow, so that the two holding streams switch
+    for (int i = 0; i < 4; i++) send(i, new_packet(old_flows[i], 100, 1), cycle + 4);
     wait_idle(400);
     for (int i = 0; i < 4; i++) begin
       check_switch(streams[i], "after the old flows' RAPs");
@@ -1482,9 +1971,12 @@ module msf_tb;
     for (int index = 0; index < 32; index++) check_switch(32 * half + index, what);
   endtask
 
-  // Send one packet on every old or new flow, each on its own port
-  task automatic send_flows(int first, bit rap, int length = 256);
-    for (int flow = first; flow < first + 16; flow++) send(flow % 4, new_packet(flow, length, rap), cycle + 4);
+  // Send one one-cell packet on every old or new flow, each on its own port.
+  // A port starts one every eight cycles, so that the egress queues stay
+  // short beside the held cells and no egress port nears its share.
+  task automatic send_flows(int first, bit rap, int length = 100);
+    longint start = cycle + 4;
+    for (int flow = first; flow < first + 16; flow++) send(flow % 4, new_packet(flow, length, rap), start + 8 * ((flow - first) / 4));
   endtask
 
   // Every stream is bound, switched and switched back, half of the streams
@@ -1501,7 +1993,7 @@ module msf_tb;
       wait_idle();
 
       // Hold two packets of the new flow on every stream, up to HOLD_LIMIT
-      apb_write(ADDR_HOLD_LIMIT, 4);
+      apb_write(ADDR_HOLD_LIMIT, 2);
       for (int index = 0; index < 32; index++) apb_write(switch_addr(32 * half + index), new_flow_of(index));
       send_flows(16, 1);
       send_flows(16, 0);
@@ -1514,7 +2006,7 @@ module msf_tb;
 
       // Pass HOLD_LIMIT on a quarter of the new flows
       for (int flow = 16; flow < 32; flow++) begin
-        if (aborts_at_limit(flow)) send(flow % 4, new_packet(flow, 256, 0), cycle + 4);
+        if (aborts_at_limit(flow)) send(flow % 4, new_packet(flow, 100, 0), cycle + 4);
       end
       settle();
       check_half(half, "after a quarter passed HOLD_LIMIT");
@@ -1607,6 +2099,7 @@ module msf_tb;
   // Errors, back-pressure and a full buffer
   task automatic test_errors();
     longint start;
+    longint stall_start [4];
     logic [31:0] free;
     int admitted = 0;
     int offered = 0;
@@ -1664,15 +2157,18 @@ module msf_tb;
     wait_idle();
     note("malformed, short, oversize and bad-flow packets done");
 
-    // Fill the buffer with the egress ports stopped
+    // Fill the buffer with the egress ports stopped. The ports start 31
+    // cycles apart, so that a start can meet the reservations of open packets
+    // once the egress shares are full.
     for (int p = 0; p < 4; p++) set_ready(p, 0, 1);
     wait_until(cycle + 20);
     collect();
     model.admission_doubt = 1;
+    for (int p = 0; p < 4; p++) stall_start[p] = inner_stalls[p];
     start = cycle + 4;
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < 8; i++) begin
-        send(p, new_packet(1 + p, 1500, 0), start);
+        send(p, new_packet(1 + p, 1500, 0), start + 31 * p);
         offered++;
       end
     end
@@ -1687,7 +2183,13 @@ module msf_tb;
     model.admission_doubt = 0;
     apb_read(ADDR_FREE_CELLS, free);
     note($sformatf("FREE_CELLS %0d with the egress ports stopped", free));
-    if (free >= 48) fail($sformatf("FREE_CELLS %0d with the buffer offered 384 cells and no reader", free));
+
+    // An admitted packet never waits for a cell, so a gap-free one never stalls after beat 0
+    for (int p = 0; p < 4; p++) begin
+      if (inner_stalls[p] != stall_start[p]) fail($sformatf("full buffer: ingress %0d held TREADY low for %0d cycles inside gap-free packets",
+                                                            p, inner_stalls[p] - stall_start[p]));
+    end
+    if (free > CELLS - PORTS * EGRESS_SHARE) fail($sformatf("FREE_CELLS %0d with the buffer offered 384 cells and no reader", free));
     for (int p = 0; p < 4; p++) set_ready(p, 100, 0);
     wait_idle();
     foreach (model.sends[i]) if (model.sends[i].optional && model.sends[i].delivered) admitted++;
@@ -1699,8 +2201,7 @@ module msf_tb;
 
     check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_DUPLICATE, CNT_LATE, CNT_BAD_FLOW, CNT_NO_STREAM,
                               CNT_MALFORMED, CNT_SHORT, CNT_OVERSIZE, CNT_ADMIT_DROP});
-    for (int f = 1; f <= 8; f++) apb_expect(flow_accepted_addr(f), model.flow_accepted[f], 32'hFFFF_FFFF,
-                                            $sformatf("FLOW_ACCEPTED[%0d]", f));
+    for (int f = 1; f <= 8; f++) check_flow_counters(f);
     check_free_cells();
 
     admission_edge();
@@ -1715,10 +2216,13 @@ module msf_tb;
     model.reserved_cells = 0;
   endtask
 
-  // Wait until no packet is open, then compare FREE_CELLS with the unreserved cells
-  task automatic admission_settle(string what, int expected);
+  // Wait until no packet is open, then compare FREE_CELLS with the unreserved
+  // cells. A packet left open on one port holds the rest of its 12-cell
+  // reservation, which FREE_CELLS still counts.
+  task automatic admission_settle(string what, int expected, int open_port = -1);
     logic [31:0] free;
-    for (int p = 0; p < 4; p++) while (source_busy(p) || in_open[p]) @(posedge clk);
+    int held = open_port < 0 ? 0 : MAX_CELLS - 1;
+    for (int p = 0; p < 4; p++) while (p != open_port && (source_busy(p) || in_open[p])) @(posedge clk);
     wait_until(cycle + 40);
     collect();
     if (model.unreserved_cells() != expected) begin
@@ -1727,17 +2231,38 @@ module msf_tb;
     end
     apb_read(ADDR_FREE_CELLS, free);
     note($sformatf("admission, %s: %0d cells unreserved, FREE_CELLS %0d", what, expected, free));
-    if (free != expected) fail($sformatf("FREE_CELLS reads %0d %s, expected %0d", free, what, expected));
+    if (free != expected + held) fail($sformatf("FREE_CELLS reads %0d %s, expected %0d", free, what, expected + held));
   endtask
 
-  // Fill 200 cells, so that exactly the admission floor is left
+  // Fill 47 cells for each egress port, within its share, so that 68 are left
   task automatic admission_fill();
     longint start = cycle + 8;
     for (int p = 0; p < 4; p++) begin
-      for (int i = 0; i < 4; i++) send(p, new_packet(1 + p, 1500, 0), start);
+      for (int i = 0; i < 3; i++) send(p, new_packet(1 + p, 1500, 0), start);
+      send(p, new_packet(1 + p, 1408, 0), start);
     end
-    send(0, new_packet(1, 1024, 0), start);
-    admission_settle("after the fill", ADMIT_CELLS);
+    admission_settle("after the fill", CELLS - PORTS * (EGRESS_SHARE - 1));
+  endtask
+
+  // Leave a one-cell packet open on ingress 0, paused after beat 3. Its
+  // reservation takes the unreserved cells down to the admission floor.
+  task automatic admission_open(output msf_packet opener);
+    msf_tb_item item;
+    opener = new_packet(1, 100, 0);
+    item = new(opener, cycle + 4);
+    item.pause_beat = 4;
+    item.pause_cycles = 600;
+    push_item(0, item);
+    wait_until(cycle + 60);
+    collect();
+    model.reserved_cells += MAX_CELLS - 1;
+    admission_settle("with a packet open on ingress 0", ADMIT_CELLS, 0);
+  endtask
+
+  // Let the open packet end, which returns the rest of its reservation
+  task automatic admission_close();
+    while (source_busy(0) || in_open[0]) @(posedge clk);
+    model.reserved_cells -= MAX_CELLS - 1;
   endtask
 
   // Run the egress ports again, and every admitted packet must leave whole
@@ -1755,60 +2280,264 @@ module msf_tb;
   endtask
 
   // Admission at its floor of 56 unreserved cells, with the egress ports
-  // stopped. Flow 1 + p is read on egress p.
+  // stopped. Flow 1 + p is read on egress p. The stored cells stay within
+  // the egress shares, so a packet left open on ingress 0 brings the
+  // unreserved cells down to the floor.
   task automatic admission_edge();
+    msf_packet opener;
     msf_packet lone [2];
     msf_packet together [$];
     msf_packet extra [2];
     longint start;
-    longint arrival [4];
+    longint arrival [3];
     int drops_before [4];
 
     // Admit a lone 1-cell packet at 56
     admission_stop();
     admission_fill();
+    admission_open(opener);
     for (int p = 0; p < 4; p++) drops_before[p] = model.port_count[p][CNT_ADMIT_DROP];
-    lone[0] = new_packet(1, 49, 0);
-    send(0, lone[0], cycle + 4);
-    admission_settle("after a lone packet at the floor", ADMIT_CELLS - 1);
+    lone[0] = new_packet(2, 49, 0);
+    send(1, lone[0], cycle + 4);
+    admission_settle("after a lone packet at the floor", ADMIT_CELLS - 1, 0);
 
     // Drop a lone packet at 55
-    lone[1] = new_packet(2, 256, 0);
-    send(1, lone[1], cycle + 4);
-    admission_settle("after a lone packet one cell below the floor", ADMIT_CELLS - 1);
-    if (model.port_count[0][CNT_ADMIT_DROP] != drops_before[0] || model.port_count[1][CNT_ADMIT_DROP] != drops_before[1] + 1) begin
+    lone[1] = new_packet(3, 256, 0);
+    send(2, lone[1], cycle + 4);
+    admission_settle("after a lone packet one cell below the floor", ADMIT_CELLS - 1, 0);
+    if (model.port_count[1][CNT_ADMIT_DROP] != drops_before[1] || model.port_count[2][CNT_ADMIT_DROP] != drops_before[2] + 1) begin
       fail("bench: the model did not admit the packet at the floor and drop the one below it");
     end
+    admission_close();
     check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_ADMIT_DROP});
-    admission_drain('{lone[0]}, '{0});
+    admission_drain('{opener, lone[0]}, '{0, 1});
     note("admission: lone packets done");
 
-    // Start four full-size packets together at 56
+    // Start three one-cell packets together at 56, which the rule sizes for four
     admission_stop();
     admission_fill();
+    admission_open(opener);
     start = cycle + 4;
-    for (int p = 0; p < 4; p++) begin
-      together.push_back(new_packet(1 + p, 1500, 0));
-      send(p, together[p], start);
+    for (int p = 1; p < 4; p++) begin
+      together.push_back(new_packet(1 + p, 100, 0));
+      send(p, together[p - 1], start);
     end
-    admission_settle("after four packets started together at the floor", ADMIT_CELLS - 4 * MAX_CELLS);
-    foreach (together[p]) arrival[p] = ingress_first.exists(together[p].tag) ? ingress_first[together[p].tag] : -1;
-    note($sformatf("admission: four packets started in cycles %0d %0d %0d %0d", arrival[0], arrival[1], arrival[2],
-                   arrival[3]));
-    if (arrival[0] < 0 || arrival[1] != arrival[0] || arrival[2] != arrival[0] || arrival[3] != arrival[0]) begin
-      fail("admission: the four packets at the floor did not start in one cycle");
+    admission_settle("after three packets started together at the floor", ADMIT_CELLS - 3, 0);
+    foreach (together[i]) arrival[i] = ingress_first.exists(together[i].tag) ? ingress_first[together[i].tag] : -1;
+    note($sformatf("admission: three packets started in cycles %0d %0d %0d", arrival[0], arrival[1], arrival[2]));
+    if (arrival[0] < 0 || arrival[1] != arrival[0] || arrival[2] != arrival[0]) begin
+      fail("admission: the three packets at the floor did not start in one cycle");
     end
 
-    // Drop two packets together with 8 cells left
+    // Drop two packets together with 53 cells left
     start = cycle + 4;
     extra[0] = new_packet(3, 256, 0);
     extra[1] = new_packet(4, 256, 0);
     send(2, extra[0], start);
     send(3, extra[1], start);
-    admission_settle("after two packets started together below the floor", ADMIT_CELLS - 4 * MAX_CELLS);
+    admission_settle("after two packets started together below the floor", ADMIT_CELLS - 3, 0);
+    admission_close();
     check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_ADMIT_DROP});
-    admission_drain(together, '{0, 1, 2, 3});
-    note("admission: four packets together done");
+    together.push_back(opener);
+    admission_drain(together, '{1, 2, 3, 0});
+    note("admission: three packets together done");
+  endtask
+
+  // Egress share
+  // Packets after a cycle, of one ingress or for one egress port, that the
+  // merge accepted and that no port, or the given port, sent
+  function automatic int merge_accepted_since(int ingress, longint from);
+    int total = 0;
+    foreach (model.sends[i]) begin
+      if (model.sends[i].port == ingress && model.sends[i].cycle >= from && model.sends[i].outcome == CNT_ACCEPTED) total++;
+    end
+    return total;
+  endfunction
+
+  function automatic int left_out_by_ingress(int ingress, longint from);
+    int total = 0;
+    foreach (model.sends[i]) begin
+      msf_send send = model.sends[i];
+      if (send.port == ingress && send.cycle >= from && send.outcome == CNT_ACCEPTED && (send.readers & send.delivered_on) == 0) total++;
+    end
+    return total;
+  endfunction
+
+  function automatic int left_out_by_port(int port, longint from);
+    int total = 0;
+    foreach (model.sends[i]) begin
+      msf_send send = model.sends[i];
+      if (send.cycle >= from && send.outcome == CNT_ACCEPTED && send.readers[port] && !send.delivered_on[port]) total++;
+    end
+    return total;
+  endfunction
+
+  // Read every counter of every ingress and the egress drop counters
+  task automatic read_share_counters(output int counts [4][PORT_COUNTERS], output int drops [4]);
+    logic [31:0] value;
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < PORT_COUNTERS; c++) begin
+        apb_read(port_count_addr(p, c), value);
+        counts[p][c] = int'(value);
+      end
+      apb_read(egress_drop_addr(p), value);
+      drops[p] = int'(value);
+    end
+  endtask
+
+  // After the block drains, compare the counters with what was sent
+  task automatic check_share_drained(string what, longint from, int counts_before [4][PORT_COUNTERS], int drops_before [4],
+                                     bit expect_drops);
+    int counts [4][PORT_COUNTERS];
+    int drops [4];
+
+    check_free_cells();
+    for (int p = 0; p < 4; p++) apb_expect(egress_cells_addr(p), 0, 32'hFFFF_FFFF, $sformatf("EGRESS_CELLS[%0d] %s", p, what));
+    read_share_counters(counts, drops);
+    for (int p = 0; p < 4; p++) begin
+      int outcomes = 0;
+      int left_out = left_out_by_port(p, from);
+      int full = left_out_by_ingress(p, from);
+      int merged = merge_accepted_since(p, from);
+      for (int c = CNT_ACCEPTED; c < PORT_COUNTERS; c++) if (c != CNT_OVERSIZE) outcomes += counts[p][c];
+      note($sformatf("%s: egress %0d left out %0d packets, EGRESS_DROP counted %0d; ingress %0d EGRESS_FULL %0d of %0d",
+                     what, p, left_out, drops[p] - drops_before[p], p, counts[p][CNT_EGRESS_FULL] - counts_before[p][CNT_EGRESS_FULL],
+                     merged));
+      if (counts[p][CNT_RX] != outcomes) fail($sformatf("%s: ingress %0d RX %0d, but its outcome counters add up to %0d", what, p,
+                                                        counts[p][CNT_RX], outcomes));
+      if (drops[p] - drops_before[p] != left_out) fail($sformatf("%s: EGRESS_DROP[%0d] counted %0d, but the port left out %0d packets",
+                                                                 what, p, drops[p] - drops_before[p], left_out));
+      if (counts[p][CNT_EGRESS_FULL] - counts_before[p][CNT_EGRESS_FULL] != full) begin
+        fail($sformatf("%s: ingress %0d counted %0d EGRESS_FULL, but %0d of its accepted packets left no egress port", what, p,
+                       counts[p][CNT_EGRESS_FULL] - counts_before[p][CNT_EGRESS_FULL], full));
+      end
+      if (counts[p][CNT_ACCEPTED] - counts_before[p][CNT_ACCEPTED] != merged - full) begin
+        fail($sformatf("%s: ingress %0d counted %0d ACCEPTED, expected %0d", what, p,
+                       counts[p][CNT_ACCEPTED] - counts_before[p][CNT_ACCEPTED], merged - full));
+      end
+    end
+    if (expect_drops && drops[0] == drops_before[0]) fail($sformatf("%s: egress 0 was offered twice its rate and left nothing out", what));
+    for (int p = 2; p < 4; p++) begin
+      if (model.share_doubt_packets[p] != 0) fail($sformatf("bench: %s came near the share of egress %0d", what, p));
+    end
+  endtask
+
+  // Read a port's queued cells, which never pass the share
+  task automatic read_egress_cells(int port, string what, output int cells);
+    logic [31:0] value;
+    apb_read(egress_cells_addr(port), value);
+    cells = int'(value);
+    if (cells > EGRESS_SHARE) fail($sformatf("%s: EGRESS_CELLS[%0d] reads %0d, above the share of %0d", what, port, cells,
+                                             EGRESS_SHARE));
+  endtask
+
+  // Ingress 0 and 1 each send one beat a cycle to egress 0, and ingress 2 and
+  // 3 send to egress 2 and 3, which always take their beats. Egress 0 is then
+  // stopped for 5,000 cycles, and a stream of it with a pending switch must
+  // end the request when the new flow's RAP comes.
+  task automatic test_share();
+    int counts_before [4][PORT_COUNTERS];
+    int drops_before [4];
+    int largest = 0;
+    int cells;
+    longint start;
+    longint from;
+    logic [31:0] value;
+    real line = 128.0 / period_ns;
+    int switching = 2;
+    int old_flow = 5;
+    int new_flow = 6;
+
+    // Read the share registers and EGRESS_FULL after reset
+    for (int p = 0; p < 4; p++) begin
+      apb_expect(egress_drop_addr(p), 0, 32'hFFFF_FFFF, $sformatf("EGRESS_DROP[%0d] after reset", p));
+      apb_expect(egress_cells_addr(p), 0, 32'hFFFF_FFFF, $sformatf("EGRESS_CELLS[%0d] after reset", p));
+      apb_expect(port_count_addr(p, CNT_EGRESS_FULL), 0, 32'hFFFF_FFFF, $sformatf("PORT_COUNT[%0d] EGRESS_FULL after reset", p));
+    end
+    apb_write(egress_drop_addr(1), 32'h0000_0005, 1);
+    apb_write(egress_cells_addr(2), 32'h0000_0005, 1);
+    apb_write(port_count_addr(3, CNT_EGRESS_FULL), 32'h0000_0001, 1);
+    apb_read(12'h040, value, 1);
+    apb_expect(egress_cells_addr(2), 0, 32'hFFFF_FFFF, "EGRESS_CELLS[2] after a write");
+
+    map_stream(0, 1);
+    map_stream(1, 2);
+    map_stream(32, 3);
+    map_stream(48, 4);
+    map_stream(switching, old_flow);
+
+    // Offer egress 0 twice its rate
+    read_share_counters(counts_before, drops_before);
+    start = cycle + 16;
+    from = start;
+    for (int p = 0; p < 2; p++) for (int i = 0; i < 190; i++) send(p, new_packet(1 + p, 256, 0), start);
+    for (int p = 2; p < 4; p++) begin
+      int flows [$] = '{1 + p};
+      void'(fill_port(p, flows, 3100, start, 256, 1500));
+    end
+    wait_until(start + 400);
+    window_open();
+    while (cycle < start + 2400) begin
+      read_egress_cells(0, "egress 0 overloaded", cells);
+      if (cells > largest) largest = cells;
+    end
+    window_close();
+    note($sformatf("egress 0 offered twice its rate: EGRESS_CELLS[0] read up to %0d", largest));
+    report_rates("egress 0 overloaded", '{0, 2, 3}, line, 0);
+    wait_idle();
+    check_sent(0);
+    check_sent(1);
+    check_sent(32);
+    check_sent(48);
+    check_share_drained("egress 0 overloaded", from, counts_before, drops_before, 1);
+
+    // Give the switching stream a packet of its flow
+    send(0, new_packet(old_flow, 256, 0), cycle + 4);
+    wait_idle();
+
+    // Stop egress 0 for 5,000 cycles under the same load
+    read_share_counters(counts_before, drops_before);
+    set_ready(0, 0, 1);
+    start = cycle + 16;
+    from = start;
+    for (int i = 0; i < 300; i++) send(0, new_packet(1, 256, 0), start);
+    for (int i = 0; i < 150; i++) send(1, new_packet(2, 256, 0), start);
+    send(1, new_packet(new_flow, 256, 1), start);
+    for (int i = 0; i < 150; i++) send(1, new_packet(2, 256, 0), start);
+    for (int p = 2; p < 4; p++) begin
+      int flows [$] = '{1 + p};
+      void'(fill_port(p, flows, 4900, start, 256, 1500));
+    end
+
+    // The port fills its share with 2-cell packets, so it holds 47 or 48 cells
+    wait_until(start + 1000);
+    apb_write(switch_addr(switching), new_flow);
+    read_egress_cells(0, "egress 0 stopped", cells);
+    note($sformatf("egress 0 stopped for 1,000 cycles: EGRESS_CELLS[0] reads %0d", cells));
+    if (cells < EGRESS_SHARE - 1) fail($sformatf("egress 0 stopped: EGRESS_CELLS[0] reads %0d, but it is offered 2-cell packets and has room",
+                                                 cells));
+    window_open();
+    wait_until(start + 4000);
+    window_close();
+    report_rates("egress 0 stopped", '{2, 3}, line, 0);
+    read_egress_cells(0, "egress 0 stopped", cells);
+    if (cells < EGRESS_SHARE - 1) fail($sformatf("egress 0 stopped: EGRESS_CELLS[0] reads %0d after 4,000 cycles", cells));
+
+    // The RAP of the new flow found the port full, so the request ended
+    apb_read(switch_addr(switching), value);
+    note($sformatf("SWITCH[%0d] reads %08h after the new flow's RAP met the full egress 0", switching, value));
+    if (value[8] || value[9] || value[11:10] != RESULT_ABORTED) begin
+      fail($sformatf("SWITCH[%0d] reads %08h, expected the request ended with ABORTED by the full egress port", switching, value));
+    end
+    model.share_abort(switching);
+    wait_until(start + 5000);
+    set_ready(0, 100, 0);
+    wait_idle();
+    check_switch(switching, "after the full port aborted its request");
+    for (int s = 0; s < 3; s++) check_sent(s);
+    check_sent(32);
+    check_sent(48);
+    check_share_drained("egress 0 stopped", from, counts_before, drops_before, 1);
   endtask
 
   // Registers
@@ -1883,7 +2612,7 @@ module msf_tb;
     apb_expect(stream_map_addr(63), 0, 32'hFFFF_FFFF, "STREAM_MAP[63] written 0");
 
     // Provoke PSLVERR with addresses not listed, read-only registers and flows beyond NUM_FLOWS
-    errors_reads = '{12'h00C, 12'h01C, 12'h020, 12'h0FC, 12'h428, 12'h43C, 12'h4E8, 12'h500, 12'h7FC,
+    errors_reads = '{12'h00C, 12'h01C, 12'h040, 12'h0FC, 12'h42C, 12'h43C, 12'h4EC, 12'h500, 12'h7FC,
                      12'hC00, 12'hFFC, 12'h002};
     errors_reads.push_back(flow_accepted_addr(num_flows));
     errors_reads.push_back(flow_duplicate_addr(num_flows));
@@ -2391,7 +3120,7 @@ module msf_tb;
   end
 
   initial begin
-    wait_for_bench("merge", 40000.0);
+    wait_for_bench("merge", 70000.0);
     if (test_name == "merge") begin
       test_merge();
       finish_run();
@@ -2447,9 +3176,17 @@ module msf_tb;
   end
 
   initial begin
+    wait_for_bench("share", 40000.0);
+    if (test_name == "share") begin
+      test_share();
+      finish_run();
+    end
+  end
+
+  initial begin
     while (!bench_ready) @(posedge clk);
     if (!(test_name inside {"workload", "latency", "patterns", "multicast", "merge", "switching", "errors", "apb",
-                            "core_reset", "apb_reset", "resets"})) begin
+                            "core_reset", "apb_reset", "resets", "share"})) begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end

@@ -12,12 +12,20 @@ package msf_tb_pkg;
     bit flush;
     bit discard;
 
+    // One pause of TVALID before a chosen beat
+    int pause_beat;
+    int pause_cycles;
+    bit paused;
+
     function new(msf_packet packet, longint not_before = 0, int gap_percent = 0);
       this.packet = packet;
       this.not_before = not_before;
       this.gap_percent = gap_percent;
       flush = 0;
       discard = 0;
+      pause_beat = -1;
+      pause_cycles = 0;
+      paused = 0;
     endfunction
 
     function int beats();

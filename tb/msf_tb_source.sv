@@ -121,6 +121,10 @@ module msf_tb_source
       end else if (gap_left > 0) begin
         gap_left--;
         tvalid <= 0;
+      end else if (beat == current.pause_beat && !current.paused && current.pause_cycles > 0) begin
+        current.paused = 1;
+        gap_left = current.pause_cycles - 1;
+        tvalid <= 0;
       end else if (beat > 0 && tvalid && current.gap_percent > 0 && rng.chance(current.gap_percent)) begin
         gap_left = rng.range(0, 2);
         tvalid <= 0;
