@@ -9,7 +9,9 @@ Rows R1 to R12 come from that first review. Rows R13 to R22 come from a
 second review of the changes that the design work made to the plan (per-packet
 reference counts, the augmenting allocator, the merge rule, the reset gating,
 the admission holdback, the size and the latency budget), given only the
-requirements, the plan and the interface document.
+requirements, the plan and the interface document. Rows R23 to R27 come from a
+further reading of the plan against the requirements, each case then tested
+on the design as it stood.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +214,57 @@ requirements, the plan and the interface document.
      - The held cells of all streams together are limited to 188, and a
        held packet that would pass the total aborts its request.
      - Bench run ``switching`` (four holds past the total)
+   * - R23
+     - Two streams play flow A, one has sent A's last packet P and is empty
+       while a stopped port still holds P. A's next packet Q is only linked
+       behind P, so the empty stream never gets Q as its head. The same holds
+       for an empty held queue of a switch pending to A.
+     - serious
+     - None needed. Every stream with an empty queue, held queues included,
+       takes Q as its head in the slot that also writes the link. The bench
+       showed the rule holding.
+     - Bench run ``multicast`` (drained stream beside a stopped one, with
+       and without another flow queued ahead)
+   * - R24
+     - A's last packet is sent and its first cell freed and granted to
+       flow C. The check on A's last packet reads C's count, and A's next
+       packet is linked into C's chain.
+     - serious
+     - None needed. The valid bit of R13 is cleared when the count of A's
+       last packet reaches zero, so Q goes to A's heads. The bench now forces
+       the reuse of the freed cell.
+     - Bench run ``multicast`` (six rounds of reuse, the reuse confirmed in
+       each)
+   * - R25
+     - Port 0 pauses after beat 0 of packet 100 while port 1 delivers the
+       other copy. Port 0 decides later from an entry read before port 1's
+       decision and accepts 100 again, or stalls every port's merge.
+     - serious
+     - None needed. A read whose sequence number has not arrived by the
+       decision stage decides nothing and is read again later, so it never
+       uses an old entry or holds up other ports. The plan now says so.
+     - Bench run ``merge`` (pauses of 1 and 1,000 cycles: one copy accepted,
+       other ports' latency 24 cycles)
+   * - R26
+     - A 17-beat packet that all four egress ports send, repeated every 72
+       cycles, always starts on one bank. That bank owes 48 reads in 72
+       cycles where 36 can be made, and every port falls to about 71%.
+     - serious
+     - A bank read serves every port that asks for the same cell, and a port
+       without a grant can join a read under way. The read-side model and
+       the RTL then carry the offered 94% at every phase. Ports that fall out
+       of step after a long back-pressure do not always recover (0.69 to
+       0.94), which stays open.
+     - Run record "Read-side cycle model", bench run ``patterns`` (all eight
+       slot phases)
+   * - R27
+     - One stopped or overloaded egress port fills the shared buffer, and
+       admission then drops packets for every other port.
+     - serious
+     - Each egress port may queue at most 48 cells, counted per stream in
+       ordinary and held queues. A packet that would pass it is left out for
+       that port and counted, and a stream with packets queued skips its
+       flow until its queue is empty. Four full ports leave the 56 cells
+       that admission needs.
+     - Bench run ``share`` (stopped and overloaded ports, a switch aborted
+       by a full port)
