@@ -162,20 +162,20 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
 
-# Picture of the placed design
-$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
-	IMAGE_DEF=$(CURDIR)/$(BUILD)/place/$(DESIGN).def IMAGE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1 || { tail -20 $(BUILD)/place/image.log; exit 1; }
+# Picture of the routed design
+$(BUILD)/eco/$(DESIGN).png: $(BUILD)/eco/$(DESIGN).odb flow/image.tcl
+	IMAGE_DEF=$(CURDIR)/$(BUILD)/eco/$(DESIGN).def IMAGE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/image.tcl > $(BUILD)/eco/image.log 2>&1 || { tail -20 $(BUILD)/eco/image.log; exit 1; }
 	@echo "picture: $@"
 
-picture: $(BUILD)/place/$(DESIGN).png
+picture: $(BUILD)/eco/$(DESIGN).png
 
-# The README's small picture, made from the placed picture with ImageMagick
-doc/images/msf_placed.png: $(BUILD)/place/$(DESIGN).png
+# The README's small picture, made from the routed picture with ImageMagick
+doc/images/msf_routed.png: $(BUILD)/eco/$(DESIGN).png
 	mkdir -p $(@D)
 	convert $< -resize 640x -colors 16 PNG8:$@
 
-readme-picture: doc/images/msf_placed.png
+readme-picture: doc/images/msf_routed.png
 
 # Rules report on the latest database, placed or routed
 RULES_STAGE ?= place

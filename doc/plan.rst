@@ -268,14 +268,17 @@ and M7, one site of padding on each side of every cell with five or more
 signal pins, and one track in four on M6 and M7 kept free for chip routing.
 The floorplan check in CI holds the placed design to these targets.
 
-The M8 and M9 straps are 1.6 um wide on a 20.48 um pitch, and the chip feeds
+The M8 and M9 straps are 1.6 um wide on a 10.24 um pitch, and the chip feeds
 them from above, not along their whole length. The slice sits under the
 chip's flip-chip bump array, taken here as a 40 um pitch in both directions
 with VDD and VSS alternating as a checkerboard, the first bump 20 um inside
 the die's south-west corner. Each rail therefore has a bump every 80 um along
-a row and every 40 um between rows, about 30 over the slice. A bump lands on
-the nearest M9 strap of its rail through a 16 um pad, which is modelled as
-three feed points on that strap at the bump's height and 6 um either side.
+a row and every 40 um between rows, about 30 over the slice. A bump's pad is
+16 um across and touches the M9 straps of its rail that lie under it, or the
+nearest one where none does. Each such strap gets three feed points, at the
+bump's height and 6 um either side. With straps every 20.48 um the drop
+reached 5.1% on VDD and 6.9% on VSS (run record "Second sign-off, by
+groups"), so the pitch was halved.
 ``scripts/feed_points.py`` writes these points from the routed DEF into the
 sign-off configuration, so they follow the outline. The drop limit of 3% per
 rail is the slice's own share. The chip's drop from its bumps down is not
@@ -367,6 +370,35 @@ write ports, the packet table, 64 output streams and 232 counters of 32 bits.
 ASAP7's scan flip-flops have only an inverted output, so about half of the
 registers also need an inverter. The floorplan is sized from the synthesized
 area, so the outline follows the corrected size.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 5ca4b0f, with the egress share and the shared
+bank reads. Its synthesis gives the figures below, and the outline is the one
+that 46% utilization at 1.6:1 gives for them, counted with scan flip-flops as
+the floorplan counts it. The die adds about 4 um on each side of the core,
+snapped to the rows and tracks.
+
+.. list-table:: Frozen RTL
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells after synthesis
+     - 181,032, of which 50,137 registers
+   * - Cell and macro area after synthesis
+     - 40,750 um2 (macros 11,352 um2)
+   * - Cells and macros with scan flip-flops
+     - 44,651 um2
+   * - Core
+     - 394.04 x 246.24 um (1.600:1), 46.02% utilization
+   * - Die
+     - 402.09 x 254.31 um (1.581:1)
+
+After the freeze, a change to the RTL needs a reason from a report, a review
+or a failing test, and each one is written in the runs folder (run record
+"Changes after the RTL freeze").
 
 Unit interfaces
 ---------------

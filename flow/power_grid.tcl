@@ -24,9 +24,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.392 -pitch 5.12 \
   -offset [strap_offset $core_x0 0.12]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.472 -pitch 20.48 \
+# The M8 and M9 straps stand 10.24 um apart, because at 20.48 um the static drop from the chip's
+# bumps reached 5 to 7%.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.472 -pitch 10.24 \
   -offset [strap_offset $core_y0 1.6]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.472 -pitch 20.48 \
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.472 -pitch 10.24 \
   -offset [strap_offset $core_x0 1.6]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

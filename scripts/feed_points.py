@@ -8,6 +8,7 @@ import sys
 # Chip bump array over the slice
 BUMP_PITCH_UM = 40.0
 BUMP_ORIGIN_UM = (20.0, 20.0)
+PAD_HALF_UM = 8.0
 PAD_POINTS_UM = (-6.0, 0.0, 6.0)
 LAYER = "M9"
 
@@ -83,16 +84,20 @@ def main():
             sys.exit(f"feed_points: FAIL, net {net} has no M9 stripes")
         points = []
 
-        # Land each bump on its rail's nearest strap
+        # Land each bump on its rail's straps under the pad, or else on the nearest one
         for x, y in bump_sites(die, rail):
-            strap = min(stripes, key=lambda stripe: abs(stripe[0] - x))
-            if abs(strap[0] - x) > BUMP_PITCH_UM / 2:
-                continue
-            for offset in PAD_POINTS_UM:
-                point_y = min(max(y + offset, strap[1]), strap[2])
-                points.append((strap[0], round(point_y, 3)))
+            under = [stripe for stripe in stripes if abs(stripe[0] - x) <= PAD_HALF_UM]
+            if not under:
+                nearest = min(stripes, key=lambda stripe: abs(stripe[0] - x))
+                if abs(nearest[0] - x) > BUMP_PITCH_UM / 2:
+                    continue
+                under = [nearest]
+            for strap in under:
+                for offset in PAD_POINTS_UM:
+                    point_y = min(max(y + offset, strap[1]), strap[2])
+                    points.append((strap[0], round(point_y, 3)))
         points = sorted(set(points))
-        print(f"feed_points: {net} {len(points)} points from {len(points) // len(PAD_POINTS_UM)} bumps on {len(stripes)} straps")
+        print(f"feed_points: {net} {len(points)} points on {len(stripes)} straps")
         body = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{body}]")
 
