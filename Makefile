@@ -148,9 +148,13 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/eco/$(DESIGN).odb flow/gds.py
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
+# Supply feed points under the chip's bumps, from the final DEF
+signoff/feed_points.toml: $(BUILD)/eco/$(DESIGN).odb scripts/feed_points.py
+	python3 scripts/feed_points.py --def $(BUILD)/eco/$(DESIGN).def --output $@
+
 # The whole sign-off, on the routed design and its GDS, then the project's own checks
 # The own checks run after a failed sign-off too, so one run shows every miss.
-signoff: gds
+signoff: gds signoff/feed_points.toml
 	status=0; \
 	signoff run signoff/msf.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks WORKLOAD_REPORT=build/signoff/msf/report.json || status=1; \
