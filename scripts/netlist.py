@@ -11,6 +11,7 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)\s*;", re.M)
 FLOPS = ("SDFH", "SDFL", "DFFH", "DFFL")
 BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV", "CKINV")
 OUTPUT_PINS = ("QN", "Q", "Y", "GCLK", "CON", "SN", "H", "L")
 
 
@@ -55,9 +56,9 @@ class Netlist:
                 if enabled.count(True) == 1:
                     net = inputs[enabled.index(False)]
                     continue
-            if not master.startswith(BUFFERS + ("INV",)):
+            if not master.startswith(BUFFERS + INVERTERS):
                 return name, inversions
-            inversions += master.startswith("INV")
+            inversions += master.startswith(INVERTERS)
             net = pins["A"]
         return None, inversions
 
