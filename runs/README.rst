@@ -65,3 +65,20 @@ from global routing on.
      - 0
      - 0 (router)
      - 46,009 (195,895 cells)
+   * - Second sign-off, by groups (first routed RTL, FF hold, decap fill,
+       ECO stage)
+     - ECO stage, sign-off timing
+     - +29.2 (sign-off, SS); ``shift`` -3,984.7
+     - 0 in ``func``
+     - +9.0 (sign-off, FF); ``shift`` -68.4
+     - 90 edges (global route), cleared
+     - 0 (router)
+     - 48,082 (221,909 cells)
+   * - Frozen RTL, routed
+     - ECO stage, GDS
+     - +20.6 (own extraction)
+     - 0
+     - +7.4
+     - 62 edges on M6 (global route), cleared
+     - 0 (router)
+     - 50,181 (240,840 cells)

@@ -108,6 +108,27 @@ The four-state check of the routed netlist also found eight ``scan_out``
 ports unknown after reset, because those chains end on flops without a
 reset. The scan stitching now gates each scan output with ``scan_en``.
 
+The layout group (``--only layout``) ran beside it. Placement, macros and
+the grid passed, and the power check measured the workload's window. The
+static drop, fed at the modelled bump points of the plan's floorplan section,
+failed on both rails::
+
+    PASS  placement    4 of 4 items passed, 242 s
+    PASS  grid         7 of 7 items passed, 644 s
+    PASS  macros       11 of 11 items passed, 3251 s
+    PASS  power        4 of 4 items passed, 5091 s
+    FAIL  ir           0 of 2 items passed, 6576 s
+            fail drop/VDD: 5.0777 % (at most 3), 35.5 mV at u_merge.u_flow_ram.u_ram (78.776, 125.28)
+            fail drop/VSS: 6.8713 % (at most 3), 48.1 mV at rebuffer2317 (169.263, 154.71)
+
+The drop map of VSS, in tiles of 40 x 25 um, peaks over and just above the
+bank row between x = 40 and 200 um (20 to 48 mV), where the cells that feed
+the banks are densest and the M9 straps of one rail stood 20.48 um apart, so
+that most current ran sideways along thin top metal to the bumps. The M8 and
+M9 pitch was halved for the next run, and a bump now feeds every strap of its
+rail under its pad. The routing check of this group did not finish before
+the run was stopped in favour of the frozen design, and the decks (DRC and
+LVS) and the logic group did not run on this design.
+
 These fixes go into the next layout run with the RTL of the egress share and
-the shared reads. This run's layout groups and decks are in the record of
-that run.
+the shared reads (run "Frozen RTL, routed").

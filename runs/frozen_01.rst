@@ -1,0 +1,71 @@
+Frozen RTL, routed
+==================
+
+The frozen RTL (commit 5ca4b0f: the egress share and the shared bank reads)
+was taken from synthesis to GDS with ``make gds`` on eight threads, with the
+flow fixes of run "Second sign-off, by groups" and the M8 and M9 straps at
+10.24 um. Floorplan to ECO took about ten minutes and synthesis about ten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells (buffers)
+     - Setup WNS
+     - Hold WNS
+     - Area (um2)
+   * - Synthesis
+     - 181,032 (50,137 registers)
+     - about -20 ps (synthesis estimate)
+     -
+     - 40,750
+   * - Placement (ideal clocks)
+     - 197,314 (9,819)
+     - +49.7 ps
+     - -7.0 ps
+     - 46,479
+   * - Clock tree
+     - 232,653 (45,341)
+     - +10.4 ps
+     - +10.0 ps
+     - 49,534
+   * - Global and detailed route
+     - 237,868 (50,556)
+     - +25.5 ps
+     - +10.0 ps
+     - 49,961
+   * - ECO stage
+     - 240,840 (53,528)
+     - +20.6 ps
+     - +7.4 ps
+     - 50,181
+
+Setup and hold up to the route stage are at SS and FF with global-route
+parasitics. The ECO stage extracts the routed wires with the platform's rules:
+it read +20.6 ps of setup and +1.1 ps of hold before its edits, found two
+endpoints short of hold and 2,972 within its 5 ps margin, added hold buffers
+and routed 5,573 nets again. The detailed router ended with no violation in
+both runs, and the routed wire is 1.88 m.
+
+Global routing ended with 62 overflowed edges, all on M6, the tightest at the
+lower edge of the fifth bank (233.7, 82.1 um), where the via stacks of the
+denser M8 straps meet the reserved tracks. The detailed router cleared them,
+so the run went on, but the overflow should be taken out at its cause before
+the next floorplan change.
+
+The project's own checks on the routed netlist and DEF::
+
+    scan: 16 of 16 chains shift through, 0 failures
+    four-state: pass: 30 of 30 control outputs read, 0 unknown
+    slvt: pass: SLVT share 4.77% of cells, at most 28%
+    outline: pass: floorplan utilization 46.02%, target 46% +-1
+    outline: pass: core aspect 1.600, target 1.6 +-0.05
+    rule padding: 0 violations in 106421 padded neighbour pairs
+    rule reserved_tracks: 0 violations (0 signal, 0 supply shapes) on M6 M7
+    rule clock_trunk: 0 violations on 13 routed trunk nets of 13
+
+The first scan shift run failed chain 11, because the check's link trace did
+not pass a CKINVDC cell that repair had put on a link and so expected the
+wrong polarity. The trace now passes clock inverters, and every chain shifts.
+
+SIGNOFF_SECTION
