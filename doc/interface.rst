@@ -269,7 +269,11 @@ and u the value of TUSER on that port. A stream is enabled and bound to one
 flow by its STREAM_MAP register. Every accepted packet of a flow is sent once
 on every enabled stream bound to it, in acceptance order, and on no other.
 One stored copy serves them all. Each egress port serves its streams
-round-robin, a whole packet at a time, at up to one beat per cycle.
+round-robin, a whole packet at a time, at up to one beat per cycle. When
+packets shorter than 177 bytes arrive on several ingress ports at once, the
+switch controller can fall behind, and an egress port then pauses between
+packets (TVALID low) until it catches up. No packet is cut or lost because of
+this.
 
 Egress share
 ------------

@@ -202,6 +202,16 @@ one reference is dropped, and at zero the packet's cells are released. A
 switch, a held-cell abort or a stream map write drops the queued packets by
 walking their links and dropping one reference of each.
 
+The operation stage applies one accept, take, done or drop a cycle, and
+accepts go first. A packet read by one stream needs three operations, so with
+all four ingress ports busy the stage keeps up only with packets of 12 beats
+(177 bytes) or more. With shorter packets the takes and dones wait. The take
+and done queues therefore have back-pressure. A scheduler offers a packet
+only while its port's take queue has room, and an egress port holds a
+finished packet's done until its done queue has room and takes no new packet
+meanwhile.
+The egress ports then pause between packets, and no reference is lost.
+
 Egress
 ------
 
@@ -437,7 +447,8 @@ The cell manager raises it only when 12 cells can be reserved for every writer
 that starts in the same cycle, beside the reservations that are still open.
 ``pkt_start[w]`` pulses when the writer accepts beat 0 of an admitted packet
 and opens a reservation of 12 cells. Each ``alloc_take[w]`` inside the packet
-uses one cell of it. ``pkt_end[w]`` pulses when the packet is finished
+uses one cell of it, the first cell too, which is taken with beat 0 a cycle
+before ``pkt_start[w]``. ``pkt_end[w]`` pulses when the packet is finished
 (written, cut or dropped) and returns the unused rest. A writer never takes a
 13th cell for one packet.
 
@@ -503,7 +514,13 @@ its stream index within the port ``pkt_stream[p]``. ``pkt_take[p]`` takes it
 in that cycle, and the controller then removes it from the stream's queue and
 offers the next. ``pkt_done_valid[p]`` pulses once for every taken packet,
 with its first cell, when all its beats have been read out of the banks. It
-drops one reference of the packet. ``sent_valid[p]`` pulses with the TLAST
+drops one reference of the packet. The port may raise it only in a cycle
+after one in which ``pkt_done_room[p]`` was high. The switch controller
+raises ``pkt_done_room[p]`` from a flip-flop while the port's done queue has
+at least three free entries, which covers the two dones that may already be
+on their way. A finished packet keeps its slot in the egress port until its
+done is posted, so a port whose dones wait takes no new packet once its
+slots are full. ``sent_valid[p]`` pulses with the TLAST
 beat of every packet that leaves the port, with its stream index, for the
 counters. The closing beat after a core reset is not counted.
 

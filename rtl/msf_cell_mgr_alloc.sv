@@ -245,33 +245,25 @@ module msf_cell_mgr_alloc
   end
 
   // Reservations per writer
-  // The writer takes the first cell of a packet one cycle before pkt_start,
-  // so that take is outside any reservation and is charged on its own.
+  // The writer takes the first cell of a packet one cycle before pkt_start.
+  // That take charges all 12 cells of the packet at once, and pkt_start
+  // reserves the 11 that the packet can still take. A take in the cycle of
+  // pkt_end is always the first cell of the next packet.
   logic [PORTS-1:0][3:0] reserve;
   logic [PORTS-1:0][3:0] returned;
   logic [PORTS-1:0]      reserved_take;
-  logic [PORTS-1:0]      unreserved_take;
+  logic [PORTS-1:0]      first_take;
 
   for (genvar writer = 0; writer < PORTS; writer++) begin : g_reserve
-    assign reserved_take[writer] = take_ok[writer] & (reserve[writer] != 4'd0);
-    assign unreserved_take[writer] = take_ok[writer] & !pkt_start[writer] & (reserve[writer] == 4'd0);
-
-    always_comb begin
-      returned[writer] = '0;
-      if (pkt_end[writer]) begin
-        if (pkt_start[writer]) begin
-          returned[writer] = reserve[writer];
-        end else begin
-          returned[writer] = reserve[writer] - 4'(reserved_take[writer]);
-        end
-      end
-    end
+    assign reserved_take[writer] = take_ok[writer] & !pkt_end[writer] & (reserve[writer] != 4'd0);
+    assign first_take[writer] = take_ok[writer] & !pkt_start[writer] & (pkt_end[writer] | (reserve[writer] == 4'd0));
+    assign returned[writer] = pkt_end[writer] ? reserve[writer] : 4'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         reserve[writer] <= '0;
       end else if (pkt_start[writer]) begin
-        reserve[writer] <= 4'(CELLS_PER_PACKET) - 4'(take_ok[writer]);
+        reserve[writer] <= 4'(CELLS_PER_PACKET - 1) - 4'(take_ok[writer]);
       end else if (pkt_end[writer]) begin
         reserve[writer] <= '0;
       end else begin
@@ -285,23 +277,17 @@ module msf_cell_mgr_alloc
   logic signed [10:0] headroom;
   logic [5:0]         credit;
   logic [5:0]         credit_next;
-  logic [2:0]         start_count;
   logic [2:0]         charge_count;
   logic [6:0]         charge;
 
   always_comb begin
     credit_next = 6'(free_valid);
-    start_count = '0;
     charge_count = '0;
     for (int writer = 0; writer < PORTS; writer++) begin
       credit_next = credit_next + 6'(returned[writer]);
-      start_count = start_count + 3'(pkt_start[writer]);
-      charge_count = charge_count + 3'(pkt_start[writer] | unreserved_take[writer]);
+      charge_count = charge_count + 3'(first_take[writer]);
     end
-    charge = 7'(start_count) * 7'(CELLS_PER_PACKET);
-    for (int writer = 0; writer < PORTS; writer++) begin
-      charge = charge + 7'(unreserved_take[writer]);
-    end
+    charge = 7'(charge_count) * 7'(CELLS_PER_PACKET);
   end
 
   always_ff @(posedge clk) begin

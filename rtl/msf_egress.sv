@@ -22,6 +22,7 @@ module msf_egress
   output logic                 pkt_take,
   output logic                 pkt_done_valid,
   output logic [7:0]           pkt_done_cell,
+  input  logic                 pkt_done_room,
   output logic                 sent_valid,
   output logic [3:0]           sent_stream,
   output logic                 dreq_valid,
@@ -69,6 +70,7 @@ module msf_egress
   logic [SLOTS-1:0][6:0]  slot_arrived;
   logic [SLOTS-1:0]       slot_last_known;
   logic [SLOTS-1:0]       slot_done;
+  logic [SLOTS-1:0]       slot_owed;
   slot_t                  slot_head;
   slot_t                  slot_tail;
   logic [2:0]             slot_count;
@@ -531,7 +533,7 @@ module msf_egress
 
   always_comb begin
     take = pkt_valid && pkt_take;
-    slot_retire = slot_valid[slot_head] && slot_done[slot_head];
+    slot_retire = slot_valid[slot_head] && slot_done[slot_head] && !slot_owed[slot_head];
     slot_count_next = slot_count + 3'(take) - 3'(slot_retire);
   end
 
@@ -667,16 +669,39 @@ module msf_egress
   end
 
   // Report a packet once all its beats have left the banks
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pkt_done_valid <= 1'b0;
-    end else begin
-      pkt_done_valid <= packet_finished;
+  // A finished packet keeps its slot until the switch controller has room
+  // for its done, so a full slot set stops new takes and no done is lost.
+  logic  post_any;
+  slot_t post_slot;
+
+  always_comb begin
+    post_any = pkt_done_room && (slot_owed != '0);
+    post_slot = '0;
+    for (int index = SLOTS - 1; index >= 0; index--) begin
+      if (slot_owed[index]) begin
+        post_slot = slot_t'(index);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    pkt_done_cell <= slot_cell[flight2_slot];
+    if (!rst_n) begin
+      slot_owed <= '0;
+      pkt_done_valid <= 1'b0;
+    end else begin
+      for (int index = 0; index < SLOTS; index++) begin
+        if (packet_finished && flight2_slot == slot_t'(index)) begin
+          slot_owed[index] <= 1'b1;
+        end else if (post_any && post_slot == slot_t'(index)) begin
+          slot_owed[index] <= 1'b0;
+        end
+      end
+      pkt_done_valid <= post_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pkt_done_cell <= slot_cell[post_slot];
   end
 
   // Carry the granted beat's place and flags alongside the bank read

@@ -28,6 +28,7 @@ module msf_switch
   input  logic [PORTS-1:0]      pkt_take,
   input  logic [PORTS-1:0]      pkt_done_valid,
   input  logic [PORTS-1:0][7:0] pkt_done_cell,
+  output logic [PORTS-1:0]      pkt_done_room,
 
   // packet releases to the cell manager
   output logic                  rel_valid,
@@ -67,6 +68,7 @@ module msf_switch
   localparam logic [1:0] SEQUENCER_APPLY = 2'd2;
 
   localparam int RELEASE_DEPTH = 4;
+  localparam int DONE_DEPTH = 8;
   localparam logic [7:0] HELD_TOTAL_LIMIT = 8'd188;
   localparam logic [7:0] PORT_SHARE = 8'd48;
   localparam int FLOW_BITS = (NUM_FLOWS > 64) ? 7 : ((NUM_FLOWS > 32) ? 6 : 5);
@@ -237,6 +239,7 @@ module msf_switch
   logic [PORTS-1:0]       done_queue_valid;
   logic [PORTS-1:0][7:0]  done_queue_cell;
   logic [PORTS-1:0]       done_queue_pop;
+  logic [PORTS-1:0][3:0]  done_queue_count;
 
   assign take_event = pkt_take & pkt_valid;
 
@@ -257,13 +260,9 @@ module msf_switch
       .count     ()
     );
 
-    // Done pulses have no back-pressure. A port sends at most one per 16
-    // cycles, and a done operation waits only behind accepts, takes and a
-    // full release queue, which the cell manager drains without waiting on a
-    // paused writer.
     msf_switch_queue #(
       .WIDTH        (8),
-      .DEPTH        (8),
+      .DEPTH        (DONE_DEPTH),
       .POINTER_BITS (3)
     ) u_done_queue (
       .clk       (clk),
@@ -274,8 +273,22 @@ module msf_switch
       .valid     (done_queue_valid[port]),
       .data      (done_queue_cell[port]),
       .full      (),
-      .count     ()
+      .count     (done_queue_count[port])
     );
+  end
+
+  // Offer room for a done while three more fit
+  // Dones wait behind accepts and takes, so short packets can fill the
+  // queues. The flag is a cycle old and the port posts from a register, so
+  // two dones can already be on their way when the port reads it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pkt_done_room <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        pkt_done_room[port] <= (done_queue_count[port] <= 4'(DONE_DEPTH - 3));
+      end
+    end
   end
 
   // Release queue

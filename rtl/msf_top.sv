@@ -242,6 +242,7 @@ module msf_top
   logic [PORTS-1:0]         pkt_take;
   logic [PORTS-1:0]         pkt_done_valid;
   logic [PORTS-1:0][7:0]    pkt_done_cell;
+  logic [PORTS-1:0]         pkt_done_room;
   logic [PORTS-1:0]         sent_valid;
   logic [PORTS-1:0][3:0]    sent_stream;
 
@@ -446,6 +447,7 @@ module msf_top
     .pkt_take          (pkt_take),
     .pkt_done_valid    (pkt_done_valid),
     .pkt_done_cell     (pkt_done_cell),
+    .pkt_done_room     (pkt_done_room),
     .rel_valid         (sw_rel_valid),
     .rel_cell          (sw_rel_cell),
     .rel_ready         (sw_rel_ready),
@@ -486,6 +488,7 @@ module msf_top
       .pkt_take       (pkt_take[port]),
       .pkt_done_valid (pkt_done_valid[port]),
       .pkt_done_cell  (pkt_done_cell[port]),
+      .pkt_done_room  (pkt_done_room[port]),
       .sent_valid     (sent_valid[port]),
       .sent_stream    (sent_stream[port]),
       .dreq_valid     (dreq_valid[port]),
