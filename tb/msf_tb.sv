@@ -1972,11 +1972,13 @@ module msf_tb;
   endtask
 
   // Send one one-cell packet on every old or new flow, each on its own port.
-  // A port starts one every eight cycles, so that the egress queues stay
-  // short beside the held cells and no egress port nears its share.
+  // Each egress port gets four packets every 32 cycles, which it sends in 28,
+  // because held cells count in its share. With 32 cells held on a port,
+  // a longer queue would take it past its 48 cells, and the old flows' RAPs
+  // would be left out of the streams that wait for them.
   task automatic send_flows(int first, bit rap, int length = 100);
     longint start = cycle + 4;
-    for (int flow = first; flow < first + 16; flow++) send(flow % 4, new_packet(flow, length, rap), start + 8 * ((flow - first) / 4));
+    for (int flow = first; flow < first + 16; flow++) send(flow % 4, new_packet(flow, length, rap), start + 32 * ((flow - first) / 4));
   endtask
 
   // Every stream is bound, switched and switched back, half of the streams
