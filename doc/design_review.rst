@@ -223,8 +223,9 @@ on the design as it stood.
      - None needed. Every stream with an empty queue, held queues included,
        takes Q as its head in the slot that also writes the link. The bench
        showed the rule holding.
-     - Bench run ``multicast`` (drained stream beside a stopped one, with
-       and without another flow queued ahead)
+     - Bench runs ``multicast`` (drained stream beside a stopped one, with
+       and without another flow queued ahead) and ``switching`` (an empty
+       held queue while a stopped stream holds the flow's last packet)
    * - R24
      - A's last packet is sent and its first cell freed and granted to
        flow C. The check on A's last packet reads C's count, and A's next
@@ -233,8 +234,9 @@ on the design as it stood.
      - None needed. The valid bit of R13 is cleared when the count of A's
        last packet reaches zero, so Q goes to A's heads. The bench now forces
        the reuse of the freed cell.
-     - Bench run ``multicast`` (six rounds of reuse, the reuse confirmed in
-       each)
+     - Bench run ``multicast`` (six rounds meant to reuse the cell). The
+       bench sees only the ports, so the reuse was confirmed by a probe
+       outside the repository, in four of the six rounds.
    * - R25
      - Port 0 pauses after beat 0 of packet 100 while port 1 delivers the
        other copy. Port 0 decides later from an entry read before port 1's
