@@ -8,7 +8,8 @@ foreach lef $::env(FLOW_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # Drop the blockages and the supply wiring from this copy
-# The reserved-track blockages and the mesh would cover the cells in a picture drawn without controls.
+# The reserved-track blockages, the mesh and the supply pins along the M9 straps would cover the
+# cells in a picture drawn without controls.
 set block [ord::get_db_block]
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
@@ -17,6 +18,11 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
   }
 }
 
