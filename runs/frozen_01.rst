@@ -68,4 +68,48 @@ The first scan shift run failed chain 11, because the check's link trace did
 not pass a CKINVDC cell that repair had put on a link and so expected the
 wrong polarity. The trace now passes clock inverters, and every chain shifts.
 
-SIGNOFF_SECTION
+After the freeze
+----------------
+
+The two changes of run "Changes after the RTL freeze" were taken through the
+same flow (synthesis 180,689 cells, 50,157 registers, met by 3 ps in the
+synthesis estimate). This is the routed design that the sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells (buffers)
+     - Setup WNS
+     - Hold WNS
+     - Area (um2)
+   * - Placement (ideal clocks)
+     - 196,199 (9,628)
+     - +70.2 ps
+     - -12.6 ps
+     - 46,474
+   * - Clock tree
+     - 227,325 (40,863)
+     - +0.5 ps
+     - +2.2 ps
+     - 49,159
+   * - Global and detailed route
+     - 233,079 (46,604)
+     - +11.7 ps
+     - +10.0 ps
+     - 49,640
+   * - ECO stage
+     - 237,207 (50,732)
+     - +15.5 ps
+     - +5.5 ps
+     - 49,956
+
+The ECO stage read +15.6 ps of setup and -4.9 ps of hold on the extracted
+wires, found 171 endpoints short of hold, inserted 4,128 hold buffers and
+routed 7,115 nets again, with no router violation. Global routing again ended
+with overflow on M6 (104 edges, 0.8% of the die above capacity, the tightest
+above the bank row at 144, 168 um), which the detailed router cleared. The
+coarse clock gates' enables met setup by 289 to 657 ps. The own checks passed
+on it: every scan chain shifts (3,339 or 3,340 flops, 71 on ``pclk``), no
+control output is unknown after reset, the SLVT share is 3.19%, and the rules
+report counts 0 for each rule.
