@@ -41,6 +41,12 @@ tables' write and read multiplexers make up most of the rest. Clock gating of
 register enables removed the hold multiplexers (235,957 cells before it, on
 the first RTL).
 
+The egress share and the shared bank reads added about 3% (1,469 flip-flops
+and their logic). At the RTL freeze the flow's synthesis gave 181,032 cells,
+50,137 of them registers, and 40,750 um2, and after the freeze's two changes
+180,689 cells (180,110 with buffers and ties aside, as the sign-off counts
+them).
+
 The specification's ceiling for the synthesized netlist is 150,000 logic
 cells (1.5 times its limit of 100,000), buffers and ties aside. The count
 above includes inverters, so the sign-off's size check may fail, and it is
