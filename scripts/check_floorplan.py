@@ -248,13 +248,15 @@ def main():
         return None
 
     def data_source(net):
-        # Walk back through the buffers and inverters that repair puts on long chain links
+        # Walk back through the buffers and inverters that repair puts on long chain links, and through
+        # the gate that holds each scan output low in functional mode
         for _ in range(32):
             if net is None or net not in driver:
                 return None
             source, pin = driver[net]
             master = placed["components"].get(source, {}).get("master", "")
-            if source != "PIN" and master.startswith(("BUF", "INV", "HB")):
+            scan_out_gate = unescape(source).startswith("scan_out_gate_") and master.startswith("AND2")
+            if source != "PIN" and (master.startswith(("BUF", "INV", "CKINV", "HB")) or scan_out_gate):
                 net = readers.get((unescape(source), "A"))
                 continue
             return (unescape(source), pin)
