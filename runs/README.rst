@@ -82,3 +82,11 @@ from global routing on.
      - 62 edges on M6 (global route), cleared
      - 0 (router)
      - 50,181 (240,840 cells)
+   * - Frozen RTL with the two later changes, routed
+     - ECO stage, GDS, sign-off timing and layout groups
+     - +24.8 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 104 edges on M6 (global route), cleared
+     - 0 (router)
+     - 49,956 (237,207 cells)

@@ -113,3 +113,67 @@ coarse clock gates' enables met setup by 289 to 657 ps. The own checks passed
 on it: every scan chain shifts (3,339 or 3,340 flops, 71 on ``pclk``), no
 control output is unknown after reset, the SLVT share is 3.19%, and the rules
 report counts 0 for each rule.
+
+Sign-off by groups
+------------------
+
+The sign-off ran one group at a time, each with its own output folder, on
+two or three cores. The timing group read the routed design after the
+freeze's two changes; the layout group and the idle window read the frozen
+RTL's routed design, whose grid and floorplan are the same::
+
+    PASS  electrical   13 of 13 items passed, 4895 s
+    PASS  parasitics   3 of 3 items passed, 4911 s
+    PASS  slack        36 of 36 items passed, 4928 s
+    PASS  corners      11 of 11 items passed, 4928 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 240 s
+    PASS  grid         7 of 7 items passed, 700 s
+    PASS  macros       11 of 11 items passed, 748 s
+    PASS  power        4 of 4 items passed, 5599 s
+    PASS  ir           2 of 2 items passed, 7159 s
+
+.. list-table:: Worst slack from the sign-off's extraction
+   :header-rows: 1
+
+   * - Mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - ``func``
+     - +24.8 ps
+     - +18.5 ps
+     - +159.8 ps
+     - +11.3 ps
+     - +222.2 ps
+     - +6.9 ps
+   * - ``shift``
+     - +489.7 ps
+     - +18.5 ps
+     - +613.0 ps
+     - +11.3 ps
+     - +681.9 ps
+     - +6.9 ps
+
+The static drop, fed at the bump points of the plan's floorplan section, is
+2.53% on VDD (17.7 mV) and 2.37% on VSS (16.6 mV), against 5.08% and 6.87%
+with straps twice as far apart (run "Second sign-off, by groups").
+
+Power over the workload's window is 65.0 mW in the standard cells beside the
+macros' estimates. Over the idle window that the workload run ends with (all
+ports quiet for 2,000 cycles, clocks running) it is 14.95 mW, which is 23% of
+the workload's, against the limit of 15%. The idle power is 7.4 mW in flip-flops
+that stay clocked, 6.1 mW in clock and other buffers and 0.8 mW in clock gates.
+Every unit contributes (0.2 to 0.9 mW each), so the coarse gates leave too
+many registers on the free-running clock. This is the next RTL change, with
+this report as its reason.
+
+Not run on this design, for lack of memory beside the other groups: the
+routing check of the layout group, the clocks, SDC, constraint and exception
+checks of the timing group (still running when this was written), the decks
+(DRC, LVS), the logic group (equivalence, RTL match, structure, crossings)
+and the netlist simulations. The whole run, and so ``runs/signoff.csv``, does
+not fit in this machine's 47 GB at this size.
