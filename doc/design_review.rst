@@ -113,7 +113,9 @@ on the design as it stood.
      - serious
      - Every registered one-hot select is ANDed with its port's valid, so an
        idle multiplexer outputs constant zero.
-     - Idle-power script after a traffic burst (not yet run)
+     - Idle-power script after the workload run: idle standard-cell power
+       is 23% of the workload's, over the limit of 15%, and is listed as
+       open (run record "Frozen RTL, routed")
    * - R11
      - ``rst_n`` reaches a synchronizer's D pin with no constraint, and the
        reset bypass has no timing in ``shift``.
