@@ -60,9 +60,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Scan ports
 # Chain 15 shifts on pclk and the others on clk. Scan data moves only while scan_en is high, which the
-# shift mode times with its own budget, so the functional mode gives these ports a delay and cuts their
-# setup. Their hold keeps the zero budget that the shift mode gives them, so the layout steps repair
-# the first flop of each chain.
+# shift mode times with its own budget, so the functional mode gives these ports a delay and cuts the
+# setup of the inputs. Their hold keeps the zero budget that the shift mode gives them, so the layout
+# steps repair the first flop of each chain. Each scan output is held low by scan_en here, so it has
+# no path to cut.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -74,7 +75,6 @@ set_output_delay {*}$core_outside 0 [get_ports $core_scan_out]
 set_input_delay {*}$apb_outside 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_outside 0 [get_ports {scan_out[15]}]
 set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
 
 # Crossings between clk and pclk
 # The clocks are asynchronous. Every crossing enters a two-stage synchronizer or is data held stable
