@@ -177,3 +177,9 @@ checks of the timing group (still running when this was written), the decks
 (DRC, LVS), the logic group (equivalence, RTL match, structure, crossings)
 and the netlist simulations. The whole run, and so ``runs/signoff.csv``, does
 not fit in this machine's 47 GB at this size.
+
+The early sign-off of CI then failed its exception check: the functional
+constraints still cut setup to the scan outputs, which the scan_en gate now
+holds low, so the exception matched no path. It was removed after this
+layout was made. The functional sign-off holds scan_en at 0, so the figures
+above do not depend on it.
