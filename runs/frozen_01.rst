@@ -132,6 +132,7 @@ RTL's routed design, whose grid and floorplan are the same::
     PASS  macros       11 of 11 items passed, 748 s
     PASS  power        4 of 4 items passed, 5599 s
     PASS  ir           2 of 2 items passed, 7159 s
+    PASS  routing      6 of 6 items passed, 9497 s
 
 .. list-table:: Worst slack from the sign-off's extraction
    :header-rows: 1
@@ -171,8 +172,14 @@ Every unit contributes (0.2 to 0.9 mW each), so the coarse gates leave too
 many registers on the free-running clock. This is the next RTL change, with
 this report as its reason.
 
+Its idle-power check reads::
+
+    idle: workload window of 4000 ns: 125.342 mW in all, 60.324 mW in macros, 65.018 mW in standard cells
+    idle: idle window of 2000 ns: 73.824 mW in all, 58.870 mW in macros, 14.954 mW in standard cells
+    idle: FAIL: idle standard-cell power 23.0% of the workload's, at most 15%
+
 Not run on this design, for lack of memory beside the other groups: the
-routing check of the layout group, the clocks, SDC, constraint and exception
+clocks, SDC, constraint and exception
 checks of the timing group (still running when this was written), the decks
 (DRC, LVS), the logic group (equivalence, RTL match, structure, crossings)
 and the netlist simulations. The whole run, and so ``runs/signoff.csv``, does
