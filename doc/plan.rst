@@ -251,9 +251,19 @@ the first global placement: fifteen chains of ``clk`` registers and one of
 ``pclk`` registers, so that no chain crosses a domain. Clock gates sit behind
 ``msf_clock_gate``, whose test enable is ``scan_en``. Coarse gates near the
 root of the clock tree serve each ingress, each egress port's reorder buffer,
-the cell tables, the stream tables and the counters, and each enable comes
-straight from a flip-flop on the ungated clock. Synthesis adds the fine gates
-below them.
+each egress port's control logic and output register, the cell tables, the
+stream tables, and the counters with the configuration registers. Each enable
+comes straight from a flip-flop on the ungated clock. Synthesis adds the fine
+gates below them.
+
+An egress port's control gate is open while the port holds a packet, a
+descriptor, a read or a beat, and for three cycles after, so that registers
+that copy others settle before it closes. A packet offered to an idle port
+opens it in the next cycle, and the port takes the packet only in a cycle
+whose clock edge the gate passes, which costs one cycle of latency from idle.
+The configuration registers are written only in the cycle after an access is
+accepted, and the counter gate opens for it. The packet buffer's read data
+registers load only when their port reads a bank.
 
 
 Floorplan

@@ -207,7 +207,9 @@ module msf_buffer
   );
 
   // Read crossbar into each port's data register
-  // An idle port selects no bank, so its register holds zero and the crossbar stops toggling.
+  // An idle port selects no bank, so its multiplexer gives zero and the crossbar stops toggling. The
+  // register loads only with a selected bank and holds its last beat between reads, which the port
+  // never takes without rd_data_valid.
   logic [PORTS-1:0][127:0] read_data_next;
 
   always_comb begin
@@ -220,7 +222,11 @@ module msf_buffer
   end
 
   always_ff @(posedge clk) begin
-    rd_data <= read_data_next;
+    for (int port = 0; port < PORTS; port++) begin
+      if (read_select[port] != '0) begin
+        rd_data[port] <= read_data_next[port];
+      end
+    end
   end
 
 endmodule

@@ -81,9 +81,15 @@ module msf_cell_mgr
   end
 
   always_ff @(posedge clk) begin
-    stage_cell <= desc_cell;
-    stage_data <= desc_data;
-    stage_clear_cell <= alloc_cell;
+    for (int writer = 0; writer < PORTS; writer++) begin
+      if (desc_we[writer]) begin
+        stage_cell[writer] <= desc_cell[writer];
+        stage_data[writer] <= desc_data[writer];
+      end
+      if (alloc_take[writer] && alloc_valid[writer]) begin
+        stage_clear_cell[writer] <= alloc_cell[writer];
+      end
+    end
   end
 
   msf_clock_gate u_table_gate (

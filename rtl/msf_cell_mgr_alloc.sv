@@ -56,7 +56,7 @@ module msf_cell_mgr_alloc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_map <= '1;
-    end else begin
+    end else if (grant_low_valid || grant_high_valid || free_valid) begin
       free_map <= (free_map & ~granted) | freed;
     end
   end

@@ -189,7 +189,10 @@ module msf_csr
   assign write_now = state == DECODE && access_write && writable;
 
   // Configuration registers
-  always_ff @(posedge clk) begin
+  // They share the counters' gated clock, which an accepted access opens for the cycle of its write.
+  logic counter_clock;
+
+  always_ff @(posedge counter_clock) begin
     if (!rst_n) begin
       resync_count <= 4'd4;
       switch_timeout <= 16'd4096;
@@ -229,7 +232,7 @@ module msf_csr
   logic [STREAMS-1:0]      map_enable;
   logic [STREAMS-1:0][6:0] map_flow;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge counter_clock) begin
     if (!rst_n) begin
       map_enable <= '0;
       map_flow <= '0;
@@ -247,7 +250,6 @@ module msf_csr
   logic counter_clear;
   logic counter_activity;
   logic counter_clock_enable;
-  logic counter_clock;
   logic merge_busy;
   logic flow_busy;
   logic [PORTS-1:0] sent_busy;
@@ -258,7 +260,7 @@ module msf_csr
 
   assign counter_clear = !rst_n || !reset_delayed_n;
   assign counter_activity = (|ev_rx) || (|ev_malformed) || (|ev_short) || (|ev_oversize) || (|ev_admit_drop) || merge_ev_valid || (|sent_valid) || merge_busy || flow_busy || (|sent_busy)
-                            || (|egress_drop);
+                            || (|egress_drop) || accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

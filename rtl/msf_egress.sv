@@ -130,6 +130,11 @@ module msf_egress
   logic closing;
   logic open_packet;
 
+  // Clock of everything but the port flags and the reorder buffer
+  logic control_enable;
+  logic control_clock;
+  logic take_room;
+
   // Keep the port closed while the logic behind it is in reset
   // A local copy of the synchronized reset sits beside the port, so the
   // path to the output stays short.
@@ -318,7 +323,7 @@ module msf_egress
   logic [3:0]            joined_bytes;
   logic [ENTRY_BITS-1:0] joined_entry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       joined <= 1'b0;
     end else begin
@@ -326,7 +331,7 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     joined_offer <= join_tracker[JOIN_BITS-1:0];
     joined_beat <= join_beat;
   end
@@ -431,7 +436,7 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       rd_need <= '0;
       offered_need <= '0;
@@ -444,7 +449,7 @@ module msf_egress
   // Register the order off the diagonal only, and tie the diagonal low
   logic [READ_BANKS-1:0][READ_BANKS-1:0] read_older;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     for (int index = 0; index < READ_BANKS; index++) begin
       for (int other = 0; other < READ_BANKS; other++) begin
         if (other != index) begin
@@ -462,7 +467,7 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     rd_need_cell <= read_cell_next;
     offer_tracker <= need_tracker_next;
     offer_beat <= need_beat_next;
@@ -471,7 +476,7 @@ module msf_egress
   end
 
   // Shift the trackers down on a retire, and add the new cell on top
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     for (int index = 0; index < TRACKERS; index++) begin
       if (retire && index + 1 < TRACKERS) begin
         tracker_cell[index] <= tracker_cell[index + 1];
@@ -512,7 +517,7 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       tracker_count <= '0;
       retired <= 1'b0;
@@ -530,6 +535,9 @@ module msf_egress
   logic       take;
   logic       slot_retire;
   logic [2:0] slot_count_next;
+
+  // Take a packet only in a cycle whose clock edge the control gate passes
+  assign pkt_take = take_room & control_enable;
 
   always_comb begin
     take = pkt_valid && pkt_take;
@@ -564,7 +572,7 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       frontier_active <= 1'b0;
       frontier_slot <= '0;
@@ -574,7 +582,7 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     frontier_cell <= frontier_cell_next;
   end
 
@@ -590,7 +598,7 @@ module msf_egress
   logic       request_pending;
   logic       request_now;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       request_pending <= 1'b0;
     end else if (!request_pending || dresp_valid) begin
@@ -598,7 +606,7 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!request_pending || dresp_valid) begin
       request_cell <= frontier_cell_next;
     end
@@ -610,16 +618,16 @@ module msf_egress
   assign dreq_valid = request_pending | request_now;
   assign dreq_cell = request_pending ? request_cell : frontier_cell_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       slot_head <= '0;
       slot_tail <= '0;
       slot_count <= '0;
       slot_valid <= '0;
-      pkt_take <= 1'b0;
+      take_room <= 1'b0;
     end else begin
       slot_count <= slot_count_next;
-      pkt_take <= slot_count_next < 3'(PACKETS_HELD);
+      take_room <= slot_count_next < 3'(PACKETS_HELD);
       if (take) begin
         slot_valid[slot_tail] <= 1'b1;
         slot_tail <= slot_tail + 1'b1;
@@ -631,7 +639,7 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (take) begin
       slot_cell[slot_tail] <= pkt_cell;
       slot_stream[slot_tail] <= pkt_stream;
@@ -644,7 +652,7 @@ module msf_egress
   assign packet_finished = rd_data_valid && slot_last_known[flight2_slot]
                            && slot_arrived[flight2_slot] + 7'd1 == slot_beats[flight2_slot];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     for (int index = 0; index < SLOTS; index++) begin
       if (take && slot_tail == slot_t'(index)) begin
         slot_beats[index] <= '0;
@@ -684,7 +692,7 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       slot_owed <= '0;
       pkt_done_valid <= 1'b0;
@@ -700,7 +708,7 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     pkt_done_cell <= slot_cell[post_slot];
   end
 
@@ -715,7 +723,7 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     flight1_entry <= grant_entry;
     flight1_slot <= grant_slot;
     flight1_last <= grant_last;
@@ -804,7 +812,7 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       entry_valid <= '0;
       head_position <= '0;
@@ -827,7 +835,7 @@ module msf_egress
 
   // Output register
   // During a core reset it is loaded with the closing beat if a packet was left open.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       out_valid <= open_packet;
       closing <= open_packet;
@@ -846,7 +854,7 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       m_tdata <= '0;
     end else if (load) begin
@@ -867,7 +875,7 @@ module msf_egress
   end
 
   // Count packets sent, but not the closing beat
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       sent_valid <= 1'b0;
     end else begin
@@ -875,8 +883,32 @@ module msf_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     sent_stream <= m_tuser;
   end
+
+  // Gate the control clock while the port is idle
+  // The gate stays open for three cycles after the last activity, so that the registers that copy
+  // others settle before it closes, and opens in the cycle after an offer arrives. The reset opens
+  // it too, so every reset of two cycles or more reaches these registers.
+  logic control_busy;
+  logic [1:0] busy_history;
+
+  assign control_busy = pkt_valid || slot_count != 0 || slot_owed != '0 || pkt_done_valid || tracker_count != 0
+                        || frontier_active || request_pending || rd_need != '0 || offered_need != '0 || joined
+                        || flight1_valid || flight2_valid || retired || retired_before || entry_valid != '0
+                        || out_valid || sent_valid || dresp_valid || rd_data_valid || grant_any || !rst_n;
+
+  always_ff @(posedge clk) begin
+    busy_history <= {busy_history[0], control_busy};
+    control_enable <= control_busy || busy_history != 2'b00;
+  end
+
+  msf_clock_gate u_control_clock_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gclk        (control_clock)
+  );
 
 endmodule
