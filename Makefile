@@ -58,7 +58,7 @@ export FLOW_RULES := $(CURDIR)/$(RULES)
 export FLOW_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 export FLOW_ROUTE_HOOK := $(LAYOUT_ROUTE_HOOK)
 
-.PHONY: all test lint lint-bad model readme-picture gds signoff synth floorplan place cts route eco picture rules-report flow-checks equiv early \
+.PHONY: all test lint lint-bad model readme-picture gds views signoff synth floorplan place cts route eco picture rules-report flow-checks equiv early \
         check-floorplan check-floorplan-bad ci-flow clean-flow own-checks bad-cases scan-shift scan-shift-bad four-state \
         four-state-bad slvt-share slvt-share-bad outline outline-bad idle-power idle-power-bad FORCE
 
@@ -160,6 +160,19 @@ signoff: gds signoff/feed_points.toml
 	$(MAKE) --no-print-directory -k own-checks WORKLOAD_REPORT=build/signoff/msf/report.json || status=1; \
 	exit $$status
 
+# Hand-off views: timing models at SS and FF, abstract, netlist, parasitics, constraints and pin order
+# The models' constraints leave out the driving cells, which the chip's own drivers replace.
+VIEWS := $(BUILD)/views
+views: $(BUILD)/final/$(DESIGN).gds
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/msf_top_model.sdc
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	  grep '^views:' $(VIEWS)/views_$$corner.log; \
+	done
+	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/eco/eco.spef $(BUILD)/final/$(DESIGN).gds $(VIEWS)/
+	@echo "views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in $(VIEWS)"
+
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
@@ -204,7 +217,7 @@ equiv: $(BUILD)/place/$(DESIGN).odb
 
 # Early sign-off on the placed DEF
 early: $(BUILD)/place/$(DESIGN).odb
-	signoff run signoff/msf.toml --early $(BUILD)/place/$(DESIGN).def -j $(THREADS)
+	signoff run signoff/msf.toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early -j $(THREADS)
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
