@@ -44,3 +44,41 @@ reason = "reserved bits of every register"
 what = "unread_input"
 names = ["s0_axis_tkeep[0]", "s1_axis_tkeep[0]", "s2_axis_tkeep[0]", "s3_axis_tkeep[0]"]
 reason = "TKEEP has the form 2^n - 1, so byte 0 of a beat is always kept and its bit carries nothing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_csr.ack"]
+reason = "four-phase request and acknowledge between pclk and clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.addr", "u_apb.wdata", "u_apb.write"]
+to = ["u_csr.access_addr", "u_csr.access_enable", "u_csr.access_value", "u_csr.access_write"]
+reason = "address and write data are held stable while the request is high, and the core takes them only once the synchronized request has arrived"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.rdata", "u_csr.error"]
+to = ["u_apb.prdata", "u_apb.pslverr"]
+reason = "read data and the error flag are held stable while the acknowledge is high, and the slave takes them only once the synchronized acknowledge has arrived"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset_core.stage1"]
+modes = ["func"]
+reason = "the APB reset pin is synchronized to each clock before the logic uses it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "the core reset pin is synchronized to clk before the logic uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["g_egress[*].u_egress.open_packet", "g_egress[*].u_egress.sent_valid"]
+modes = ["func"]
+reason = "the reset pin gates TVALID at once, so the open-packet flag and the sent count see the handshake as the traffic manager sees it; a pin edge near the clock can leave either value, which a core reset then follows"
