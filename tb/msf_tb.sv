@@ -385,6 +385,14 @@ module msf_tb;
     if (pready) fail("pready still high just after presetn fell");
   end
 
+  // The slave is held in reset for two pclk edges after presetn rises
+  always @(posedge presetn) begin
+    repeat (2) begin
+      @(posedge pclk);
+      if (presetn && pready) fail("pready high within two pclk edges of presetn rising");
+    end
+  end
+
   // Hand what the ports saw to the model
   function automatic void collect();
     msf_send batch[$];
@@ -2881,6 +2889,7 @@ module msf_tb;
       check_counter_bounds(port_count_addr(round, CNT_RX), "PORT_COUNT RX after the APB reset", round, CNT_RX, -1);
     end
     apb_reset_at_completion();
+    apb_reset_before_completion();
     apb_write(ADDR_HOLD_LIMIT, 77);
     apb_expect(ADDR_HOLD_LIMIT, 77, 32'hFFFF_FFFF, "HOLD_LIMIT written after the APB resets");
 
@@ -2930,6 +2939,67 @@ module msf_tb;
       model.hold_limit = 55 + round;
       apb_expect(ADDR_HOLD_LIMIT, 55 + round, 32'hFFFF_FFFF, "HOLD_LIMIT written right after a reset at completion");
       apb_expect(ADDR_SWITCH_TIMEOUT, 1234, 32'hFFFF_FFFF, "SWITCH_TIMEOUT after a reset at completion");
+    end
+  endtask
+
+  // APB reset in the last cycles before an access completes
+  // The slave has sent the request to the core, so its answer may still be
+  // on the way back when the reset ends. The next access must not take it.
+  task automatic apb_reset_before_completion();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    longint access_start;
+    longint access_end;
+    int length;
+
+    // Measure an access in pclk cycles of its access phase
+    side_access_done = 0;
+    length = 0;
+    fork
+      begin
+        logic [31:0] unused;
+        apb_access(0, ADDR_SWITCH_TIMEOUT, 0, unused, error, aborted, access_start, access_end);
+        side_access_done = 1;
+      end
+    join_none
+    wait (psel && penable);
+    do begin
+      @(posedge pclk);
+      length++;
+    end while (!pready);
+    while (!side_access_done) @(posedge pclk);
+    note($sformatf("a read waits %0d pclk cycles in its access phase", length));
+
+    for (int early = 0; early < 6; early++) begin
+      int hold_value = 40 + early;
+
+      // Cut a read in its access phase
+      side_access_done = 0;
+      fork
+        begin
+          logic [31:0] unused;
+          apb_access(0, ADDR_SWITCH_TIMEOUT, 0, unused, error, aborted, access_start, access_end);
+          side_access_done = 1;
+        end
+      join_none
+      wait (psel && penable);
+      repeat (length - 1 - early) @(posedge pclk);
+      #(2.0 + early);
+      presetn = 0;
+      repeat (3) @(posedge pclk);
+      #(1.0 + early);
+      presetn = 1;
+      while (!side_access_done) @(posedge pclk);
+      note($sformatf("presetn fell %0d pclk cycles before the read would complete", early));
+
+      // Write in the first cycle after the reset, then read back
+      apb_access(1, ADDR_HOLD_LIMIT, hold_value, value, error, aborted, access_start, access_end);
+      if (aborted || error) fail("APB write right after a reset before completion failed");
+      model.hold_limit = hold_value;
+      apb_expect(ADDR_HOLD_LIMIT, hold_value, 32'hFFFF_FFFF, "HOLD_LIMIT written right after a reset before completion");
+      apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a reset before completion");
+      apb_expect(ADDR_SWITCH_TIMEOUT, 1234, 32'hFFFF_FFFF, "SWITCH_TIMEOUT after a reset before completion");
     end
   endtask
 
