@@ -1761,6 +1761,7 @@ module msf_tb;
     switching_all_streams();
     switching_deep_hold(9, 0, 34, 1);
     switching_deep_hold(32, 1, 44, 0);
+    for (int round = 0; round < 6; round++) switching_hold_while_waiting(round);
     switching_held_total();
     switching_held_head();
     switching_parked_releases();
@@ -2104,6 +2105,57 @@ module msf_tb;
     apb_write(stream_map_addr(stream), 0);
     apb_write(ADDR_HOLD_LIMIT, 64);
     note($sformatf("%0d held packets on stream %0d done", held, stream));
+  endtask
+
+  // Stream 52 holds 17 one-cell packets while stream 53 waits for its new
+  // flow's RAP. The waiting stream keeps the stream table clocked in every
+  // cycle, and the old flow's RAP comes one cycle later in each round, so the
+  // switch falls on cycles of both parities.
+  task automatic switching_hold_while_waiting(int round);
+    int stream = 52;
+    int helper = 53;
+    longint start;
+
+    map_stream(stream, 4);
+    map_stream(helper, 6);
+    send(0, new_packet(4, 256, 0), cycle + 4);
+    send(1, new_packet(6, 256, 0), cycle + 4);
+    wait_idle();
+
+    // Leave stream 53 waiting at its old flow's RAP
+    apb_write(ADDR_HOLD_LIMIT, 100);
+    apb_write(ADDR_SWITCH_TIMEOUT, 30000);
+    apb_write(switch_addr(helper), 22);
+    send(1, new_packet(6, 256, 1), cycle + 4);
+
+    // Hold the new flow's packets on stream 52
+    apb_write(switch_addr(stream), 20);
+    send(2, new_packet(20, 100, 1), cycle + 4);
+    for (int i = 1; i < 17; i++) send(2, new_packet(20, 100, 0), cycle + 4);
+    settle();
+    check_switch(helper, "waiting for the new flow's RAP");
+    check_switch(stream, "holding 17 packets beside a waiting stream");
+
+    // Switch stream 52 at its old flow's RAP
+    start = cycle + 8 - cycle % 8;
+    send(0, new_packet(4, 256, 1), start + round);
+    settle();
+    wait_until(cycle + 400);
+    collect();
+    check_switch(stream, "after the switch beside a waiting stream");
+    check_sent(stream);
+
+    // Let stream 53 switch too
+    send(3, new_packet(22, 256, 1), cycle + 4);
+    wait_idle();
+    check_switch(helper, "after its own switch");
+    check_sent(helper);
+    check_free_cells();
+    apb_write(stream_map_addr(stream), 0);
+    apb_write(stream_map_addr(helper), 0);
+    apb_write(ADDR_HOLD_LIMIT, 64);
+    apb_write(ADDR_SWITCH_TIMEOUT, 300);
+    note($sformatf("hold beside a waiting stream, round %0d done", round));
   endtask
 
   // Errors, back-pressure and a full buffer
