@@ -282,7 +282,10 @@ test and scan enter at the north edge. No macro is rotated by 90 degrees.
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has rails
 on M1 and M2, vertical M5 straps that also cross the banks' M4 supply pins,
-and an M8 and M9 mesh. A script writes the manufacturability rules from the
+and an M8 and M9 mesh. Via stacks join the M5 straps to M8, and each stack's
+M7 piece is one cut wide and reaches 11 nm past its end cuts, because the
+kit's rule deck asks that much M7 enclosure of V7 where its via rule gives
+none. A script writes the manufacturability rules from the
 installed kit into one rules file that the flow applies: clock trunks on M6
 and M7, one site of padding on each side of every cell with five or more
 signal pins, and one track in four on M6 and M7 kept free for chip routing.

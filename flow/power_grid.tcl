@@ -41,3 +41,38 @@ define_pdn_grid -name macros -macro -cells {fakeram.*} -halo [list $halo $halo] 
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# Extend the M7 pieces of the via stacks
+# The kit's via rule from M7 to M8 gives M7 no enclosure, while its rule deck wants 11 nm of M7 on two
+# opposite sides of every V7 cut. Each stack's M7 piece is one cut wide, so it is lengthened by 11 nm
+# at both ends along M7.
+set tech [ord::get_db_tech]
+set m7 [$tech findLayer M7]
+set m7_extension [expr {round(0.011 * [$tech getDbUnitsPerMicron])}]
+set extended 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    set pieces {}
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M7"} {
+        continue
+      }
+      lassign [$sbox getViaXY] via_x via_y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $m7} {
+          lappend pieces [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin] - $m7_extension}] \
+            [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax] + $m7_extension}]]
+        }
+      }
+    }
+    foreach piece $pieces {
+      odb::dbSBox_create $swire $m7 {*}$piece STRIPE
+      incr extended
+    }
+  }
+}
+puts "power_grid: $extended M7 via pieces lengthened by 11 nm at each end"
