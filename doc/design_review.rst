@@ -113,9 +113,11 @@ on the design as it stood.
      - serious
      - Every registered one-hot select is ANDed with its port's valid, so an
        idle multiplexer outputs constant zero.
-     - Idle-power script after the workload run: idle standard-cell power
-       is 23% of the workload's, over the limit of 15%, and is listed as
-       open (run record "Frozen RTL, routed")
+     - Idle-power script after the workload run. The frozen RTL read 23%,
+       because 4,914 flip-flops had no clock gate. With coarse gates over
+       each egress port's control logic and the configuration registers, it
+       reads 8.10 mW against 65.43 mW (12.4%), within the limit of 15% (run
+       record "Idle gates, routed")
    * - R11
      - ``rst_n`` reaches a synchronizer's D pin with no constraint, and the
        reset bypass has no timing in ``shift``.

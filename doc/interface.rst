@@ -463,9 +463,9 @@ cycle.
      - 0
      - Duplicates of flow f dropped
 
-An APB transfer completes with PREADY high after about eight ``pclk``
-cycles, because the request and its answer each cross a two-stage
-synchronizer. Register writes take effect in one ``clk`` cycle, in APB order.
+An APB transfer completes with PREADY high after about four ``pclk``
+cycles of its access phase, because the request and its answer each cross a
+two-stage synchronizer. Register writes take effect in one ``clk`` cycle, in APB order.
 
 Where requests meet
 -------------------

@@ -421,7 +421,10 @@ snapped to the rows and tracks.
 
 After the freeze, a change to the RTL needs a reason from a report, a review
 or a failing test, and each one is written in the runs folder (run record
-"Changes after the RTL freeze").
+"Changes after the RTL freeze"). The floorplan is still sized from each
+synthesis, so those changes have moved the outline slightly: with the idle
+gates (181,559 cells, 40,885 um2) the core is 394.63 x 246.51 um at 46.04%
+and the die 402.69 x 254.68 um.
 
 Unit interfaces
 ---------------

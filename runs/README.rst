@@ -90,3 +90,12 @@ from global routing on.
      - 104 edges on M6 (global route), cleared
      - 0 (router)
      - 49,956 (237,207 cells)
+   * - Idle gates, routed (egress control gates, configuration registers
+       behind the counter gate)
+     - ECO stage, GDS, sign-off by groups
+     - +37.7 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 98 edges on M6 (global route), cleared
+     - 0 (router); deck: 158 V7 enclosure markers in 214 of 1,066 windows
+     - 50,240 (237,753 cells)
