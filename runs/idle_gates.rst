@@ -113,7 +113,7 @@ Each group passed but for the size, which is open, and the DRC deck:
      - Result
    * - function (lock, design, bench, coverage, mutants), ``make test``
      - pass: 16 of 16 bench items, 99.8% of lines, 99.3% of branches,
-       mutants 28 of 30 and 17 of 20
+       mutants 28 of 30 and 17 of 20, then 18 of 20 with the two new tests
    * - timing (electrical, parasitics, corners, slack)
      - pass: ``func`` setup +37.7 ps at SS, hold +8.4 ps at FF (+26.5 SS,
        +16.0 TT); ``shift`` setup +865.9 ps, hold +8.4 ps
@@ -186,8 +186,12 @@ another seed draws others), and LVS passed::
             fail pending/*: nothing fails under the pending row msf:drc: remove the row
             note: the deck ran on 214 of the die's 1066 windows; --seed draws others
 
-The timing and layout groups above ran on the layout before this fix, which
-differs only in the M7 pieces and the routing around them.
+The timing group's slack, electrical, parasitic and corner checks were run
+again on the rebuilt layout and pass: ``func`` setup +49.9 ps at SS, hold
++8.9 ps at FF (+21.7 SS, +16.0 TT), ``shift`` setup +859.4 ps, hold
++8.9 ps. The layout group and the constraint checks above ran on the layout
+before the fix, which differs only in the M7 pieces and the routing around
+them.
 
 Still open
 ----------
