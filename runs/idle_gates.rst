@@ -114,8 +114,10 @@ Each group passed but for the size, which is open, and the DRC deck:
    * - function (lock, design, bench, coverage, mutants), ``make test``
      - pass: 16 of 16 bench items, 99.8% of lines, 99.3% of branches,
        mutants 28 of 30 and 17 of 20, then 18 of 20 with the two new tests
-   * - timing (electrical, parasitics, corners, slack)
-     - pass: ``func`` setup +37.7 ps at SS, hold +8.4 ps at FF (+26.5 SS,
+   * - timing (electrical, parasitics, corners, slack, clocks, SDC,
+       constrained, exceptions)
+     - pass, 8 of 8 checks in 3.6 hours (the exception audit is most of
+       it): ``func`` setup +37.7 ps at SS, hold +8.4 ps at FF (+26.5 SS,
        +16.0 TT); ``shift`` setup +865.9 ps, hold +8.4 ps
    * - layout (placement, grid, macros, power, IR, routing)
      - pass: IR drop VDD 2.54% (17.8 mV), VSS 2.37% (16.6 mV), workload power
