@@ -125,6 +125,10 @@ Each group passed but for the size, which is open, and the DRC deck:
    * - logic (size, structure, equivalence, crossings)
      - size open (181,120 cells), structure and equivalence pass, crossings
        pass once listed (below)
+   * - gatesim (the bench's twelve runs on the synthesized and the routed
+       netlist, each from three random starts and from all ones)
+     - pass, 24 of 24 items in 65 minutes, with the bench before its two new
+       tests
    * - decks (DRC, LVS)
      - LVS pass (every item, once its stale pending row was removed). DRC:
        158 markers of rule V7.M7.EN.1 in the 214 of the die's 1,066 windows
@@ -199,7 +203,8 @@ Still open
 ----------
 
 * The whole sign-off and ``runs/signoff.csv`` (memory, above). The RTL
-  comparison and the netlist simulations have not finished on this design.
+  comparison has not finished on this design, because alone it needs most
+  of the machine's memory.
 * The size (181,120 cells against 150,000).
 * The reset pin's path into the egress ports' open-packet flags (above).
 * Found by a probe of the bench that did not land, because it fails: after
