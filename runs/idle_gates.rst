@@ -195,9 +195,10 @@ another seed draws others), and LVS passed::
 The timing group's slack, electrical, parasitic and corner checks were run
 again on the rebuilt layout and pass: ``func`` setup +49.9 ps at SS, hold
 +8.9 ps at FF (+21.7 SS, +16.0 TT), ``shift`` setup +859.4 ps, hold
-+8.9 ps. The layout group and the constraint checks above ran on the layout
-before the fix, which differs only in the M7 pieces and the routing around
-them.
++8.9 ps. The layout group passes on it too (6 of 6 checks): IR drop VDD
+2.55%, VSS 2.41%, workload power 125.18 mW in all. The constraint checks
+and the idle window above ran on the layout before the fix, which differs
+only in the M7 pieces and the routing around them.
 
 Still open
 ----------
