@@ -204,8 +204,9 @@ Still open
 ----------
 
 * The whole sign-off and ``runs/signoff.csv`` (memory, above). The RTL
-  comparison has not finished on this design, because alone it needs most
-  of the machine's memory.
+  comparison has not finished on this design: run alone on the rebuilt
+  layout, its process held 44 GB after 50 minutes, with 3.7 GB of the
+  machine left, and had not ended when the session's time ran out.
 * The size (181,120 cells against 150,000).
 * The reset pin's path into the egress ports' open-packet flags (above).
 * Found by a probe of the bench that did not land, because it fails: after
