@@ -282,6 +282,9 @@ module msf_tb;
   longint stalls [4];
   longint inner_stalls [4];
   longint stall_at [4][$];
+  longint inner_stall_at [4][$];
+  int inner_stall_beat [4][$];
+  int in_beat_index [4];
   longint idle_at [4][$];
   bit window_active = 0;
   bit in_open [4];
@@ -327,6 +330,7 @@ module msf_tb;
       out_bytes[p] = 0;
       stalls[p] = 0;
       inner_stalls[p] = 0;
+      in_beat_index[p] = 0;
       in_open[p] = 0;
       out_open[p] = 0;
     end
@@ -338,10 +342,17 @@ module msf_tb;
         in_beats[p]++;
         in_bytes[p] += $countones(s_tkeep[p]);
         in_open[p] = !s_tlast[p];
+        in_beat_index[p] = s_tlast[p] ? 0 : in_beat_index[p] + 1;
       end
       if (s_tvalid[p] && !s_tready[p] && rst_n) begin
         stalls[p]++;
-        if (in_open[p]) inner_stalls[p]++;
+        if (in_open[p]) begin
+          inner_stalls[p]++;
+          if (inner_stall_at[p].size() < 64) begin
+            inner_stall_at[p].push_back(cycle);
+            inner_stall_beat[p].push_back(in_beat_index[p]);
+          end
+        end
         if (stall_at[p].size() < 64) stall_at[p].push_back(cycle);
       end
       if (m_tvalid[p] && m_tready[p]) begin
@@ -3129,6 +3140,91 @@ module msf_tb;
     check_all_port_counters('{CNT_RX, CNT_ACCEPTED});
   endtask
 
+  // Gap-free packets right after a core reset
+  // In the first eight rounds the ports are idle at the reset, so each
+  // ingress takes its flush beat as soon as TREADY rises, and its first packet
+  // follows 0 to 3 cycles later. The last four rounds cut a packet on every
+  // port, and the first packet follows the discarded tail. The packets after
+  // the reset belong to flows without a stream, because the reset clears the
+  // stream maps and a map written meanwhile would race their decisions.
+  task automatic test_reset_start();
+    int rounds = 12;
+    for (int round = 0; round < rounds; round++) begin
+      bit cut = (round >= 8);
+      int delay [4];
+      int marks_before [4];
+      int stalled [4];
+      longint rise;
+
+      for (int p = 0; p < 4; p++) delay[p] = round < 4 ? round : rng.range(0, 3);
+
+      // Cut a packet on every ingress, in the last rounds
+      if (cut) begin
+        longint start = cycle + 8;
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 3; i++) send(p, new_packet(1 + p, rng.range(256, 1500), 0), start);
+        end
+        wait_until(start + 20 + 17 * (round - 8));
+      end
+
+      // Hold rst_n low for 20 cycles
+      @(posedge clk);
+      #0.4;
+      rst_n = 0;
+      collect();
+      model.core_reset();
+      for (int p = 0; p < 4; p++) clear_source(p);
+      repeat (20) @(posedge clk);
+      #0.6;
+      rst_n = 1;
+      rise = cycle;
+      release_cycle = cycle + 1;
+
+      // Queue gap-free packets behind the flush beat or the tail
+      for (int p = 0; p < 4; p++) begin
+        msf_packet packet = new_packet(9 + p, rng.range(256, 1500), 0);
+        msf_tb_item item = new(packet);
+        marks_before[p] = inner_stall_at[p].size();
+        if (!cut) begin
+          item.pause_beat = 0;
+          item.pause_cycles = delay[p];
+        end
+        push_item(p, item);
+        for (int i = 0; i < 2; i++) send(p, new_packet(9 + p, rng.range(256, 1500), 0));
+      end
+      for (int p = 0; p < 4; p++) while (source_busy(p) || in_open[p]) @(posedge clk);
+
+      // Check TREADY inside the packets, from the first beat taken
+      for (int p = 0; p < 4; p++) begin
+        longint first = first_handshake_after_reset(p);
+        string when = "";
+        stalled[p] = 0;
+        for (int i = marks_before[p]; i < inner_stall_at[p].size(); i++) begin
+          if (inner_stall_at[p][i] < first) continue;
+          stalled[p]++;
+          when = {when, $sformatf(" %0d (%0d after rst_n rose, beat %0d)", inner_stall_at[p][i], inner_stall_at[p][i] - rise,
+                                  inner_stall_beat[p][i])};
+        end
+        if (first < 0 || first - rise > 4) fail($sformatf("reset start, round %0d: ingress %0d took no beat in the first cycles after the reset",
+                                                          round, p));
+        if (stalled[p] != 0) begin
+          fail($sformatf("reset start, round %0d: ingress %0d held TREADY low inside a gap-free packet in cycle%s, first beat taken %0d cycles after rst_n rose",
+                         round, p, when, first - rise));
+        end
+      end
+      note($sformatf("round %0d, %s: TREADY low inside packets for %0d %0d %0d %0d cycles", round,
+                     cut ? "packets cut" : $sformatf("start delays %0d %0d %0d %0d", delay[0], delay[1], delay[2], delay[3]),
+                     stalled[0], stalled[1], stalled[2], stalled[3]));
+
+      // Bind the streams again and check that traffic flows
+      for (int p = 0; p < 4; p++) map_stream(STREAMS_PER_PORT * p + 5, 1 + p);
+      for (int p = 0; p < 4; p++) send(p, new_packet(1 + p, rng.range(256, 1500), 0), cycle + 8);
+      wait_idle();
+      check_free_cells();
+      check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM});
+    end
+  endtask
+
   // Run
   task automatic finish_run();
     int errors = bench_errors + model.errors;
@@ -3308,9 +3404,17 @@ module msf_tb;
   end
 
   initial begin
+    wait_for_bench("reset_start", 60000.0);
+    if (test_name == "reset_start") begin
+      test_reset_start();
+      finish_run();
+    end
+  end
+
+  initial begin
     while (!bench_ready) @(posedge clk);
     if (!(test_name inside {"workload", "latency", "patterns", "multicast", "merge", "switching", "errors", "apb",
-                            "core_reset", "apb_reset", "resets", "share"})) begin
+                            "core_reset", "apb_reset", "resets", "share", "reset_start"})) begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
