@@ -148,8 +148,12 @@ ports' requests.
 Cell manager
 ------------
 
-A 256-bit free bitmap, all free after reset, grants up to two cells per cycle,
-its lowest and highest free bits, into a two-entry prefetch per writer.
+A 256-bit free bitmap grants up to two cells per cycle, its lowest and
+highest free bits, into a two-entry prefetch per writer. The prefetches leave
+reset already full, writer w holding cells 2w and 2w + 1, and the bitmap
+starts with the other 248 cells free. Filling them from the bitmap at two
+cells a cycle would leave the last writer served without a cell when its
+first packet after a core reset arrives.
 Admission keeps 8 cells back (two for each writer's prefetch) beyond the
 12-cell reservations, so that the cells in the bitmap always cover what the
 open packets still need, and an admitted packet never waits for a cell that

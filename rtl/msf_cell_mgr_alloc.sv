@@ -24,6 +24,11 @@ module msf_cell_mgr_alloc
   // for a cell that another writer holds.
   localparam int PREFETCH_CELLS = 2 * PORTS;
 
+  // Writer w leaves reset holding cells 2w and 2w + 1, so these start out of
+  // the bitmap. Two grants a cycle cannot fill eight empty entries before the
+  // first packets after a core reset need them.
+  localparam logic [CELLS-1:0] RESET_FREE_MAP = {{(CELLS - PREFETCH_CELLS){1'b1}}, {PREFETCH_CELLS{1'b0}}};
+
   logic [CELLS-1:0]       free_map;
   logic [CELLS-1:0]       granted;
   logic [CELLS-1:0]       freed;
@@ -55,7 +60,7 @@ module msf_cell_mgr_alloc
   // Granted cells leave the bitmap one cycle after they enter a prefetch.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_map <= '1;
+      free_map <= RESET_FREE_MAP;
     end else if (grant_low_valid || grant_high_valid || free_valid) begin
       free_map <= (free_map & ~granted) | freed;
     end
@@ -206,8 +211,8 @@ module msf_cell_mgr_alloc
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        prefetch_count[writer] <= '0;
-        alloc_valid[writer] <= 1'b0;
+        prefetch_count[writer] <= 2'd2;
+        alloc_valid[writer] <= 1'b1;
       end else begin
         prefetch_count[writer] <= level + 2'(give_valid[writer]);
         alloc_valid[writer] <= (level != 2'd0) | give_valid[writer];
@@ -215,13 +220,18 @@ module msf_cell_mgr_alloc
     end
 
     always_ff @(posedge clk) begin
-      if (give_valid[writer] && level == 2'd0) begin
-        alloc_cell[writer] <= give_cell[writer];
-      end else if (take_ok[writer]) begin
-        alloc_cell[writer] <= prefetch_second[writer];
-      end
-      if (give_valid[writer] && level == 2'd1) begin
-        prefetch_second[writer] <= give_cell[writer];
+      if (!rst_n) begin
+        alloc_cell[writer] <= 8'(2 * writer);
+        prefetch_second[writer] <= 8'(2 * writer + 1);
+      end else begin
+        if (give_valid[writer] && level == 2'd0) begin
+          alloc_cell[writer] <= give_cell[writer];
+        end else if (take_ok[writer]) begin
+          alloc_cell[writer] <= prefetch_second[writer];
+        end
+        if (give_valid[writer] && level == 2'd1) begin
+          prefetch_second[writer] <= give_cell[writer];
+        end
       end
     end
   end

@@ -35,6 +35,13 @@ or a report behind it, listed here with what it cost. The layout of run
        1,419 and 651 remain.
      - Four clock gates and 12 flip-flops; the first packet into an idle
        egress port is taken a cycle later, latency 27 cycles
+   * - Every writer's cell prefetch leaves reset full, writer w holding cells
+       2w and 2w + 1, which the free bitmap leaves out at reset
+     - Bench run ``reset_start``: after a core reset, ingress 0 held TREADY
+       low for one cycle on beat 2 of a gap-free packet that followed its
+       flush beat
+     - A reset value on the 64 prefetch cell flip-flops (8 cells in a
+       synthesis of the allocator alone), latency still 27 cycles
 
 After them every bench run passes.
 
@@ -42,3 +49,54 @@ The first change leaves one weakness, found by reasoning and not by a test:
 accepts take priority over dones in the switch controller, so a merge that
 accepted a packet in every cycle for a long time would keep dones waiting.
 No cells are lost, and the bench's traffic does not reach that rate.
+
+Prefetches full at reset
+------------------------
+
+After a core reset every writer's two-entry prefetch was empty. The
+allocator grants two cells per cycle, and its rotation starts at writer 1 in
+the first cycle of grants, so writer 0 got its first cell only in the third.
+When ingress 0's first packet followed its flush beat without a gap, beat 0
+waited one cycle for that cell, the two-entry input register filled, and the
+registered TREADY fell for beat 2, 6 cycles after ``rst_n`` rose. The
+interface allows one beat per cycle from a gap-free packet and excuses only
+the first two cycles after the reset pin rises (Hackberry-MSF interface,
+sections Packets and Resets). Ingress 1's prefetch also ran empty at beat 1
+of its first packet, which passed only because beat 1 needs no new cell.
+
+.. code-block:: text
+
+   [409 ns] ERROR reset start, round 0: ingress 0 held TREADY low inside a gap-free packet in cycle 183 (6 after rst_n rose, beat 2), first beat taken 3 cycles after rst_n rose
+   [409 ns] reset_start: round 0, start delays 0 0 0 0: TREADY low inside packets for 1 0 0 0 cycles
+   BENCH FAIL: reset start, round 0: ingress 0 held TREADY low inside a gap-free packet in cycle 183 (6 after rst_n rose, beat 2), first beat taken 3 cycles after rst_n rose (3 errors)
+
+The prefetches of ``msf_cell_mgr_alloc`` now leave reset full, writer w
+holding cells 2w and 2w + 1, and the free bitmap starts with cells 0 to 7
+cleared. FREE_CELLS counts the cells in the prefetches, so it still reads 256
+after reset and at idle. Admission already keeps 8 cells back for the
+prefetches, so its headroom is unchanged. Once the first cells are taken the
+prefetches refill as before, and normal traffic sees no change.
+
+.. list-table:: Bench, seed 1, before and after the change
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``reset_start``
+     - BENCH FAIL, ingress 0 stalled in rounds 0, 6 and 7
+     - BENCH PASS, no stall in 12 rounds
+   * - The 12 regular runs
+     - BENCH PASS
+     - BENCH PASS
+   * - ``throughput_gbps``
+     - 512
+     - 512
+   * - ``latency_cycles``
+     - 27
+     - 27
+
+The bench was run on RTL with Verilator, and the lint passes. The allocator
+was synthesized alone as a check, with 558 registers before and after and
+2,864 cells against 2,856. The full synthesis, the gate-level runs, coverage,
+mutants, equivalence and the layout were not run for this change.
