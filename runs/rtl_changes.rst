@@ -96,6 +96,10 @@ prefetches refill as before, and normal traffic sees no change.
      - 27
      - 27
 
+The rounds of ``reset_start`` also run at the end of bench run
+``core_reset``, because the sign-off takes at most twelve runs. On the RTL
+before the change that run fails in the same way (cycle 12062, beat 2).
+
 The bench was run on RTL with Verilator, and the lint passes. The allocator
 was synthesized alone as a check, with 558 registers before and after and
 2,864 cells against 2,856. The full synthesis, the gate-level runs, coverage,

@@ -3372,9 +3372,10 @@ module msf_tb;
   end
 
   initial begin
-    wait_for_bench("core_reset", 30000.0);
+    wait_for_bench("core_reset", 60000.0);
     if (test_name == "core_reset") begin
       test_core_reset();
+      test_reset_start();
       finish_run();
     end
   end
