@@ -428,7 +428,9 @@ or a failing test, and each one is written in the runs folder (run record
 "Changes after the RTL freeze"). The floorplan is still sized from each
 synthesis, so those changes have moved the outline slightly: with the idle
 gates (181,559 cells, 40,885 um2) the core is 394.63 x 246.51 um at 46.04%
-and the die 402.69 x 254.68 um.
+and the die 402.69 x 254.68 um. With the prefetches full at reset (181,200
+cells, 40,827 um2) the core is 394.36 x 246.24 um at 46.06% and the die
+402.44 x 254.52 um.
 
 Unit interfaces
 ---------------

@@ -100,7 +100,33 @@ The rounds of ``reset_start`` also run at the end of bench run
 ``core_reset``, because the sign-off takes at most twelve runs. On the RTL
 before the change that run fails in the same way (cycle 12062, beat 2).
 
-The bench was run on RTL with Verilator, and the lint passes. The allocator
-was synthesized alone as a check, with 558 registers before and after and
-2,864 cells against 2,856. The full synthesis, the gate-level runs, coverage,
-mutants, equivalence and the layout were not run for this change.
+The layout flow then ran again from synthesis to GDS at 8 threads. The
+changed RTL gives 181,200 cells (40,827 um2) against 181,559, and the cell
+tree stage inserted 36,052 hold buffers against 32,348, so the routed design
+holds 242,574 cells. The sign-off command ran on this design with
+``--only`` for the groups that the change can move:
+
+.. list-table:: Checks on the changed design
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench, coverage
+     - 16 of 16 items, 512 Gb/s, 27 cycles; 99.8% of lines, 99.3% of
+       branches
+   * - Mutants
+     - 28 of 30 (93%), 18 of 20 (90%), the same four survivors
+   * - Equivalence of the placed netlist with the RTL (``make equiv``)
+     - EQUIVALENT
+   * - Slack, electrical, parasitics, corners
+     - pass; ``func`` setup +38.7 ps at SS, hold +9.1 ps at FF (+28.3 SS,
+       +16.3 TT); ``shift`` setup +334.5 ps (``rst_n`` to
+       ``m3_axis_tvalid``), hold +9.1 ps
+   * - Router
+     - 0 violations, 77 overflowed M6 edges at the last global route,
+       cleared by detailed routing
+
+The whole sign-off of run "Whole sign-off" is of the design before this
+change. On the changed design the RTL comparison, the gate-level runs, the
+crossings, the decks, the layout group (power, drop, grid, routing) and the
+timing group's constraint checks were not run.
