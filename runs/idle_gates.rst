@@ -172,8 +172,17 @@ second catches the held-count mutant from its first round. The APB reset
 mutant could not be seen at the ports, because the ready register is a
 one-cycle pulse whose request the reset clears, and PREADY is gated beside
 the port. The queued-count mutant is out of reach, because the egress share
-allows at most 49 held packets, fewer than 64. The ``!need_cell`` mutant is
-still alive.
+allows at most 49 held packets, fewer than 64. The ``!need_cell`` mutant makes a
+writer wait for a cell while its prefetch is empty in the middle of a cell.
+The bench never reaches that state, nor did short stress runs near a full
+buffer, with back-pressure, four ports starting together, long packets and
+resets, which are not kept. A search over every state of a small model of
+the allocator (also not kept) found no way to empty a full prefetch: two
+cells are granted each cycle, a writer takes a cell at most every other
+cycle, and grants fall below two only with 32 cells or fewer free, which
+admission never lets a new packet start into. Since the prefetches leave
+reset full (run record "Changes after the RTL freeze"), the mutant is taken
+as out of reach from the ports, by that reasoning and not by a proof.
 
 Grid fix
 --------
