@@ -99,3 +99,12 @@ from global routing on.
      - 98 edges on M6 (global route), cleared
      - 0 (router); deck: 158 V7 enclosure markers in 214 of 1,066 windows
      - 50,240 (237,753 cells)
+   * - Prefetches full at reset, routed (run record "Changes after the RTL
+       freeze")
+     - ECO stage, GDS, sign-off bench, mutants and slack checks
+     - +38.7 (sign-off, SS)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 77 edges on M6 (global route), cleared
+     - 0 (router)
+     - 50,573 (242,574 cells)
