@@ -152,11 +152,14 @@ gds: $(BUILD)/final/$(DESIGN).gds
 signoff/feed_points.toml: $(BUILD)/eco/$(DESIGN).odb scripts/feed_points.py
 	python3 scripts/feed_points.py --def $(BUILD)/eco/$(DESIGN).def --output $@
 
+# Figures to runs/signoff.csv with RECORD=1
+SIGNOFF_RECORD := $(if $(RECORD),--record)
+
 # The whole sign-off, on the routed design and its GDS, then the project's own checks
 # The own checks run after a failed sign-off too, so one run shows every miss.
 signoff: gds signoff/feed_points.toml
 	status=0; \
-	signoff run signoff/msf.toml -j $(THREADS) || status=1; \
+	signoff run signoff/msf.toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks WORKLOAD_REPORT=build/signoff/msf/report.json || status=1; \
 	exit $$status
 

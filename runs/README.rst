@@ -99,6 +99,14 @@ from global routing on.
      - 98 edges on M6 (global route), cleared
      - 0 (router); deck: 158 V7 enclosure markers in 214 of 1,066 windows
      - 50,240 (237,753 cells)
+   * - Whole sign-off (idle gates with the grid fix)
+     - whole sign-off, both modes, every corner
+     - +49.9 (sign-off, SS)
+     - 0
+     - +8.9 (sign-off, FF)
+     - 98 edges on M6 (global route), cleared
+     - 0 (router); deck clean in 214 of 1,066 windows
+     - 50,242 (239,269 cells)
    * - Prefetches full at reset, routed (run record "Changes after the RTL
        freeze")
      - ECO stage, GDS, sign-off bench, mutants and slack checks
