@@ -104,7 +104,7 @@ from global routing on.
      - +49.9 (sign-off, SS)
      - 0
      - +8.9 (sign-off, FF)
-     - 98 edges on M6 (global route), cleared
+     - 84 edges on M6 (global route), cleared
      - 0 (router); deck clean in 214 of 1,066 windows
      - 50,242 (239,269 cells)
    * - Prefetches full at reset, routed (run record "Changes after the RTL
