@@ -130,3 +130,8 @@ The whole sign-off of run "Whole sign-off" is of the design before this
 change. On the changed design the RTL comparison, the gate-level runs, the
 crossings, the decks, the layout group (power, drop, grid, routing) and the
 timing group's constraint checks were not run.
+
+A scan of the tree for repeated code found that ``msf_cell_mgr_queue`` and
+``msf_switch_queue`` are the same FIFO under two names. They are left as they
+are while the RTL is frozen, since merging them changes no logic and needs a
+new layout.
