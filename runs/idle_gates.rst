@@ -213,9 +213,10 @@ Still open
 ----------
 
 * The whole sign-off and ``runs/signoff.csv`` (memory, above). The RTL
-  comparison has not finished on this design: run alone on the rebuilt
+  comparison did not finish on this design here: run alone on the rebuilt
   layout, its process held 44 GB after 50 minutes, with 3.7 GB of the
-  machine left, and had not ended when the session's time ran out.
+  machine left, and was stopped unfinished. With swap added it later
+  passed in run "Whole sign-off".
 * The size (181,120 cells against 150,000).
 * The reset pin's path into the egress ports' open-packet flags (above).
 * Found by a probe of the bench that did not land, because it fails: after
@@ -224,5 +225,8 @@ Still open
   beat 0 on ingress 0, in 8 of 8 such rounds. The interface says that the
   ingress accepts one beat per cycle from a gap-free packet. The likely
   cause is that the prefetches fill in turn after the reset, writer 0 last.
+  The bench's ``core_reset`` run now holds such rounds, and the RTL change
+  that fills every prefetch at reset fixes it (run record "Changes after the
+  RTL freeze").
 * Global routing still ends with 98 overflowed M6 edges below the bank row
   (tightest at 233.7, 82.1 um), which detailed routing clears.
