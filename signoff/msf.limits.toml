@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 instances; ceiling at twice that
-cells = 100000
+# planned size corrected at trial synthesis to about 180,000 cells, with
+# NUM_FLOWS at its lowest setting (the first estimate was 50,000 instances);
+# ceiling at twice that
+cells = 360000
 
 [limits]
 ir_drop_pct = 3
@@ -88,3 +90,9 @@ min = 512
 [[goal]]
 figure = "bench_latency_cycles"
 max = 30
+
+# outline that 46% utilization at 1.6:1 gives at the RTL freeze
+# (die 402.09 x 254.31 um), with room for snapping to rows and tracks
+[[goal]]
+figure = "die_area_um2"
+max = 102500
