@@ -273,9 +273,10 @@ registers load only when their port reads a bank.
 Floorplan
 ---------
 
-The core is a rectangle of about 1.6:1, sized so that the standard cells
-(with scan flip-flops) and the macros fill 46% of it as OpenROAD's
-``initialize_floorplan -utilization`` counts. The eight banks stand upright
+The core is a rectangle of 1.6:1 that the standard cells (with scan
+flip-flops) and the macros of the frozen RTL fill to 46%. Its size was
+derived once, at the RTL freeze (below), and the floorplan gives the die and
+the core as fixed figures from then on. The eight banks stand upright
 in one row across the middle of the core, as four mirrored pairs (``MY`` and
 ``R0``) whose pin edges face a shared channel, because every pin of
 ``fakeram_256x128`` is on its left edge. The write multiplexers and the first
@@ -389,25 +390,29 @@ against the limit of 30.
      - 186,831
      - 52,408
 
-``NUM_FLOWS`` is 32, the setting nearest the planned size of about 50,000
-instances, which the design still exceeds about threefold. Most of the
-excess comes from tables that the plan keeps in flip-flops: four reorder
+``NUM_FLOWS`` is 32, its lowest setting. The first estimate of about 50,000
+instances was corrected at trial synthesis to about 180,000 cells, because
+every setting gave 164,000 to 187,000 cells (about 48,000 to 52,000
+registers), and the limits' cell ceiling is twice the corrected size. The
+registers come from tables that the plan keeps in flip-flops: four reorder
 buffers of four cells (16,384 data bits), 256 cell descriptors with four
 write ports, the packet table, 64 output streams and 232 counters of 32 bits.
 ASAP7's scan flip-flops have only an inverted output, so about half of the
-registers also need an inverter. The floorplan is sized from the synthesized
-area, so the outline follows the corrected size.
+registers also need an inverter. Nothing is padded or cut to reach a size
+(run record "Size and NUM_FLOWS").
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 5ca4b0f, with the egress share and the shared
-bank reads. Its synthesis gives the figures below, and the outline is the one
-that 46% utilization at 1.6:1 gives for them, counted with scan flip-flops as
-the floorplan counts it. The die adds about 4 um on each side of the core,
-snapped to the rows and tracks.
+bank reads. Its synthesis gives the figures below, and they set the outline
+for good. At 46% utilization and 1.6:1, 44,651 um2 of cells and macros need
+a core of 97,067 um2, 394.1 x 246.3 um. Whole sites (0.054 um) and rows
+(0.27 um) bring that to 7,297 sites by 912 rows, 394.04 x 246.24 um. The core
+starts 4.05 um (75 sites, 15 rows) from the die's lower left corner, and the
+die leaves about 4 um beyond the core on the other two sides.
 
-.. list-table:: Frozen RTL
+.. list-table:: Frozen RTL and outline
    :header-rows: 1
 
    * - Figure
@@ -419,18 +424,16 @@ snapped to the rows and tracks.
    * - Cells and macros with scan flip-flops
      - 44,651 um2
    * - Core
-     - 394.04 x 246.24 um (1.600:1), 46.02% utilization
+     - 394.04 x 246.24 um (1.600:1), from (4.05, 4.05) um, 46.02% utilization
    * - Die
-     - 402.09 x 254.31 um (1.581:1)
+     - 402.09 x 254.31 um (1.581:1), 102,256 um2
 
 After the freeze, a change to the RTL needs a reason from a report, a review
 or a failing test, and each one is written in the runs folder (run record
-"Changes after the RTL freeze"). The floorplan is still sized from each
-synthesis, so those changes have moved the outline slightly: with the idle
-gates (181,559 cells, 40,885 um2) the core is 394.63 x 246.51 um at 46.04%
-and the die 402.69 x 254.68 um. With the prefetches full at reset (181,200
-cells, 40,827 um2) the core is 394.36 x 246.24 um at 46.06% and the die
-402.44 x 254.52 um.
+"Changes after the RTL freeze"). The floorplan keeps the freeze's die and
+core, and the outline check reports the utilization that the current netlist
+gives inside them (46.10% with 44,730 um2 after the changes, floorplan of run
+record "Global route without overflow").
 
 Unit interfaces
 ---------------

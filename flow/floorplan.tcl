@@ -23,15 +23,14 @@ foreach inst [$block getInsts] {
   }
   set area_scan [expr {$area_scan + $area}]
 }
-set utilization 46.0
-set aspect 1.6
 puts "floorplan: cells and macros [format %.0f $area_now] um2 now, [format %.0f $area_scan] um2 with scan"
 
-# Size the core
+# Size the core at the freeze's outline
+# The outline was set once from the frozen netlist, 46% full at an aspect of 1.6, and no longer
+# follows the netlist. The core is 7,297 sites by 912 rows, 4.05 um in from the die's lower left.
 initialize_floorplan -site asap7sc7p5t \
-  -utilization [expr {$utilization * $area_now / $area_scan}] \
-  -aspect_ratio [expr {1.0 / $aspect}] \
-  -core_space 4
+  -die_area {0 0 402.09 254.31} \
+  -core_area {4.05 4.05 398.088 250.29}
 source $platform/openRoad/make_tracks.tcl
 source $::env(FLOW_SCRIPTS)/timing.tcl
 
