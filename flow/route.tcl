@@ -20,11 +20,9 @@ if {[info exists ::env(FLOW_ROUTE_HOOK)] && [file exists $::env(FLOW_ROUTE_HOOK)
   set_routing_layers -signal M2-M7 -clock [join $rules_trunk_layers -]
 }
 
-# Take the reserved tracks out of the global router's capacity
-# The detailed router sees the blockages themselves, but the global router needs an adjustment.
-foreach entry $rules_reserved_tracks {
-  set_global_routing_layer_adjustment [lindex $entry 0] [expr {1.0 / $rules_reserved_every}]
-}
+# Leave the reserved tracks to the blockages
+# The global router counts the blockages on the reserved tracks as lost capacity, a quarter of M6 and
+# M7. A layer adjustment on top of that would take the same tracks a second time.
 
 # Route
 global_route -congestion_iterations 50 -verbose
