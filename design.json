@@ -15,11 +15,10 @@
     "rtl/msf_merge.sv",
     "rtl/msf_buffer_alloc.sv",
     "rtl/msf_buffer.sv",
-    "rtl/msf_cell_mgr_queue.sv",
+    "rtl/msf_queue.sv",
     "rtl/msf_cell_mgr_alloc.sv",
     "rtl/msf_cell_mgr_release.sv",
     "rtl/msf_cell_mgr.sv",
-    "rtl/msf_switch_queue.sv",
     "rtl/msf_switch_stream.sv",
     "rtl/msf_switch_sched.sv",
     "rtl/msf_switch.sv",

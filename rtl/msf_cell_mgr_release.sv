@@ -26,7 +26,7 @@ module msf_cell_mgr_release
   logic [PORTS-1:0]      writer_queue_pop;
 
   for (genvar writer = 0; writer < PORTS; writer++) begin : g_writer_queue
-    msf_cell_mgr_queue #(
+    msf_queue #(
       .WIDTH        (8),
       .DEPTH        (4),
       .POINTER_BITS (2)
@@ -49,7 +49,7 @@ module msf_cell_mgr_release
   logic       switch_queue_pop;
   logic       switch_queue_full;
 
-  msf_cell_mgr_queue #(
+  msf_queue #(
     .WIDTH        (8),
     .DEPTH        (4),
     .POINTER_BITS (2)

@@ -244,7 +244,7 @@ module msf_switch
   assign take_event = pkt_take & pkt_valid;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port_queue
-    msf_switch_queue #(
+    msf_queue #(
       .WIDTH        (12),
       .DEPTH        (2),
       .POINTER_BITS (1)
@@ -260,7 +260,7 @@ module msf_switch
       .count     ()
     );
 
-    msf_switch_queue #(
+    msf_queue #(
       .WIDTH        (8),
       .DEPTH        (DONE_DEPTH),
       .POINTER_BITS (3)
@@ -295,7 +295,7 @@ module msf_switch
   logic       release_push;
   logic [2:0] release_count;
 
-  msf_switch_queue #(
+  msf_queue #(
     .WIDTH        (8),
     .DEPTH        (RELEASE_DEPTH),
     .POINTER_BITS (2)
@@ -325,7 +325,7 @@ module msf_switch
   logic        walk_a_pop;
   logic        walk_b_pop;
 
-  msf_switch_queue #(
+  msf_queue #(
     .WIDTH        (18),
     .DEPTH        (2),
     .POINTER_BITS (1)
@@ -341,7 +341,7 @@ module msf_switch
     .count     ()
   );
 
-  msf_switch_queue #(
+  msf_queue #(
     .WIDTH        (18),
     .DEPTH        (2),
     .POINTER_BITS (1)
@@ -368,7 +368,7 @@ module msf_switch
   assign config_push_data = cfg_map_we ? {1'b0, cfg_map_stream, cfg_map_enable, cfg_map_flow}
                                        : {1'b1, cfg_switch_stream, 1'b0, cfg_switch_flow};
 
-  msf_switch_queue #(
+  msf_queue #(
     .WIDTH        (15),
     .DEPTH        (4),
     .POINTER_BITS (2)

@@ -1,6 +1,6 @@
-// Cell manager queue
+// Register queue
 
-module msf_cell_mgr_queue #(
+module msf_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
   parameter int POINTER_BITS = 2
