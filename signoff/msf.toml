@@ -82,3 +82,15 @@ from = ["rst_n"]
 to = ["g_egress[*].u_egress.open_packet", "g_egress[*].u_egress.sent_valid"]
 modes = ["func"]
 reason = "the reset pin gates TVALID at once, so the open-packet flag and the sent count see the handshake as the traffic manager sees it; a pin edge near the clock can leave either value, which a core reset then follows"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*_pins.txt"
+built = "build/flow/views/*_pins.txt"
