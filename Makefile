@@ -193,6 +193,7 @@ model-check:
 	for corner in slow fast; do \
 	  CHECK_CORNER=$$corner CHECK_SDC=$(CURDIR)/$(VIEWS)/$(DESIGN)_model.sdc CHECK_OUTPUT=$(CURDIR)/$(VIEWS)/block_$$corner.txt \
 	    $(LAYOUT_RUN) scripts/block_timing.tcl > $(VIEWS)/block_$$corner.log 2>&1 || { tail -20 $(VIEWS)/block_$$corner.log; exit 1; }; \
+	  grep 'mean arrival' $(VIEWS)/block_$$corner.log; \
 	  python3 scripts/model_check.py --sdc $(VIEWS)/$(DESIGN)_model.sdc --corner $$corner --model $(VIEWS)/$(DESIGN)_$$corner.lib --block $(VIEWS)/block_$$corner.txt || status=1; \
 	done; \
 	exit $$status

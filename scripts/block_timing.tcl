@@ -79,6 +79,11 @@ foreach {interface clock inputs outputs} $interfaces {
   lappend rows [list $interface hold [get_full_name [$path_end startpoint]] [in_ps $hold]]
 }
 
+# Note the mean clock arrival, which the port budgets count from
+foreach clock {clk pclk} {
+  puts "block: $corner $clock mean arrival [format %.2f [mean_clock_arrival $clock]] ps"
+}
+
 # Take the derates off for the delays
 # The model's clock-to-output and clock tree arcs are plain delays, which the top derates as it does
 # its own cells.
