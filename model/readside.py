@@ -225,11 +225,14 @@ class Writer:
 
 
 class Egress:
-    def __init__(self, port, depth):
+    def __init__(self, port, depth, order="streams", held=PACKET_SLOTS):
         self.port = port
+        self.order = order
+        self.held = held
         self.entries = BEATS_PER_CELL * depth
         self.streams = {}
         self.stream_pointer = 0
+        self.skipping = set()
         self.take = True
         self.slots = []
         self.frontier = None
@@ -248,13 +251,22 @@ class Egress:
         self.joined = False
 
     def offer(self, cycle):
-        # Round robin over the streams with a packet ready
         flows = sorted(flow for flow, queue in self.streams.items() if queue and queue[0][0] <= cycle)
         if not flows:
             return None
-        choice = next((flow for flow in flows if flow >= self.stream_pointer), flows[0])
-        self.stream_pointer = choice + 1
-        return self.streams[choice].popleft()[1]
+
+        # Round robin over the streams with a packet ready, or the packet accepted first
+        if self.order == "accepted":
+            choice = min(flows, key=lambda flow: self.streams[flow][0][1].accepted)
+        else:
+            choice = next((flow for flow in flows if flow >= self.stream_pointer), flows[0])
+            self.stream_pointer = choice + 1
+        packet = self.streams[choice].popleft()[1]
+
+        # An empty stream takes its flow again
+        if not self.streams[choice]:
+            self.skipping.discard(choice)
+        return packet
 
     def compute_need(self):
         # Oldest unrequested beat of each bank inside the reorder window
@@ -377,7 +389,7 @@ class Egress:
             if oldest.requested == (1 << oldest.beats) - 1:
                 self.trackers.pop(0)
 
-        self.take = len(self.slots) < PACKET_SLOTS
+        self.take = len(self.slots) < self.held
         self.most_trackers = max(self.most_trackers, len(self.trackers))
         return next_need
 
@@ -475,14 +487,14 @@ def maximum(order, banks, requests):
 
 
 class Model:
-    def __init__(self, depth, pattern, policy, stages=ALLOCATOR_CYCLES):
+    def __init__(self, depth, pattern, policy, stages=ALLOCATOR_CYCLES, order="streams", held=PACKET_SLOTS):
         self.policy = policy
         self.stages = stages
         self.need_delay = [collections.deque() for _ in range(PORTS)]
         self.manager = CellManager(pattern.pool)
         self.flow_map = pattern.flow_map
         self.writers = [Writer(port, pattern.traffic(port)) for port in range(PORTS)]
-        self.egress = [Egress(port, depth) for port in range(PORTS)]
+        self.egress = [Egress(port, depth, order, held) for port in range(PORTS)]
         for port, start, length in pattern.stops:
             self.egress[port].stops.append((start, length))
         self.accepts = []
@@ -505,17 +517,36 @@ class Model:
             self.manager.release(cycle, packet)
 
     def hand_off(self, when, packet):
-        # Leave a packet out for a port whose share it would overrun
+        # Leave a packet out for a port whose share it would overrun, or whose stream skips the flow
+        skipped = []
+        taken = False
         for port in packet.destinations:
-            if self.share is not None and self.queued[port] + packet.length > self.share:
+            egress = self.egress[port]
+            queue = egress.streams.setdefault(packet.flow, collections.deque())
+            if packet.flow in egress.skipping:
+                full = True
+            elif self.share is not None and self.queued[port] + packet.length > self.share:
+                full = True
+                if queue:
+                    skipped.append(egress)
+            else:
+                full = False
+            if full:
                 packet.references -= 1
                 if self.measuring:
                     self.egress_drops += 1
                 continue
             self.queued[port] += packet.length
             self.most_queued = max(self.most_queued, self.queued[port])
-            queue = self.egress[port].streams.setdefault(packet.flow, collections.deque())
             queue.append((when, packet))
+            taken = True
+
+        # Skip the flow on a full port's stream with packets queued until it is empty
+        # The flow's packets form one chain for all its streams, so such a stream cannot take a later packet
+        # once another port has taken the one that it left out.
+        if taken:
+            for egress in skipped:
+                egress.skipping.add(packet.flow)
 
     @staticmethod
     def read_banks(cycle):
@@ -693,15 +724,20 @@ def bank_load(multicast_beats, filler, destinations, variant):
         flow_map[port] = destinations(port)
         flow_map[PORTS + port] = ()
 
+    # Pause every ingress for a whole number of bank rotations before one period
+    pause_period, pause = variant[3] if len(variant) > 3 else (None, 0)
+
     def traffic(port):
         offset = port * period // PORTS // BANKS * BANKS if staggered else 0
         yield (BANKS + (start_bank - port) % BANKS + offset, multicast_beats, port)
         for beats in filler:
             yield (0, beats, PORTS + port)
+        count = 1
         while True:
-            yield (0, multicast_beats, port)
+            yield (pause if count == pause_period else 0, multicast_beats, port)
             for beats in filler:
                 yield (0, beats, PORTS + port)
+            count += 1
 
     nominal = [multicast_beats / period * sum(port in flow_map[flow] for flow in range(PORTS))
                for port in range(PORTS)]
@@ -747,8 +783,11 @@ LENGTHS = tuple(range(16, 95))
 START_BANKS = tuple((bank, staggered) for staggered in (False, True) for bank in range(BANKS))
 
 # Egress ports held not ready for a while at cycle 1,000, one after another
-STOPS = tuple((0, False, tuple((port, 1000 + port * length // 2, length) for port in range(ports)))
-              for ports in (1, 2, 3) for length in (100, 200))
+STOPS = tuple((bank, False, tuple((port, 1000 + port * length // 2, length) for port in range(ports)))
+              for ports in (1, 2, 3) for length in (100, 200) for bank in range(BANKS))
+
+# The same, with every ingress idle for a while before period 84 (about cycle 6,050)
+PAUSES = tuple(stop + ((84, pause),) for pause in (200, 400, 600) for stop in STOPS)
 
 # Name, traffic, pattern for one variant, variants, and whether the short sweep window is used
 SWEEPS = {
@@ -764,16 +803,23 @@ SWEEPS = {
                  lambda variant: bank_load(17, (39,), other_ports, variant), START_BANKS, False),
     "mc_long": ("25-beat packet to all four ports and 79 beats that no stream reads, every 104 cycles",
                 lambda variant: bank_load(25, (79,), every_port, variant), START_BANKS, False),
-    "mc_all_stop": ("mc_all on bank 0, with one to three egress ports stopped for 100 or 200 cycles",
+    "mc_all_stop": ("mc_all with one to three egress ports stopped for 100 or 200 cycles",
                     lambda variant: bank_load(17, (55,), every_port, variant), STOPS, False),
+    "mc_all_pause": ("mc_all_stop with every ingress idle for 200, 400 or 600 cycles at about cycle 6,050",
+                     lambda variant: bank_load(17, (55,), every_port, variant), PAUSES, False),
 }
+
+# Patterns that test recovery after back-pressure, which no depth is required to sustain
+RECOVERY = ("mc_all_stop", "mc_all_pause")
 
 
 def variant_name(variant):
     if not isinstance(variant, tuple):
         return f"{variant} beats"
+    if len(variant) > 3:
+        return f"bank {variant[0]}, {len(variant[2])} ports stopped {variant[2][0][2]} cycles, idle {variant[3][1]}"
     if len(variant) > 2:
-        return f"{len(variant[2])} ports stopped {variant[2][0][2]} cycles"
+        return f"bank {variant[0]}, {len(variant[2])} ports stopped {variant[2][0][2]} cycles"
     return f"bank {variant[0]}{' staggered' if variant[1] else ''}"
 
 
@@ -782,13 +828,13 @@ def target(offered, bound):
 
 
 def run_job(job):
-    policy, name, depth, variant, warmup, window, stages = job
+    policy, name, depth, variant, warmup, window, stages, order, held = job
     start = time.time()
     if name in PATTERNS:
         pattern = PATTERNS[name][1]()
     else:
         pattern = SWEEPS[name][1](variant)
-    result = Model(depth, pattern, policy, stages).run(warmup, window)
+    result = Model(depth, pattern, policy, stages, order, held).run(warmup, window)
     offered = pattern.nominal or result["offered"]
     result["targets"] = [target(load, pattern.bound) for load in offered]
     result["required"] = pattern.required
@@ -810,7 +856,8 @@ def main():
                         help="rotate, augment, maximum, share, share_prefer or share_join,"
                              " share_join_oldest starts the order at the port with the oldest packet")
     parser.add_argument("--depths", default=",".join(str(depth) for depth in DEPTHS))
-    parser.add_argument("--patterns", default=",".join(list(PATTERNS) + list(SWEEPS)))
+    parser.add_argument("--patterns", default=",".join(list(PATTERNS) + [name for name in SWEEPS if name not in RECOVERY]),
+                        help="the recovery patterns run only when named, mc_all_pause with --warmup 8000")
     parser.add_argument("--warmup", type=int, default=3000)
     parser.add_argument("--window", type=int, default=20000)
     parser.add_argument("--sweep-warmup", type=int, default=6000)
@@ -820,6 +867,9 @@ def main():
     parser.add_argument("--each", action="store_true", help="print every variant of a sweep, not only the worst")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--stages", type=int, default=ALLOCATOR_CYCLES, help="allocator cycles, 1 or 2")
+    parser.add_argument("--egress-order", choices=("streams", "accepted"), default="streams",
+                        help="egress scheduler: round robin over the streams, or the packet accepted first")
+    parser.add_argument("--packets-held", type=int, default=PACKET_SLOTS, help="packets an egress port holds")
     arguments = parser.parse_args()
     policies = arguments.policies.split(",")
     depths = [int(value) for value in arguments.depths.split(",")]
@@ -830,13 +880,15 @@ def main():
         for name in names:
             for depth in depths:
                 if name in PATTERNS:
-                    jobs.append((policy, name, depth, None, arguments.warmup, arguments.window, arguments.stages))
+                    jobs.append((policy, name, depth, None, arguments.warmup, arguments.window, arguments.stages,
+                                 arguments.egress_order, arguments.packets_held))
                 elif policy in arguments.sweep_policies.split(","):
                     _, _, variants, short = SWEEPS[name]
                     warmup = arguments.sweep_warmup if short else arguments.warmup
                     window = arguments.sweep_window if short else arguments.window
                     for variant in variants:
-                        jobs.append((policy, name, depth, variant, warmup, window, arguments.stages))
+                        jobs.append((policy, name, depth, variant, warmup, window, arguments.stages,
+                                     arguments.egress_order, arguments.packets_held))
     remaining = collections.Counter(job[:3] for job in jobs)
     results = {}
     print(f"running {len(jobs)} runs on {arguments.jobs} processes", flush=True)
