@@ -5,7 +5,7 @@ The reorder depth of the egress ports and the policy of the read allocator
 were set with a cycle model of the buffer's read side, ``model/readside.py``.
 It runs the augmenting allocator and the allocator with shared reads at every
 depth, prints each run as it finishes, and then prints the tables below. It
-takes about 26 minutes on two processes::
+takes about 13 minutes on two processes::
 
     python3 model/readside.py --jobs 2
 
@@ -142,72 +142,177 @@ Other ways were tried in the model. The first two remain as choices of
   both ports ask for it, and mc_all falls to 0.716.
 * Joining only the bank of the first port in the order: mc_all 0.789.
 
-Recovery after the egress ports are held not ready is not reached. With one
-to three ports stopped for 100 or 200 cycles on mc_all (``mc_all_stop``,
-stops from cycle 1,000, measured from 3,000), the lowest port comes back only
-to 0.81 to 0.95, and packets keep being dropped in the window. Once the ports
-read a packet at different times, bank b again needs more reads than it has,
-their queues fill, and each port drops different packets, so they stay
-apart. Starting the rotating order at the port with the oldest packet
-(``share_join_oldest``) recovers fully in three of the six cases and to 0.91
-to 0.93 in the others, but the egress ports have no packet age to compare,
-so it would need an acceptance number for each packet from the switch
-controller. Lowest port rate and packets dropped over the window::
+Recovery after back-pressure
+----------------------------
 
-    python3 model/readside.py --policies augment,share,share_join,share_join_oldest \
-        --sweep-policies augment,share,share_join,share_join_oldest --depths 4 \
-        --patterns mc_all_stop --each --jobs 2
+On mc_all the four egress ports read each multicast packet at the same time,
+so one read of the start bank b serves all four, and b gives 12 of its 36
+reads in 72 cycles. Under ``mc_all_stop`` one, two or three egress ports are
+held not ready for 100 or 200 cycles, one after another from cycle 1,000, and
+the rates are taken over 20,000 cycles from cycle 3,000. Most of these cases
+do not return to the offered 0.944, and the full ports keep leaving packets
+out to the end of the window.
+
+The cause is the order in which the ports take their queued packets. Each
+egress port serves its streams round-robin. A port that keeps up takes the
+four multicast packets of a period about as they arrive, which is the same
+order on every port. A port with packets queued on all four streams takes
+them in round-robin order from its pointer, and a port that is only a few
+beats behind finds a different set of streams eligible when it has room.
+Once two ports take the packets of a period in different orders they read
+different packets at the same time, and b then owes up to 48 reads in 72
+cycles. On the RTL (probe below, one port stopped for 100 cycles, phase 2)
+every port sent the streams of each period in the order 3, 1, 2, 0 before
+the stop. From cycle 8,000 on, egress 0 sent them as 1 2 3 0 1 2 3 1 2 3 and
+egress 2 as 0 1 2 3 0 1 2 3, although egress 2 was never stopped.
+
+The ports then stay apart. The slower ports fill their 48-cell egress
+share, and a packet left out on a full port also stops that port's stream
+from taking the flow until its queue is empty. Each port therefore misses
+different packets and reads a different sequence. A port reading alone at
+line rate needs 12.7 reads of b per period, so three groups of ports already
+need more than the 36 reads that b has, and ports that fell behind at
+different times cannot catch up. The model follows the skip rule from this
+run on. Adding it moved the lowest port rates at bank 0 from 0.811 to 0.946 to
+0.842 to 0.891, which shows how much the outcome depends on which packets
+each port misses.
+
+The egress share keeps the loss away from admission. On the RTL no packet
+was dropped at admission in any of the 48 runs below, where the copy of the
+testbench used before the share dropped packets at admission in four of six
+cases. The share does not bring the ports back in step.
+
+Lowest port rate over the eight start banks (slot phases on the RTL), and the
+number of them in which every port recovers, that is, comes within 0.002 of
+0.944 and drops no packet in the window:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports stopped
-     - Augmenting
-     - Shared in the allocator only
-     - Shared, with the late join
-     - Shared, oldest port first
+     - Model, round robin
+     - Model, acceptance order
+     - Model, acceptance order and oldest port first
+     - RTL
    * - 1 for 100 cycles
-     - 0.708, 1,112
-     - 0.954, 0
-     - 0.839, 349
-     - 0.944, 0
+     - 0.708, 5 of 8
+     - 0.944, 8 of 8
+     - 0.944, 8 of 8
+     - 0.816, 6 of 8
    * - 1 for 200 cycles
-     - 0.708, 1,112
-     - 0.708, 1,112
-     - 0.846, 350
-     - 0.952, 0
+     - 0.870, 5 of 8
+     - 0.892, 7 of 8
+     - 0.945, 8 of 8
+     - 0.846, 6 of 8
    * - 2 for 100 cycles
-     - 0.708, 1,112
-     - 0.708, 1,112
-     - 0.811, 409
-     - 0.946, 0
+     - 0.856, 1 of 8
+     - 0.936, 4 of 8
+     - 0.944, 8 of 8
+     - 0.855, 0 of 8
    * - 2 for 200 cycles
-     - 0.708, 1,112
-     - 0.814, 474
-     - 0.946, 9
-     - 0.918, 133
+     - 0.796, 1 of 8
+     - 0.883, 3 of 8
+     - 0.945, 8 of 8
+     - 0.870, 2 of 8
    * - 3 for 100 cycles
-     - 0.708, 1,112
-     - 0.708, 1,108
-     - 0.830, 233
-     - 0.920, 64
+     - 0.802, 0 of 8
+     - 0.911, 6 of 8
+     - 0.944, 8 of 8
+     - 0.825, 0 of 8
    * - 3 for 200 cycles
-     - 0.708, 1,112
-     - 0.753, 771
-     - 0.832, 193
-     - 0.907, 164
+     - 0.812, 0 of 8
+     - 0.915, 6 of 8
+     - 0.945, 8 of 8
+     - 0.866, 0 of 8
 
-The copy of the testbench shows the same on the RTL. With egress ports held
-not ready as above and the rates taken about 3,000 cycles after the stops,
-the lowest port ran at 0.863, 0.944, 0.878, 0.856, 0.834 and 0.693 of line
-rate for the six cases in the order of the table (0.944 offered), and the
-last four dropped packets at admission. The RTL has no egress share yet, so
-a stopped port's queue there grows until admission drops packets.
+The model columns come from::
 
-The figures move a lot with small changes, since the ports fall either into
-step or out of it. The pattern holds one bank at 48 reads a packet period
-whenever the ports are out of step, so no read policy alone can be sure to
-recover it while the traffic goes on.
+    python3 model/readside.py --policies share_join --sweep-policies share_join --depths 4 \
+        --patterns mc_all_stop --each --jobs 2
+    python3 model/readside.py --policies share_join --sweep-policies share_join --depths 4 \
+        --patterns mc_all_stop --each --jobs 2 --egress-order accepted
+    python3 model/readside.py --policies share_join_oldest --sweep-policies share_join_oldest --depths 4 \
+        --patterns mc_all_stop --each --jobs 2 --egress-order accepted
+
+No change of the read side was found that puts the ports back in step,
+because the read side reads packets in the order that the scheduler gives
+them. Holding four or six packets per egress port instead of three
+(``--packets-held``) recovers 16 and 24 of the 48 cases, with a lowest port
+of 0.810 and 0.822. The allocator policies above were tried as well. In the
+model, taking each port's packets in acceptance order
+(``--egress-order accepted``) recovers 36 of the 48 cases and keeps every
+required pattern at its target at 4 cells. Starting the allocator's order at
+the port with the oldest packet then recovers all 48, but rand_multi and
+sweep_pairs fall to 0.997 against 1.000. Both changes lie in the switch
+controller and change the round-robin rule of the interface document, and
+the second needs an acceptance number with every packet. The RTL therefore
+stays as it is, and the interface document states the bound (section
+"Multicast on one start bank").
+
+The ports fall back in step once every port has emptied its queue. In
+``mc_all_pause`` every ingress is idle for 200, 400 or 600 cycles before
+period 84 (about cycle 6,050) of mc_all_stop, and the rates are taken over
+15,000 cycles from cycle 8,000::
+
+    python3 model/readside.py --policies share_join --sweep-policies share_join --depths 4 \
+        --patterns mc_all_pause --warmup 8000 --window 15000 --each --jobs 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle gap
+     - Model, cases that recover
+     - RTL, cases that recover
+   * - None
+     - 12 of 48
+     - 14 of 48
+   * - 200 cycles
+     - 35 of 48, lowest 0.723
+     - 46 of 48, lowest 0.865
+   * - 400 cycles
+     - 48 of 48
+     - 48 of 48
+   * - 600 cycles
+     - 48 of 48
+     - not run
+
+The RTL figures come from a copy of the testbench with one more run, which is
+not part of the repository. Every ingress repeats a 272-byte packet of a
+flow that one stream on each egress port reads, followed by 288, 288 and 304
+bytes of flows that no stream reads, and ingress w starts w cycles ahead of
+ingress 0, as in bench run ``patterns``. The run is made at each of the eight
+slot phases, holds the sinks not ready as mc_all_stop does, and takes the
+rates and the increments of EGRESS_DROP and ADMIT_DROP over 20,000 cycles
+from cycle 3,000, or over 15,000 cycles from cycle 8,000 with the idle gap.
+The lowest case, one port stopped for 100 cycles at phase 2, printed::
+
+    probe: egress 0 carried 16738 beats in 20000 cycles, 0.837 a cycle, EGRESS_DROP +124, ingress 0 ADMIT_DROP +0
+    probe: egress 1 carried 16322 beats in 20000 cycles, 0.816 a cycle, EGRESS_DROP +151, ingress 1 ADMIT_DROP +0
+    probe: egress 2 carried 18877 beats in 20000 cycles, 0.944 a cycle, EGRESS_DROP +0, ingress 2 ADMIT_DROP +0
+    probe: egress 3 carried 18882 beats in 20000 cycles, 0.944 a cycle, EGRESS_DROP +0, ingress 3 ADMIT_DROP +0
+
+and with the 400-cycle gap egress 1 carried 14,168 beats in 15,000 cycles
+(0.945). In the runs without a gap, EGRESS_DROP rose by 0 to 345 in the
+window and ADMIT_DROP by 0.
+
+The scoreboard of that copy failed in 32 of the 48 runs without a gap, and in
+22 of the 48 with a 400-cycle gap (every error there before the gap), each
+time on packets that it reported missing from a stream. The copy also logged
+the switch controller's own decision for every multicast packet, and all 102
+reported packets had been left out by the block, 96 on a full share and 6
+behind the skip rule. The reference model counts a packet against the share
+until its stream sends it or a later packet, but the block takes the cells
+off only when the packet's done has passed the switch controller's operation
+stage, which serves accepts and takes first. In the traced case the done
+reached the count 12 cycles after the packet's last beat had left the port,
+and the block saw 48 cells where the reference model's bound was 45. The
+reference model does not follow the skip rule either. These failures are
+not in the read side and stay open, so the recovery was measured by rates
+and counters only, not by the scoreboard.
+
+Before the egress share, a copy of the testbench measured 0.863,
+0.944, 0.878, 0.856, 0.834 and 0.693 for the six cases at one phase, with
+packets dropped at admission in the last four.
 
 What was modelled
 -----------------
@@ -247,7 +352,11 @@ The model follows the rotating crossbar cycle by cycle:
   a little longer than the RTL, which stops writing at the merge's answer.
 * The multicast patterns count each port's queued cells as the egress share
   does, and leave a packet out for a port that it would take past 48 cells.
-* The egress ports are always ready, except in mc_all_stop.
+  If another port takes that packet, the full port's stream skips the flow
+  until its queue is empty, as the switch controller does.
+* Each egress port takes its packets round-robin over its streams, as the
+  switch controller offers them, unless ``--egress-order accepted`` is given.
+* The egress ports are always ready, except in mc_all_stop and mc_all_pause.
 
 Left out: the merge and its flow table (a packet is offered to the egress
 ports 10 cycles after its first beat is written), switch requests, streams
@@ -368,8 +477,12 @@ Patterns
        ports and 79 beats that no stream reads (104 cycles, offered 0.962)
      - 256, share
    * - mc_all_stop
-     - mc_all on one bank, with one, two or three egress ports held not ready
-       for 100 or 200 cycles from cycle 1,000, one after another
+     - mc_all at each start bank, with one, two or three egress ports held
+       not ready for 100 or 200 cycles from cycle 1,000, one after another
+     - 256, share
+   * - mc_all_pause
+     - mc_all_stop with every ingress idle for 200, 400 or 600 cycles before
+       period 84
      - 256, share
 
 Fixed patterns are measured over 20,000 cycles after 3,000, and the sweeps
@@ -383,16 +496,17 @@ target is 1.0, or the offered rate where that is lower (even, the light ports
 of the random patterns and the multicast patterns). On a pattern marked
 share, a port that drops a packet misses its target whatever its rate.
 
-Three patterns do not count towards the chosen depth. In even_multi every
-beat is read twice, and the even banks hold 9 of every 68 beats against 8 on
-the odd banks, so four ports at 1.0 would need 0.53 reads per cycle from an
+Two patterns of the default run do not count towards the chosen depth. In
+even_multi every beat is read twice, and the even banks hold 9 of every 68
+beats against 8 on the odd banks, so four ports at 1.0 would need 0.53 reads per cycle from an
 even bank against the 0.5 that its four read slots in eight cycles give,
 unless the two copies of a beat share a read. Without shared reads the mean
 is bounded by 17/18 (0.944). With them the two ports that read a packet share
 enough reads at 4 cells to run at 1.0, and at 2 and 3 cells they still meet
 the old bound only on average. In rand_full every port is oversubscribed, so
 the four read banks must be read in every cycle. It reaches 0.996 to 0.997 at
-4 cells. mc_all_stop is discussed above.
+4 cells. mc_all_stop and mc_all_pause do not count either. They run only
+when named and are discussed above.
 
 Rates with the chosen allocator
 -------------------------------
@@ -482,23 +596,17 @@ multicast patterns the phase with the lowest port is shown.
      - 0.850 all
      - 0.850
    * - mc_three
-     - 0.708 all, 952 dropped
-     - 0.791 0.739 0.711 0.737, 749 dropped
+     - 0.708 0.708 0.710 0.709, 948 dropped
+     - 0.782 0.735 0.682 0.723, 815 dropped
      - 0.911 0.910 0.911 0.911
      - 0.911 0.910 0.911 0.911
      - 0.911
    * - mc_long
-     - 0.937 all, 50 dropped
+     - 0.937 all, 48 dropped
      - 0.961 0.962 0.961 0.962
      - 0.961 0.962 0.961 0.962
      - 0.961 0.962 0.961 0.962
      - 0.962
-   * - mc_all_stop
-     - 0.751 0.849 0.765 0.849
-     - 0.779 0.762 0.761 0.761
-     - 0.850 0.836 0.825 0.826
-     - 0.895 0.856 0.862 0.811
-     - 0.944, not required
 
 With one cell the pairs patterns fill the pool, and admission then starves
 ports 2 and 3. No ingress stalled for want of a prefetched cell in any run.
@@ -754,9 +862,10 @@ Not checked
 -----------
 
 The block with shared reads has not been placed, routed or timed with
-parasitics, so its closure at 1.0 GHz is not shown. The testbench has no run
-of the multicast patterns yet, so only the copy described above ran them on
-the RTL, and only mc_all. The model has not been compared with the RTL cycle
+parasitics, so its closure at 1.0 GHz is not shown. Bench run ``patterns``
+runs mc_all at all eight slot phases, but no bench run holds egress ports not
+ready under it, so the recovery cases ran on the RTL only in the copy
+described above, and only with start times that are not staggered. The model has not been compared with the RTL cycle
 by cycle. Its descriptor port serves the egress ports in fixed turns and answers in the next cycle,
 while the cell manager as built picks the requesting ports round-robin and
 answers two cycles after the pick. Latency was not measured. The random
