@@ -309,6 +309,61 @@ packets that the stream has queued but not started are dropped, so the stream
 starts clean on the new binding, and a pending switch is cancelled. A packet
 that the egress port has already started is sent whole.
 
+Multicast on one start bank
+---------------------------
+
+A cell is striped over the eight banks, and each bank can be read in four
+cycles of every eight. A beat that several egress ports need in the same
+cycle is read once for all of them. A packet starts on the bank that its
+ingress port writes in the cycle of beat 0. When every ingress port repeats
+the same gap-free sequence of packets, and the sequence is a multiple of 8
+beats long, each multicast flow therefore starts its packets on the same bank
+every time. The egress ports then carry their offered rate only while they
+read each multicast packet at about the same time.
+
+In the measured case every ingress port repeats a 17-beat packet that one
+stream on each egress port takes and 55 beats that no stream takes, and all
+the 17-beat packets start on one bank. Each egress port is offered 0.944 of
+its line rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Egress ports
+     - Lowest egress rate
+     - Packets left out
+   * - Always ready
+     - 0.944 (120.9 Gb/s)
+     - None
+   * - One to three held not ready for 100 or 200 cycles, then ready again
+     - 0.816 (104.5 Gb/s)
+     - EGRESS_DROP counts on the slower ports
+   * - As above, then 400 idle cycles on every ingress port
+     - 0.944 (120.9 Gb/s)
+     - None after the idle cycles
+
+Bench run ``patterns`` checks the first row at all eight slot phases. The
+other rates are taken over 20,000 cycles that start at least 1,600 cycles
+after the last port is ready again, or over 15,000 cycles that start about
+1,550 cycles after the idle gap (run record "Read-side cycle model", section
+"Recovery after back-pressure").
+
+A port that has fallen behind takes the packets queued on its streams in
+round-robin order, while a port that keeps up takes them about as they
+arrive. The ports then read each multicast packet at a different time, the
+start bank needs more reads than it can make, and the queues fill to the
+egress share. Each full port leaves out different packets, so the ports stay
+out of step while the traffic goes on. No packet is dropped at admission.
+
+To avoid the loss, you can:
+
+- Vary the lengths or the gaps of the packets, so that a multicast flow does
+  not start every packet on the same bank.
+- After an egress port was held not ready under such traffic, pause the
+  traffic until every egress port has emptied its queue (EGRESS_CELLS reads
+  0). The ports then read in step again. In the measured case 400 idle
+  cycles on every ingress port were enough, and 200 were not always enough.
+
 Switching
 ---------
 
