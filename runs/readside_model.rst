@@ -238,16 +238,23 @@ No change of the read side was found that puts the ports back in step,
 because the read side reads packets in the order that the scheduler gives
 them. Holding four or six packets per egress port instead of three
 (``--packets-held``) recovers 16 and 24 of the 48 cases, with a lowest port
-of 0.810 and 0.822. The allocator policies above were tried as well. In the
-model, taking each port's packets in acceptance order
+of 0.810 and 0.822. With the round-robin order, sharing in the allocator
+only (``share``) recovers 12 cases (lowest 0.707), and starting the
+allocator's order at the port with the oldest packet (``share_join_oldest``)
+recovers 17 (lowest 0.813). Taking each port's packets in acceptance order
 (``--egress-order accepted``) recovers 36 of the 48 cases and keeps every
-required pattern at its target at 4 cells. Starting the allocator's order at
-the port with the oldest packet then recovers all 48, but rand_multi and
-sweep_pairs fall to 0.997 against 1.000. Both changes lie in the switch
-controller and change the round-robin rule of the interface document, and
-the second needs an acceptance number with every packet. The RTL therefore
-stays as it is, and the interface document states the bound (section
-"Multicast on one start bank").
+required pattern at its target at 4 cells. With the oldest port first in the
+allocator as well, all 48 recover, but rand_multi and sweep_pairs fall to
+0.997 against 1.000. The required patterns were run with::
+
+    python3 model/readside.py --policies share_join,share_join_oldest \
+        --sweep-policies share_join,share_join_oldest --depths 4 --egress-order accepted --jobs 2
+
+The acceptance order is a change of the scheduler in the switch controller
+and of the round-robin rule of the interface document, and the oldest-port
+order needs an acceptance number with every packet from the switch
+controller. The RTL therefore stays as it is, and the interface document
+states the bound (section "Multicast on one start bank").
 
 The ports fall back in step once every port has emptied its queue. In
 ``mc_all_pause`` every ingress is idle for 200, 400 or 600 cycles before
