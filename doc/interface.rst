@@ -315,11 +315,12 @@ Multicast on one start bank
 A cell is striped over the eight banks, and each bank can be read in four
 cycles of every eight. A beat that several egress ports need in the same
 cycle is read once for all of them. A packet starts on the bank that its
-ingress port writes in the cycle of beat 0. When every ingress port repeats
-the same gap-free sequence of packets, and the sequence is a multiple of 8
-beats long, each multicast flow therefore starts its packets on the same bank
-every time. The egress ports then carry their offered rate only while they
-read each multicast packet at about the same time.
+ingress port writes in the cycle of beat 0. When an ingress port repeats a
+gap-free sequence of packets whose length is a multiple of 8 beats, each of
+its flows therefore starts every packet on the same bank, and the ingress
+ports can line up so that all multicast packets start on one bank. The
+egress ports then carry their offered rate only while they read each
+multicast packet at about the same time.
 
 In the measured case every ingress port repeats a 17-beat packet that one
 stream on each egress port takes and 55 beats that no stream takes, and all
