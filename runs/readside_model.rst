@@ -21,7 +21,10 @@ loses 0.2% on its three oversubscribed ports (0.998, steady over 60,000
 cycles). The plan's allocator, a plain greedy match in rotating reader order,
 does not reach line rate at any depth: two ingress ports alternating two flows
 onto two egress ports run at 0.981 with 4 cells, and random lengths at 0.993
-to 0.997.
+to 0.997. After egress ports have been held not ready, the one-bank
+multicast pattern stays below its offered rate in most cases (0.816 at worst
+on the RTL) until the traffic pauses, because the ports then take their
+packets in different orders.
 
 Multicast that overloads one bank
 ---------------------------------
