@@ -258,11 +258,18 @@ on the design as it stood.
      - serious
      - A bank read serves every port that asks for the same cell, and a port
        without a grant can join a read under way. The read-side model and
-       the RTL then carry the offered 94% at every phase. Ports that fall out
-       of step after a long back-pressure do not always recover (0.69 to
-       0.94), which stays open.
-     - Run record "Read-side cycle model", bench run ``patterns`` (all eight
-       slot phases)
+       the RTL then carry the offered 94% at every phase. After one to three
+       egress ports are held not ready for 100 or 200 cycles, a port that
+       fell behind takes its queued packets in round-robin order while the
+       others take them as they arrive, so the ports stay out of step and
+       fall to 0.816 on the RTL. No read-side change recovers every case, so
+       this stays open as a stated bound: the interface gives the rate and
+       how to bring the ports back in step (every egress queue empty, which
+       400 idle cycles gave in all 48 measured cases).
+     - Run record "Read-side cycle model" (sections "Multicast that
+       overloads one bank" and "Recovery after back-pressure"), bench run
+       ``patterns`` (all eight slot phases), interface section "Multicast on
+       one start bank"
    * - R27
      - One stopped or overloaded egress port fills the shared buffer, and
        admission then drops packets for every other port.
