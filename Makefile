@@ -8,6 +8,11 @@ DESIGN := msf_top
 BUILD := build/flow
 THREADS := 4
 
+# Layout threads
+# Synthesis and the layout stages give the same result only at the same thread count, so they always
+# run at 8 whatever THREADS says. The committed views and the sign-off record rest on that.
+FLOW_JOBS := 8
+
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
@@ -49,7 +54,7 @@ RULES := $(BUILD)/rules/msf_rules.tcl
 export PLATFORM_DIR
 export FLOW_BUILD := $(CURDIR)/$(BUILD)
 export FLOW_SCRIPTS := $(CURDIR)/flow
-export FLOW_THREADS := $(THREADS)
+export FLOW_THREADS := $(FLOW_JOBS)
 export FLOW_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
 export FLOW_LIBS := $(CELL_LIBS) $(MACRO_LIBS)
 export FLOW_FAST_LIBS := $(FAST_CELL_LIBS) $(MACRO_LIBS)
@@ -105,7 +110,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/stamp
 	rm -rf $(BUILD)/synth/stages
 	SYNTH_OUT=$(CURDIR)/$(BUILD)/synth SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(CURDIR)/constraints/func.sdc \
 	SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" TECH_LEF=$(TECH_LEF) \
-	SYNTH_THREADS=$(THREADS) $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
+	SYNTH_THREADS=$(FLOW_JOBS) $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
 	cp constraints/func.sdc $(BUILD)/synth/$(DESIGN).sdc
 	$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log $(BUILD)/synth/$(DESIGN).v
 
@@ -157,7 +162,7 @@ SIGNOFF_RECORD := $(if $(RECORD),--record)
 
 # The whole sign-off, on the routed design and its GDS, then the project's own checks
 # The own checks run after a failed sign-off too, so one run shows every miss.
-signoff: gds signoff/feed_points.toml
+signoff: gds views signoff/feed_points.toml
 	status=0; \
 	signoff run signoff/msf.toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks WORKLOAD_REPORT=build/signoff/msf/report.json || status=1; \
