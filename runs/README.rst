@@ -116,3 +116,11 @@ from global routing on.
      - 77 edges on M6 (global route), cleared
      - 0 (router)
      - 50,573 (242,574 cells)
+   * - Global route without overflow
+     - ECO stage, GDS, sign-off timing, layout group and decks
+     - +24.1 (sign-off, SS)
+     - 0
+     - +8.9 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 49,975 (235,771 cells)
