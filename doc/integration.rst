@@ -7,9 +7,9 @@ Hackberry-MSF is delivered to the gateway's top level as one hard block,
 into ``build/flow/views``. The abstract, the two timing models and the pin
 order are also committed under ``views/``, and sign-off holds the committed
 copies equal to the built ones. Unless another run is named, every figure
-below comes from the layout of commit 61a942c (the outline of run "Changes
-after the RTL freeze"), through ``make views``, ``make model-check``, ``make
-outline`` and ``make rules-report RULES_STAGE=eco``.
+below comes from the layout of run record "Global route without overflow",
+through ``make views``, ``make model-check``, ``make outline`` and ``make
+rules-report RULES_STAGE=eco``.
 
 .. list-table::
    :header-rows: 1
@@ -47,10 +47,12 @@ Outline and pins
 ----------------
 
 ``make outline`` reads the die and the core from the final DEF
-(``build/flow/eco/msf_top.def``). The DEF holds ``DIEAREA ( 0 0 ) ( 402437
-254523 )`` at 1,000 units per um, a die of 402.437 x 254.523 um, and rows
-that give a core of 394.362 x 246.240 um. The origin is the die's south-west
-corner.
+(``build/flow/eco/msf_top.def``). The DEF holds ``DIEAREA ( 0 0 ) ( 402090
+254310 )`` at 1,000 units per um, a die of 402.09 x 254.31 um, and 912 rows of
+7,297 sites that give a core of 394.04 x 246.24 um. The origin is the die's
+south-west corner. The floorplan keeps this die and core from the RTL freeze
+(design plan, section RTL freeze), and a later layout will not move the
+block's edges.
 
 Ingress ports are on the west edge, egress ports on the east edge, and the
 rest on the north edge. The south edge has no pins. Every pin is 0.2 um long,
@@ -136,12 +138,12 @@ them:
      - horizontal
      - 0.016 um from the die's south edge
      - 0.064 um
-     - every fourth track from the first, 0.256 um apart (995 tracks)
+     - every fourth track from the first, 0.256 um apart (994 tracks)
    * - M7
      - vertical
      - 0.016 um from the die's west edge
      - 0.064 um
-     - every fourth track from the first, 0.256 um apart (1,572 tracks)
+     - every fourth track from the first, 0.256 um apart (1,571 tracks)
 
 The abstract obstructs every layer from M1 to M9 over the whole die but for
 these tracks. On M6 and M7 each obstruction strip ends 0.048 um from the
@@ -158,11 +160,11 @@ for each rail and run the height of the core, over an M8 mesh of the same
 pitch. There is no ring and no supply pin on an edge.
 
 The static drop inside the block is signed off at 3% per rail, which is the
-block's own share of the chip's budget. It was measured at 2.55% on VDD and
-2.41% on VSS (run "Idle gates, routed", with the grid fix), at the workload's
-power, with the feed points below. The drops of the chip and of the block
-add, so the chip's own drop from its bumps down to the block's M9 straps must
-fit within what its total budget leaves after 3%.
+block's own share of the chip's budget. It was measured at 2.58% on VDD and
+2.42% on VSS (sign-off IR check, run "Global route without overflow"), at the
+workload's power, with the feed points below. The drops of the chip and of the
+block add, so the chip's own drop from its bumps down to the block's M9 straps
+must fit within what its total budget leaves after 3%.
 
 The analysis feeds the straps under a flip-chip bump array of 40 um pitch in
 both directions, VDD and VSS alternating as a checkerboard, the first bump
@@ -190,15 +192,15 @@ edge at the pin:
      - Model latency, SS
      - Model latency, FF
    * - ``clk``
-     - 371.97
-     - 230.97
-     - 338.76 to 409.55
-     - 214.76 to 251.67
+     - 375.89
+     - 229.61
+     - 348.99 to 411.52
+     - 213.78 to 247.28
    * - ``pclk``
-     - 129.74
-     - 81.45
-     - 124.37 to 134.20
-     - 78.35 to 83.37
+     - 140.43
+     - 88.48
+     - 134.30 to 145.34
+     - 84.01 to 91.55
 
 The mean is midway between early and late arrival, with the block's 5%
 derates. The model's latency is the earliest and latest arrival at a register
@@ -237,11 +239,13 @@ differ by more than 2 ps. Setup, hold and latency come from the same paths in
 both and agree to the 0.01 ps that the model is written in. A clock-to-output
 delay is read from the model's load table, which is linear between points a
 few femtofarads apart where the driver's delay is not, and this put the model
-up to 0.45 ps from the block. The bound is four times that, so that a new
-layout with its own table points still passes. It is far below what the
-check must catch. The SS model checked against the FF block differs by 6.7 ps
-in its nearest figure and by up to 269 ps, and the bad case
-(``make model-check-bad``) raises one hold arc by 25 ps.
+up to 0.65 ps from the block. The bound is about three times that, so that a
+new layout with its own table points still passes. A model of the wrong
+corner fails on every figure. The SS model of this layout checked against the
+FF block (``scripts/model_check.py`` given the SS model and the FF figures)
+differs by 2.91 ps in its nearest figure, the egress setup of TREADY, and by
+up to 290 ps. The bad case (``make model-check-bad``) raises one hold arc by
+25 ps.
 
 .. list-table:: Worst port of each interface, from the models (ps)
    :header-rows: 1
@@ -252,43 +256,43 @@ in its nearest figure and by up to 269 ps, and the bad case
      - FF
    * - Ingress (``sN_axis_*``)
      - setup
-     - -37.28 (``s0_axis_tvalid``)
-     - -44.02 (``s2_axis_tvalid``)
+     - -38.98 (``s0_axis_tvalid``)
+     - -48.76 (``s0_axis_tvalid``)
    * -
      - hold
-     - 302.65 (``s1_axis_tdata[48]``)
-     - 189.50 (``s3_axis_tuser[4]``)
+     - 293.19 (``s0_axis_tdata[105]``)
+     - 186.51 (``s3_axis_tdata[119]``)
    * -
      - clock to TREADY, late and early
-     - 614.81, 508.47
-     - 354.22, 300.76
+     - 621.74, 534.02
+     - 351.64, 311.31
    * - Egress (``mN_axis_*``)
      - setup of TREADY
-     - 31.77 (``m2_axis_tready``)
-     - -5.59 (``m2_axis_tready``)
+     - -2.91 (``m2_axis_tready``)
+     - -5.82 (``m0_axis_tready``)
    * -
      - hold of TREADY
-     - 294.12 (``m3_axis_tready``)
-     - 189.25 (``m3_axis_tready``)
+     - 298.00 (``m1_axis_tready``)
+     - 182.57 (``m3_axis_tready``)
    * -
      - clock to output, late and early
-     - 647.71, 475.37
-     - 379.21, 290.44
+     - 670.76, 474.12
+     - 381.33, 282.14
    * - APB
      - setup
-     - 122.12 (``psel``)
-     - 63.09 (``psel``)
+     - 165.14 (``psel``)
+     - 83.52 (``psel``)
    * -
      - hold
-     - 86.85 (``penable``)
-     - 57.29 (``paddr[6]``)
+     - 90.58 (``penable``)
+     - 61.34 (``pwdata[15]``)
    * -
      - clock to output, late and early
-     - 320.73, 222.51
-     - 179.68, 130.69
+     - 339.04, 234.49
+     - 192.71, 138.43
 
-The block's own timing agreed with every figure within 0.45 ps at both
-corners. Delays to outputs are at the constraints' loads (10 fF on the
+The block's own timing agreed with every figure within 0.65 ps at SS and
+0.45 ps at FF. Delays to outputs are at the constraints' loads (10 fF on the
 egress data, 4 fF elsewhere) and zero clock transition.
 
 What the models leave out
@@ -299,7 +303,7 @@ The crossings between ``clk`` and ``pclk`` lie inside the block and show in
 no arc, but the reset pins keep only their ``-from`` exceptions, so each
 model treats them as ordinary synchronous inputs:
 
-* ``rst_n`` has a setup arc to ``clk`` (265.34 ps at SS) in place of its
+* ``rst_n`` has a setup arc to ``clk`` (186.09 ps at SS) in place of its
   2 ns bound, and ``presetn`` has setup arcs to ``pclk`` and to ``clk``, the
   latter being its crossing into the core's reset synchronizer. Neither has a
   hold arc. In your constraints, bound each reset pin from its source as the
@@ -317,8 +321,8 @@ The SRAMs have a typical view only. Every port is registered at the block's
 edge (interface document, section Ports), so no arc of the models runs
 through an SRAM, and the models carry none of that view. The block's internal
 slack does rest on it, with the 10% derate, and is therefore an estimate:
-setup +38.7 ps at SS and hold +9.1 ps at FF in ``func`` (sign-off slack
-check, run "Changes after the RTL freeze"). The models are written for the
+setup +24.1 ps at SS and hold +8.9 ps at FF in ``func`` (sign-off slack
+check, run "Global route without overflow"). The models are written for the
 ``func`` mode only. Time the chip's scan shift with the budgets of the
 ``shift`` constraints, 4.5 ns on every port at 100 MHz.
 
@@ -385,7 +389,9 @@ clocks at 100 MHz. ``test_mode`` bypasses the reset synchronizers, so the
 reset pins act directly, and ``scan_en`` is also the test enable of every
 clock gate. Each ``scan_out`` is held low while ``scan_en`` is 0. Keep both
 pins at 0 in normal operation. The layout flow writes the order of every chain
-into ``build/flow/place/scan_chains.txt``.
+into ``build/flow/place/scan_chains.txt``. On this layout ``make scan-shift``
+shifted 64 bits through every chain of the final netlist and found the
+lengths above.
 
 Idle power
 ----------
@@ -398,7 +404,7 @@ workload run: the workload over 4,000 cycles of back-to-back packets on all
 four ports, and the idle case over the 2,000 quiet cycles that follow once
 the buffer has drained. The macros (58.87 mW in the idle window) are not
 counted. These figures are from run "Idle gates, routed", on the RTL before
-its last change.
+its last change, and were not measured again on the current layout.
 
 Manufacturability rules
 -----------------------
@@ -410,9 +416,9 @@ more signal pins, the reserved tracks above, and clock trunks on M6 and M7.
 ``make rules-report RULES_STAGE=eco`` counts the violations of each rule on
 the routed database into ``build/flow/eco/rules.rpt``::
 
-    rule padding: 0 violations in 105699 padded neighbour pairs
+    rule padding: 0 violations in 105476 padded neighbour pairs
     rule reserved_tracks: 0 violations (0 signal, 0 supply shapes) on M6 M7
-    rule clock_trunk: 0 violations on 7 routed trunk nets of 7
+    rule clock_trunk: 0 violations on 6 routed trunk nets of 6
 
 Estimates
 ---------
