@@ -131,6 +131,8 @@ its limit of 3% per rail, since the grid is unchanged.
    PASS  slack        36 of 36 items passed, 2668 s
    PASS  corners      11 of 11 items passed, 2668 s
    PASS  lvs          7 of 7 items passed, 543 s
+   PASS  drc          3 of 3 items passed, 3923 s
+         note: the deck ran on 214 of the die's 1066 windows; --seed draws others
 
 The die goal passes (102,256 um2 against 102,500). In the same run the goals
 check could not judge the bench's throughput and latency, since the bench was
