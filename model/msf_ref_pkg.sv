@@ -17,6 +17,7 @@ package msf_ref_pkg;
   localparam int ADMIT_CELLS = PORTS * MAX_CELLS + PREFETCH_CELLS;
   localparam int HELD_TOTAL_LIMIT = 188;
   localparam int EGRESS_SHARE = 48;
+  localparam int HELD_AT_SWITCH_LIMIT = EGRESS_SHARE - 1;
 
   // Port counters, in register order
   localparam int CNT_RX = 0;
@@ -437,6 +438,7 @@ package msf_ref_pkg;
     string first_error;
     real first_error_time;
     int delivered_packets;
+    int most_held_at_switch;
     bit verbose;
 
     function new(int num_flows);
@@ -928,6 +930,8 @@ package msf_ref_pkg;
         end else if (!accepted[old_flow][stream.next_index].packet.is_rap()) begin
           error($sformatf("stream %0d: switched before %s, which is no RAP", s,
                           accepted[old_flow][stream.next_index].packet.describe()));
+        end else begin
+          count_held_at_switch(s, packet.flow, index, accepted[old_flow][stream.next_index].cycle);
         end
         stream.sw_pending = 0;
         stream.sw_holding = 0;
@@ -943,6 +947,22 @@ package msf_ref_pkg;
 
       error($sformatf("egress %0d stream %0d: %s does not belong on this stream (bound to flow %0d%s)", port, s,
                       packet.describe(), stream.flow, stream.enabled ? "" : ", disabled"));
+    endfunction
+
+    // Held packets that a switch plays, those of the new flow from its RAP
+    // up to the old flow's RAP, which decides the switch. The old RAP waits
+    // in the stream's queue, so it and the held packets share the port's 48
+    // cells, and a switch can play at most 47 one-cell packets.
+    function void count_held_at_switch(int s, int flow, int first, longint decided);
+      int held = 0;
+      for (int i = first; i < accepted[flow].size(); i++) begin
+        if (accepted[flow][i].cycle <= decided) held++;
+      end
+      if (held > most_held_at_switch) most_held_at_switch = held;
+      if (held > HELD_AT_SWITCH_LIMIT) begin
+        error($sformatf("stream %0d: switched onto %0d held packets, more than the %0d that its port's share allows", s,
+                        held, HELD_AT_SWITCH_LIMIT));
+      end
     endfunction
 
     // Packets that every stream still owes, once the block is idle

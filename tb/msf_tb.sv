@@ -1036,6 +1036,24 @@ module msf_tb;
                                                       p, stalls[p] - stall_start[p], stall_list(p, start)));
     end
 
+    // Send 256-byte packets on four ports in lockstep, the shortest legal
+    // length, which gives the switch controller its most accepts
+    start = cycle + 16;
+    for (int p = 0; p < 4; p++) stall_start[p] = stalls[p];
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 140; i++) send(p, new_packet(p, 256, 0), start);
+    end
+    wait_until(start + 100);
+    window_open();
+    wait_until(start + 2100);
+    window_close();
+    report_rates("256 bytes one to one", '{0, 1, 2, 3}, line, 1);
+    wait_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (stalls[p] != stall_start[p]) fail($sformatf("256 bytes: ingress %0d dropped TREADY for %0d cycles in gap-free traffic, in cycles%s",
+                                                      p, stalls[p] - stall_start[p], stall_list(p, start)));
+    end
+
     // Alternate two flows on each of two ports onto two egress ports
     map_stream(STREAMS_PER_PORT * 2 + 7, 4);
     map_stream(STREAMS_PER_PORT * 3 + 7, 5);
@@ -1772,6 +1790,7 @@ module msf_tb;
     switching_all_streams();
     switching_deep_hold(9, 0, 34, 1);
     switching_deep_hold(32, 1, 44, 0);
+    switching_deep_hold(33, 1, 47, 0, 1);
     for (int round = 0; round < 6; round++) switching_hold_while_waiting(round);
     switching_held_total();
     switching_held_head();
@@ -2072,7 +2091,7 @@ module msf_tb;
   // Many one-cell packets held on one stream. With a rebind, the stream map
   // write cancels the request, and a new request must then hold and play only
   // its own packets. Without one, the old flow's RAP switches to all of them.
-  task automatic switching_deep_hold(int stream, int port, int held, bit rebind);
+  task automatic switching_deep_hold(int stream, int port, int held, bit rebind, bit lone_rap = 0);
     int old_flow = 2 * port;
     int new_flow = 16 + 2 * port;
 
@@ -2105,8 +2124,13 @@ module msf_tb;
     end
 
     // Switch at the old flow's RAP, then follow the new flow
-    send(port, new_packet(old_flow, 256, 0), cycle + 4);
-    send(port, new_packet(old_flow, 256, 1), cycle + 4);
+    // A lone one-cell RAP fills the port's share exactly, with 47 held.
+    if (lone_rap) begin
+      send(port, new_packet(old_flow, 100, 1), cycle + 4);
+    end else begin
+      send(port, new_packet(old_flow, 256, 0), cycle + 4);
+      send(port, new_packet(old_flow, 256, 1), cycle + 4);
+    end
     wait_idle();
     for (int i = 0; i < 3; i++) send(2 + port, new_packet(new_flow, 256, 0), cycle + 4);
     wait_idle();
@@ -3248,6 +3272,7 @@ module msf_tb;
       first_time = g_port[3].u_sink.first_time;
     end
     note($sformatf("%0d packets checked at the egress ports, %0d cycles", model.delivered_packets, cycle));
+    if (model.most_held_at_switch != 0) note($sformatf("at most %0d held packets played at a switch", model.most_held_at_switch));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %s (%0d errors)", first, errors);
     $finish;
