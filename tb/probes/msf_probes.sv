@@ -35,7 +35,7 @@ module msf_probe_length (
 endmodule
 
 module msf_probe_ingress #(
-  parameter int QUIET_CYCLES = 16
+  parameter int QUIET_CYCLES = 32
 ) (
   input logic       clk,
   input logic       rst_n,
@@ -100,7 +100,7 @@ module msf_probe_ingress #(
       write_checked <= write_checked + 1;
       if (!alloc_valid) write_empty <= write_empty + 1;
       assert (alloc_valid)
-        else $error("probe: %m: writer in_packet a cell with its prefetch empty");
+        else $error("probe: %m: writer inside a cell with its prefetch empty");
     end
   end
 
@@ -133,6 +133,15 @@ module msf_probe_switch #(
 );
 
   localparam logic [1:0] ACTION_COMMIT = 2'd2;
+
+  // Take lower limits from the command line, to see the checks fail
+  int done_wait_limit = DONE_WAIT_LIMIT;
+  int held_at_commit_limit = HELD_AT_COMMIT_LIMIT;
+
+  initial begin
+    void'($value$plusargs("probe_done_wait=%d", done_wait_limit));
+    void'($value$plusargs("probe_held_at_switch=%d", held_at_commit_limit));
+  end
 
   longint cycle;
   longint pushed [4][$];
@@ -172,7 +181,7 @@ module msf_probe_switch #(
           if (msf_probe_pkg::last_short_ns < 0 || msf_probe_pkg::last_short_ns + SHORT_MARGIN_NS < arrived_ns) begin
             legal_dones <= legal_dones + 1;
             if (waited > wait_legal_worst) wait_legal_worst <= waited;
-            assert (waited <= DONE_WAIT_LIMIT)
+            assert (waited <= done_wait_limit)
               else $error("probe: %m: a done of port %0d waited %0d cycles under legal traffic", port, waited);
           end
         end
@@ -198,7 +207,7 @@ module msf_probe_switch #(
       if (sequencer_apply && sequencer_action == ACTION_COMMIT && stream_commit[sequencer_stream]) begin
         commits <= commits + 1;
         if (stream_held_count[sequencer_stream] > held_commit_worst) held_commit_worst <= stream_held_count[sequencer_stream];
-        assert (stream_held_count[sequencer_stream] <= HELD_AT_COMMIT_LIMIT)
+        assert (stream_held_count[sequencer_stream] <= held_at_commit_limit)
           else $error("probe: %m: stream %0d switched onto %0d held packets", sequencer_stream, stream_held_count[sequencer_stream]);
       end
     end

@@ -17,6 +17,7 @@ def main():
     parser.add_argument("--rtl", help="folder with a changed copy of the RTL files, by the same names")
     parser.add_argument("--jobs", type=int, default=2, help="compile jobs")
     parser.add_argument("--only", nargs="*", default=[], help="run only these tests")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for every run, such as +probe_done_wait=10")
     args = parser.parse_args()
 
     design = json.loads((ROOT / "design.json").read_text())
@@ -60,7 +61,7 @@ def main():
         name = run.replace("+", "").replace(" ", ",")
         start = time.time()
         try:
-            result = subprocess.run([str(work / "obj" / "bench"), *run.split(), f"+period_ns={period}"], cwd=ROOT,
+            result = subprocess.run([str(work / "obj" / "bench"), *run.split(), *args.plusargs, f"+period_ns={period}"], cwd=ROOT,
                                     capture_output=True, text=True, timeout=600)
             output = result.stdout + result.stderr
         except subprocess.TimeoutExpired:
