@@ -116,3 +116,11 @@ from global routing on.
      - 77 edges on M6 (global route), cleared
      - 0 (router)
      - 50,573 (242,574 cells)
+   * - Mutant survivors (held count, APB ready proof, internal probes)
+     - bench, coverage and mutants on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
