@@ -952,7 +952,7 @@ package msf_ref_pkg;
     // Held packets that a switch plays, those of the new flow from its RAP
     // up to the old flow's RAP, which decides the switch. The old RAP waits
     // in the stream's queue, so it and the held packets share the port's 48
-    // cells, and a switch can play at most 47 one-cell packets.
+    // cells, and a switch can play at most 47 packets.
     function void count_held_at_switch(int s, int flow, int first, longint decided);
       int held = 0;
       for (int i = first; i < accepted[flow].size(); i++) begin

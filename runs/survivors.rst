@@ -288,6 +288,7 @@ Not run or still open
 * The miter of the ingress gate mutant did not finish.
 * The probes and the proofs have no make target and do not run in CI.
 * The probes report each run's longest done wait, so that of the 256-byte
-  phase alone is not known beyond being 15 cycles or less. Other seeds were
-  not tried.
+  phase alone is not known beyond being 15 cycles or less. Run ``patterns``
+  with seeds 2 to 5 also passed the probes, each with a longest wait of 15
+  cycles; other runs were tried with seed 1 only.
 * No Murphi model was written, and Rumur is not installed on this machine.
