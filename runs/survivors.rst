@@ -162,6 +162,8 @@ The probes check exactly that condition: a beat in WRITE that may be written
 (``cell_start`` or ``slot_match``) and needs no new cell must find
 ``alloc_valid`` high. Over the twelve runs it was checked in 1,399 to 19,626
 cycles a run on ingress 0, and the prefetch was never empty on any writer.
+That includes run ``errors``, which fills the buffer from all four ingress
+ports with every egress port stopped.
 With a copy of the RTL in which the allocator refills a prefetch only once it
 is empty, the probe fails at 902 ns in run ``workload`` and at 422 ns in run
 ``patterns``.
