@@ -124,3 +124,11 @@ from global routing on.
      - 0
      - 0 (router)
      - 49,975 (235,771 cells)
+   * - Mutant survivors (held count, APB ready proof, internal probes)
+     - bench, coverage and mutants on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
