@@ -63,7 +63,7 @@ export FLOW_RULES := $(CURDIR)/$(RULES)
 export FLOW_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 export FLOW_ROUTE_HOOK := $(LAYOUT_ROUTE_HOOK)
 
-.PHONY: all test lint lint-bad model readme-picture gds views signoff synth floorplan place cts route eco picture rules-report flow-checks equiv early \
+.PHONY: all test lint lint-bad model formal probes readme-picture gds views signoff synth floorplan place cts route eco picture rules-report flow-checks equiv early \
         check-floorplan check-floorplan-bad ci-flow clean-flow own-checks bad-cases scan-shift scan-shift-bad four-state \
         four-state-bad slvt-share slvt-share-bad outline outline-bad idle-power idle-power-bad FORCE
 
@@ -386,6 +386,14 @@ lint-bad:
 	else echo "lint-bad: pass, the forward reference was refused"; fi
 
 # Protocol and read-side models, outside CI
-model:
+model: formal
 	model/murphi/run.sh
 	python3 model/readside.py
+
+# Proofs of the mutant survivors
+formal:
+	model/formal/run.sh
+
+# Every bench run again, with the internal probes bound into the RTL
+probes:
+	python3 tb/probes/run.py --work build/probes --jobs $(THREADS)
