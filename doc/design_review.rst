@@ -11,7 +11,8 @@ reference counts, the augmenting allocator, the merge rule, the reset gating,
 the admission holdback, the size and the latency budget), given only the
 requirements, the plan and the interface document. Rows R23 to R27 come from a
 further reading of the plan against the requirements, each case then tested
-on the design as it stood.
+on the design as it stood. Rows R28 to R31 come from points that runs and
+tests of the finished design left open.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +282,54 @@ on the design as it stood.
        that admission needs.
      - Bench run ``share`` (stopped and overloaded ports, a switch aborted
        by a full port)
+   * - R28
+     - Accepts go ahead of takes and dones in the switch controller's
+       operation stage, so a merge that accepts a packet in most cycles
+       could keep an egress port's done waiting, and with it the port's
+       share and the release of its cells.
+     - minor
+     - No change. With packets of 256 bytes or more each ingress port
+       starts and each egress port takes and finishes at most one packet in
+       16 cycles, so at most half the cycles carry accepts and takes and the
+       dones are served round-robin in the rest. The longest wait measured
+       at the heaviest legal rate is 15 cycles. Shorter packets make it
+       longer (130 cycles with 64-byte packets), and the port then holds
+       its dones back through the room flag, which costs throughput and
+       loses nothing. The interface states when the share is released.
+     - Internal probes on every bench run (a done waiting more than 32
+       cycles fails), the 256-byte lockstep phase of bench run
+       ``patterns``, run record "Mutant survivors"
+   * - R29
+     - Four mutants survived the bench: the ingress busy term held at 1
+       (keeps a clock gate open), the APB ready register without its reset,
+       bit 6 of a held queue's count at a switch, and an ingress writer that
+       waits for a cell it does not need.
+     - minor
+     - No design change. The first is caught by an internal probe that
+       requires every ingress gate to close in a quiet port. The second is
+       proved to change no APB output while every presetn pulse lasts two
+       cycles, as the interface requires. The third cannot be reached,
+       since a switch plays at most 47 held packets, which the bench now
+       checks in every run. For the fourth, an internal probe shows the
+       prefetch never empty inside a cell in every run, and the argument
+       that it cannot be is written down, not proved.
+     - Run record "Mutant survivors", ``make probes``, ``make formal``,
+       bench run ``switching`` (47 held packets)
+   * - R30
+     - ``msf_cell_mgr_queue`` and ``msf_switch_queue`` were the same FIFO
+       under two names.
+     - minor
+     - One module, ``msf_queue``, instantiated in both units. The
+       synthesized netlist is unchanged.
+     - ``make equiv`` of the placed netlist against the RTL, run record
+       "Changes after the RTL freeze", section One register queue
+   * - R31
+     - A synchronized core reset that lasts one cycle is missed by an
+       ingress port's gated logic, because its clock gate opens a cycle
+       after the reset arrives.
+     - minor
+     - No change, because the interface requires every reset pulse to last
+       at least two cycles (section Resets).
+       Written down as a weakness.
+     - Found by the unfinished proof of run record "Mutant survivors",
+       section Ingress clock gate

@@ -281,8 +281,13 @@ Egress share
 Each egress port may have at most 48 cells queued for its streams. A packet
 counts its length in cells (from the IPv4 total length, at most 12) once for
 each stream of the port that holds it, in the ordinary and the held queues,
-from its acceptance until the port has read its last beat out of the buffer
-or dropped it. When an accepted packet would take a port past 48 cells, it is
+from its acceptance until the switch controller applies the port's done for
+it, after the port has read its last beat out of the buffer, or until the
+stream drops it. The done waits behind accepts and the starts of other
+packets, so it is applied a few cycles after the last beat: at most 15
+cycles were measured with packets of 256 bytes or more on every port, and up
+to 130 cycles with 64-byte packets on every port (run record "Mutant
+survivors", section Done wait in the switch controller). When an accepted packet would take a port past 48 cells, it is
 left out for every stream of that port, and the port's EGRESS_DROP counter
 counts it once. The other ports still take it. A stream that would have held
 the packet for a pending switch ends the request with the result ABORTED, and
@@ -539,8 +544,8 @@ Where requests meet
      - The request applies from the next RAP decision. A RAP packet of B accepted before the write is not held.
    * - Two SWITCH writes to one stream
      - The second replaces the first, or is ignored if it names the same flow.
-   * - A packet accepted for a full egress port in the cycle in which the port finishes reading another packet
-     - The check may or may not see the cells of the packet that was read. Which it sees is free.
+   * - A packet accepted for a full egress port while the port's done for a packet that it has finished reading is still waiting
+     - The check may or may not see the cells of the packet that was read. Which it sees is free until the done is applied.
    * - Counter read while it counts
      - The value before the events of the read's cycle.
    * - Packets of a flow with no enabled stream
