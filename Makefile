@@ -160,12 +160,16 @@ signoff/feed_points.toml: $(BUILD)/eco/$(DESIGN).odb scripts/feed_points.py
 # Figures to runs/signoff.csv with RECORD=1
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 
-# The whole sign-off, on the routed design and its GDS, then the project's own checks
-# The own checks run after a failed sign-off too, so one run shows every miss.
+# The whole sign-off, on the routed design and its GDS, and the project's own checks beside it
+# The own checks measure the idle power's workload window themselves, so they need nothing from the
+# sign-off and run while it does. Both always finish, so one run shows every miss.
 signoff: gds views signoff/feed_points.toml
+	mkdir -p $(CHECK_DIR)
 	status=0; \
+	$(MAKE) --no-print-directory -k own-checks > $(CHECK_DIR)/own-checks.log 2>&1 & own=$$!; \
 	signoff run signoff/msf.toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks WORKLOAD_REPORT=build/signoff/msf/report.json || status=1; \
+	wait $$own || status=1; \
+	cat $(CHECK_DIR)/own-checks.log; \
 	exit $$status
 
 # Hand-off views: timing models at SS and FF, abstract, netlist, parasitics, constraints and pin order
