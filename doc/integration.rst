@@ -397,14 +397,14 @@ Idle power
 ----------
 
 With every port quiet and both clocks running, the standard cells draw
-8.10 mW against 65.43 mW in the sustained workload, which is 12.4% (limit
+8.02 mW against 64.23 mW in the sustained workload, which is 12.5% (limit
 15%). ``make idle-power`` measures both with sign-off's power check on the
 final netlist and its parasitics, at TT, with the activity of the testbench's
 workload run: the workload over 4,000 cycles of back-to-back packets on all
 four ports, and the idle case over the 2,000 quiet cycles that follow once
 the buffer has drained. The macros (58.87 mW in the idle window) are not
-counted. These figures are from run "Idle gates, routed", on the RTL before
-its last change, and were not measured again on the current layout.
+counted. These figures are from the layout of run "Global route without
+overflow".
 
 Manufacturability rules
 -----------------------
