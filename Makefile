@@ -157,8 +157,8 @@ gds: $(BUILD)/final/$(DESIGN).gds
 signoff/feed_points.toml: $(BUILD)/eco/$(DESIGN).odb scripts/feed_points.py
 	python3 scripts/feed_points.py --def $(BUILD)/eco/$(DESIGN).def --output $@
 
-# Figures to runs/signoff.csv with RECORD=1
-SIGNOFF_RECORD := $(if $(RECORD),--record)
+# Figures to runs/signoff.csv with RECORD=1, and the release bars with RELEASE=1
+SIGNOFF_RECORD := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 # The whole sign-off, on the routed design and its GDS, and the project's own checks beside it
 # The own checks measure the idle power's workload window themselves, so they need nothing from the
