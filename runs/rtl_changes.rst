@@ -151,3 +151,7 @@ against the new RTL passes (``make equiv``):
    equiv: reference from 26 RTL files
    equiv: checking msf_top.v against the RTL
    equiv: PASS
+
+The layout of this RTL, with the outline fixed at the freeze, and the
+sign-off groups that ran on it are in run record "Global route without
+overflow".
