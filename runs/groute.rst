@@ -134,6 +134,30 @@ its limit of 3% per rail, since the grid is unchanged.
    PASS  drc          3 of 3 items passed, 3923 s
          note: the deck ran on 214 of the die's 1066 windows; --seed draws others
 
+The other groups ran on the same design, each with ``--only`` and an output
+folder of its own:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 108 s
+   PASS  equiv        6 of 6 items passed, 306 s
+   PASS  crossings    8 of 8 items passed, 321 s
+         note: listed with a reason, and not verified: other/rst_n
+   PASS  gatesim      24 of 24 items passed, 3537 s
+   PASS  rebuilt      4 of 4 items passed, 5 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+
+The own checks passed on this layout: scan shift through all 16 chains,
+30 of 30 control outputs known after reset, SLVT share 5.17%, outline
+46.10%, rules report 0, 0 and 0. ``make idle-power`` measured 8.02 mW of
+standard-cell power in the idle window against 64.23 mW in the workload
+window, 12.5% (limit 15%), in 55 minutes at two threads. The bench, coverage
+and mutant figures of this RTL and bench are in run record "Mutant
+survivors".
+
 The die goal passes (102,256 um2 against 102,500). In the same run the goals
 check could not judge the bench's throughput and latency, since the bench was
 not part of it, and the size check failed only on the size row that was still
