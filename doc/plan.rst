@@ -430,7 +430,33 @@ die leaves about 4 um beyond the core on the other two sides.
 
 After the freeze, a change to the RTL needs a reason from a report, a review
 or a failing test, and each one is written in the runs folder (run record
-"Changes after the RTL freeze"). The floorplan keeps the freeze's die and
+"Changes after the RTL freeze"). These changes were made:
+
+.. list-table:: Changes since the RTL freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - An egress port holds a finished packet's done until the switch
+       controller's done queue has room
+     - Bench run ``merge``: done pulses were lost with 64-byte packets on all
+       four ports
+   * - A packet's first cell counts among its 12 reserved cells
+     - Bench run ``errors``: a packet was dropped against the admission rule
+   * - Coarse clock gates over each egress port, the configuration registers
+       behind the counter gate, and registers that load only on a change
+     - Idle-power report: 23% of the workload's power at idle, limit 15%
+   * - Every writer's cell prefetch leaves reset full
+     - Bench run ``reset_start``: TREADY fell inside a gap-free packet after
+       a core reset
+   * - One register queue module for the cell manager and the switch
+       controller
+     - The same FIFO stood in two files under two names
+
+The layout flow changed twice after the freeze without touching the RTL: the
+M7 via pieces of the power grid were lengthened for the rule deck, and the
+global router no longer counts the reserved tracks twice (run record "Global
+route without overflow"). The floorplan keeps the freeze's die and
 core, and the outline check reports the utilization that the current netlist
 gives inside them (46.10% with 44,730 um2 after the changes, floorplan of run
 record "Global route without overflow").
