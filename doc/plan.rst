@@ -453,10 +453,11 @@ or a failing test, and each one is written in the runs folder (run record
        controller
      - The same FIFO stood in two files under two names
 
-The layout flow changed twice after the freeze without touching the RTL: the
-M7 via pieces of the power grid were lengthened for the rule deck, and the
-global router no longer counts the reserved tracks twice (run record "Global
-route without overflow"). The floorplan keeps the freeze's die and
+The layout flow changed three times after the freeze without touching the
+RTL: the M7 via pieces of the power grid were lengthened for the rule deck,
+the die and core were fixed at the freeze's figures, and the global router no
+longer counts the reserved tracks twice (run record "Global route without
+overflow"). The floorplan keeps the freeze's die and
 core, and the outline check reports the utilization that the current netlist
 gives inside them (46.10% with 44,730 um2 after the changes, floorplan of run
 record "Global route without overflow").
