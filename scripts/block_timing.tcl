@@ -1,33 +1,9 @@
 # Port timing of the routed block
 
-set platform $::env(PLATFORM_DIR)
-set build $::env(FLOW_BUILD)
 set corner $::env(CHECK_CORNER)
 set output $::env(CHECK_OUTPUT)
-set_thread_count $::env(FLOW_THREADS)
-
-# Read technology, cells and macros
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef $::env(FLOW_LEFS) {
-  read_lef $lef
-}
-
-# Read one corner only, as the model was written
-if {$corner eq "fast"} {
-  set libs $::env(FLOW_FAST_LIBS)
-} else {
-  set libs $::env(FLOW_LIBS)
-}
-foreach lib $libs {
-  read_liberty $lib
-}
-read_db $build/eco/msf_top.odb
-
-# Read the model's constraints and the routed wires
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
-read_spef $build/eco/eco.spef
+set corner_sdc $::env(CHECK_SDC)
+source $::env(FLOW_SCRIPTS)/corner.tcl
 
 # Port groups of each interface
 # Each entry holds the interface, its clock, its inputs and its outputs.
