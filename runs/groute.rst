@@ -135,7 +135,8 @@ its limit of 3% per rail, since the grid is unchanged.
          note: the deck ran on 214 of the die's 1066 windows; --seed draws others
 
 The other groups ran on the same design, each with ``--only`` and an output
-folder of its own:
+folder of its own. The RTL comparison ran with two others beside it and held
+about 40 GB, with up to 8 GB in swap:
 
 .. code-block:: text
 
@@ -144,6 +145,8 @@ folder of its own:
    PASS  crossings    8 of 8 items passed, 321 s
          note: listed with a reason, and not verified: other/rst_n
    PASS  gatesim      24 of 24 items passed, 3537 s
+   PASS  rtl          7 of 7 items passed, 4654 s
+         note: not a full proof: 62 of 152331 compare points rest on 20000 random cycles (u_switch.hold_add[10], u_switch.hold_add[11], u_switch.hold_add[12] and 59 more)
    PASS  rebuilt      4 of 4 items passed, 5 s
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
