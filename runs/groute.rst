@@ -161,7 +161,15 @@ window, 12.5% (limit 15%), in 55 minutes at two threads. The bench, coverage
 and mutant figures of this RTL and bench are in run record "Mutant
 survivors".
 
-The die goal passes (102,256 um2 against 102,500). In the same run the goals
-check could not judge the bench's throughput and latency, since the bench was
-not part of it, and the size check failed only on the size row that was still
-on the open list; the row is removed.
+In the layout group's run the goals check could not judge the bench's
+throughput and latency, since the bench was not part of it, and the size
+check failed only on the size row that was still on the open list. With the
+row removed, a run of the bench, size, placement and goals passed every goal:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  placement    4 of 4 items passed, 80 s
+   PASS  bench        16 of 16 items passed, 866 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... bench_throughput_gbps=512 ... bench_latency_cycles=27 synth_cells=1.8119e+05 die_area_um2=1.0226e+05 ...
