@@ -303,7 +303,9 @@ tests of the finished design left open.
      - Four mutants survived the bench: the ingress busy term held at 1
        (keeps a clock gate open), the APB ready register without its reset,
        bit 6 of a held queue's count at a switch, and an ingress writer that
-       waits for a cell it does not need.
+       waits for a cell it does not need. After the queue modules were
+       merged, the draw added a fifth: an egress tracker that leaves beat 4
+       of a granted read unmarked and reads it twice.
      - minor
      - No design change. The first is caught by an internal probe that
        requires every ingress gate to close in a quiet port. The second is
@@ -312,7 +314,9 @@ tests of the finished design left open.
        since a switch plays at most 47 held packets, which the bench now
        checks in every run. For the fourth, an internal probe shows the
        prefetch never empty inside a cell in every run, and the argument
-       that it cannot be is written down, not proved.
+       that it cannot be is written down, not proved. The fifth is caught by
+       an internal probe that requires every granted beat to be marked; no
+       test at the ports catches it yet.
      - Run record "Mutant survivors", ``make probes``, ``make formal``,
        bench run ``switching`` (47 held packets)
    * - R30

@@ -148,6 +148,14 @@ about 40 GB, with up to 8 GB in swap:
    PASS  rtl          7 of 7 items passed, 4654 s
          note: not a full proof: 62 of 152331 compare points rest on 20000 random cycles (u_switch.hold_add[10], u_switch.hold_add[11], u_switch.hold_add[12] and 59 more)
    PASS  rebuilt      4 of 4 items passed, 5 s
+   PASS  sdc          21 of 21 items passed, 12594 s
+   PASS  exceptions   3 of 3 items passed, 12595 s
+   PASS  clocks       16 of 16 items passed, 12595 s
+   PASS  constrained  19 of 19 items passed, 12596 s
+   PASS  coverage     3 of 3 items passed, 1860 s
+   PASS  mutants      2 of 2 items passed, 2810 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 52 s
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
    N/A   levels       no macro is a hardened block with a gds and no netlist

@@ -279,16 +279,52 @@ four mutants survive, because none of them changes a port under the
 interface's rules (for mutant 92 by argument only). The probe runs
 (``tb/probes/run.py``) pass in all twelve runs.
 
+Draw on the merged queue module
+-------------------------------
+
+The two queue modules then became one (run record "Changes after the RTL
+freeze", section One register queue). The draw comes from each expression's
+text, so one mutant moved. The sign-off's coverage and mutant checks on that
+RTL (``--only coverage,mutants -j 3``, the design of run record "Global route
+without overflow")::
+
+    PASS  coverage     3 of 3 items passed, 1860 s
+    PASS  mutants      2 of 2 items passed, 2810 s
+
+Lines 99.79%, branches 99.30%, mutants 27 of 30 (90%) over all modules and
+18 of 20 (90%) in control logic. Survivors 12, 90 and 92 are those above, and
+survivor 21 is mutant 22 above under a new number. The new one, 29, holds bit
+4 of the beat mask that ``g_egress[0]`` marks as requested when a bank read
+is granted (``msf_egress.sv`` line 292). A tracker then leaves beat 4 of
+every cell unmarked and is offered it again, so the beat is read twice. The
+second read writes the same data into the same reorder entry, and the bank
+reads to spare hid the loss of one read in eight in every run.
+
+A probe in ``msf_egress`` now requires that a beat granted to a tracker is
+marked requested in the next cycle of the port's control clock, allowing for
+the move of the trackers when the oldest retires. It checked 532 to 28,278
+grants a port in each run and passed all twelve runs. With the mutant applied
+by hand to every egress port in a copy of the RTL (``& 8'b1110_1111`` on the
+granted mask), every run fails within 911 ns::
+
+    [430 ns] %Error: msf_probes.sv:254: Assertion failed in msf_tb.dut.g_egress[0].u_egress.u_probe: probe: msf_tb.dut.g_egress[0].u_egress.u_probe: beat 4 granted to tracker 0 is not marked requested
+
 Not run or still open
 ---------------------
 
-* Mutants 12, 22, 90 and 92 stay survivors of the sign-off's count, because
-  its bench may not look inside the design. The probes and proofs above run
-  apart from it and are not part of ``make test``.
+* No bench test at the ports catches mutant 29. A test in which the banks
+  have no read to spare would show the double read as a lower rate, and
+  was not written.
+
+* Mutants 12, 22, 90 and 92 (and 29 of the later draw) stay survivors of
+  the sign-off's count, because its bench may not look inside the design.
+  The probes and proofs above run apart from it and are not part of ``make
+  test``.
 * No machine proof for mutant 92 and none of a numeric bound on the done
   wait.
 * The miter of the ingress gate mutant did not finish.
-* The probes and the proofs have no make target and do not run in CI.
+* The probes and the proofs now run with ``make probes`` and ``make
+  formal``, and CI runs both.
 * The probes report each run's longest done wait, so that of the 256-byte
   phase alone is not known beyond being 15 cycles or less. Run ``patterns``
   with seeds 2 to 5 also passed the probes, each with a longest wait of 15

@@ -223,6 +223,49 @@ module msf_probe_switch #(
 
 endmodule
 
+module msf_probe_egress (
+  input logic            clk,
+  input logic            rst_n,
+  input logic            grant_any,
+  input logic [2:0]      grant_tracker,
+  input logic [2:0]      grant_beat,
+  input logic            retire,
+  input logic            push,
+  input logic [3:0]      push_index,
+  input logic [7:0][7:0] tracker_requested
+);
+
+  logic     pending;
+  logic [2:0] index_held;
+  logic [2:0] beat_held;
+  int       checked = 0;
+
+  // Check that a granted beat is marked requested in its tracker
+  // A beat left unmarked is offered and read again, which costs a bank read
+  // and shows at the ports only where the banks are short of reads. The
+  // tracker moves down one place when the oldest retires in the same cycle.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      if (pending) begin
+        checked++;
+        assert (tracker_requested[index_held][beat_held])
+          else $error("probe: %m: beat %0d granted to tracker %0d is not marked requested", beat_held, index_held);
+      end
+      pending <= grant_any && !(retire && grant_tracker == 3'd0)
+                 && !(push && push_index == {1'b0, retire ? grant_tracker - 3'd1 : grant_tracker});
+      index_held <= retire ? grant_tracker - 3'd1 : grant_tracker;
+      beat_held <= grant_beat;
+    end
+  end
+
+  final begin
+    $display("probe: %m %0d granted beats checked", checked);
+  end
+
+endmodule
+
 bind msf_ingress msf_probe_ingress u_probe (
   .clk          (clk),
   .rst_n        (rst_n),
@@ -267,4 +310,16 @@ bind msf_switch msf_probe_switch u_probe (
   .sequencer_stream  (sequencer_stream),
   .stream_commit     (stream_commit),
   .stream_held_count (stream_held_count)
+);
+
+bind msf_egress msf_probe_egress u_probe (
+  .clk               (control_clock),
+  .rst_n             (rst_n),
+  .grant_any         (grant_any),
+  .grant_tracker     (grant_tracker),
+  .grant_beat        (grant_beat),
+  .retire            (retire),
+  .push              (push),
+  .push_index        (push_index),
+  .tracker_requested (tracker_requested)
 );
