@@ -158,6 +158,12 @@ signoff/feed_points.toml: $(BUILD)/eco/$(DESIGN).odb scripts/feed_points.py
 	python3 scripts/feed_points.py --def $(BUILD)/eco/$(DESIGN).def --output $@
 
 # Figures to runs/signoff.csv with RECORD=1, and the release bars with RELEASE=1
+# The release compares its figures with the record, so the sign-off refuses the two in one run.
+ifneq ($(RECORD),)
+ifneq ($(RELEASE),)
+$(error RECORD=1 and RELEASE=1 need runs of their own: record first, commit runs/signoff.csv, then release)
+endif
+endif
 SIGNOFF_RECORD := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 # The whole sign-off, on the routed design and its GDS, and the project's own checks beside it
