@@ -132,3 +132,12 @@ from global routing on.
      -
      -
      -
+   * - Closing sign-off (the final design, whole run from a new checkout)
+     - whole sign-off, both modes, every corner, own checks; 23 checks
+       passed, stopped in the constraint audit at the session's end
+     - +24.1 (sign-off, SS)
+     - 0
+     - +8.9 (sign-off, FF)
+     - 0
+     - 0 (router); deck clean in 214 of 1,066 windows
+     - 49,975 (235,771 cells)
