@@ -24,13 +24,16 @@ foreach name $rules_padded_masters {
 }
 set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
 set rows {}
+set padded_cells 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} continue
+  set is_padded [dict exists $padded [$master getName]]
+  incr padded_cells $is_padded
   set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [dict exists $padded [$master getName]] [$inst getName]]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $is_padded [$inst getName]]
 }
 set padding_checked 0
 set padding_violations 0
@@ -50,6 +53,7 @@ dict for {y cells} $rows {
     }
   }
 }
+say "padding: $padded_cells placed cells of [llength $rules_padded_masters] padded masters"
 say "rule padding: $padding_violations violations in $padding_checked padded neighbour pairs"
 
 # Reserved tracks

@@ -10,11 +10,12 @@ SUPPLY_USES = {"POWER", "GROUND"}
 
 
 def read_pins(lef_files):
-    """Count the USE SIGNAL pins of every standard-cell master."""
+    """Count the pins of every standard-cell master that are not supply pins."""
     counts = {}
     for path in lef_files:
         master = None
         pin = None
+        use = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if not words:
@@ -24,11 +25,13 @@ def read_pins(lef_files):
                 counts[master] = 0
             elif words[0] == "PIN" and master:
                 pin = words[1]
+                use = "SIGNAL"
             elif words[0] == "USE" and pin and master:
-                if words[1].rstrip(";") == "SIGNAL":
-                    counts[master] += 1
+                use = words[1].rstrip(";")
             elif words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
+                    if use not in SUPPLY_USES:
+                        counts[master] += 1
                     pin = None
                 elif words[1] == master:
                     master = None
@@ -73,7 +76,8 @@ def main():
     # Find the cells that need padding
     counts = read_pins(args.cell_lef)
     padded = sorted(name for name, count in counts.items() if count >= args.min_signal_pins)
-    print(f"rules: {len(padded)} of {len(counts)} masters have {args.min_signal_pins} or more signal pins")
+    print(f"rules: {len(padded)} of {len(counts)} masters have {args.min_signal_pins} or more signal pins, "
+          f"supply pins aside")
 
     # Describe the reserved tracks
     reserved = []
@@ -92,7 +96,8 @@ def main():
         "# Manufacturability rules for msf_top",
         "",
         "# Padding",
-        f"# Every master with {args.min_signal_pins} or more LEF pins of USE SIGNAL gets {args.padding_sites} site on each side.",
+        f"# Every master with {args.min_signal_pins} or more pins other than supply pins gets {args.padding_sites} site on each side.",
+        "# Clock, analog and other pins count as signal pins, since only USE POWER and GROUND are supply.",
         f"set rules_padded_masters {{{' '.join(padded)}}}",
         f"set rules_padding_sites {args.padding_sites}",
         f"set_placement_padding -masters $rules_padded_masters -left {args.padding_sites} -right {args.padding_sites}",
