@@ -1,29 +1,90 @@
 # Clock trunk nets
 
-# The trunk runs from each clock port through the root buffer or the coarse clock gates on its net to
-# the first buffer level below them, so it holds the nets up to two cells from the port.
-proc clock_trunk_nets {block ports} {
-  set trunk {}
-  foreach port $ports {
-    set level [list [[$block findBTerm $port] getNet]]
-    for {set depth 0} {$depth < 3} {incr depth} {
-      set next {}
-      foreach net $level {
-        dict set trunk [$net getName] $net
-        foreach iterm [$net getITerms] {
-          if {[$iterm getIoType] ne "INPUT"} continue
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          if {![string match ICG* $master] && ![string match BUF* $master] && ![string match INV* $master]} continue
-          foreach output [$inst getITerms] {
-            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-      set level $next
+# Coarse clock gates are the one cell (u_icg) of the RTL's clock gate wrapper. The fine gates that
+# synthesis infers below them carry other names.
+proc coarse_clock_gate {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] && [string match *.u_icg [$inst getName]]}]
+}
+
+proc clock_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master]}]
+}
+
+proc driven_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
     }
   }
-  return [dict values $trunk]
+  return $nets
+}
+
+# The trunk of a clock holds every tree net on the way from its port to a coarse clock gate, each gate's
+# output, and the nets driven by the buffers on that output. A clock without coarse gates has the root
+# net, where its tree first branches, in their place, so its trunk ends one buffer level below the root.
+# The proc returns the trunk's nets and the number of coarse gates found.
+proc clock_trunk_nets {block port} {
+  set root [[$block findBTerm $port] getNet]
+
+  # Walk the tree through buffers and inverters, noting each net's parent
+  set parent [dict create $root NULL]
+  set gates {}
+  set queue [list $root]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set net [lindex $queue $index]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[coarse_clock_gate $inst]} {
+        lappend gates [list $inst $net]
+        continue
+      }
+      if {![clock_repeater $inst]} continue
+      foreach output [driven_nets $inst] {
+        if {[dict exists $parent $output]} continue
+        dict set parent $output $net
+        lappend queue $output
+      }
+    }
+  }
+
+  # Find the nets that the trunk ends on
+  set trunk {}
+  set ends {}
+  foreach entry $gates {
+    lassign $entry gate input
+    for {set net $input} {$net ne "NULL"} {set net [dict get $parent $net]} {
+      dict set trunk $net 1
+    }
+    lappend ends {*}[driven_nets $gate]
+  }
+  if {[llength $gates] == 0} {
+    set net $root
+    while {1} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![clock_repeater [lindex $loads 0]]} break
+      dict set trunk $net 1
+      set net [lindex [driven_nets [lindex $loads 0]] 0]
+    }
+    lappend ends $net
+  }
+
+  # Add the ends and the first buffer level below them
+  foreach net $ends {
+    dict set trunk $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || ![clock_repeater [$iterm getInst]]} continue
+      foreach output [driven_nets [$iterm getInst]] {
+        dict set trunk $output 1
+      }
+    }
+  }
+  return [list [dict keys $trunk] [llength $gates]]
 }

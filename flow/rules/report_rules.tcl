@@ -139,36 +139,39 @@ foreach net [$block getNets] {
 say "rule reserved_tracks: [expr {$track_signal + $track_supply}] violations ($track_signal signal, $track_supply supply shapes) on [dict keys $bands]"
 
 # Clock trunk
-# The trunk is the clock port's net, the nets driven by the cells on it (root buffer or coarse clock
-# gates), and the nets driven by buffers and gates one level further. Wire on another layer than the
-# trunk layers counts, apart from short pieces that go into pins.
+# Each clock's trunk is found by walking its tree from the port. Wire on another layer than the trunk
+# layers counts, apart from short pieces that go into pins.
 source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
-set trunk {}
-foreach net [clock_trunk_nets $block {clk pclk}] {
-  dict set trunk [$net getName] $net
-}
+set access_length [expr {round(0.5 * $dbu)}]
+set trunk_nets 0
 set trunk_routed 0
 set trunk_violations 0
-set access_length [expr {round(0.5 * $dbu)}]
-dict for {name net} $trunk {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  incr trunk_routed
-  foreach box [wire_boxes $wire] {
-    lassign $box layer_name x0 y0 x1 y1 via
-    if {$via || $layer_name in $rules_trunk_layers} continue
-    if {max($x1 - $x0, $y1 - $y0) > $access_length} {
-      incr trunk_violations
-      if {$trunk_violations <= 10} {
-        say "clock_trunk: $name has [expr {max($x1 - $x0, $y1 - $y0) / double($dbu)}] um on $layer_name"
+foreach port {clk pclk} {
+  lassign [clock_trunk_nets $block $port] nets gates
+  set routed 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    foreach box [wire_boxes $wire] {
+      lassign $box layer_name x0 y0 x1 y1 via
+      if {$via || $layer_name in $rules_trunk_layers} continue
+      if {max($x1 - $x0, $y1 - $y0) > $access_length} {
+        incr trunk_violations
+        if {$trunk_violations <= 10} {
+          say "clock_trunk: [$net getName] has [expr {max($x1 - $x0, $y1 - $y0) / double($dbu)}] um on $layer_name"
+        }
       }
     }
   }
+  say "clock_trunk: $port judged on $routed routed nets of [llength $nets], through $gates coarse clock gates"
+  incr trunk_nets [llength $nets]
+  incr trunk_routed $routed
 }
 if {$trunk_routed == 0} {
-  say "rule clock_trunk: not judged, none of the [dict size $trunk] trunk nets is routed yet"
+  say "rule clock_trunk: not judged, none of the $trunk_nets trunk nets is routed yet"
 } else {
-  say "rule clock_trunk: $trunk_violations violations on $trunk_routed routed trunk nets of [dict size $trunk]"
+  say "rule clock_trunk: $trunk_violations violations on $trunk_routed routed trunk nets of $trunk_nets"
 }
 close $report
 
