@@ -292,10 +292,11 @@ tests of the finished design left open.
        starts and each egress port takes and finishes at most one packet in
        16 cycles, so at most half the cycles carry accepts and takes and the
        dones are served round-robin in the rest. The longest wait measured
-       at the heaviest legal rate is 15 cycles. Shorter packets make it
-       longer (130 cycles with 64-byte packets), and the port then holds
-       its dones back through the room flag, which costs throughput and
-       loses nothing. The interface states when the share is released.
+       at the heaviest legal rate is 15 cycles. With packets shorter than
+       177 bytes on several ports a done can wait for as long as such
+       packets keep arriving, the port holds its dones back through the
+       room flag, and a long burst of them can be dropped at admission.
+       The interface states when the share and the cells are released.
      - Internal probes on every bench run (a done waiting more than 32
        cycles fails), the 256-byte lockstep phase of bench run
        ``patterns``, run record "Mutant survivors"

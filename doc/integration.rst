@@ -343,9 +343,10 @@ interface document (section Resets) gives the full behaviour.
      - ``presetn`` alone
    * - Ingress
      - TREADY is low while the pin is low and for two cycles after. The
-       buffer, queues and merge entries are emptied. Then each port discards
-       beats up to and including the first TLAST, so the classifier may
-       resume a packet in its middle or drop it.
+       buffer, queues and merge entries are emptied. After every core
+       reset, power-up included, each port discards beats up to and
+       including the first TLAST, so the classifier may resume a packet in
+       its middle or drop it.
      - No effect
    * - Egress
      - TVALID falls at once, also in the middle of a packet. When the port is
@@ -355,8 +356,9 @@ interface document (section Resets) gives the full behaviour.
      - No effect
    * - APB
      - An access in progress waits with PREADY low until the core is out of
-       reset, then completes. Registers on ``clk`` and the counters are
-       cleared.
+       reset, then completes. An access in the first 32 ``clk`` cycles after
+       the reset ends takes up to eight ``pclk`` cycles. Registers on ``clk``
+       and the counters are cleared.
      - PREADY is low while the pin is low, and the slave returns to idle.
        An access in progress gets no PREADY, so assert ``presetn`` together
        with the APB master's own reset. The registers keep their values.

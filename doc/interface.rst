@@ -151,7 +151,8 @@ header on, so byte offsets below count from the IPv4 header.
    * - IPv4 total length
      - 2 and 3
      - 0
-     - Sizes the packet in cells (rounded up, at most 12)
+     - Sizes the packet in cells (rounded up, at most 12). It is not
+       checked against the bytes received.
    * - IPv4 protocol
      - 9
      - 0
@@ -209,19 +210,22 @@ An ingress drops a packet and counts it when:
      - EGRESS_FULL
 
 A packet longer than 12 cells (1,536 bytes) is cut after its 96th beat, sent
-on with TLAST on that beat, and counted as OVERSIZE. The ingress discards the
-rest up to TLAST.
+on with TLAST on that beat, and counted as OVERSIZE when it is accepted. The
+ingress discards the rest up to TLAST. A packet whose total length disagrees
+with the bytes received is sent as received (cut after beat 96), and the
+egress share counts it by the field.
 
-Every port counts in RX each packet whose beat 0 it accepts, but not the beats that it discards after a core reset. Each packet
-ends up in exactly one of ACCEPTED, ADMIT_DROP, MALFORMED, SHORT, BAD_FLOW,
-DUPLICATE, LATE, NO_STREAM and EGRESS_FULL. An OVERSIZE packet is also counted as
-ACCEPTED when it is accepted. A dropped packet is never sent.
+Every port counts in RX each packet whose beat 0 it accepts, but not the beats
+that it discards after a core reset. Each packet ends up in exactly one of
+ACCEPTED, ADMIT_DROP, MALFORMED, SHORT, BAD_FLOW, DUPLICATE, LATE, NO_STREAM
+and EGRESS_FULL. An OVERSIZE packet is also counted as ACCEPTED. A dropped
+packet is counted only by its drop counter and is never sent.
 
-The ingress accepts one beat per cycle from a gap-free packet. A gap in
-TVALID inside a packet can cost up to seven cycles of TREADY low, because each
-writer owns one bank per cycle. The ingress also holds TREADY low on beat 0
-while the merge has not answered for its previous packet, which only very
-short packets can meet.
+The ingress accepts one beat per cycle from a gap-free packet. A gap in TVALID
+inside a packet can cost up to seven cycles of TREADY low, inside that packet
+or on the first beats of the next, because each writer owns one bank per
+cycle. The ingress also holds TREADY low on beat 0 while the merge has not
+answered for its previous packet, which only very short packets can meet.
 
 Seamless merge
 --------------
@@ -272,8 +276,9 @@ One stored copy serves them all. Each egress port serves its streams
 round-robin, a whole packet at a time, at up to one beat per cycle. When
 packets shorter than 177 bytes arrive on several ingress ports at once, the
 switch controller can fall behind, and an egress port then pauses between
-packets (TVALID low) until it catches up. No packet is cut or lost because of
-this.
+packets (TVALID low) until it catches up. No packet is cut because of this,
+but the cells of sent packets return late (see Egress share), and a long
+burst of such packets can be dropped at admission (ADMIT_DROP).
 
 Egress share
 ------------
@@ -284,14 +289,16 @@ each stream of the port that holds it, in the ordinary and the held queues,
 from its acceptance until the switch controller applies the port's done for
 it, after the port has read its last beat out of the buffer, or until the
 stream drops it. The done waits behind accepts and the starts of other
-packets, so it is applied a few cycles after the last beat: at most 15
-cycles were measured with packets of 256 bytes or more on every port, and up
-to 130 cycles with 64-byte packets on every port (run record "Mutant
-survivors", section Done wait in the switch controller). When an accepted packet would take a port past 48 cells, it is
-left out for every stream of that port, and the port's EGRESS_DROP counter
-counts it once. The other ports still take it. A stream that would have held
-the packet for a pending switch ends the request with the result ABORTED, and
-its held packets are dropped. A packet that no stream takes because every
+packets. With packets of 256 bytes or more it is applied a few cycles after
+the last beat (at most 15 cycles were measured with such packets on every
+port, run record "Mutant survivors", section Done wait in the switch
+controller). With packets shorter than 177 bytes on several ports, a done can
+wait for as long as such packets keep arriving. When an accepted packet would
+take a port past 48 cells, it is left out for every stream of that port, and
+the port's EGRESS_DROP counter counts it once for the port, however many of
+its streams miss it. The other ports still take it. A stream that would have
+held the packet for a pending switch ends the request with the result ABORTED,
+and its held packets are dropped. A packet that no stream takes because every
 port that reads it is full is counted as EGRESS_FULL by its ingress.
 
 A flow's packets are linked in one chain for all its streams, so a stream
@@ -312,7 +319,12 @@ A STREAM_MAP write takes effect in one cycle of ``clk``. Packets accepted
 before it follow the old binding and packets after it the new one. The
 packets that the stream has queued but not started are dropped, so the stream
 starts clean on the new binding, and a pending switch is cancelled. A packet
-that the egress port has already started is sent whole.
+counts as started once the egress port has taken it from the stream's queue,
+and it is then sent whole. The port holds up to three taken packets that it
+has not yet read out of the buffer, besides the packets whose beats already
+wait in its 32-beat reorder buffer and output register. With the port
+stopped, up to six packets of 256 bytes (twelve of the shortest, 64 bytes)
+can therefore still leave on the old binding after the write.
 
 Multicast on one start bank
 ---------------------------
@@ -393,11 +405,14 @@ with the result ABORTED, the held packets are dropped, and the stream stays on
 A. The held cells of all streams together are also limited, to 188 cells (the
 256 cells, less the 8 kept for the prefetches, less 12 for each of the four
 ports and 12 more), so that holding can never starve admission. A packet held
-by several streams counts once for each of them. A held packet that would
-pass this total aborts every request that holds it, in the same way. A request for the stream's current flow cancels any pending request at once
-with the result CANCELLED. A request for the flow already pending is ignored.
-A request for another flow replaces a pending one, whose held packets are
-dropped. A request to a disabled stream is ignored.
+by several streams counts once for each of them. A held packet that would pass
+this total aborts every request that holds it, in the same way. A request for
+the stream's current flow cancels any pending request at once, and sets the
+result to CANCELLED whether or not a request is pending. A request for the
+flow already pending is ignored. A request for another flow replaces a pending
+one, whose held packets are dropped, and the result is left as it was. A
+request to a disabled stream is ignored. HOLD_LIMIT is checked as each packet
+is held, and a wait keeps the SWITCH_TIMEOUT that was in force when it began.
 
 Resets
 ------
@@ -411,16 +426,19 @@ and while ``presetn`` is low ``pready`` is low.
 A core reset alone empties the buffer, the queues and the merge entries,
 clears the counters and the registers on ``clk`` (all but the APB slave), and
 keeps every TREADY and TVALID low until two cycles after the pin rises. After
-it, each ingress discards beats up to and including the first TLAST, because
-the classifier may resume in the middle of a packet. An egress that was in the
-middle of a packet when the reset came sends one beat with TLAST high and
-TKEEP zero as soon as its port is ready again, so that the receiver never
-joins two packets. A receiver must discard a beat whose TKEEP is zero. The
-record of an open packet is kept through a core reset alone and cleared when
-both resets are low together for at least four cycles of a running ``clk``,
-as at power-up, so no such beat follows a full reset. ``clk`` must run while
-``rst_n`` is low. An APB access in progress waits,
-with PREADY low, until the core is out of reset, and then completes.
+every core reset, power-up included, each ingress discards beats up to and
+including the first TLAST, because the classifier may resume in the middle of
+a packet. An egress that was in the middle of a packet when the reset came
+sends one beat with TLAST high and TKEEP zero as soon as its port is ready
+again, so that the receiver never joins two packets. A receiver must discard a
+beat whose TKEEP is zero. The record of an open packet is kept through a core
+reset alone and cleared when both resets are low together for at least four
+cycles of a running ``clk``, as at power-up, so no such beat follows a full
+reset. ``clk`` must run while ``rst_n`` is low. An APB access in progress
+waits, with PREADY low, until the core is out of reset, and then completes.
+The registers take no access for 32 cycles of ``clk`` after the core reset
+ends, so an access that reaches them in that time takes up to eight ``pclk``
+cycles of its access phase instead of about four.
 
 An APB reset alone returns the slave to idle and leaves traffic running. The
 registers keep their values.
@@ -459,8 +477,8 @@ cycle.
      - RO
      - 256
      - [8:0] cells that are free or waiting in a writer's prefetch. A
-       packet's cells return once every stream has read all its beats out of
-       the buffer, which an egress port does up to three packets ahead of
+       packet's cells return when the done of its last reader is applied
+       (see Egress share). An egress port reads up to three packets ahead of
        the beats it sends, so with a port stopped the count can read up to
        those packets' cells high
    * - 0x010
@@ -493,14 +511,18 @@ cycle.
      - STREAM_MAP[s]
      - RW
      - 0
-     - [31] enable, [6:0] flow
+     - [31] enable, [6:0] flow. Reads the value last written. The flow
+       that the stream plays after a switch is SWITCH[22:16]. A flow at or
+       above ``NUM_FLOWS`` can be written, and no packet matches it
    * - 0x200 + 4s
      - SWITCH[s]
      - RW
      - 0
-     - Write: [6:0] target flow. Read: [6:0] pending flow, [8] pending,
+     - Write: [6:0] target flow. Read: [6:0] pending flow (the last
+       requested flow while [8] is 0), [8] pending,
        [9] holding, [11:10] last result (0 none, 1 SWITCHED, 2 ABORTED,
-       3 CANCELLED), [22:16] current flow, [31] enabled
+       3 CANCELLED), [22:16] current flow, [31] enabled. A request to a
+       flow at or above ``NUM_FLOWS`` stays pending
    * - 0x300 + 4s
      - SENT[s]
      - RO
@@ -517,7 +539,7 @@ cycle.
      - FLOW_ACCEPTED[f]
      - RO
      - 0
-     - Packets of flow f accepted
+     - Packets of flow f counted as ACCEPTED
    * - 0xA00 + 4f
      - FLOW_DUPLICATE[f]
      - RO
@@ -539,7 +561,7 @@ Where requests meet
    * - Two ports with packets of one flow in the same cycle
      - Decided one after the other, each seeing the first. Which goes first is free.
    * - STREAM_MAP write while the stream's flow delivers packets
-     - A packet accepted before the write's cycle is queued for the old binding and dropped by the write, unless already started. Which packets fall before the write is free.
+     - A packet accepted before the write's cycle is queued for the old binding and dropped by the write, unless the egress port has already taken it from the queue (see Egress share). Which packets fall before the write is free.
    * - SWITCH write at a packet boundary of the stream
      - The request applies from the next RAP decision. A RAP packet of B accepted before the write is not held.
    * - Two SWITCH writes to one stream
