@@ -46,7 +46,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/po
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/report.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/clock_trunk.tcl flow/fill.tcl flow/report.tcl $(LAYOUT_ROUTE_HOOK)
-ECO_SCRIPTS := flow/eco.tcl flow/fill.tcl flow/report.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/clock_trunk.tcl flow/fill.tcl flow/report.tcl $(LAYOUT_ROUTE_HOOK)
 ECO_SCRIPT ?= flow/eco_timing.tcl
 RULES := $(BUILD)/rules/msf_rules.tcl
 

@@ -88,3 +88,20 @@ proc clock_trunk_nets {block port} {
   }
   return [list [dict keys $trunk] [llength $gates]]
 }
+
+# Hold the trunks of both clocks to the trunk layers
+# The hook, where the router has one, holds just the trunk nets, and reads them from the global trunk.
+# Without it every clock net is held there, which keeps the rule at the cost of routing resource.
+proc hold_clock_trunk {block stage} {
+  set ::trunk {}
+  foreach port {clk pclk} {
+    lassign [clock_trunk_nets $block $port] nets gates
+    puts "$stage: $port trunk of [llength $nets] nets through $gates coarse clock gates for [join $::rules_trunk_layers -]"
+    lappend ::trunk {*}$nets
+  }
+  if {[info exists ::env(FLOW_ROUTE_HOOK)] && [file exists $::env(FLOW_ROUTE_HOOK)]} {
+    uplevel #0 [list source $::env(FLOW_ROUTE_HOOK)]
+  } else {
+    set_routing_layers -signal M2-M7 -clock [join $::rules_trunk_layers -]
+  }
+}

@@ -43,6 +43,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the clock trunk on its layers
+# The router may also rip up trunk nets near the wires that it redoes.
+source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
+hold_clock_trunk $block eco
+
 # Apply the edit
 global_route -start_incremental
 source $::env(ECO_SCRIPT)

@@ -10,19 +10,7 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # Keep the clock trunk on its layers
-# The hook, where the router has one, holds just the trunk nets to the trunk layers. Without it every
-# clock net is held there, which keeps the rule at the cost of routing resource.
-set trunk {}
-foreach port {clk pclk} {
-  lassign [clock_trunk_nets $block $port] nets gates
-  puts "route: $port trunk of [llength $nets] nets through $gates coarse clock gates for [join $rules_trunk_layers -]"
-  lappend trunk {*}$nets
-}
-if {[info exists ::env(FLOW_ROUTE_HOOK)] && [file exists $::env(FLOW_ROUTE_HOOK)]} {
-  source $::env(FLOW_ROUTE_HOOK)
-} else {
-  set_routing_layers -signal M2-M7 -clock [join $rules_trunk_layers -]
-}
+hold_clock_trunk $block route
 
 # Leave the reserved tracks to the blockages
 # The global router counts the blockages on the reserved tracks as lost capacity, a quarter of M6 and
