@@ -414,13 +414,19 @@ Manufacturability rules
 The flow writes the rules from the installed kit into
 ``build/flow/rules/msf_rules.tcl`` (``flow/rules/write_rules.py``) and applies
 that one file: one site of padding on each side of every cell with five or
-more signal pins, the reserved tracks above, and clock trunks on M6 and M7.
-``make rules-report RULES_STAGE=eco`` counts the violations of each rule on
-the routed database into ``build/flow/eco/rules.rpt``::
+more pins other than supply pins, the reserved tracks above, and clock
+trunks on M6 and M7 from each clock port down to the coarse clock gates and
+the first buffer level below them. ``make rules-report RULES_STAGE=eco``
+counts the violations of each rule on the routed database into
+``build/flow/eco/rules.rpt``. The layout of run "Padded scan flops and the
+whole clock trunk" gives::
 
-    rule padding: 0 violations in 105476 padded neighbour pairs
+    padding: 114552 placed cells of 182 padded masters
+    rule padding: 0 violations in 170242 padded neighbour pairs
     rule reserved_tracks: 0 violations (0 signal, 0 supply shapes) on M6 M7
-    rule clock_trunk: 0 violations on 6 routed trunk nets of 6
+    clock_trunk: clk judged on 95 routed nets of 95, through 15 coarse clock gates
+    clock_trunk: pclk judged on 8 routed nets of 8, through 0 coarse clock gates
+    rule clock_trunk: 0 violations on 103 routed trunk nets of 103
 
 Estimates
 ---------

@@ -294,6 +294,10 @@ none. A script writes the manufacturability rules from the
 installed kit into one rules file that the flow applies: clock trunks on M6
 and M7, one site of padding on each side of every cell with five or more
 signal pins, and one track in four on M6 and M7 kept free for chip routing.
+A signal pin is any pin that is not a supply pin, so the clock pin counts and
+every scan flip-flop is padded. The trunk of a clock is found by walking its
+tree from the port: every net down to each coarse clock gate, each gate's
+output net, and the nets of the first buffer level below it.
 The floorplan check in CI holds the placed design to these targets.
 
 The M8 and M9 straps are 1.6 um wide on a 10.24 um pitch, and the chip feeds
