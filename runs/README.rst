@@ -141,3 +141,11 @@ from global routing on.
      - 0
      - 0 (router); deck clean in 214 of 1,066 windows
      - 49,975 (235,771 cells)
+   * - Padded scan flops and the whole clock trunk (closing design)
+     - ECO stage, GDS, sign-off slack and electrical checks
+     - +18.8 (sign-off, SS)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 50,269 (239,439 cells)
