@@ -122,11 +122,16 @@ The worst setup path runs from ``m1_axis_tready`` through the egress ready
 logic to ``g_egress[1].u_egress.m_tdata[52]``, 1.3185 ns against a required
 1.3373 ns. Four hold buffers at its end, put in for hold at FF, take about
 90 ps of it. Setup at SS is 5.3 ps below the closing layout and hold at FF
-2.7 ps below, and both pass.
+2.7 ps below, and both pass. In ``shift`` setup met by 472.9 ps at SS and
+hold by 6.2 ps at FF.
+
+The routing and ECO stages were run again once the ECO stage also held the
+trunk, which gave the same stage reports, router counts and trunk wires. The
+sign-off figures above are from that layout.
 
 The stages took 5 s (floorplan), 87 s (placement), 85 s (clock tree), 60 s
 (routing), 39 s (ECO stage) and 25 s (GDS), and the rules report 8 s. The
-sign-off's slack and electrical checks took 30 minutes at four threads.
+sign-off's slack and electrical checks took 28 minutes at four threads.
 
 Not run on this layout: the rest of the sign-off (layout group, drop, DRC,
 LVS, the bench and the gate-level simulations) and the own checks, idle power
