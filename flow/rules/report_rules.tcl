@@ -145,6 +145,7 @@ source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
 set access_length [expr {round(0.5 * $dbu)}]
 set trunk_nets 0
 set trunk_routed 0
+set trunk_gates 0
 set trunk_violations 0
 foreach port {clk pclk} {
   lassign [clock_trunk_nets $block $port] nets gates
@@ -167,6 +168,13 @@ foreach port {clk pclk} {
   say "clock_trunk: $port judged on $routed routed nets of [llength $nets], through $gates coarse clock gates"
   incr trunk_nets [llength $nets]
   incr trunk_routed $routed
+  incr trunk_gates $gates
+}
+
+# Fail when no coarse gate is found, since the walk would then stop at the root
+if {$trunk_gates == 0} {
+  incr trunk_violations
+  say "clock_trunk: no coarse clock gate found below any clock port"
 }
 if {$trunk_routed == 0} {
   say "rule clock_trunk: not judged, none of the $trunk_nets trunk nets is routed yet"
