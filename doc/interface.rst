@@ -225,14 +225,17 @@ The ingress accepts one beat per cycle from a gap-free packet. A gap in TVALID
 inside a packet can cost up to seven cycles of TREADY low, inside that packet
 or on the first beats of the next, because each writer owns one bank per
 cycle. The ingress also holds TREADY low on beat 2 of a packet (beats 0 and 1
-wait in the port register) while the merge has not answered for the port's
-previous packet. The merge decides packets of one flow two cycles apart, so
-when four ports start packets of one flow in the same cycle the last answer
-reaches its port 17 cycles after beat 0. The hold can therefore follow only a
-packet of 16 beats (256 bytes) or fewer, and lasts up to 10 cycles after a
-packet of four beats. Accepts also wait while the switch controller walks a
-stream's queue for a switch, an abort or a STREAM_MAP write, so a hold can
-then follow a longer packet.
+wait in the port register) until it has the merge's answer for the port's
+previous packet and, if that packet was dropped, has released its cells. The
+merge decides packets of one flow two cycles apart, so when four ports start
+packets of one flow in the same cycle the last answer reaches its port 13
+cycles after beat 0. The hold can therefore follow an accepted packet of up to
+13 beats (208 bytes), and lasts up to 10 cycles after a packet of four beats.
+After a dropped packet the release adds up to four cycles, so a hold can
+follow a dropped packet of up to 17 beats, for up to 11 cycles after one of
+four beats. Accepts also wait while the switch controller walks a stream's
+queue for a switch, an abort or a STREAM_MAP write, so a hold can then follow
+a longer packet.
 
 Seamless merge
 --------------
