@@ -380,7 +380,6 @@ module msf_tb;
 
   always @(posedge pclk) begin
     if (!presetn && pready) fail("pready high while presetn is low");
-    if (!rst_n && psel && penable && pready) fail("APB transfer completed while rst_n is low");
   end
 
   // The pins close the handshakes at once, not at the next edge
@@ -401,6 +400,17 @@ module msf_tb;
     repeat (2) begin
       @(posedge pclk);
       if (presetn && pready) fail("pready high within two pclk edges of presetn rising");
+    end
+  end
+
+  // The core is held in reset for two clk edges after rst_n rises
+  always @(posedge rst_n) begin
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      @(posedge clk);
+      for (int p = 0; p < 4; p++) begin
+        if (rst_n && s_tready[p]) fail($sformatf("s%0d_axis_tready high at clk edge %0d after rst_n rose", p, edge_index));
+        if (rst_n && m_tvalid[p]) fail($sformatf("m%0d_axis_tvalid high at clk edge %0d after rst_n rose", p, edge_index));
+      end
     end
   end
 
@@ -486,7 +496,10 @@ module msf_tb;
             request.aborted = 1;
             break;
           end
+          // Check the completion here, because the simulator shows this
+          // process's own updates of psel to other processes at the same edge
           if (pready) begin
+            if (!rst_n) fail($sformatf("APB access to %03h completed while rst_n is low", request.address));
             request.read_data = prdata;
             request.error = pslverr;
             break;
@@ -1795,6 +1808,74 @@ module msf_tb;
     switching_held_total();
     switching_held_head();
     switching_parked_releases();
+    switching_short_timeouts();
+  endtask
+
+  // SWITCH_TIMEOUT of 0, 1 and 2 cycles. The old flow's RAP finds nothing
+  // held, so the stream must play it after at most that wait and keep the
+  // request pending. The new flow's RAP follows 30 or 300 cycles later and is
+  // held, and the old flow's next RAP switches the stream.
+  task automatic switching_short_timeouts();
+    int stream = 40;
+    int flows [2] = '{10, 11};
+    int gaps [2] = '{30, 300};
+    int read_after = 130;
+    int playing = 0;
+
+    map_stream(stream, flows[0]);
+    send(0, new_packet(flows[0], 256, 0), cycle + 4);
+    wait_idle();
+    for (int timeout = 0; timeout < 3; timeout++) begin
+      foreach (gaps[g]) begin
+        int old_flow = flows[playing];
+        int new_flow = flows[1 - playing];
+        msf_packet old_rap;
+        longint start;
+        int delay;
+        logic [31:0] expected;
+
+        // Ask for the new flow under the short time-out
+        apb_write(ADDR_SWITCH_TIMEOUT, timeout);
+        apb_write(switch_addr(stream), new_flow);
+        wait_until(cycle + 2 * WRITE_SLACK);
+
+        // Send the old flow's RAP, then the new flow's RAP some cycles later
+        start = cycle + 4;
+        old_rap = new_packet(old_flow, 256, 1);
+        send(0, old_rap, start);
+        send(1, new_packet(new_flow, 256, 1), start + gaps[g]);
+        wait_until(start + read_after);
+        collect();
+        if (ingress_first.exists(old_rap.tag) && egress_seen(2, old_rap)) begin
+          delay = int'(egress_cycle(2, old_rap) - ingress_first[old_rap.tag]);
+          note($sformatf("SWITCH_TIMEOUT %0d, new flow's RAP %0d cycles later: old flow's RAP left after %0d cycles", timeout, gaps[g], delay));
+          if (delay > 100) fail($sformatf("SWITCH_TIMEOUT %0d: RAP of the old flow left after %0d cycles, more than 100", timeout, delay));
+        end else begin
+          fail($sformatf("SWITCH_TIMEOUT %0d, new flow's RAP %0d cycles later: RAP of flow %0d not sent within 100 cycles", timeout,
+                         gaps[g], old_flow));
+        end
+
+        // Read the request as still pending, holding once the new RAP is in
+        expected = 32'h8000_0100 | (32'(old_flow) << 16) | 32'(new_flow);
+        if (gaps[g] < read_after) expected[9] = 1;
+        apb_expect(switch_addr(stream), expected, 32'h807F_037F, $sformatf("SWITCH[%0d] after the old flow's RAP under SWITCH_TIMEOUT %0d", stream,
+                                                                           timeout));
+
+        // Switch at the old flow's next RAP
+        wait_until(start + gaps[g] + 100);
+        check_switch(stream, $sformatf("with the new flow's RAP held under SWITCH_TIMEOUT %0d", timeout));
+        send(0, new_packet(old_flow, 256, 1), cycle + 4);
+        wait_idle();
+        check_switch(stream, $sformatf("after the switch under SWITCH_TIMEOUT %0d", timeout));
+        check_sent(stream);
+        playing = 1 - playing;
+      end
+    end
+    apb_write(stream_map_addr(stream), 0);
+    apb_write(ADDR_SWITCH_TIMEOUT, 300);
+    check_free_cells();
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM});
+    note("short switch time-outs done");
   endtask
 
   // A stream switching to flow 29 must take flow 29's next RAP as its held
@@ -2852,6 +2933,149 @@ module msf_tb;
     end
     check_free_cells();
     check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM, CNT_MALFORMED, CNT_SHORT});
+
+    // Pulse rst_n across two clk edges in mid-traffic
+    for (int round = 0; round < 6; round++) reset_two_edges(round);
+
+    // Drop rst_n under an APB write, 0 to 18 cycles into its access phase
+    for (int delay = 0; delay <= 18; delay++) reset_under_apb_write(delay);
+  endtask
+
+  // Core reset pulse that is low at exactly two clk edges, E1 and E2. The pin
+  // falls a fraction of a cycle after edge E0 and rises before E3, with a beat
+  // offered on every ingress and every egress inside a packet. No handshake
+  // may open at E3 or E4, and an egress left open must send its closing beat
+  // before anything else. In rounds 1 to 4 one ingress offers its TLAST beat
+  // at the fall, so that a beat taken at E3 would end its discard one packet
+  // early.
+  task automatic reset_two_edges(int round);
+    real fall [6] = '{0.1, 0.3, 0.5, 0.7, 0.9, 0.2};
+    real rise [6] = '{0.15, 0.8, 0.55, 0.95, 0.95, 0.6};
+    int at_tlast [6] = '{-1, 0, 1, 2, 3, -1};
+    longint start;
+    longint limit;
+    bit found = 0;
+    bit left_open [4];
+    bit closed [4];
+    int closing_before [4];
+
+    // Start long packets on every port
+    for (int p = 0; p < 4; p++) map_stream(STREAMS_PER_PORT * p + 5, 1 + p);
+    start = cycle + 8;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 4; i++) send(p, new_packet(1 + p, rng.range(512, 1500), 0), start);
+    end
+
+    // Find edge E0 with every port busy
+    wait_until(start + 60);
+    limit = cycle + 1000;
+    while (!found && cycle < limit) begin
+      @(posedge clk);
+      #(fall[round] * period_ns);
+      found = 1;
+      for (int p = 0; p < 4; p++) if (!s_tvalid[p] || !out_open[p] || !m_tready[p]) found = 0;
+      if (at_tlast[round] >= 0 && !s_tlast[at_tlast[round]]) found = 0;
+    end
+    if (!found) begin
+      fail($sformatf("two-edge core reset, round %0d: the ports were never all busy", round));
+      return;
+    end
+
+    // Hold rst_n low across E1 and E2 only
+    rst_n = 0;
+    for (int p = 0; p < 4; p++) begin
+      left_open[p] = sink_open(p);
+      closed[p] = !left_open[p];
+      closing_before[p] = closing_beats(p);
+    end
+    collect();
+    model.core_reset();
+    for (int p = 0; p < 4; p++) clear_source(p);
+    repeat (2) @(posedge clk);
+    #(rise[round] * period_ns);
+    rst_n = 1;
+    release_cycle = cycle + 1;
+    note($sformatf("rst_n low at two clk edges, fell %0.2f and rose %0.2f cycles after an edge%s", fall[round], rise[round],
+                   at_tlast[round] >= 0 ? $sformatf(", ingress %0d at its TLAST beat", at_tlast[round]) : ""));
+
+    // Check that each open egress sends its closing beat first
+    limit = cycle + 200;
+    while (!(closed[0] && closed[1] && closed[2] && closed[3]) && cycle < limit) begin
+      @(posedge clk);
+      for (int p = 0; p < 4; p++) begin
+        if (closed[p] || !m_tvalid[p] || !m_tready[p]) continue;
+        closed[p] = 1;
+        if (m_tkeep[p] != 0 || !m_tlast[p]) begin
+          fail($sformatf("two-edge core reset, round %0d: egress %0d sent a beat with TKEEP %04h TLAST %0d before its closing beat",
+                         round, p, m_tkeep[p], m_tlast[p]));
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) if (!closed[p]) fail($sformatf("two-edge core reset, round %0d: egress %0d never sent its closing beat", round, p));
+
+    // Bind the streams again and check the traffic that follows
+    for (int p = 0; p < 4; p++) map_stream(STREAMS_PER_PORT * p + 5, 1 + p);
+    start = cycle + 8;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 3; i++) send(p, new_packet(1 + p, rng.range(256, 1500), rng.chance(30)), start);
+    end
+    wait_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (closing_beats(p) != closing_before[p] + left_open[p]) begin
+        fail($sformatf("two-edge core reset, round %0d: egress %0d sent %0d closing beats, expected %0d", round, p,
+                       closing_beats(p) - closing_before[p], left_open[p]));
+      end
+    end
+    check_free_cells();
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM, CNT_MALFORMED, CNT_SHORT});
+  endtask
+
+  // APB write of RESYNC with rst_n falling some clk cycles after its access
+  // phase begins, low for 40 cycles. The write waits with PREADY low until
+  // the core is out of reset, two clk edges after the pin rises, and must
+  // then hold. A write lost in the reset reads back as 4, the reset value.
+  task automatic reset_under_apb_write(int delay);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    longint access_start;
+    longint access_end;
+    longint rise;
+
+    side_access_done = 0;
+    fork
+      begin
+        apb_access(1, ADDR_RESYNC, 9, unused, error, aborted, access_start, access_end);
+        side_access_done = 1;
+      end
+    join_none
+    wait (psel && penable);
+
+    // Drop rst_n some cycles into the access phase
+    repeat (delay) @(posedge clk);
+    #(0.4 * period_ns);
+    rst_n = 0;
+    collect();
+    model.core_reset();
+    for (int p = 0; p < 4; p++) clear_source(p);
+    repeat (40) @(posedge clk);
+    #(0.6 * period_ns);
+    rst_n = 1;
+    rise = cycle;
+    release_cycle = cycle + 1;
+    while (!side_access_done) @(posedge pclk);
+    note($sformatf("rst_n fell %0d cycles into the access phase of a RESYNC write, which completed %0d cycles after rst_n rose",
+                   delay, access_end - rise));
+
+    // Check the completion and the value written
+    if (aborted || error) begin
+      fail($sformatf("APB write of RESYNC across a core reset %0d cycles into its access phase: PSLVERR %0d, cut short %0d", delay, error, aborted));
+    end else if (access_end <= rise + 2) begin
+      fail($sformatf("APB write of RESYNC completed %0d clk cycles after rst_n rose, with the core still in reset (rst_n fell %0d cycles into its access phase)",
+                     access_end - rise, delay));
+    end
+    model.write_register(ADDR_RESYNC, 9, access_start, access_end);
+    apb_expect(ADDR_RESYNC, 9, 32'hFFFF_FFFF, $sformatf("RESYNC written across a core reset %0d cycles into the access phase", delay));
   endtask
 
   // Core reset falling in the cycle of an egress beat with TREADY high, from two
@@ -2977,6 +3201,7 @@ module msf_tb;
     end
     apb_reset_at_completion();
     apb_reset_before_completion();
+    for (int round = 0; round < 6; round++) apb_reset_two_edges(round);
     apb_write(ADDR_HOLD_LIMIT, 77);
     apb_expect(ADDR_HOLD_LIMIT, 77, 32'hFFFF_FFFF, "HOLD_LIMIT written after the APB resets");
 
@@ -3088,6 +3313,77 @@ module msf_tb;
       apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a reset before completion");
       apb_expect(ADDR_SWITCH_TIMEOUT, 1234, 32'hFFFF_FFFF, "SWITCH_TIMEOUT after a reset before completion");
     end
+  endtask
+
+  // APB reset pulse that is low at two pclk edges only, falling in the
+  // cycle before the master drives PSEL for a HOLD_LIMIT write (round 0) or
+  // in one of the following cycles of that write. A second write waits
+  // behind it, so that the master starts it as soon as the first is cut,
+  // while the slave is still in reset. The second write must complete and
+  // hold, whatever became of the first.
+  task automatic apb_reset_two_edges(int round);
+    real fall [6] = '{1.0, 3.0, 5.0, 7.0, 9.0, 2.0};
+    real rise [6] = '{2.0, 9.0, 5.5, 8.0, 9.5, 6.0};
+    int first_value = 20 + round;
+    int second_value = 30 + round;
+    bit first_done = 0;
+    bit second_done = 0;
+    bit first_aborted;
+    bit second_error;
+    bit second_aborted;
+    longint second_start;
+    longint second_end;
+
+    // Drop presetn before the master drives PSEL, in round 0
+    if (round == 0) begin
+      @(posedge pclk);
+      #(fall[round]);
+      presetn = 0;
+    end
+
+    // Start the first write and queue the second behind it
+    fork
+      begin
+        logic [31:0] unused;
+        bit error;
+        longint access_start;
+        longint access_end;
+        apb_access(1, ADDR_HOLD_LIMIT, first_value, unused, error, first_aborted, access_start, access_end);
+        first_done = 1;
+      end
+    join_none
+    wait (psel);
+    fork
+      begin
+        logic [31:0] unused;
+        apb_access(1, ADDR_HOLD_LIMIT, second_value, unused, second_error, second_aborted, second_start, second_end);
+        second_done = 1;
+      end
+    join_none
+
+    // Hold presetn low across two pclk edges only
+    if (round == 0) begin
+      @(posedge pclk);
+    end else begin
+      repeat (round - 1) @(posedge pclk);
+      #(fall[round]);
+      presetn = 0;
+      repeat (2) @(posedge pclk);
+    end
+    #(rise[round]);
+    presetn = 1;
+    while (!(first_done && second_done)) @(posedge pclk);
+    if (round == 0) note("presetn low at two pclk edges, falling before PSEL rose");
+    else note($sformatf("presetn low at two pclk edges, falling %0d pclk cycles after PSEL rose", round - 1));
+
+    // Check the second write and the registers kept
+    if (second_aborted || second_error) begin
+      fail($sformatf("APB write right after a two-edge APB reset, round %0d: PSLVERR %0d, cut short %0d", round, second_error, second_aborted));
+    end
+    model.hold_limit = second_value;
+    apb_expect(ADDR_HOLD_LIMIT, second_value, 32'hFFFF_FFFF, $sformatf("HOLD_LIMIT written right after a two-edge APB reset, round %0d", round));
+    apb_expect(ADDR_SWITCH_TIMEOUT, 1234, 32'hFFFF_FFFF, "SWITCH_TIMEOUT after a two-edge APB reset");
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a two-edge APB reset");
   endtask
 
   // Reset pins falling at every slot phase
