@@ -4,6 +4,8 @@ module msf_apb (
   input  logic        pclk,
   input  logic        rst_n,
   input  logic        port_enable,
+  input  logic        core_rst_pin_n,
+  input  logic        core_settled,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -22,6 +24,7 @@ module msf_apb (
 );
 
   logic ack_synced;
+  logic core_ready;
   logic req_held;
   logic ready;
   logic start;
@@ -34,12 +37,22 @@ module msf_apb (
     .q   (ack_synced)
   );
 
+  // Follow the core's reset
+  // The registers signal that they have settled after a core reset. An
+  // access neither starts nor finishes without it, so one that a core reset
+  // cuts is carried out again once the core is back.
+  msf_sync u_settled_sync (
+    .clk (pclk),
+    .d   (core_settled),
+    .q   (core_ready)
+  );
+
   // Start once the previous acknowledge has fallen
-  assign start = psel && !req && !ready && !ack_synced;
+  assign start = psel && !req && !ready && !ack_synced && core_ready;
 
   // An acknowledge seen in the first cycle of a request can be left over
   // from an access cut by an APB reset, so the request must be older.
-  assign finish = req && req_held && ack_synced && psel && penable;
+  assign finish = req && req_held && ack_synced && psel && penable && core_ready;
 
   // Request and ready
   always_ff @(posedge pclk) begin
@@ -80,16 +93,18 @@ module msf_apb (
     end
   end
 
-  // Close the handshake while the reset pin is low
   // Keep the port closed while the logic behind it is in reset
-  // A local copy of the synchronized reset sits beside the port, so the
-  // path to the output stays short.
+  // The APB reset pin and its second stage close PREADY at once, and a
+  // registered copy of the synchronized reset keeps it closed one cycle more.
   logic port_open;
 
   always_ff @(posedge pclk) begin
     port_open <= rst_n;
   end
 
-  assign pready = ready && port_enable && port_open;
+  // The core's reset pin closes PREADY at once too, because the settled flag
+  // reaches pclk only two edges later and the reset may already have undone
+  // the access.
+  assign pready = ready && port_enable && port_open && core_ready && core_rst_pin_n;
 
 endmodule

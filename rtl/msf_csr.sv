@@ -15,6 +15,7 @@ module msf_csr
   output logic                  ack,
   output logic [31:0]           rdata,
   output logic                  error,
+  output logic                  settled,
   output logic [3:0]            resync_count,
   output logic [15:0]           switch_timeout,
   output logic [8:0]            hold_limit,
@@ -71,7 +72,6 @@ module msf_csr
   access_state_t state;
   logic          req_synced;
   logic [5:0]    settle_count;
-  logic          settled;
   logic          accept;
   logic [11:0]   access_addr;
   logic [15:0]   access_value;

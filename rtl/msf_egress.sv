@@ -8,7 +8,8 @@ module msf_egress
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
-  input  logic                 port_enable,
+  input  logic                 test_mode,
+  input  logic                 rst_pin_n,
   input  logic                 open_clear,
   output logic [127:0]         m_tdata,
   output logic [15:0]          m_tkeep,
@@ -136,9 +137,20 @@ module msf_egress
   logic take_room;
 
   // Keep the port closed while the logic behind it is in reset
-  // A local copy of the synchronized reset sits beside the port, so the
-  // path to the output stays short.
+  // The port has its own reset synchronizer and a registered copy of the
+  // core's synchronized reset beside its output, so the paths to TVALID stay
+  // short.
+  logic port_reset_n;
+  logic port_enable;
   logic port_open;
+
+  msf_reset_sync u_port_reset (
+    .clk         (clk),
+    .rst_in_n    (rst_pin_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (port_reset_n),
+    .port_enable (port_enable)
+  );
 
   always_ff @(posedge clk) begin
     port_open <= rst_n;
@@ -801,7 +813,7 @@ module msf_egress
 
   always_comb begin
     head_entry = head_position[ENTRY_BITS-1:0];
-    advance = out_valid && m_tready && port_open;
+    advance = out_valid && m_tready && port_open && port_reset_n;
     fire = m_tvalid && m_tready;
     bypass = !head_ready && rd_data_valid && flight2_entry == head_entry;
     load = (head_ready || bypass) && (!out_valid || advance);

@@ -8,7 +8,8 @@ module msf_ingress
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         port_enable,
+  input  logic         test_mode,
+  input  logic         rst_pin_n,
 
   // stream in
   input  logic [127:0] s_tdata,
@@ -81,7 +82,8 @@ module msf_ingress
   msf_ingress_port u_port (
     .clk         (clk),
     .rst_n       (rst_n),
-    .port_enable (port_enable),
+    .rst_pin_n   (rst_pin_n),
+    .test_mode   (test_mode),
     .s_tdata     (s_tdata),
     .s_tkeep     (s_tkeep),
     .s_tlast     (s_tlast),

@@ -3,7 +3,8 @@
 module msf_ingress_port (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         port_enable,
+  input  logic         rst_pin_n,
+  input  logic         test_mode,
   input  logic [127:0] s_tdata,
   input  logic [15:0]  s_tkeep,
   input  logic         s_tlast,
@@ -20,9 +21,20 @@ module msf_ingress_port (
 );
 
   // Keep the port closed while the logic behind it is in reset
-  // A local copy of the synchronized reset sits beside the port, so the
-  // path to the output stays short.
+  // The port has its own reset synchronizer and a registered copy of the
+  // core's synchronized reset beside its output, so the paths to TREADY stay
+  // short.
+  logic port_reset_n;
+  logic port_enable;
   logic port_open;
+
+  msf_reset_sync u_port_reset (
+    .clk         (clk),
+    .rst_in_n    (rst_pin_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (port_reset_n),
+    .port_enable (port_enable)
+  );
 
   always_ff @(posedge clk) begin
     port_open <= rst_n;
@@ -48,12 +60,13 @@ module msf_ingress_port (
   logic         write_next;
 
   // Accept a beat
-  // The reset pin closes TREADY alone. The logic takes a beat on the
-  // registered TREADY, so the pin reaches no register. A beat that the
+  // The reset pin closes TREADY at once. The logic takes a beat on the
+  // registered TREADY and the port's synchronized reset, so the pin reaches
+  // no register. A beat that the
   // classifier did not see transferred is discarded by the synchronous reset
   // that follows the pin two cycles later.
   assign s_tready = ready_q & port_enable & port_open;
-  assign accept = s_tvalid & ready_q & port_open;
+  assign accept = s_tvalid & ready_q & port_open & port_reset_n;
   assign take = beat_take & beat_valid;
   assign full_next = beat_valid & !take & (full_q | accept);
   assign write_next = write_pointer ^ accept;

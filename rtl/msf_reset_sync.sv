@@ -18,11 +18,20 @@ module msf_reset_sync (
   end
 
   // Bypass in test mode
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The two terms are kept apart. Synthesis otherwise adds their consensus
+  // term (pin AND second stage), which the port gate below already has, and
+  // the reset pin then reaches every register in the functional mode.
+  (* keep *) logic test_term;
+  (* keep *) logic func_term;
 
-  // The reset pin closes the port handshakes at once, before the
-  // synchronous reset reaches the logic behind them. Each port also keeps
-  // its own registered copy of the synchronized reset beside its outputs.
-  assign port_enable = rst_in_n;
+  assign test_term = test_mode & rst_in_n;
+  assign func_term = !test_mode & stage2;
+  assign rst_out_n = test_term | func_term;
+
+  // Close the port handshakes
+  // The pin closes them at once, before the synchronous reset reaches the
+  // logic behind them, and the second stage keeps them closed until that
+  // reset has ended, also after a pulse of only two edges.
+  assign port_enable = rst_in_n & stage2;
 
 endmodule

@@ -92,7 +92,6 @@ module msf_top
 
   // Resets
   logic rst_core_n;
-  logic core_port_enable;
   logic rst_apb_n;
   logic apb_port_enable;
 
@@ -101,7 +100,7 @@ module msf_top
     .rst_in_n    (rst_n),
     .test_mode   (test_mode),
     .rst_out_n   (rst_core_n),
-    .port_enable (core_port_enable)
+    .port_enable ()
   );
 
   msf_reset_sync u_apb_reset (
@@ -296,6 +295,7 @@ module msf_top
   logic                     csr_ack;
   logic [31:0]              csr_rdata;
   logic                     csr_error;
+  logic                     csr_settled;
 
   // Ingress ports
   for (genvar port = 0; port < PORTS; port++) begin : g_ingress
@@ -305,7 +305,8 @@ module msf_top
       .clk           (clk),
       .rst_n         (rst_core_n),
       .scan_en       (scan_en),
-      .port_enable   (core_port_enable),
+      .test_mode     (test_mode),
+      .rst_pin_n     (rst_n),
       .s_tdata       (s_tdata[port]),
       .s_tkeep       (s_tkeep[port]),
       .s_tlast       (s_tlast[port]),
@@ -474,7 +475,8 @@ module msf_top
       .clk            (clk),
       .rst_n          (rst_core_n),
       .scan_en        (scan_en),
-      .port_enable    (core_port_enable),
+      .test_mode      (test_mode),
+      .rst_pin_n      (rst_n),
       .open_clear     (full_reset),
       .m_tdata        (m_tdata[port]),
       .m_tkeep        (m_tkeep[port]),
@@ -511,24 +513,26 @@ module msf_top
 
   // APB slave, pclk domain
   msf_apb u_apb (
-    .pclk        (pclk),
-    .rst_n       (rst_apb_n),
-    .port_enable (apb_port_enable),
-    .psel        (psel),
-    .penable     (penable),
-    .pwrite      (pwrite),
-    .paddr       (paddr),
-    .pwdata      (pwdata),
-    .prdata      (prdata),
-    .pready      (pready),
-    .pslverr     (pslverr),
-    .req         (apb_req),
-    .addr        (apb_addr),
-    .wdata       (apb_wdata),
-    .write       (apb_write),
-    .ack         (csr_ack),
-    .rdata       (csr_rdata),
-    .error       (csr_error)
+    .pclk           (pclk),
+    .rst_n          (rst_apb_n),
+    .port_enable    (apb_port_enable),
+    .core_rst_pin_n (rst_n),
+    .core_settled   (csr_settled),
+    .psel           (psel),
+    .penable        (penable),
+    .pwrite         (pwrite),
+    .paddr          (paddr),
+    .pwdata         (pwdata),
+    .prdata         (prdata),
+    .pready         (pready),
+    .pslverr        (pslverr),
+    .req            (apb_req),
+    .addr           (apb_addr),
+    .wdata          (apb_wdata),
+    .write          (apb_write),
+    .ack            (csr_ack),
+    .rdata          (csr_rdata),
+    .error          (csr_error)
   );
 
   // Registers and counters
@@ -545,6 +549,7 @@ module msf_top
     .ack               (csr_ack),
     .rdata             (csr_rdata),
     .error             (csr_error),
+    .settled           (csr_settled),
     .resync_count      (resync_count),
     .switch_timeout    (switch_timeout),
     .hold_limit        (hold_limit),

@@ -3,6 +3,8 @@
 module apb_ready_reset (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        core_rst_pin_n,
+  input  logic        core_settled,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -34,6 +36,7 @@ module apb_ready_reset (
 
   msf_apb u_design (
     .pclk (pclk), .rst_n (rst_n), .port_enable (port_enable),
+    .core_rst_pin_n (core_rst_pin_n), .core_settled (core_settled),
     .psel (psel), .penable (penable), .pwrite (pwrite), .paddr (paddr), .pwdata (pwdata),
     .prdata (prdata[0]), .pready (pready[0]), .pslverr (pslverr[0]),
     .req (req[0]), .addr (addr[0]), .wdata (wdata[0]), .write (write[0]),
@@ -42,6 +45,7 @@ module apb_ready_reset (
 
   msf_apb_mutant u_mutant (
     .pclk (pclk), .rst_n (rst_n), .port_enable (port_enable),
+    .core_rst_pin_n (core_rst_pin_n), .core_settled (core_settled),
     .psel (psel), .penable (penable), .pwrite (pwrite), .paddr (paddr), .pwdata (pwdata),
     .prdata (prdata[1]), .pready (pready[1]), .pslverr (pslverr[1]),
     .req (req[1]), .addr (addr[1]), .wdata (wdata[1]), .write (write[1]),

@@ -269,7 +269,7 @@ endmodule
 bind msf_ingress msf_probe_ingress u_probe (
   .clk          (clk),
   .rst_n        (rst_n),
-  .port_enable  (port_enable),
+  .port_enable  (rst_pin_n),
   .s_tvalid     (s_tvalid),
   .s_tready     (s_tready),
   .s_tlast      (s_tlast),
