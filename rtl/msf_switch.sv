@@ -127,14 +127,19 @@ module msf_switch
   // Time base for switch waits
   // It advances only while a stream waits. A stream that starts to wait
   // takes the deadline from the value that the time base has next cycle.
-  logic [15:0] wait_time;
-  logic [15:0] wait_time_next;
-  logic [15:0] wait_deadline;
+  // A stream waits from the cycle in which its head asks for it, so the table
+  // clock runs from then on, even when nothing else changes the tables.
+  // One bit more than the time-out tells a passed deadline from a coming one.
+  logic [16:0] wait_time;
+  logic [16:0] wait_time_next;
+  logic [16:0] wait_deadline;
+  logic        wait_none;
   logic        any_waiting;
 
   assign any_waiting = |stream_waiting;
-  assign wait_time_next = wait_time + 16'(any_waiting);
-  assign wait_deadline = wait_time_next + switch_timeout;
+  assign wait_time_next = wait_time + 17'(any_waiting);
+  assign wait_deadline = wait_time_next + 17'(switch_timeout);
+  assign wait_none = switch_timeout == 16'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,6 +194,7 @@ module msf_switch
       .take_next_rai  (commit_link_rai),
       .wait_time      (wait_time),
       .wait_deadline  (wait_deadline),
+      .wait_none      (wait_none),
       .hold_limit     (hold_limit),
       .total_over     (total_over),
       .enable         (stream_enable[stream]),
@@ -204,7 +210,7 @@ module msf_switch
       .held_cells     (stream_held_cells[stream]),
       .result         (stream_result[stream]),
       .abort_pending  (stream_abort[stream]),
-      .waiting        (stream_waiting[stream]),
+      .wait_active    (stream_waiting[stream]),
       .ready          (stream_ready[stream]),
       .commit_ready   (stream_commit[stream])
     );

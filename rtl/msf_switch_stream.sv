@@ -26,8 +26,9 @@ module msf_switch_stream
   input  logic [7:0]  take_next,
   input  logic        take_next_rai,
 
-  input  logic [15:0] wait_time,
-  input  logic [15:0] wait_deadline,
+  input  logic [16:0] wait_time,
+  input  logic [16:0] wait_deadline,
+  input  logic        wait_none,
   input  logic [8:0]  hold_limit,
   input  logic        total_over,
 
@@ -44,14 +45,16 @@ module msf_switch_stream
   output logic [8:0]  held_cells,
   output logic [1:0]  result,
   output logic        abort_pending,
-  output logic        waiting,
+  output logic        wait_active,
   output logic        ready,
   output logic        commit_ready
 );
 
   logic        head_rai;
   logic        played;
-  logic [15:0] deadline;
+  logic        waiting;
+  logic [16:0] deadline;
+  logic [16:0] wait_left;
   logic        queued;
   logic        decision;
   logic        wait_now;
@@ -64,6 +67,8 @@ module msf_switch_stream
   assign ready = enable & queued & !decision;
   assign commit_ready = enable & decision & holding;
   assign wait_now = enable & decision & !holding;
+  assign wait_left = wait_time - deadline;
+  assign wait_active = wait_now;
 
   assign held_sum = (holding ? 10'(held_cells) : 10'd0) + 10'(accept_cells);
   assign limit_over = (held_sum > 10'(hold_limit));
@@ -141,12 +146,18 @@ module msf_switch_stream
     end else begin
       // Wait for the new flow's first RAP
       // The wait time runs only while some stream waits, so a deadline taken
-      // at the start of a wait is reached after exactly the time-out.
+      // at the start of a wait is reached after exactly the time-out. The
+      // table clock can skip the cycle in which the deadline is reached, so
+      // the wait ends once it has passed, and a time-out of zero ends it at
+      // once.
       waiting <= wait_now;
       if (wait_now && !waiting) begin
         deadline <= wait_deadline;
+        if (wait_none) begin
+          played <= 1'b1;
+        end
       end
-      if (wait_now && waiting && wait_time == deadline) begin
+      if (wait_now && waiting && !wait_left[16]) begin
         played <= 1'b1;
       end
 
