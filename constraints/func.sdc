@@ -50,13 +50,23 @@ set_output_delay {*}$apb_outside -max 4500 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # Resets
-# Both resets are asynchronous at the port and are synchronized inside, so their hold is not timed.
-# Each pin also closes its ports' handshakes at once, through gates to TREADY, TVALID and PREADY.
-# The logic behind those ports sees the reset two edges after the pin falls, so the gates must act
-# within two cycles of the pin's own clock, and the bound covers those outputs' budgets too.
+# Both resets are asynchronous at the port and are synchronized inside, once for the core, once beside
+# each stream port and once for the APB slave. Each pin also closes its ports' handshakes at once,
+# through gates to TREADY, TVALID and PREADY. The logic behind those ports sees the reset two edges
+# after the pin falls, so the gates must act within two cycles of the pin's own clock, and the bound
+# covers those outputs' budgets too. Hold keeps the zero budget that the shift mode gives these pins,
+# so the layout repairs the short paths into the synchronizers beside the ports.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 20000 -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
+
+# Core reset into PREADY
+# rst_n also closes PREADY at once, because the core's settled flag reaches pclk two edges later and
+# the reset may already have undone the access. A write whose completing pclk edge comes before the
+# gate has acted is lost, so the gate gets 500 ps inside the block beyond the 4.5 ns output budget,
+# which is also what the shift mode leaves this port-to-port path.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports pready]
 
 # Scan ports
 # Chain 15 shifts on pclk and the others on clk. Scan data moves only while scan_en is high, which the

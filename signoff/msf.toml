@@ -72,9 +72,14 @@ reason = "the APB reset pin is synchronized to each clock before the logic uses 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1"]
+to = ["u_core_reset.stage1", "g_ingress[*].u_ingress.u_port.u_port_reset.stage1", "g_egress[*].u_egress.u_port_reset.stage1"]
 modes = ["func"]
-reason = "the core reset pin is synchronized to clk before the logic uses it"
+reason = "the core reset pin is synchronized to clk before the logic uses it, once for the core and once beside each stream port for its handshake gate"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.settle_count"]
+reason = "the registers' settled flag, a register bit, enters pclk through a two-stage synchronizer before the APB slave uses it"
 
 [[crossing]]
 scheme = "other"
