@@ -1113,18 +1113,60 @@ module msf_tb;
     patterns_multicast_start_bank();
   endtask
 
-  // Every ingress repeats 72 gap-free beats: a 17-beat packet of a flow that
-  // one stream on every egress port reads, then 55 beats of flows that no
-  // stream reads. Ingress w starts w cycles ahead of ingress 0, so writer w's
-  // slot offset puts every 17-beat packet on the same start bank, and each
-  // egress port is offered 68 beats in 72 cycles. Each of the eight slot
-  // phases is tried.
+  // Every ingress repeats 72 gap-free beats: a 17-beat packet of flow 20 + w,
+  // which one stream on every egress port reads, then 55 beats of flow 24 + w,
+  // which no stream reads. Ingress w starts step x w cycles after ingress 0.
+  // Writer w owns bank (t + w) mod 8 in slot t, so a step of 7, or of -1,
+  // puts every 17-beat packet on the same start bank.
+  msf_packet start_bank_multicast [$];
+
+  function automatic void send_start_bank_periods(longint start, int step, int periods);
+    int fillers [3] = '{288, 288, 304};
+    start_bank_multicast.delete();
+    for (int w = 0; w < 4; w++) begin
+      for (int k = 0; k < periods; k++) begin
+        msf_packet packet = new_packet(20 + w, 272, 0);
+        start_bank_multicast.push_back(packet);
+        send(w, packet, start + step * w);
+        foreach (fillers[i]) send(w, new_packet(24 + w, fillers[i], 0), start + step * w);
+      end
+    end
+  endfunction
+
+  // Check that every 17-beat packet started on the common bank. A beat 0
+  // taken in cycle c on ingress w is written into bank (c + w) mod 8 plus a
+  // fixed latency, so c + w must agree modulo 8.
+  task automatic check_start_bank(string what);
+    int first_offset = -1;
+    int misplaced = 0;
+    collect();
+    foreach (start_bank_multicast[i]) begin
+      msf_packet packet = start_bank_multicast[i];
+      int w = packet.flow - 20;
+      int offset;
+      if (!ingress_first.exists(packet.tag)) begin
+        fail($sformatf("%s: ingress %0d never started %s", what, w, packet.describe()));
+        return;
+      end
+      offset = int'((ingress_first[packet.tag] + w) % 8);
+      if (first_offset < 0) first_offset = offset;
+      if (offset != first_offset) begin
+        if (misplaced == 0) fail($sformatf("%s: ingress %0d started %s in cycle %0d, off the common start bank", what, w,
+                                           packet.describe(), ingress_first[packet.tag]));
+        misplaced++;
+      end
+    end
+    note($sformatf("%s: %0d of %0d multicast packets on the common start bank", what,
+                   start_bank_multicast.size() - misplaced, start_bank_multicast.size()));
+  endtask
+
+  // Run the pattern at each of the eight slot phases with every egress port
+  // ready, so that each is offered 68 beats in 72 cycles
   task automatic patterns_multicast_start_bank();
     int period = 72;
     int offered = 68;
     int warm_up = 4;
     int measured = 20;
-    int fillers [3] = '{288, 288, 304};
     int drops [4];
     logic [31:0] value;
 
@@ -1135,13 +1177,8 @@ module msf_tb;
       longint start = cycle + 16;
       longint stall_start [4];
       while ((start - release_cycle) % 8 != phase) start++;
-      for (int w = 0; w < 4; w++) begin
-        stall_start[w] = stalls[w];
-        for (int k = 0; k < warm_up + measured + 2; k++) begin
-          send(w, new_packet(20 + w, 272, 0), start - w);
-          foreach (fillers[i]) send(w, new_packet(24 + w, fillers[i], 0), start - w);
-        end
-      end
+      for (int w = 0; w < 4; w++) stall_start[w] = stalls[w];
+      send_start_bank_periods(start, -1, warm_up + measured + 2);
 
       // Measure whole periods after the warm-up
       wait_until(start + warm_up * period);
@@ -1231,6 +1268,7 @@ module msf_tb;
     multicast_deep_queue();
     multicast_drained_head();
     multicast_cell_reuse();
+    multicast_held_start_bank();
   endtask
 
   // A queue of 48 packets, the egress share, on one stream while its egress port is stopped
@@ -1366,6 +1404,117 @@ module msf_tb;
     foreach (streams[i]) check_sent(streams[i]);
     check_free_cells();
     note("flow 12 after its last cell was reused by flow 13 done");
+  endtask
+
+  // The one-start-bank pattern runs on while some egress ports are held not
+  // ready for a while. Once they are ready again, every egress port must be
+  // back at its offered 68 beats in 72 cycles and leave nothing out. Each
+  // round starts after every ingress has been idle for 400 cycles.
+  task automatic multicast_held_start_bank();
+    int period = 72;
+    int offered = 68;
+    int hold_from = 1000;
+    int settle_cycles = 1600;
+    int window = 20000;
+    int idle_gap = 400;
+    int phases [4] = '{2, 5, 0, 3};
+    int hold_cycles [4] = '{100, 100, 200, 100};
+    bit [3:0] held_ports [4] = '{4'b1011, 4'b1011, 4'b0100, 4'b0110};
+    longint quiet_from = cycle;
+    logic [31:0] value;
+
+    for (int w = 0; w < 4; w++) begin
+      for (int p = 0; p < 4; p++) map_stream(STREAMS_PER_PORT * p + 4 + w, 20 + w);
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      string what = $sformatf("held round %0d", round + 1);
+      longint start = quiet_from + idle_gap;
+      longint ready_at;
+      longint window_from;
+      longint window_to;
+      longint stall_start [4];
+      int drops_before [4];
+      int drops_after [4];
+      int missing [4];
+      string held_text = "";
+
+      if (start < cycle + 16) start = cycle + 16;
+      while ((start - release_cycle) % 8 != phases[round]) start++;
+      for (int w = 0; w < 4; w++) stall_start[w] = stalls[w];
+      send_start_bank_periods(start, 7, (hold_from + hold_cycles[round] + settle_cycles + window) / period + 2);
+      for (int p = 0; p < 4; p++) if (held_ports[round][p]) held_text = {held_text, $sformatf(" %0d", p)};
+      note($sformatf("%s: slot phase %0d, egress%s held for %0d cycles", what, phases[round], held_text, hold_cycles[round]));
+
+      // Hold the chosen egress ports, then run them again
+      wait_until(start + hold_from);
+      for (int p = 0; p < 4; p++) if (held_ports[round][p]) set_ready(p, 0, 1);
+      wait_until(start + hold_from + hold_cycles[round]);
+      for (int p = 0; p < 4; p++) set_ready(p, 100, 0);
+      ready_at = cycle;
+
+      // Measure the window and read EGRESS_DROP at both ends
+      wait_until(ready_at + settle_cycles);
+      window_from = cycle;
+      window_open();
+      for (int p = 0; p < 4; p++) begin
+        apb_read(egress_drop_addr(p), value);
+        drops_before[p] = int'(value);
+      end
+      wait_until(window_from + window);
+      window_close();
+      window_to = cycle;
+      for (int p = 0; p < 4; p++) begin
+        apb_read(egress_drop_addr(p), value);
+        drops_after[p] = int'(value);
+      end
+
+      // Drain, then count the window's multicast packets missing at each port
+      for (int w = 0; w < 4; w++) while (source_busy(w) || in_open[w]) @(posedge clk);
+      quiet_from = cycle;
+      wait_idle();
+      check_start_bank(what);
+      for (int p = 0; p < 4; p++) missing[p] = 0;
+      foreach (start_bank_multicast[i]) begin
+        msf_packet packet = start_bank_multicast[i];
+        longint entered;
+        if (!ingress_first.exists(packet.tag)) continue;
+        entered = ingress_first[packet.tag];
+        if (entered < window_from || entered >= window_to) continue;
+        for (int p = 0; p < 4; p++) if (!egress_seen(p, packet)) missing[p]++;
+      end
+
+      for (int p = 0; p < 4; p++) begin
+        real rate = real'(window_out_beats[p]) / real'(window);
+        note($sformatf("%s: egress %0d rate %0.4f of line (%0d beats in %0d cycles), EGRESS_DROP +%0d, %0d packets missing",
+                       what, p, rate, window_out_beats[p], window, drops_after[p] - drops_before[p], missing[p]));
+
+        // Allow one 17-beat packet that a window edge can cut
+        if (window_out_beats[p] < offered * window / period - 17) begin
+          fail($sformatf("%s: egress %0d at %0.4f of line over %0d cycles after back-pressure, below the offered %0d in %0d",
+                         what, p, rate, window, offered, period));
+        end
+        if (drops_after[p] != drops_before[p]) fail($sformatf("%s: EGRESS_DROP[%0d] counted %0d packets in the window", what, p,
+                                                              drops_after[p] - drops_before[p]));
+        if (missing[p] != 0) fail($sformatf("%s: egress %0d left out %0d multicast packets that entered in the window", what, p,
+                                            missing[p]));
+      end
+      for (int w = 0; w < 4; w++) begin
+        if (stalls[w] != stall_start[w]) fail($sformatf("%s: ingress %0d dropped TREADY for %0d cycles in gap-free traffic", what, w,
+                                                        stalls[w] - stall_start[w]));
+      end
+    end
+
+    // Nothing may be dropped at admission
+    for (int w = 0; w < 4; w++) begin
+      apb_read(port_count_addr(w, CNT_ADMIT_DROP), value);
+      if (value != 0) fail($sformatf("held rounds: ingress %0d dropped %0d packets at admission", w, value));
+    end
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM, CNT_ADMIT_DROP});
+    for (int w = 0; w < 4; w++) begin
+      for (int p = 0; p < 4; p++) check_sent(STREAMS_PER_PORT * p + 4 + w);
+    end
+    check_free_cells();
   endtask
 
   // Seamless merge
@@ -3357,7 +3506,7 @@ module msf_tb;
   end
 
   initial begin
-    wait_for_bench("multicast", 30000.0);
+    wait_for_bench("multicast", 130000.0);
     if (test_name == "multicast") begin
       test_multicast();
       finish_run();
