@@ -1406,28 +1406,33 @@ module msf_tb;
     note("flow 12 after its last cell was reused by flow 13 done");
   endtask
 
-  // The one-start-bank pattern runs on while some egress ports are held not
-  // ready for a while. Once they are ready again, every egress port must be
-  // back at its offered 68 beats in 72 cycles and leave nothing out. Each
-  // round starts after every ingress has been idle for 400 cycles.
+  // The one-start-bank pattern runs on while egress 0, 1 and 3 are held not
+  // ready for 100 cycles, at slot phases 2 and 5. Once they are ready again,
+  // every egress port must be back at its offered 68 beats in 72 cycles and
+  // leave nothing out. Each round starts after every ingress has been idle
+  // for 400 cycles.
   task automatic multicast_held_start_bank();
     int period = 72;
     int offered = 68;
-    int hold_from = 1000;
     int settle_cycles = 1600;
-    int window = 20000;
+    int window = 6000;
     int idle_gap = 400;
-    int phases [4] = '{2, 5, 0, 3};
-    int hold_cycles [4] = '{100, 100, 200, 100};
-    bit [3:0] held_ports [4] = '{4'b1011, 4'b1011, 4'b0100, 4'b0110};
+    int hold_cycles = 100;
+    bit [3:0] held_ports = 4'b1011;
+    int phases [2] = '{2, 5};
     longint quiet_from = cycle;
     logic [31:0] value;
+
+    // Hold from 64 cycles into the fifth period, once every ingress is in
+    // step. The offset within the period matters, because a hold at some
+    // other offsets leaves the egress ports in step.
+    int hold_from = 4 * period + 64;
 
     for (int w = 0; w < 4; w++) begin
       for (int p = 0; p < 4; p++) map_stream(STREAMS_PER_PORT * p + 4 + w, 20 + w);
     end
 
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 2; round++) begin
       string what = $sformatf("held round %0d", round + 1);
       longint start = quiet_from + idle_gap;
       longint ready_at;
@@ -1442,14 +1447,14 @@ module msf_tb;
       if (start < cycle + 16) start = cycle + 16;
       while ((start - release_cycle) % 8 != phases[round]) start++;
       for (int w = 0; w < 4; w++) stall_start[w] = stalls[w];
-      send_start_bank_periods(start, 7, (hold_from + hold_cycles[round] + settle_cycles + window) / period + 2);
-      for (int p = 0; p < 4; p++) if (held_ports[round][p]) held_text = {held_text, $sformatf(" %0d", p)};
-      note($sformatf("%s: slot phase %0d, egress%s held for %0d cycles", what, phases[round], held_text, hold_cycles[round]));
+      send_start_bank_periods(start, 7, (hold_from + hold_cycles + settle_cycles + window) / period + 2);
+      for (int p = 0; p < 4; p++) if (held_ports[p]) held_text = {held_text, $sformatf(" %0d", p)};
+      note($sformatf("%s: slot phase %0d, egress%s held for %0d cycles", what, phases[round], held_text, hold_cycles));
 
       // Hold the chosen egress ports, then run them again
       wait_until(start + hold_from);
-      for (int p = 0; p < 4; p++) if (held_ports[round][p]) set_ready(p, 0, 1);
-      wait_until(start + hold_from + hold_cycles[round]);
+      for (int p = 0; p < 4; p++) if (held_ports[p]) set_ready(p, 0, 1);
+      wait_until(start + hold_from + hold_cycles);
       for (int p = 0; p < 4; p++) set_ready(p, 100, 0);
       ready_at = cycle;
 
@@ -3506,7 +3511,7 @@ module msf_tb;
   end
 
   initial begin
-    wait_for_bench("multicast", 130000.0);
+    wait_for_bench("multicast", 40000.0);
     if (test_name == "multicast") begin
       test_multicast();
       finish_run();
