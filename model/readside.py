@@ -32,6 +32,20 @@ JOIN_TRACKERS = 4
 # Beats past the reorder window for which a descriptor may be read ahead
 LOOKAHEAD = 8
 
+# How far behind an egress port is, for policies *_deepest: entries in its order, queued cells or queued
+# cells of multicast packets, and the values from which a port counts as behind and above which ports
+# count as equal
+DEPTH_METRIC = ["order"]
+DEPTH_CAP = [10]
+
+DEPTH_FLOOR = [5]
+
+# Offers between two forced round-robin offers, for --escape
+TOKEN_ESCAPE = [1 << 30]
+
+# Stream tokens that an egress port keeps in acceptance order
+TOKEN_DEPTH = [16]
+
 # Cells that may be queued for one egress port's streams
 EGRESS_SHARE = 48
 
@@ -232,6 +246,8 @@ class Egress:
         self.entries = BEATS_PER_CELL * depth
         self.streams = {}
         self.stream_pointer = 0
+        self.tokens = collections.deque()
+        self.token_run = 0
         self.skipping = set()
         self.take = True
         self.slots = []
@@ -258,6 +274,17 @@ class Egress:
         # Round robin over the streams with a packet ready, or the packet accepted first
         if self.order == "accepted":
             choice = min(flows, key=lambda flow: self.streams[flow][0][1].accepted)
+        elif self.order == "tokens":
+            # Drop a stale entry at the head of the order, then follow the head, else round robin
+            # With --escape, every so many offers take the round robin while the order holds entries.
+            if self.tokens and not self.streams.get(self.tokens[0]):
+                self.tokens.popleft()
+            self.token_run = self.token_run + 1 if self.tokens else 0
+            if self.tokens and self.tokens[0] in flows and self.token_run % TOKEN_ESCAPE[0] != 0:
+                choice = self.tokens.popleft()
+            else:
+                choice = next((flow for flow in flows if flow >= self.stream_pointer), flows[0])
+                self.stream_pointer = choice + 1
         else:
             choice = next((flow for flow in flows if flow >= self.stream_pointer), flows[0])
             self.stream_pointer = choice + 1
@@ -509,9 +536,12 @@ class Model:
         self.queued = [0] * PORTS
         self.most_queued = 0
         self.egress_drops = 0
+        self.queued_multicast = [0] * PORTS
 
     def done(self, cycle, packet, port):
         self.queued[port] -= packet.length
+        if len(packet.destinations) > 1:
+            self.queued_multicast[port] -= packet.length
         packet.references -= 1
         if packet.references == 0:
             self.manager.release(cycle, packet)
@@ -537,8 +567,12 @@ class Model:
                     self.egress_drops += 1
                 continue
             self.queued[port] += packet.length
+            if len(packet.destinations) > 1:
+                self.queued_multicast[port] += packet.length
             self.most_queued = max(self.most_queued, self.queued[port])
             queue.append((when, packet))
+            if egress.order == "tokens" and len(egress.tokens) < TOKEN_DEPTH[0]:
+                egress.tokens.append(packet.flow)
             taken = True
 
         # Skip the flow on a full port's stream with packets queued until it is empty
@@ -569,6 +603,17 @@ class Model:
         order = [(cycle + step) % PORTS for step in range(PORTS)]
 
         # Start the order at the port whose oldest packet was accepted first
+        # Or at the port that is furthest behind, from DEPTH_FLOOR up to DEPTH_CAP
+        if self.policy.endswith("_deepest"):
+            if DEPTH_METRIC[0] == "order":
+                metric = [len(egress.tokens) for egress in self.egress]
+            elif DEPTH_METRIC[0] == "multicast":
+                metric = self.queued_multicast
+            else:
+                metric = self.queued
+            keys = [min(queued, DEPTH_CAP[0]) if queued >= DEPTH_FLOOR[0] else 0 for queued in metric]
+            first = max(range(PORTS), key=lambda reader: (keys[reader], -order.index(reader)))
+            order = [(first + step) % PORTS for step in range(PORTS)]
         if self.policy.endswith("_oldest"):
             ages = [min((slot.packet.accepted for slot in egress.slots), default=1 << 40) for egress in self.egress]
             first = min(range(PORTS), key=lambda reader: (ages[reader], order.index(reader)))
@@ -854,7 +899,8 @@ def main():
     parser = argparse.ArgumentParser(description="Read-side cycle model of the packet buffer and egress ports")
     parser.add_argument("--policies", default=",".join(POLICIES),
                         help="rotate, augment, maximum, share, share_prefer or share_join,"
-                             " share_join_oldest starts the order at the port with the oldest packet")
+                             " share_join_oldest starts the order at the port with the oldest packet,"
+                             " share_join_deepest at the port furthest behind (--depth-metric)")
     parser.add_argument("--depths", default=",".join(str(depth) for depth in DEPTHS))
     parser.add_argument("--patterns", default=",".join(list(PATTERNS) + [name for name in SWEEPS if name not in RECOVERY]),
                         help="the recovery patterns run only when named, mc_all_pause with --warmup 8000")
@@ -867,10 +913,21 @@ def main():
     parser.add_argument("--each", action="store_true", help="print every variant of a sweep, not only the worst")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--stages", type=int, default=ALLOCATOR_CYCLES, help="allocator cycles, 1 or 2")
-    parser.add_argument("--egress-order", choices=("streams", "accepted"), default="streams",
-                        help="egress scheduler: round robin over the streams, or the packet accepted first")
+    parser.add_argument("--egress-order", choices=("streams", "accepted", "tokens"), default="streams",
+                        help="egress scheduler: round robin over the streams, the packet accepted first, or the"
+                             " stream named first in an order of --token-depth entries")
+    parser.add_argument("--token-depth", type=int, default=TOKEN_DEPTH[0])
+    parser.add_argument("--escape", type=int, default=TOKEN_ESCAPE[0])
+    parser.add_argument("--depth-metric", choices=("order", "cells", "multicast"), default=DEPTH_METRIC[0])
+    parser.add_argument("--depth-floor", type=int, default=DEPTH_FLOOR[0])
+    parser.add_argument("--depth-cap", type=int, default=DEPTH_CAP[0])
     parser.add_argument("--packets-held", type=int, default=PACKET_SLOTS, help="packets an egress port holds")
     arguments = parser.parse_args()
+    TOKEN_DEPTH[0] = arguments.token_depth
+    DEPTH_CAP[0] = arguments.depth_cap
+    TOKEN_ESCAPE[0] = arguments.escape
+    DEPTH_FLOOR[0] = arguments.depth_floor
+    DEPTH_METRIC[0] = arguments.depth_metric
     policies = arguments.policies.split(",")
     depths = [int(value) for value in arguments.depths.split(",")]
     names = arguments.patterns.split(",")

@@ -16,23 +16,71 @@ module msf_buffer
   output logic [3:0]                       rd_read,
   output logic [3:0][7:0]                  rd_read_cell,
   input  logic [PORTS-1:0][3:0]            rd_join,
+  input  logic [PORTS-1:0][4:0]            port_depth,
   output logic [PORTS-1:0]                 rd_data_valid,
   output logic [PORTS-1:0][127:0]          rd_data
 );
 
-  // Slot counter, with its one-hot copies for the crossbars and the allocator
+  // Slot counter, with its one-hot copies for the crossbars
   logic [BANKS-1:0] slot_onehot;
-  logic [PORTS-1:0] first_onehot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot <= '0;
       slot_onehot <= BANKS'(1);
-      first_onehot <= PORTS'(1);
     end else begin
       slot <= slot + 3'd1;
       slot_onehot <= {slot_onehot[BANKS-2:0], slot_onehot[BANKS-1]};
-      first_onehot <= {first_onehot[PORTS-2:0], first_onehot[PORTS-1]};
+    end
+  end
+
+  // First port of the allocator's order
+  // The order rotates every cycle. A port whose scheduler holds five or more
+  // packets in its order has fallen behind, and the port with the most goes
+  // first, so that it catches up and reads its multicast packets together
+  // with the other ports again. Above ten the ports count as equal, because
+  // a port that is offered more than its line rate stays that full and must
+  // not keep the first place.
+  logic [1:0]            rotation;
+  logic [PORTS-1:0][4:0] depth_key;
+  logic [PORTS-1:0]      first_onehot;
+  logic [PORTS-1:0]      leader;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (port_depth[port] >= 5'd10) begin
+        depth_key[port] = 5'd10;
+      end else if (port_depth[port] >= 5'd5) begin
+        depth_key[port] = port_depth[port];
+      end else begin
+        depth_key[port] = '0;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [1:0] place;
+    logic [1:0] other_place;
+    for (int port = 0; port < PORTS; port++) begin
+      leader[port] = 1'b1;
+      place = 2'(port) - rotation;
+      for (int other = 0; other < PORTS; other++) begin
+        other_place = 2'(other) - rotation;
+        if (other != port && (depth_key[other] > depth_key[port]
+                              || (depth_key[other] == depth_key[port] && other_place < place))) begin
+          leader[port] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotation <= 2'd1;
+      first_onehot <= PORTS'(1);
+    end else begin
+      rotation <= rotation + 2'd1;
+      first_onehot <= leader;
     end
   end
 

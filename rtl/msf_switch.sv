@@ -50,7 +50,8 @@ module msf_switch
 
   // egress share
   output logic [PORTS-1:0]      egress_drop,
-  output logic [PORTS-1:0][5:0] egress_cells
+  output logic [PORTS-1:0][5:0] egress_cells,
+  output logic [PORTS-1:0][4:0] order_depth
 );
 
   localparam logic [1:0] OP_ACCEPT = 2'd0;
@@ -844,17 +845,44 @@ module msf_switch
 
   assign eligible = stream_ready & ~busy & ~frozen;
 
+  // Streams that took an accepted packet, and streams that a switch moved onto their held packets
+  logic [STREAMS-1:0] order_accepted;
+  logic [STREAMS-1:0] order_committed;
+  logic [STREAMS-1:0] stream_queued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_accepted <= '0;
+    end else begin
+      order_accepted <= match_bound & {STREAMS{op_accept}};
+    end
+  end
+
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      order_committed[stream] = sequencer_apply && sequencer_action == ACTION_COMMIT
+                                && sequencer_stream == 6'(stream) && stream_commit[stream];
+      stream_queued[stream] = stream_count[stream] != '0;
+    end
+  end
+
   for (genvar port = 0; port < PORTS; port++) begin : g_sched
     msf_switch_sched u_sched (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .eligible   (eligible[port * STREAMS_PER_PORT +: STREAMS_PER_PORT]),
-      .head       (stream_head[port * STREAMS_PER_PORT +: STREAMS_PER_PORT]),
-      .room       (!take_queue_full[port]),
-      .pkt_take   (pkt_take[port]),
-      .pkt_valid  (pkt_valid[port]),
-      .pkt_cell   (pkt_cell[port]),
-      .pkt_stream (pkt_stream[port])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .eligible        (eligible[port * STREAMS_PER_PORT +: STREAMS_PER_PORT]),
+      .ready           (stream_ready[port * STREAMS_PER_PORT +: STREAMS_PER_PORT]),
+      .queued          (stream_queued[port * STREAMS_PER_PORT +: STREAMS_PER_PORT]),
+      .head            (stream_head[port * STREAMS_PER_PORT +: STREAMS_PER_PORT]),
+      .accepted        (order_accepted[port * STREAMS_PER_PORT +: STREAMS_PER_PORT]),
+      .committed       (order_committed[port * STREAMS_PER_PORT +: STREAMS_PER_PORT]),
+      .committed_count (stream_held_count[port * STREAMS_PER_PORT +: STREAMS_PER_PORT]),
+      .room            (!take_queue_full[port]),
+      .order_count     (order_depth[port]),
+      .pkt_take        (pkt_take[port]),
+      .pkt_valid       (pkt_valid[port]),
+      .pkt_cell        (pkt_cell[port]),
+      .pkt_stream      (pkt_stream[port])
     );
   end
 

@@ -255,6 +255,7 @@ module msf_top
   // Egress share, from the switch controller to the registers
   logic [PORTS-1:0]         egress_drop;
   logic [PORTS-1:0][5:0]    egress_cells;
+  logic [PORTS-1:0][4:0]    order_depth;
 
   // Packet releases from the switch controller
   logic                     sw_rel_valid;
@@ -394,6 +395,7 @@ module msf_top
     .rd_read       (rd_read),
     .rd_read_cell  (rd_read_cell),
     .rd_join       (rd_join),
+    .port_depth    (order_depth),
     .rd_data_valid (rd_data_valid),
     .rd_data       (rd_data)
   );
@@ -464,7 +466,8 @@ module msf_top
     .switch_timeout    (switch_timeout),
     .hold_limit        (hold_limit),
     .egress_drop       (egress_drop),
-    .egress_cells      (egress_cells)
+    .egress_cells      (egress_cells),
+    .order_depth       (order_depth)
   );
 
   // Egress ports
