@@ -40,6 +40,9 @@ DEPTH_CAP = [10]
 
 DEPTH_FLOOR = [5]
 
+# Whether a reader with no beat on its way out goes ahead of the one furthest behind
+STARTING_FIRST = [True]
+
 # Offers between two forced round-robin offers, for --escape
 TOKEN_ESCAPE = [1 << 30]
 
@@ -613,6 +616,11 @@ class Model:
                 metric = self.queued
             keys = [min(queued, DEPTH_CAP[0]) if queued >= DEPTH_FLOOR[0] else 0 for queued in metric]
             first = max(range(PORTS), key=lambda reader: (keys[reader], -order.index(reader)))
+            # A reader with no beat on its way out goes first
+            starting = [reader for reader in order if requests[reader] and not self.egress[reader].in_flight
+                        and not self.egress[reader].valid_from]
+            if starting and STARTING_FIRST[0]:
+                first = starting[0]
             order = [(first + step) % PORTS for step in range(PORTS)]
         if self.policy.endswith("_oldest"):
             ages = [min((slot.packet.accepted for slot in egress.slots), default=1 << 40) for egress in self.egress]
@@ -921,6 +929,7 @@ def main():
     parser.add_argument("--depth-metric", choices=("order", "cells", "multicast"), default=DEPTH_METRIC[0])
     parser.add_argument("--depth-floor", type=int, default=DEPTH_FLOOR[0])
     parser.add_argument("--depth-cap", type=int, default=DEPTH_CAP[0])
+    parser.add_argument("--no-starting-first", action="store_true")
     parser.add_argument("--packets-held", type=int, default=PACKET_SLOTS, help="packets an egress port holds")
     arguments = parser.parse_args()
     TOKEN_DEPTH[0] = arguments.token_depth
@@ -928,6 +937,7 @@ def main():
     TOKEN_ESCAPE[0] = arguments.escape
     DEPTH_FLOOR[0] = arguments.depth_floor
     DEPTH_METRIC[0] = arguments.depth_metric
+    STARTING_FIRST[0] = not arguments.no_starting_first
     policies = arguments.policies.split(",")
     depths = [int(value) for value in arguments.depths.split(",")]
     names = arguments.patterns.split(",")

@@ -17,6 +17,7 @@ module msf_buffer
   output logic [3:0][7:0]                  rd_read_cell,
   input  logic [PORTS-1:0][3:0]            rd_join,
   input  logic [PORTS-1:0][4:0]            port_depth,
+  input  logic [PORTS-1:0]                 rd_idle,
   output logic [PORTS-1:0]                 rd_data_valid,
   output logic [PORTS-1:0][127:0]          rd_data
 );
@@ -40,11 +41,14 @@ module msf_buffer
   // first, so that it catches up and reads its multicast packets together
   // with the other ports again. Above ten the ports count as equal, because
   // a port that is offered more than its line rate stays that full and must
-  // not keep the first place.
+  // not keep the first place. A port with no beat on its way out goes before
+  // that, so that ports behind cannot hold up a packet that starts from idle.
   logic [1:0]            rotation;
   logic [PORTS-1:0][4:0] depth_key;
   logic [PORTS-1:0]      first_onehot;
   logic [PORTS-1:0]      leader;
+  logic [PORTS-1:0]      starting;
+  logic [PORTS-1:0]      starting_first;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
@@ -62,13 +66,20 @@ module msf_buffer
     logic [1:0] place;
     logic [1:0] other_place;
     for (int port = 0; port < PORTS; port++) begin
+      starting[port] = rd_idle[port] && rd_need[port] != '0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
       leader[port] = 1'b1;
+      starting_first[port] = starting[port];
       place = 2'(port) - rotation;
       for (int other = 0; other < PORTS; other++) begin
         other_place = 2'(other) - rotation;
         if (other != port && (depth_key[other] > depth_key[port]
                               || (depth_key[other] == depth_key[port] && other_place < place))) begin
           leader[port] = 1'b0;
+        end
+        if (other != port && starting[other] && other_place < place) begin
+          starting_first[port] = 1'b0;
         end
       end
     end
@@ -80,7 +91,7 @@ module msf_buffer
       first_onehot <= PORTS'(1);
     end else begin
       rotation <= rotation + 2'd1;
-      first_onehot <= leader;
+      first_onehot <= (starting != '0) ? starting_first : leader;
     end
   end
 

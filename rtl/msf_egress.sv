@@ -35,6 +35,7 @@ module msf_egress
   output logic [3:0]           rd_need,
   output logic [3:0][7:0]      rd_need_cell,
   output logic [3:0][3:0]      rd_need_older,
+  output logic                 rd_idle,
   input  logic [BANKS-1:0]     rd_grant,
   input  logic [3:0]           rd_read,
   input  logic [3:0][7:0]      rd_read_cell,
@@ -875,6 +876,9 @@ module msf_egress
   end
 
   assign m_tvalid = out_valid & port_enable & port_open;
+
+  // No beat on its way out
+  assign rd_idle = !out_valid && entry_valid == '0 && !flight1_valid && !flight2_valid;
 
   // Record an open packet across a core reset
   // A core reset alone keeps this flag, and only a reset of both domains clears it.

@@ -27,10 +27,9 @@ module msf_switch_sched
   // the port serves the stream named at its head first. A packet that finds
   // the queue full, or that a second stream of the port takes as well, is
   // counted as untracked for its stream instead. Streams with untracked
-  // packets go first, so that none of them waits behind the queue. A count
-  // that reaches 15 stays there until the stream's queue is empty, and every
-  // other offer then goes to the untracked streams, so that neither they nor
-  // the queue can wait for ever.
+  // packets take every other offer while the queue has work too, so that
+  // neither they nor the queue can wait for ever. A count that reaches 15
+  // stays there until the stream's queue is empty.
   logic [ORDER_DEPTH-1:0][3:0]          order_stream;
   logic [3:0]                           order_head;
   logic [3:0]                           order_tail;
@@ -115,7 +114,7 @@ module msf_switch_sched
     end else if (offer) begin
       pkt_valid <= 1'b1;
       pointer <= pick;
-      untracked_last <= any_untracked && untracked[pick] == 4'd15;
+      untracked_last <= any_untracked;
     end
   end
 
@@ -164,7 +163,7 @@ module msf_switch_sched
         logic       less;
         more = 2'(accepted[stream] && (order_full || 4'(stream) != token_stream))
                + 2'(head_drop && queued[stream] && head_stream == 4'(stream));
-        less = offer && any_untracked && pick == 4'(stream) && untracked[stream] != 4'd15;
+        less = offer && !head_ok && pick == 4'(stream) && untracked[stream] != '0 && untracked[stream] != 4'd15;
         if (committed[stream]) begin
           untracked[stream] <= committed_count[stream] > 8'd15 ? 4'd15 : committed_count[stream][3:0];
         end else if (!queued[stream] && more == '0) begin

@@ -266,6 +266,7 @@ module msf_top
   logic [PORTS-1:0][3:0]             rd_need;
   logic [PORTS-1:0][3:0][7:0]        rd_need_cell;
   logic [PORTS-1:0][3:0][3:0]        rd_need_older;
+  logic [PORTS-1:0]                  rd_idle;
   logic [PORTS-1:0][BANKS-1:0]       rd_grant;
   logic [3:0]                        rd_read;
   logic [3:0][7:0]                   rd_read_cell;
@@ -396,6 +397,7 @@ module msf_top
     .rd_read_cell  (rd_read_cell),
     .rd_join       (rd_join),
     .port_depth    (order_depth),
+    .rd_idle       (rd_idle),
     .rd_data_valid (rd_data_valid),
     .rd_data       (rd_data)
   );
@@ -505,6 +507,7 @@ module msf_top
       .rd_need_cell   (rd_need_cell[port]),
       .slot           (slot),
       .rd_need_older  (rd_need_older[port]),
+      .rd_idle        (rd_idle[port]),
       .rd_grant       (rd_grant[port]),
       .rd_read        (rd_read),
       .rd_read_cell   (rd_read_cell),
