@@ -12,7 +12,11 @@ the admission holdback, the size and the latency budget), given only the
 requirements, the plan and the interface document. Rows R23 to R27 come from a
 further reading of the plan against the requirements, each case then tested
 on the design as it stood. Rows R28 to R31 come from points that runs and
-tests of the finished design left open.
+tests of the finished design left open, and rows R32 to R35 from defects
+seen at the ports of the laid-out design, each first shown by a bench check
+that failed. Rows R36 to R41 come from a review of the plan and interface as
+changed for R32 to R35, given only the requirements, the plan and the
+interface document.
 
 .. list-table::
    :header-rows: 1
@@ -260,13 +264,8 @@ tests of the finished design left open.
      - A bank read serves every port that asks for the same cell, and a port
        without a grant can join a read under way. The read-side model and
        the RTL then carry the offered 94% at every phase. After one to three
-       egress ports are held not ready for 100 or 200 cycles, a port that
-       fell behind takes its queued packets in round-robin order while the
-       others take them as they arrive, so the ports stay out of step and
-       fall to 0.816 on the RTL. No read-side change recovers every case, so
-       this stays open as a stated bound: the interface gives the rate and
-       how to bring the ports back in step (every egress queue empty, which
-       400 idle cycles gave in all 48 measured cases).
+       egress ports are held not ready for 100 or 200 cycles, the ports
+       stayed out of step (see R35).
      - Run record "Read-side cycle model" (sections "Multicast that
        overloads one bank" and "Recovery after back-pressure"), bench run
        ``patterns`` (all eight slot phases), interface section "Multicast on
@@ -338,3 +337,114 @@ tests of the finished design left open.
        Written down as a weakness.
      - Found by the unfinished proof of run record "Mutant survivors",
        section Ingress clock gate
+   * - R32
+     - A reset pin low at exactly two clock edges released TREADY, TVALID
+       and PREADY one edge before the synchronous reset behind them ended:
+       an ingress took a beat that the reset then threw away (and, if it
+       was a TLAST, discarded the next packet), and an egress sent one more
+       beat of a cut packet before its closing beat.
+     - serious
+     - A reset synchronizer beside every stream port, and a gate of the pin,
+       its second stage and the registered copy of the core's reset. The
+       APB slave takes the same gate from its synchronizer.
+     - Bench runs ``core_reset`` (six two-edge rounds with every port busy)
+       and ``apb_reset`` (six two-edge ``presetn`` rounds), and the check in
+       every run that no handshake happens at the two edges after a reset
+       pin rises
+   * - R33
+     - An APB write completed with PREADY while ``rst_n`` was low, and the
+       core reset then undid it (11 of 19 placements of the reset in the
+       access phase).
+     - serious
+     - The registers' settled flag is synchronized into ``pclk``, and the
+       slave neither starts nor finishes an access without it; ``rst_n``
+       closes PREADY at once. A write whose completing edge comes within
+       5 ns of ``rst_n`` falling can still be lost, which the interface
+       states.
+     - Bench run ``core_reset`` (a RESYNC write with ``rst_n`` falling 0 to
+       18 cycles into the access phase)
+   * - R34
+     - With SWITCH_TIMEOUT 0 a stream waited about 65,536 cycles instead of
+       playing the old flow's RAP at once, because the gated table clock
+       skipped the one cycle in which the deadline equalled the time base.
+     - serious
+     - A 17-bit time base, a wait that ends once the deadline has passed, a
+       time-out of 0 decided where the wait begins, and a table clock that
+       runs from the cycle in which a stream asks to wait.
+     - Bench run ``switching`` (SWITCH_TIMEOUT 0, 1 and 2 with the new
+       flow's RAP 30 and 300 cycles later)
+   * - R35
+     - Multicast on one start bank after egress back-pressure (R26): the
+       ports read each packet at different times, the full ports left out
+       different packets, and a port fell to 0.89 of line rate with
+       EGRESS_DROP counting.
+     - serious
+     - Each egress scheduler takes its packets in acceptance order through
+       an order of 16 entries, with untracked packets counted per stream,
+       and the read allocator lets a port with five or more entries in its
+       order go first, the one with the most first.
+     - Bench run ``multicast`` (egress 0, 1 and 3 held for 100 cycles at
+       slot phases 2 and 5), run record "Read-side cycle model", section
+       "Acceptance order and the port furthest behind" (every start bank,
+       one to three ports held)
+   * - R36
+     - Untracked streams went first whenever they had packets. On a port kept
+       full by two line-rate streams of 256-byte packets, the order stays
+       full and four or five packets stay untracked, so the order's head
+       never moves and a third stream's packet named there waits as long as
+       the overload lasts.
+     - serious
+     - Untracked streams take every other offer while the order has work
+       too.
+     - Bench runs ``share`` (an overloaded port), ``multicast`` (two streams
+       of one port on one flow) and ``switching`` (switches onto up to 47
+       held packets); the overload case itself has no bench check
+   * - R37
+     - The plan said that a stream not ready at the head loses its entry,
+       and the interface that the port then serves round-robin, which
+       together leave the packet with no offer owed.
+     - minor
+     - The RTL already counts that packet as untracked for its stream; the
+       plan and the interface now say so.
+     - Bench run ``switching`` (waits of up to SWITCH_TIMEOUT with packets
+       queued behind the RAP)
+   * - R38
+     - A reader behind always went first. Three egress ports behind on
+       different multicast packets that start on one bank need 0.53 reads of
+       it a cycle against 0.5, so a packet into the idle fourth port that
+       starts on that bank could wait past the 30-cycle latency limit.
+     - serious
+     - A reader with nothing on its way out that needs a bank goes first.
+     - Bench run ``latency`` (27 cycles, unchanged); the three-port case
+       itself has no bench check, and the read-side model keeps every
+       back-pressure case with the rule
+   * - R39
+     - A core reset pulse that ends before the completing ``pclk`` edge is
+       seen by the slave only through a synchronizer, about 23 ns late, so
+       an access can complete up to 25 ns after ``rst_n`` falls and lose its
+       write, outside the 5 ns the interface gave.
+     - serious
+     - No logic change: the block has no asynchronous path that could
+       record a pulse shorter than the synchronizer's delay. The interface
+       now gives both windows and notes that a core reset of 30 ns or more
+       leaves only the 5 ns one. The plan states that the slave starts an
+       access whenever PSEL is high and none is open, so an access left
+       open by the reset is answered.
+     - Bench run ``core_reset`` (a RESYNC write with ``rst_n`` falling 0 to
+       18 cycles into the access phase); the short-pulse window is not
+       tested
+   * - R40
+     - A reset pulse of two cycles whose edges fall in the flip-flops' setup
+       windows can be seen at one edge only, and a port then opens while the
+       synchronous reset still acts.
+     - minor
+     - The interface now asks for a pin low at two or more rising edges
+       with setup and hold met, which a pulse of three cycles always is.
+     - Bench run ``core_reset`` (two-edge pulses placed 0.1 to 0.9 cycles
+       after an edge)
+   * - R41
+     - The interface said that the outputs are gated only by the reset pins,
+       and described the untracked rule differently from the plan.
+     - minor
+     - Both documents corrected.
+     - Reading of the plan and the interface

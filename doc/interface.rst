@@ -122,7 +122,8 @@ Ports
      - Scan chains
 
 N is 0 to 3. Every egress output and every ``tready`` comes from a
-flip-flop, gated only by the reset pins.
+flip-flop, gated only by the reset pins and by flip-flops of the reset
+synchronizers.
 
 Packets
 -------
@@ -282,8 +283,10 @@ The 64 output streams are numbered s = 16 x N + u, where N is the egress port
 and u the value of TUSER on that port. A stream is enabled and bound to one
 flow by its STREAM_MAP register. Every accepted packet of a flow is sent once
 on every enabled stream bound to it, in acceptance order, and on no other.
-One stored copy serves them all. Each egress port serves its streams
-round-robin, a whole packet at a time, at up to one beat per cycle. When
+One stored copy serves them all. Each egress port sends its streams' packets
+a whole packet at a time, at up to one beat per cycle, and takes them in
+about the order in which they were accepted (see Order between streams).
+When
 packets shorter than 177 bytes arrive on several ingress ports at once, the
 switch controller can fall behind, and an egress port then pauses between
 packets (TVALID low) until it catches up. No packet is cut because of this,
@@ -336,6 +339,24 @@ wait in its 32-beat reorder buffer and output register. With the port
 stopped, up to six packets of 256 bytes (twelve of the shortest, 64 bytes)
 can therefore still leave on the old binding after the write.
 
+Order between streams
+---------------------
+
+Each egress port keeps the stream numbers of up to 16 packets accepted for
+it in acceptance order, and starts the packet of the stream named first. A
+packet gets no place in the order when it arrives while the order is full,
+when another stream of the same port also takes it, or when a switch moves
+it onto its stream, and a stream whose place comes up while it is not ready
+(a pending switch decision, a disabled stream) loses the place for its
+packet. Such packets are counted for their stream, and streams with packets
+so counted take every other packet that the port starts while the order has
+work too, round-robin among them, one for each packet counted. A stream with
+15 or more so counted is served in this way until its queue is empty. With
+the order empty the port serves its streams round-robin. The packets of one
+stream always leave in acceptance order. Between streams the order is
+therefore close to acceptance order but not fixed, so a receiver must not
+rely on it.
+
 Multicast on one start bank
 ---------------------------
 
@@ -347,7 +368,12 @@ gap-free sequence of packets whose length is a multiple of 8 beats, each of
 its flows therefore starts every packet on the same bank, and the ingress
 ports can line up so that all multicast packets start on one bank. The
 egress ports then carry their offered rate only while they read each
-multicast packet at about the same time.
+multicast packet at about the same time. Because every port takes its packets
+in acceptance order, ports that keep up read the same packet together. A port
+with five or more packets waiting in its order (see Order between streams)
+has fallen behind, and the read side serves the port with the most first
+(ports with more than ten count as equal), so that it catches up and reads
+in step with the others again.
 
 In the measured case every ingress port repeats a 17-beat packet that one
 stream on each egress port takes and 55 beats that no stream takes, and all
@@ -364,33 +390,16 @@ its line rate.
      - 0.944 (120.9 Gb/s)
      - None
    * - One to three held not ready for 100 or 200 cycles, then ready again
-     - 0.816 (104.5 Gb/s)
-     - EGRESS_DROP counts on the slower ports
-   * - As above, then 400 idle cycles on every ingress port
      - 0.944 (120.9 Gb/s)
-     - None after the idle cycles
+     - None once the ports are ready again
 
-Bench run ``patterns`` checks the first row at all eight slot phases. The
-other rates are taken over 20,000 cycles that start at least 1,600 cycles
-after the last port is ready again, or over 15,000 cycles that start about
-1,550 cycles after the idle gap (run record "Read-side cycle model", section
-"Recovery after back-pressure").
-
-A port that has fallen behind takes the packets queued on its streams in
-round-robin order, while a port that keeps up takes them about as they
-arrive. The ports then read each multicast packet at a different time, the
-start bank needs more reads than it can make, and the queues fill to the
-egress share. Each full port leaves out different packets, so the ports stay
-out of step while the traffic goes on. No packet is dropped at admission.
-
-To avoid the loss, you can:
-
-- Vary the lengths or the gaps of the packets, so that a multicast flow does
-  not start every packet on the same bank.
-- After an egress port was held not ready under such traffic, pause the
-  traffic until every egress port has emptied its queue (EGRESS_CELLS reads
-  0). The ports then read in step again. In the measured case 400 idle
-  cycles on every ingress port were enough, and 200 were not always enough.
+Bench run ``patterns`` checks the first row at all eight slot phases, and run
+``multicast`` the second with egress ports 0, 1 and 3 held for 100 cycles at
+slot phases 2 and 5. The rates are taken over windows that start 1,600
+cycles after the last port is ready again. The read-side cycle model covers
+every start bank with one, two and three ports held for 100 and 200 cycles
+(run record "Read-side cycle model", section "Acceptance order and the port
+furthest behind").
 
 Switching
 ---------
@@ -409,6 +418,8 @@ When the stream's next packet from A starts a RAP:
 - If B has nothing held, the stream waits up to SWITCH_TIMEOUT cycles for B's
   first RAP. If it comes in time, the stream switches as above. Otherwise the
   stream plays A's packet and the request stays pending for A's next RAP.
+  With SWITCH_TIMEOUT at 0 the stream does not wait and plays A's packet at
+  once.
 
 If the held packets of B come to more than HOLD_LIMIT cells, the request ends
 with the result ABORTED, the held packets are dropped, and the stream stays on
@@ -428,8 +439,9 @@ Resets
 ------
 
 Each reset is synchronized inside the block and released two edges of its
-clock after its pin rises. A reset pulse must last at least two cycles of its
-clock. The reset pins close the port handshakes at once:
+clock after its pin rises. A reset pin must be low at two or more rising
+edges of its clock with their setup and hold times met, which a pulse of
+three cycles always is. The reset pins close the port handshakes at once:
 while ``rst_n`` is low every ``sN_axis_tready`` and ``mN_axis_tvalid`` is low,
 and while ``presetn`` is low ``pready`` is low.
 
@@ -444,11 +456,21 @@ again, so that the receiver never joins two packets. A receiver must discard a
 beat whose TKEEP is zero. The record of an open packet is kept through a core
 reset alone and cleared when both resets are low together for at least four
 cycles of a running ``clk``, as at power-up, so no such beat follows a full
-reset. ``clk`` must run while ``rst_n`` is low. An APB access in progress
-waits, with PREADY low, until the core is out of reset, and then completes.
-The registers take no access for 32 cycles of ``clk`` after the core reset
-ends, so an access that reaches them in that time takes up to eight ``pclk``
-cycles of its access phase instead of about four.
+reset. ``clk`` must run while ``rst_n`` is low.
+
+An APB access in progress waits, with PREADY low, until the core is out of
+reset, and then completes. The registers take no access for 32 cycles of
+``clk`` after the core reset ends, and the slave neither starts nor finishes
+an access until it has seen them settle, so an access that the core reset
+cut is carried out again and its write holds. Such an access completes about
+ten ``pclk`` cycles after ``rst_n`` rises (at most 103 cycles of ``clk`` in
+bench run ``core_reset``). The slave learns of a core reset through a
+synchronizer, about 23 ns after ``rst_n`` falls, and ``rst_n`` itself closes
+PREADY within 5 ns of falling (the 4.5 ns output budget and 500 ps inside the
+block). An access whose completing ``pclk`` edge comes less than 5 ns after
+``rst_n`` falls, or less than 25 ns after it when ``rst_n`` has risen again
+by that edge, can therefore still complete, and the core reset then undoes
+its write. A core reset of 30 ns or more leaves only the first window.
 
 An APB reset alone returns the slave to idle and leaves traffic running. The
 registers keep their values.
@@ -580,6 +602,10 @@ Where requests meet
      - The check may or may not see the cells of the packet that was read. Which it sees is free until the done is applied.
    * - Counter read while it counts
      - The value before the events of the read's cycle.
+   * - Packets of two streams of one egress port
+     - Each stream's packets leave in acceptance order. Between streams the port follows acceptance order over the last 16 packets accepted for it (see Order between streams), and the order is otherwise free.
+   * - APB access while ``rst_n`` falls
+     - Carried out again once the core has settled, unless its completing ``pclk`` edge comes less than 5 ns after ``rst_n`` falls, or less than 25 ns after it with ``rst_n`` high again at that edge. Such an access completes, and a write is undone by the reset.
    * - Packets of a flow with no enabled stream
      - Dropped and counted as NO_STREAM. The flow's merge entry is still updated.
 

@@ -14,8 +14,8 @@ A packet enters on one of four ingress ports, is parsed, and is written at
 one beat per cycle into cells of the shared buffer while the seamless merge
 decides whether it is a new packet of its flow. An accepted packet is linked
 behind its flow's previous packet and counted into every output stream that
-is bound to the flow. Each egress port serves its 16 streams round-robin and
-reads the packet's cells back out of the buffer into a reorder buffer, from
+is bound to the flow. Each egress port serves its 16 streams in acceptance
+order and reads the packet's cells back out of the buffer into a reorder buffer, from
 which the beats leave in order at one beat per cycle. One stored copy serves
 every stream of the flow, so a cell carries a reference count.
 
@@ -72,7 +72,13 @@ bank, which costs at most seven cycles.
 The other four banks, (t + 4) to (t + 7), are read. One cycle ahead, the read
 allocator matches the four readers to those banks from the beats that each
 still needs, oldest beat first, with a priority between readers that rotates
-every cycle. A greedy match alone loses read slots when a reader's only
+every cycle, except that a reader whose scheduler holds five or more packets
+in its order goes first, the one with the most first (above ten they count
+as equal). That reader has fallen behind, and going first lets it catch up
+and read its multicast packets together with the others again. A reader
+with no beat on its way out (output register, reorder buffer and reads in
+flight all empty) goes before that, so that readers behind cannot hold up
+the first beat of a packet into an idle port past the latency limit. A greedy match alone loses read slots when a reader's only
 requested bank goes to a reader that could have taken another one, so one
 augmenting move follows: the first reader left without a bank takes a bank
 from a reader that also wants a bank still free, and that reader moves to the
@@ -199,8 +205,17 @@ same amount off its port as the acceptance added. The four shares and the
 admission margin together come to 248 of the 256 cells, so a port that has
 stopped can never hold cells that admission needs for the others.
 
-Each egress port has a round-robin scheduler over its 16 streams that offers
-the next packet one packet ahead. Taking it moves the stream's head along the
+Each egress port has a scheduler over its 16 streams that offers the next
+packet one packet ahead. It keeps an order of 16 entries, the stream of every
+packet accepted for the port, and offers the stream named first, so that all
+ports take the packets that they share in the same order. A packet that finds
+the order full, a second stream of the port taking the same packet, the held
+packets that a switch moves onto a stream, and the packet of a stream that
+is not ready when its entry reaches the head are counted per stream as
+untracked (four bits, held at 15 until the stream's queue is empty). Streams
+with untracked packets take every other offer while the order has work too,
+so neither can wait for ever. With the order empty the scheduler falls back
+to round-robin. Taking it moves the stream's head along the
 link. When the egress port has read all beats of a packet out of the banks,
 one reference is dropped, and at zero the packet's cells are released. A
 switch, a held-cell abort or a stream map write drops the queued packets by
@@ -233,7 +248,13 @@ Control
 The APB slave on ``pclk`` passes each access to the ``clk`` domain by a
 four-phase request and acknowledge, each through a two-stage synchronizer,
 with the address and data held stable meanwhile. PREADY stays low until the
-access is done, and while the core is in reset an access waits. The registers
+access is done. The registers' settled flag, which is low during a core reset
+and for 32 cycles after it, enters ``pclk`` through a third synchronizer, and
+the slave neither starts nor finishes an access while it is low, so an access
+that a core reset cuts is carried out again afterwards. The slave starts an
+access whenever PSEL is high and it has none open, in the access phase too.
+``rst_n`` also gates PREADY directly, because the flag arrives two ``pclk``
+edges late. The registers
 and counters are listed in the interface document.
 
 Clocks, resets and test
@@ -245,10 +266,13 @@ asynchronous) holds only the APB slave. Every crossing goes through
 
 Each reset passes through ``msf_reset_sync``, two flip-flops on its clock,
 and the logic uses the result as a synchronous reset, because ASAP7's scan
-flip-flops have no asynchronous reset. The raw pin also gates every TREADY,
-TVALID and PREADY, so no port transfers while its reset pin is low, even
-before the synchronous reset has acted. In ``test_mode`` the synchronizers
-are bypassed.
+flip-flops have no asynchronous reset. Every stream port has a synchronizer
+of its own beside its outputs, and its TREADY or TVALID is gated by the raw
+pin, that synchronizer's second stage and a registered copy of the core's
+synchronized reset. No port therefore transfers from the edge at which its
+reset pin falls until the synchronous reset behind it has ended, also after
+a pulse of only two edges. The APB slave's PREADY is gated the same way by
+``presetn``. In ``test_mode`` the synchronizers are bypassed.
 
 Full scan uses mux-D scan flip-flops in 16 chains, stitched by placement after
 the first global placement: fifteen chains of ``clk`` registers and one of
@@ -456,6 +480,22 @@ or a failing test, and each one is written in the runs folder (run record
    * - One register queue module for the cell manager and the switch
        controller
      - The same FIFO stood in two files under two names
+   * - A reset synchronizer beside every stream port, whose second stage
+       gates TREADY and TVALID with the pin
+     - Bench run ``core_reset``: a reset pin low at exactly two edges let
+       ports transfer one edge before the synchronous reset ended
+   * - The registers' settled flag synchronized into ``pclk``, and PREADY
+       gated by it and by ``rst_n``
+     - Bench run ``core_reset``: an APB write completed during a core reset,
+       which then undid it
+   * - Switch waits end once the deadline has passed, and at once for a
+       SWITCH_TIMEOUT of 0
+     - Bench run ``switching``: with SWITCH_TIMEOUT 0 a stream waited about
+       65,536 cycles
+   * - Each egress scheduler follows acceptance order, and the read
+       allocator lets the port furthest behind go first
+     - Bench run ``multicast``: after egress back-pressure, multicast
+       packets on one start bank were left out at 0.89 of line rate
 
 The layout flow changed three times after the freeze without touching the
 RTL: the M7 via pieces of the power grid were lengthened for the rule deck,
@@ -463,8 +503,8 @@ the die and core were fixed at the freeze's figures, and the global router no
 longer counts the reserved tracks twice (run record "Global route without
 overflow"). The floorplan keeps the freeze's die and
 core, and the outline check reports the utilization that the current netlist
-gives inside them (46.10% with 44,730 um2 after the changes, floorplan of run
-record "Global route without overflow").
+gives inside them (46.83% with 45,438 um2 after the changes, floorplan of run
+record "Layout of the mended RTL").
 
 Unit interfaces
 ---------------

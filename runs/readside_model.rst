@@ -256,8 +256,9 @@ allocator as well, all 48 recover, but rand_multi and sweep_pairs fall to
 The acceptance order is a change of the scheduler in the switch controller
 and of the round-robin rule of the interface document, and the oldest-port
 order needs an acceptance number with every packet from the switch
-controller. The RTL therefore stays as it is, and the interface document
-states the bound (section "Multicast on one start bank").
+controller. The RTL was therefore left as it was, with the bound stated in
+the interface document, until the change described in section "Acceptance
+order and the port furthest behind".
 
 The ports fall back in step once every port has emptied its queue. In
 ``mc_all_pause`` every ingress is idle for 200, 400 or 600 cycles before
@@ -323,6 +324,76 @@ and counters only, not by the scoreboard.
 Before the egress share, a copy of the testbench measured 0.863,
 0.944, 0.878, 0.856, 0.834 and 0.693 for the six cases at one phase, with
 packets dropped at admission in the last four.
+
+Acceptance order and the port furthest behind
+---------------------------------------------
+
+The bench's multicast run (egress 0, 1 and 3 held not ready for 100 cycles at
+slot phases 2 and 5, then 6,000 cycles measured from 1,600 cycles after the
+ports are ready again) showed the defect on the RTL before the change::
+
+    multicast: held round 2: egress 0 rate 0.8883 of line (5330 beats in 6000 cycles), EGRESS_DROP +16, 16 packets missing
+    multicast: held round 2: egress 3 rate 0.8880 of line (5328 beats in 6000 cycles), EGRESS_DROP +21, 21 packets missing
+
+The model's ``accepted`` order above needs an acceptance number with every
+packet, which is a field beside each of the 256 links in the switch
+controller and a compare tree over 16 streams in each scheduler. The RTL
+instead keeps, for each egress port, an order of the streams of the packets
+accepted for it (``--egress-order tokens``, 16 entries by default). The
+scheduler offers the stream named at the head and drops an entry whose stream
+has nothing queued. The model does not model the untracked counts of the
+RTL, because none of these patterns fills the order or binds two streams of
+one port to a flow. The allocator's order starts at the port that is furthest
+behind (policy ``share_join_deepest``). In the RTL that is the port whose
+order holds the most entries, from five entries up and with ten or more
+counted as equal (``--depth-metric order --depth-floor 5 --depth-cap 10``,
+the defaults).
+
+.. list-table:: Back-pressure cases that recover (within 0.002 of 0.944 and no packet left out)
+   :header-rows: 1
+
+   * - Scheduler and allocator order
+     - mc_all_stop (48 cases)
+     - Lowest port
+   * - Order of 16, port furthest behind first (the RTL)
+     - 48
+     - 0.944
+   * - Order of 16, rotating allocator order
+     - 34
+     - 0.883
+   * - Order of 8, port furthest behind first
+     - 37
+     - 0.895
+   * - Order of 16, port furthest behind first, a round-robin offer after
+       every 16 offers while the order holds entries (``--escape 16``)
+     - 26
+     - 0.799
+
+The last row shows how fragile the common order is: an occasional
+round-robin offer, which would be the simplest way to keep every stream
+served, puts the ports out of step again. The RTL therefore keeps a stream
+served through its untracked count and not by such offers.
+
+With the RTL's rules, mc_all_pause recovers in all 144 cases, and every
+required pattern keeps its target at a depth of 4 cells (rand_full, which no
+depth sustains, reads 0.992, and even_multi 0.942 against 0.944, both below
+the banks' read capacity as before). The runs were::
+
+    python3 model/readside.py --policies share_join_deepest --sweep-policies share_join_deepest --depths 4 \
+        --egress-order tokens --jobs 3
+    python3 model/readside.py --policies share_join_deepest --sweep-policies share_join_deepest --depths 4 \
+        --egress-order tokens --patterns mc_all_stop --each --jobs 3
+    python3 model/readside.py --policies share_join_deepest --sweep-policies share_join_deepest --depths 4 \
+        --egress-order tokens --patterns mc_all_pause --warmup 8000 --window 15000 --each --jobs 3
+
+and the other rows with ``--policies share_join``, ``--token-depth 8`` and
+``--escape 16``. Two measures of how far a port is behind were tried on the
+RTL before the order's depth. All queued cells, from 16 up, cost bench run
+``workload`` 1 Gb/s (510.9 against 512), because a port that carries 1,500-byte
+unicast packets at line rate often holds 16 cells. Queued cells of multicast
+packets, from 16 up to 32, kept every bench run but needed a flag beside each
+cell and took the floorplan to 47.04%, over the outline check's 47%. The
+order's depth costs no storage, and the floorplan is at 46.83% with it.
 
 What was modelled
 -----------------
@@ -876,7 +947,7 @@ parasitics, so its closure at 1.0 GHz is not shown. Bench run ``patterns``
 runs mc_all at all eight slot phases, but no bench run holds egress ports not
 ready under it, so the recovery cases ran on the RTL only in the copy
 described above, and only with start times that are not staggered. The model has not been compared with the RTL cycle
-by cycle. Its descriptor port serves the egress ports in fixed turns and answers in the next cycle,
+by cycle, and the untracked counts of the egress schedulers are not modelled. Its descriptor port serves the egress ports in fixed turns and answers in the next cycle,
 while the cell manager as built picks the requesting ports round-robin and
 answers two cycles after the pick. Latency was not measured. The random
 patterns use one fixed seed each, and the sweeps start all ports in the same

@@ -155,3 +155,93 @@ against the new RTL passes (``make equiv``):
 The layout of this RTL, with the outline fixed at the freeze, and the
 sign-off groups that ran on it are in run record "Global route without
 overflow".
+
+Resets of two edges and APB accesses across a core reset
+--------------------------------------------------------
+
+A new check in bench run ``core_reset`` holds ``rst_n`` low at exactly two
+clock edges while every ingress offers a beat and every egress is inside a
+packet. On the RTL before the change it failed at once::
+
+    BENCH FAIL: two-edge core reset, round 0: egress 0 sent a beat with TKEEP ffff TLAST 0 before its closing beat (191 errors)
+
+with ``s0_axis_tready high at clk edge 1 after rst_n rose`` beside it. Each
+port's gate was the pin and a registered copy of the synchronized reset,
+which rises one edge after the synchronizer's second stage, so with a
+two-edge pulse the port opened at the edge at which the synchronous reset
+still acted. Each stream port now has its own synchronizer beside its
+outputs, and the gate is the pin AND its second stage AND the registered
+copy. The port also takes a beat or advances its output only with its own
+synchronized reset released. The APB slave takes the same gate from its
+synchronizer.
+
+A second check writes 9 to RESYNC and drops ``rst_n`` 0 to 18 cycles after
+PENABLE rises. Before the change, placements 8 to 18 failed::
+
+    BENCH FAIL: APB access to 010 completed while rst_n is low (33 errors)
+    RESYNC written across a core reset 8 cycles into the access phase (010) reads 00000004, expected 00000009
+
+The registers' settled flag now enters ``pclk`` through a synchronizer, the
+slave neither starts nor finishes an access without it, and ``rst_n`` closes
+PREADY at once. The access is then carried out again about ten ``pclk``
+cycles after ``rst_n`` rises (68 to 103 cycles of ``clk`` over the 19
+placements and seeds 1 to 3).
+
+The first trial layout of this change showed the crossing check ``rst_n``
+reaching 6,021 registers: synthesis had rebuilt the synchronizer's test
+bypass with the pin-AND-second-stage term of the new gate as a consensus
+term. The two terms of the bypass are now kept apart.
+
+Switch time-out of zero
+-----------------------
+
+A new check in bench run ``switching`` asks stream 40 to switch with
+SWITCH_TIMEOUT at 0, 1 and 2. Before the change::
+
+    BENCH FAIL: SWITCH_TIMEOUT 0, new flow's RAP 30 cycles later: RAP of flow 10 not sent within 100 cycles (3 errors)
+
+The stream table runs on a gated clock whose enable comes from the previous
+cycle's activity. In the cycle after a stream started to wait nothing had
+clocked the table, so the one cycle in which the time base equalled a
+deadline taken with a time-out of 0 passed unseen, and the equality held
+again only when the 16-bit time base wrapped. The time base and deadlines now
+have 17 bits, a wait ends once its deadline has passed, a time-out of 0 ends
+it where it begins, and the time base and the table clock run from the cycle
+in which a stream asks to wait. With SWITCH_TIMEOUT 1 and 2, A's RAP left 22
+cycles after the request both before and after the change.
+
+Acceptance order
+----------------
+
+A new check in bench run ``multicast`` repeats the traffic of section
+"Multicast on one start bank" of the interface, holds egress 0, 1 and 3 not
+ready for 100 cycles, and measures 6,000 cycles from 1,600 cycles after they
+are ready again. Before the change, at slot phase 5::
+
+    ERROR held round 2: egress 0 at 0.8883 of line over 6000 cycles after back-pressure, below the offered 68 in 72
+    ERROR held round 2: EGRESS_DROP[0] counted 16 packets in the window
+
+The schedulers now follow acceptance order and the read allocator lets the
+port furthest behind go first (run record "Read-side cycle model", section
+"Acceptance order and the port furthest behind"). After the change both
+rounds carry 0.9447 to 0.9453 of line rate on every port with no
+EGRESS_DROP, on seeds 1 to 3.
+
+.. list-table:: Synthesis and floorplan before and after the four changes
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Cells after synthesis
+     - 181,200
+     - 185,953
+   * - Registers
+     - 50,169
+     - 50,886
+   * - Cells and macros with scan (um2)
+     - 44,730
+     - 45,438
+   * - Floorplan utilization
+     - 46.10%
+     - 46.83%
