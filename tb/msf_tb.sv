@@ -2763,10 +2763,89 @@ module msf_tb;
                                              EGRESS_SHARE));
   endtask
 
+  // Keep egress 0 offered twice its rate while ingress 3 sends single
+  // packets of another flow to a third stream of the port. Each must leave
+  // within the limit or be one that the full share may leave out.
+  task automatic share_sparse_stream(int stream, int flow);
+    int counts_before [4][PORT_COUNTERS];
+    int drops_before [4];
+    msf_packet sparse [$];
+    string latencies = "";
+    longint start;
+    int sent = 0;
+    int left_out = 0;
+    int worst = 0;
+    real line = 128.0 / period_ns;
+    int overload_packets = 256;
+    int sparse_packets = 7;
+
+    // A sparse packet with a place in the order waits for at most 15 places
+    // ahead of it and a counted packet between each two, 31 packets of 16
+    // beats or about 500 cycles. The limit leaves as much again for the
+    // reads in flight and the latency.
+    int limit = 1000;
+
+    map_stream(stream, flow);
+    read_share_counters(counts_before, drops_before);
+    start = cycle + 16;
+
+    // The order fills by one packet every 16 cycles, so the first sparse
+    // packet, 200 cycles in, still gets a place. The others are 403 cycles
+    // apart, each at another phase of the 16-cycle period. The overload
+    // outlasts the last by more than the limit, so that the port cannot
+    // send it merely by going idle.
+    for (int p = 0; p < 2; p++) for (int i = 0; i < overload_packets; i++) send(p, new_packet(1 + p, 256, 0), start);
+    for (int i = 0; i < sparse_packets; i++) begin
+      msf_packet packet = new_packet(flow, 256, 0);
+      sparse.push_back(packet);
+      send(3, packet, start + 200 + 403 * i);
+    end
+
+    // Measure egress 0 while it stays overloaded
+    wait_until(start + 400);
+    window_open();
+    wait_until(start + 16 * overload_packets - 100);
+    window_close();
+    report_rates("sparse stream", '{0}, line, 0);
+    wait_idle();
+
+    // Check each sparse packet
+    foreach (sparse[i]) begin
+      msf_packet packet = sparse[i];
+      msf_send decided = null;
+      foreach (model.sends[j]) if (model.sends[j].packet == packet) decided = model.sends[j];
+      if (decided == null || decided.outcome != CNT_ACCEPTED) begin
+        fail($sformatf("sparse stream: %s was not accepted at ingress 3", packet.describe()));
+      end else if (egress_seen(0, packet)) begin
+        longint latency = egress_cycle(0, packet) - ingress_first[packet.tag];
+        sent++;
+        latencies = {latencies, $sformatf(" %0d", latency)};
+        if (latency > worst) worst = int'(latency);
+        if (latency > limit) begin
+          fail($sformatf("sparse stream: %s left egress 0 %0d cycles after it entered, above %0d", packet.describe(), latency,
+                         limit));
+        end
+      end else begin
+        left_out++;
+        latencies = {latencies, " out"};
+        if (!decided.share_doubt[0]) fail($sformatf("sparse stream: %s never left egress 0, though its share had room",
+                                                    packet.describe()));
+      end
+    end
+    note($sformatf("sparse stream: %0d of %0d packets sent on stream %0d, %0d left out, latencies%s, largest %0d cycles", sent,
+                   sparse.size(), stream, left_out, latencies, worst));
+    if (sent == 0) fail($sformatf("bench: the full share left out every packet of flow %0d", flow));
+    check_sent(0);
+    check_sent(1);
+    check_sent(stream);
+    check_share_drained("sparse stream", start, counts_before, drops_before, 1);
+  endtask
+
   // Ingress 0 and 1 each send one beat a cycle to egress 0, and ingress 2 and
-  // 3 send to egress 2 and 3, which always take their beats. Egress 0 is then
-  // stopped for 5,000 cycles, and a stream of it with a pending switch must
-  // end the request when the new flow's RAP comes.
+  // 3 send to egress 2 and 3, which always take their beats. Egress 0 then
+  // carries a sparse stream beside the overload. Last it is stopped for
+  // 5,000 cycles, and a stream of it with a pending switch must end the
+  // request when the new flow's RAP comes.
   task automatic test_share();
     int counts_before [4][PORT_COUNTERS];
     int drops_before [4];
@@ -2822,6 +2901,9 @@ module msf_tb;
     check_sent(32);
     check_sent(48);
     check_share_drained("egress 0 overloaded", from, counts_before, drops_before, 1);
+
+    // Serve a sparse stream on the overloaded port
+    share_sparse_stream(3, 8);
 
     // Give the switching stream a packet of its flow
     send(0, new_packet(old_flow, 256, 0), cycle + 4);
