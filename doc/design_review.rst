@@ -396,9 +396,11 @@ interface document.
      - serious
      - Untracked streams take every other offer while the order has work
        too.
-     - Bench runs ``share`` (an overloaded port), ``multicast`` (two streams
-       of one port on one flow) and ``switching`` (switches onto up to 47
-       held packets); the overload case itself has no bench check
+     - Bench run ``share`` (a packet every 403 cycles on a third stream of
+       a port kept at twice its line rate must leave within 1,000 cycles;
+       the case fails on the old rule only while the first such packet gets
+       a place in the order, 200 to 270 cycles into the overload), and runs
+       ``multicast`` and ``switching``
    * - R37
      - The plan said that a stream not ready at the head loses its entry,
        and the interface that the port then serves round-robin, which
