@@ -1282,6 +1282,8 @@ module msf_tb;
     multicast_drained_head();
     multicast_cell_reuse();
     multicast_held_start_bank();
+    multicast_round_robin();
+    multicast_counted_streams();
   endtask
 
   // A queue of 48 packets, the egress share, on one stream while its egress port is stopped
@@ -1417,6 +1419,123 @@ module msf_tb;
     foreach (streams[i]) check_sent(streams[i]);
     check_free_cells();
     note("flow 12 after its last cell was reused by flow 13 done");
+  endtask
+
+  // One flow on two streams of egress 3, one one-cell packet at a time into
+  // the idle port. Each packet leaves once on each stream, and the port must
+  // serve the two streams round-robin, so neither may send twice in a row
+  // while the other has a copy waiting.
+  task automatic multicast_round_robin();
+    int port = 3;
+    int streams [2] = '{STREAMS_PER_PORT * 3 + 10, STREAMS_PER_PORT * 3 + 12};
+    int flow = 16;
+    int packets = 8;
+    int next [2];
+    int last = -1;
+    longint start;
+    string text = "";
+    string problem = "";
+
+    foreach (streams[i]) map_stream(streams[i], flow);
+    foreach (streams[i]) next[i] = model.sent_cycles[streams[i]].size();
+    start = cycle + 16;
+    for (int i = 0; i < packets; i++) send(0, new_packet(flow, 100, 0), start + 100 * i);
+    wait_idle();
+
+    // Merge the two streams' last beats in time
+    for (int i = 0; i < 2 * packets; i++) begin
+      int which;
+      int waiting;
+      if (next[0] >= model.sent_cycles[streams[0]].size() || next[1] >= model.sent_cycles[streams[1]].size()) begin
+        which = next[0] < model.sent_cycles[streams[0]].size() ? 0 : 1;
+      end else begin
+        which = model.sent_cycles[streams[0]][next[0]] < model.sent_cycles[streams[1]][next[1]] ? 0 : 1;
+      end
+      next[which]++;
+      waiting = model.sent_cycles[streams[1 - which]].size() - next[1 - which];
+      text = {text, $sformatf(" %0d", streams[which])};
+      if (problem == "" && which == last && waiting > 0) begin
+        problem = $sformatf("stream %0d sent twice in a row at place %0d while stream %0d had %0d packets waiting",
+                            streams[which], i, streams[1 - which], waiting);
+      end
+      last = which;
+    end
+    note($sformatf("round robin: egress %0d sent one flow's copies on streams%s", port, text));
+    if (problem != "") fail({"round robin: ", problem});
+    foreach (streams[i]) check_sent(streams[i]);
+  endtask
+
+  // Two streams of egress 3 take one-cell packets of their own flows in turn
+  // while the port is stopped. The port's order fills with 16 of them, and
+  // the rest are counted for their streams. Once the port runs, the heads of
+  // the order alternate, and so do the counted packets, which take every
+  // other start. Neither stream may then leave three times in a row or get
+  // more than two packets ahead of the other.
+  // The stopped port reads at most 12 one-cell packets ahead, so the 16
+  // heads and the 16 counted packets between them are out before the last
+  // four. The order is empty by then, and the two streams must alternate.
+  task automatic multicast_counted_streams();
+    int port = 3;
+    int streams [2] = '{STREAMS_PER_PORT * 3 + 11, STREAMS_PER_PORT * 3 + 13};
+    int flows [2] = '{14, 15};
+    int total = EGRESS_SHARE;
+    int round_robin = 4;
+    msf_packet packets [$];
+    int order [$];
+    int left [2];
+    int sent [2];
+    string text = "";
+    string problem = "";
+
+    foreach (streams[i]) map_stream(streams[i], flows[i]);
+    set_ready(port, 0, 1);
+    wait_until(cycle + 20);
+    for (int i = 0; i < total; i++) begin
+      msf_packet packet = new_packet(flows[i % 2], 100, 0);
+      packets.push_back(packet);
+      send(0, packet, cycle + 4);
+    end
+    settle();
+    set_ready(port, 100, 0);
+    wait_idle();
+
+    // Order the packets by their first beat out
+    foreach (packets[i]) begin
+      int place = 0;
+      if (!egress_seen(port, packets[i])) begin
+        fail($sformatf("counted streams: egress %0d never sent %s", port, packets[i].describe()));
+        return;
+      end
+      while (place < order.size() && egress_cycle(port, packets[order[place]]) < egress_cycle(port, packets[i])) place++;
+      order.insert(place, i);
+    end
+
+    // Check the turns of the two streams
+    left = '{total / 2, total / 2};
+    sent = '{0, 0};
+    foreach (order[i]) begin
+      int which = order[i] % 2;
+      int other = 1 - which;
+      bit again = i >= 1 && order[i - 1] % 2 == which;
+      text = {text, which == 0 ? "a" : "b"};
+      left[which]--;
+      sent[which]++;
+      if (problem != "" || left[other] == 0) continue;
+      if (again && i >= 2 && order[i - 2] % 2 == which) begin
+        problem = $sformatf("stream %0d left three times in a row at place %0d while stream %0d had %0d packets waiting",
+                            streams[which], i, streams[other], left[other]);
+      end else if (sent[which] > sent[other] + 2) begin
+        problem = $sformatf("stream %0d sent %0d packets to %0d of stream %0d, which had %0d waiting", streams[which],
+                            sent[which], sent[other], streams[other], left[other]);
+      end else if (again && i >= total - round_robin) begin
+        problem = $sformatf("stream %0d left twice in a row at place %0d with the order empty while stream %0d had %0d packets waiting",
+                            streams[which], i, streams[other], left[other]);
+      end
+    end
+    note($sformatf("counted streams: egress %0d sent a (stream %0d) and b (stream %0d) as %s", port, streams[0], streams[1], text));
+    if (problem != "") fail({"counted streams: ", problem});
+    foreach (streams[i]) check_sent(streams[i]);
+    check_free_cells();
   endtask
 
   // The one-start-bank pattern runs on while egress 0, 1 and 3 are held not
@@ -3075,6 +3194,51 @@ module msf_tb;
     check_flow_counters(1);
     check_flow_counters(2);
     check_free_cells();
+    apb_test_mode();
+  endtask
+
+  // Test mode bypasses the reset synchronizers, so presetn acts on the slave
+  // directly. With scan_en low the slave must answer while presetn is high,
+  // and presetn low must close PREADY.
+  task automatic apb_test_mode();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    longint access_start;
+    longint access_end;
+
+    @(posedge pclk);
+    test_mode = 1;
+    note("test_mode high, scan_en low");
+    apb_access(0, ADDR_ID, 0, value, error, aborted, access_start, access_end);
+    if (aborted || error || value != ID_VALUE) begin
+      fail($sformatf("APB read of ID in test mode with presetn high gave %08h (PSLVERR %0d, cut short %0d)", value, error, aborted));
+      test_mode = 0;
+      return;
+    end
+    note($sformatf("test mode: read of ID took %0d core cycles", access_end - access_start));
+    apb_write(ADDR_HOLD_LIMIT, 99);
+    apb_expect(ADDR_HOLD_LIMIT, 99, 32'hFFFF_FFFF, "HOLD_LIMIT written in test mode");
+
+    // Pulse presetn under a read
+    side_access_done = 0;
+    fork
+      begin
+        apb_access(0, ADDR_ID, 0, value, error, aborted, access_start, access_end);
+        side_access_done = 1;
+      end
+    join_none
+    repeat (2) @(posedge pclk);
+    apb_reset_pulse(3, 2.3);
+    while (!side_access_done) @(posedge pclk);
+    if (aborted) note("test mode: presetn low cut the read");
+    else note("test mode: the read completed before presetn fell");
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in test mode after presetn low");
+
+    @(posedge pclk);
+    test_mode = 0;
+    apb_expect(ADDR_HOLD_LIMIT, 99, 32'hFFFF_FFFF, "HOLD_LIMIT after test mode");
+    apb_write(ADDR_HOLD_LIMIT, 64);
   endtask
 
   // Core reset alone in mid-traffic
@@ -3163,6 +3327,9 @@ module msf_tb;
       check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM, CNT_MALFORMED, CNT_SHORT});
     end
 
+    // Keep egress 3's acceptance order before and after a reset in mid-packet
+    core_reset_order();
+
     // Drop rst_n around the TLAST beat of every egress port
     for (int p = 0; p < 4; p++) begin
       for (int offset = -2; offset <= 2; offset++) reset_around_tlast(p, offset);
@@ -3175,6 +3342,84 @@ module msf_tb;
 
     // Drop rst_n under an APB write, 0 to 18 cycles into its access phase
     for (int delay = 0; delay <= 18; delay++) reset_under_apb_write(delay);
+  endtask
+
+  // Egress 3 is stopped and filled with 256-byte packets of a fourth stream,
+  // so that it takes none of the one-cell packets of three streams that then
+  // arrive in a fixed interleaving on ingress 0. Each has a place in the
+  // port's order, so once the port runs they must leave in acceptance order.
+  // The order holds stream numbers, and a packet that the idle port starts
+  // as it arrives still leaves one for its stream. Two more fill packets
+  // follow the interleaving, so that every fill place ahead of it finds a
+  // fill packet.
+  task automatic check_acceptance_order(string what, int streams [4], int flows [4], int pattern [$]);
+    int port = 3;
+    int fill = 8;
+    msf_packet packets [$];
+    int order [$];
+    string text = "";
+
+    foreach (streams[i]) map_stream(streams[i], flows[i]);
+    set_ready(port, 0, 1);
+    wait_until(cycle + 20);
+    for (int i = 0; i < fill; i++) send(0, new_packet(flows[3], 256, 0), cycle + 4);
+    settle();
+    foreach (pattern[i]) begin
+      msf_packet packet = new_packet(flows[pattern[i]], 100, 0);
+      packets.push_back(packet);
+      send(0, packet, cycle + 4);
+    end
+    for (int i = 0; i < 2; i++) send(0, new_packet(flows[3], 256, 0), cycle + 4);
+    settle();
+    set_ready(port, 100, 0);
+    wait_idle();
+
+    // Order the packets by their first beat out
+    foreach (packets[i]) begin
+      int place = 0;
+      if (!egress_seen(port, packets[i])) begin
+        fail($sformatf("acceptance order %s: egress %0d never sent %s", what, port, packets[i].describe()));
+        return;
+      end
+      while (place < order.size() && egress_cycle(port, packets[order[place]]) < egress_cycle(port, packets[i])) place++;
+      order.insert(place, i);
+    end
+    foreach (order[i]) text = {text, $sformatf(" %0d", streams[pattern[order[i]]])};
+    note($sformatf("acceptance order %s: egress %0d sent streams%s", what, port, text));
+    foreach (order[i]) begin
+      if (order[i] != i) begin
+        fail($sformatf("acceptance order %s: %s on stream %0d, accepted %0d of %0d, left in place %0d", what,
+                       packets[order[i]].describe(), streams[pattern[order[i]]], order[i] + 1, packets.size(), i + 1));
+        return;
+      end
+    end
+  endtask
+
+  // The order is checked, then rst_n falls while egress 3 is inside a packet
+  // of these streams, so that the port is part way through its order. After
+  // the reset another interleaving must again leave in acceptance order.
+  task automatic core_reset_order();
+    int port = 3;
+    int streams [4] = '{STREAMS_PER_PORT * 3 + 3, STREAMS_PER_PORT * 3 + 7, STREAMS_PER_PORT * 3 + 12, STREAMS_PER_PORT * 3 + 1};
+    int flows [4] = '{24, 25, 26, 27};
+    longint packets_before;
+    longint limit;
+
+    check_acceptance_order("before the reset", streams, flows, '{0, 0, 1, 2, 2, 2, 1, 0, 1, 1, 2, 0});
+
+    // Reset in mid-packet
+    packets_before = sink_packets(port);
+    for (int i = 0; i < 7; i++) send(0, new_packet(flows[i % 3], 512, 0), cycle + 4);
+    limit = cycle + 600;
+    while (sink_packets(port) < packets_before + 2 && cycle < limit) @(posedge clk);
+    while (!out_open[port] && cycle < limit) @(posedge clk);
+    if (!out_open[port]) fail("acceptance order: egress 3 was never inside a packet");
+    core_reset(20, 0.4);
+    note($sformatf("acceptance order: rst_n low with egress %0d inside a packet", port));
+
+    check_acceptance_order("after the reset", streams, flows, '{2, 1, 1, 0, 2, 0, 0, 1, 2, 1, 2, 0});
+    foreach (streams[i]) check_sent(streams[i]);
+    check_free_cells();
   endtask
 
   // Core reset pulse that is low at exactly two clk edges, E1 and E2. The pin
@@ -3889,7 +4134,7 @@ module msf_tb;
   end
 
   initial begin
-    wait_for_bench("multicast", 40000.0);
+    wait_for_bench("multicast", 45000.0);
     if (test_name == "multicast") begin
       test_multicast();
       finish_run();
