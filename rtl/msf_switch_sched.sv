@@ -62,9 +62,14 @@ module msf_switch_sched
     end
   end
 
+  // An entry that arrives while the order is empty is the head already, so
+  // a packet that an idle port starts at once uses its own entry.
+  logic head_valid;
+
   assign order_full = order_count == 5'(ORDER_DEPTH);
   assign order_valid = order_count != '0;
-  assign head_stream = order_stream[order_head];
+  assign head_valid = order_valid || token_push;
+  assign head_stream = order_valid ? order_stream[order_head] : token_stream;
 
   // Decide between the untracked streams, the head of the order and round-robin
   always_comb begin
@@ -72,13 +77,15 @@ module msf_switch_sched
       untracked_eligible[stream] = eligible[stream] && untracked[stream] != '0;
     end
     any_untracked = (|untracked_eligible) && !untracked_last;
-    head_ok = !any_untracked && order_valid && eligible[head_stream];
-    head_wait = !any_untracked && order_valid && ready[head_stream] && !eligible[head_stream];
+    head_ok = !any_untracked && head_valid && eligible[head_stream];
+    head_wait = !any_untracked && head_valid && ready[head_stream] && !eligible[head_stream];
     head_drop = order_valid && !ready[head_stream];
     candidates = any_untracked ? untracked_eligible : eligible;
   end
 
-  // Round-robin from the stream after the last one offered
+  // Round-robin from the stream after the last one offered by it
+  // No round-robin offer is made in a cycle that drops the head, because
+  // the stream that it would pick may have its own entry further on.
   logic [3:0] pointer;
   logic [3:0] rotation_pick;
   logic       rotation_valid;
@@ -95,7 +102,7 @@ module msf_switch_sched
       end
     end
     pick = head_ok ? head_stream : rotation_pick;
-    pick_valid = head_ok || (rotation_valid && !head_wait);
+    pick_valid = head_ok || (rotation_valid && !head_wait && !head_drop);
   end
 
   assign offer = !pkt_valid && pick_valid && room;
@@ -113,8 +120,10 @@ module msf_switch_sched
       end
     end else if (offer) begin
       pkt_valid <= 1'b1;
-      pointer <= pick;
       untracked_last <= any_untracked;
+      if (!head_ok) begin
+        pointer <= pick;
+      end
     end
   end
 
@@ -129,8 +138,8 @@ module msf_switch_sched
   logic order_pop;
   logic order_write;
 
-  assign order_pop = offer_head || head_drop;
-  assign order_write = token_push && !order_full;
+  assign order_pop = (offer_head && order_valid) || head_drop;
+  assign order_write = token_push && !order_full && !(offer_head && !order_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
