@@ -214,8 +214,10 @@ packets that a switch moves onto a stream, and the packet of a stream that
 is not ready when its entry reaches the head are counted per stream as
 untracked (four bits, held at 15 until the stream's queue is empty). Streams
 with untracked packets take every other offer while the order has work too,
-so neither can wait for ever. With the order empty the scheduler falls back
-to round-robin. Taking it moves the stream's head along the
+so neither can wait for ever. An entry that arrives while the order is empty
+is the head at once. With the order empty the scheduler falls back to
+round-robin, whose pointer moves only with the offers that the order did not
+make. Taking it moves the stream's head along the
 link. When the egress port has read all beats of a packet out of the banks,
 one reference is dropped, and at zero the packet's cells are released. A
 switch, a held-cell abort or a stream map write drops the queued packets by

@@ -223,7 +223,18 @@ are ready again. Before the change, at slot phase 5::
 
 The schedulers now follow acceptance order and the read allocator lets the
 port furthest behind go first (run record "Read-side cycle model", section
-"Acceptance order and the port furthest behind"). After the change both
+"Acceptance order and the port furthest behind").
+
+A later check of the order itself (bench run ``core_reset``, twelve packets
+of three streams of egress 3 accepted while the port was stopped) found it
+losing step in light traffic. A packet that an idle port started at once was
+offered by round-robin before its entry reached the order, and the entry
+then started the stream's next packet early; a cycle that dropped an empty
+stream's entry from the head also made a round-robin offer. Twelve packets
+accepted as 51 51 55 60 60 60 55 51 55 55 60 51 left as 51 51 51 55 60 60 60
+55 51 55 55 60. An entry that arrives while the order is empty is now the
+head at once, and no round-robin offer is made in a cycle that drops the
+head. After the change both
 rounds carry 0.9447 to 0.9453 of line rate on every port with no
 EGRESS_DROP, on seeds 1 to 3.
 
