@@ -51,16 +51,13 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # Resets
 # Both resets are asynchronous at the port and are synchronized inside, once for the core, once beside
-# each stream port and once for the APB slave. Each pin also closes its ports' handshakes at once,
-# through gates to TREADY, TVALID and PREADY. The logic behind those ports sees the reset two edges
-# after the pin falls, so the gates must act within two cycles of the pin's own clock, and the bound
-# covers those outputs' budgets too. The pins get a zero budget against their own clocks, so the bounds
-# count from the pin, and hold keeps the zero budget that the shift mode gives them, so the layout
-# repairs the short paths into the synchronizers beside the ports.
+# each stream port and once for the APB slave, so their hold is not timed. Each pin also closes its
+# ports' handshakes at once, through gates to TREADY, TVALID and PREADY. The logic behind those ports
+# sees the reset two edges after the pin falls, so the gates must act within two cycles of the pin's own
+# clock, and the bound covers those outputs' budgets too.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 20000 -ignore_clock_latency -from [get_ports presetn]
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports presetn]
+set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Core reset into PREADY
 # rst_n also closes PREADY at once, because the core's settled flag reaches pclk two edges later and

@@ -192,15 +192,15 @@ edge at the pin:
      - Model latency, SS
      - Model latency, FF
    * - ``clk``
-     - 375.89
-     - 229.61
-     - 348.99 to 411.52
-     - 213.78 to 247.28
+     - 391.32
+     - 237.42
+     - 364.25 to 419.48
+     - 222.89 to 256.97
    * - ``pclk``
-     - 140.43
-     - 88.48
-     - 134.30 to 145.34
-     - 84.01 to 91.55
+     - 83.72
+     - 52.64
+     - 77.53 to 87.18
+     - 49.06 to 54.42
 
 The mean is midway between early and late arrival, with the block's 5%
 derates. The model's latency is the earliest and latest arrival at a register
@@ -239,10 +239,10 @@ differ by more than 2 ps. Setup, hold and latency come from the same paths in
 both and agree to the 0.01 ps that the model is written in. A clock-to-output
 delay is read from the model's load table, which is linear between points a
 few femtofarads apart where the driver's delay is not, and this put the model
-up to 0.65 ps from the block. The bound is about three times that, so that a
+up to 0.54 ps from the block. The bound is about three times that, so that a
 new layout with its own table points still passes. A model of the wrong
-corner fails on every figure. The SS model of this layout checked against the
-FF block (``scripts/model_check.py`` given the SS model and the FF figures)
+corner fails on every figure. The SS model of an earlier layout (run record
+"Global route without overflow") checked against the FF block (``scripts/model_check.py`` given the SS model and the FF figures)
 differs by 2.91 ps in its nearest figure, the egress setup of TREADY, and by
 up to 290 ps. The bad case (``make model-check-bad``) raises one hold arc by
 25 ps.
@@ -256,43 +256,44 @@ up to 290 ps. The bad case (``make model-check-bad``) raises one hold arc by
      - FF
    * - Ingress (``sN_axis_*``)
      - setup
-     - -38.98 (``s0_axis_tvalid``)
-     - -48.76 (``s0_axis_tvalid``)
+     - -44.33 (``s3_axis_tvalid``)
+     - -43.14 (``s3_axis_tvalid``)
    * -
      - hold
-     - 293.19 (``s0_axis_tdata[105]``)
-     - 186.51 (``s3_axis_tdata[119]``)
+     - 332.96 (``s3_axis_tdata[95]``)
+     - 195.93 (``s3_axis_tdata[95]``)
    * -
      - clock to TREADY, late and early
-     - 621.74, 534.02
-     - 351.64, 311.31
+     - 763.39, 557.07
+     - 430.27, 326.28
    * - Egress (``mN_axis_*``)
      - setup of TREADY
-     - -2.91 (``m2_axis_tready``)
-     - -5.82 (``m0_axis_tready``)
+     - -18.91 (``m1_axis_tready``)
+     - -11.43 (``m0_axis_tready``)
    * -
      - hold of TREADY
-     - 298.00 (``m1_axis_tready``)
-     - 182.57 (``m3_axis_tready``)
+     - 303.47 (``m0_axis_tready``)
+     - 191.20 (``m0_axis_tready``)
    * -
      - clock to output, late and early
-     - 670.76, 474.12
-     - 381.33, 282.14
+     - 656.76, 486.98
+     - 373.34, 289.22
    * - APB
      - setup
-     - 165.14 (``psel``)
-     - 83.52 (``psel``)
+     - 148.74 (``psel``)
+     - 67.60 (``psel``)
    * -
      - hold
-     - 90.58 (``penable``)
-     - 61.34 (``pwdata[15]``)
+     - 33.46 (``pwdata[31]``)
+     - 29.00 (``pwdata[11]``)
    * -
      - clock to output, late and early
-     - 339.04, 234.49
-     - 192.71, 138.43
+     - 361.12, 224.92
+     - 198.96, 127.05
 
-The block's own timing agreed with every figure within 0.65 ps at SS and
-0.45 ps at FF. Delays to outputs are at the constraints' loads (10 fF on the
+The block's own timing agreed with every figure within 0.44 ps at SS and
+0.54 ps at FF (``make model-check`` on the layout of run record "Layout of
+the mended RTL"). Delays to outputs are at the constraints' loads (10 fF on the
 egress data, 4 fF elsewhere) and zero clock transition.
 
 What the models leave out
@@ -303,19 +304,21 @@ The crossings between ``clk`` and ``pclk`` lie inside the block and show in
 no arc, but the reset pins keep only their ``-from`` exceptions, so each
 model treats them as ordinary synchronous inputs:
 
-* ``rst_n`` has a setup arc to ``clk`` (186.09 ps at SS) in place of its
-  2 ns bound, and ``presetn`` has setup arcs to ``pclk`` and to ``clk``, the
-  latter being its crossing into the core's reset synchronizer. Neither has a
-  hold arc. In your constraints, bound each reset pin from its source as the
-  block does (``set_max_delay -ignore_clock_latency`` of 2 ns for ``rst_n``
-  and 20 ns for ``presetn``, with ``set_false_path -hold``), which replaces
-  these arcs. A one-cycle check of ``presetn`` against ``clk`` must not be
-  left in place, because the two clocks are asynchronous.
-* ``rst_n`` also has combinational arcs to every ``sN_axis_tready`` and
-  ``mN_axis_tvalid``, and ``presetn`` to ``pready``, through the gates that
-  close the handshakes. These run from your reset source through the block
-  into the classifier, the traffic manager and the APB master. The same
-  reset bounds cover them.
+* ``rst_n`` has a setup arc to ``clk`` in place of its 2 ns bound, and
+  ``presetn`` has setup arcs to ``pclk`` and to ``clk``, the latter being its
+  crossing into the core's reset synchronizer. Neither has a hold arc. In
+  your constraints, bound each reset pin from its source as the block does
+  (``set_max_delay -ignore_clock_latency`` of 2 ns for ``rst_n`` and 20 ns for
+  ``presetn``, with ``set_false_path -hold``), which replaces these arcs. A
+  one-cycle check of ``presetn`` against ``clk`` must not be left in place,
+  because the two clocks are asynchronous.
+* ``rst_n`` also has combinational arcs to every ``sN_axis_tready``,
+  ``mN_axis_tvalid`` and to ``pready``, and ``presetn`` to ``pready``,
+  through the gates that close the handshakes. These run from your reset
+  source through the block into the classifier, the traffic manager and the
+  APB master. The same reset bounds cover them, except ``rst_n`` to
+  ``pready``, which the block bounds at 5 ns including the APB output budget
+  of 4.5 ns (interface document, section Resets).
 
 The SRAMs have a typical view only. Every port is registered at the block's
 edge (interface document, section Ports), so no arc of the models runs
@@ -331,8 +334,10 @@ Resets
 
 Each reset is asynchronous at its pin and synchronized inside, two edges of
 its own clock. A reset pin closes its port handshakes within 2 ns
-(``rst_n``) or 20 ns (``presetn``) of its fall. A pulse must last at least
-two cycles of its clock, and ``clk`` must run while ``rst_n`` is low. The
+(``rst_n`` to TREADY and TVALID), 5 ns (``rst_n`` to PREADY, with its output
+budget) or 20 ns (``presetn``) of its fall. A pin must be low at two or more
+rising edges of its clock with setup and hold met, which a pulse of three
+cycles always is, and ``clk`` must run while ``rst_n`` is low. The
 interface document (section Resets) gives the full behaviour.
 
 .. list-table:: A reset alone, in mid-traffic
@@ -342,7 +347,8 @@ interface document (section Resets) gives the full behaviour.
      - ``rst_n`` alone
      - ``presetn`` alone
    * - Ingress
-     - TREADY is low while the pin is low and for two cycles after. The
+     - TREADY is low while the pin is low and for two cycles after it
+       rises. The
        buffer, queues and merge entries are emptied. After every core
        reset, power-up included, each port discards beats up to and
        including the first TLAST, so the classifier may resume a packet in
@@ -356,8 +362,10 @@ interface document (section Resets) gives the full behaviour.
      - No effect
    * - APB
      - An access in progress waits with PREADY low until the core is out of
-       reset, then completes. An access in the first 32 ``clk`` cycles after
-       the reset ends takes up to eight ``pclk`` cycles. Registers on ``clk``
+       reset and has settled, then is carried out again and completes, about
+       ten ``pclk`` cycles after the pin rises. An access that completes
+       within 5 ns after the pin falls, or within 25 ns when the pin has
+       risen again by then, can have its write undone. Registers on ``clk``
        and the counters are cleared.
      - PREADY is low while the pin is low, and the slave returns to idle.
        An access in progress gets no PREADY, so assert ``presetn`` together
@@ -381,10 +389,10 @@ Full scan has 16 chains of mux-D flip-flops, each between ``scan_in[N]`` and
      - Flip-flops per chain
    * - 0 to 14
      - ``clk``
-     - 3,339 or 3,340
+     - 3,387 or 3,388
    * - 15
      - ``pclk``
-     - 71
+     - 73
 
 In the ``shift`` mode, set ``scan_en`` and ``test_mode`` to 1 and run both
 clocks at 100 MHz. ``test_mode`` bypasses the reset synchronizers, so the
@@ -418,15 +426,15 @@ more pins other than supply pins, the reserved tracks above, and clock
 trunks on M6 and M7 from each clock port down to the coarse clock gates and
 the first buffer level below them. ``make rules-report RULES_STAGE=eco``
 counts the violations of each rule on the routed database into
-``build/flow/eco/rules.rpt``. The layout of run "Padded scan flops and the
-whole clock trunk" gives::
+``build/flow/eco/rules.rpt``. The layout of run record "Layout of the mended
+RTL" gives::
 
-    padding: 114552 placed cells of 182 padded masters
-    rule padding: 0 violations in 170242 padded neighbour pairs
+    padding: 116648 placed cells of 182 padded masters
+    rule padding: 0 violations in 173092 padded neighbour pairs
     rule reserved_tracks: 0 violations (0 signal, 0 supply shapes) on M6 M7
-    clock_trunk: clk judged on 95 routed nets of 95, through 15 coarse clock gates
-    clock_trunk: pclk judged on 8 routed nets of 8, through 0 coarse clock gates
-    rule clock_trunk: 0 violations on 103 routed trunk nets of 103
+    clock_trunk: clk judged on 122 routed nets of 122, through 15 coarse clock gates
+    clock_trunk: pclk judged on 12 routed nets of 12, through 0 coarse clock gates
+    rule clock_trunk: 0 violations on 134 routed trunk nets of 134
 
 Estimates
 ---------
