@@ -192,15 +192,15 @@ edge at the pin:
      - Model latency, SS
      - Model latency, FF
    * - ``clk``
-     - 391.32
-     - 237.42
-     - 364.25 to 419.48
-     - 222.89 to 256.97
+     - 381.06
+     - 232.35
+     - 351.18 to 424.89
+     - 217.66 to 254.30
    * - ``pclk``
-     - 83.72
-     - 52.64
-     - 77.53 to 87.18
-     - 49.06 to 54.42
+     - 136.17
+     - 86.90
+     - 130.24 to 140.13
+     - 84.05 to 89.65
 
 The mean is midway between early and late arrival, with the block's 5%
 derates. The model's latency is the earliest and latest arrival at a register
@@ -239,8 +239,7 @@ differ by more than 2 ps. Setup, hold and latency come from the same paths in
 both and agree to the 0.01 ps that the model is written in. A clock-to-output
 delay is read from the model's load table, which is linear between points a
 few femtofarads apart where the driver's delay is not, and this put the model
-up to 0.54 ps from the block. The bound is about three times that, so that a
-new layout with its own table points still passes. A model of the wrong
+up to 1.76 ps from the block, at PREADY at SS, and under 0.9 ps elsewhere. A model of the wrong
 corner fails on every figure. The SS model of an earlier layout (run record
 "Global route without overflow") checked against the FF block (``scripts/model_check.py`` given the SS model and the FF figures)
 differs by 2.91 ps in its nearest figure, the egress setup of TREADY, and by
@@ -256,43 +255,43 @@ up to 290 ps. The bad case (``make model-check-bad``) raises one hold arc by
      - FF
    * - Ingress (``sN_axis_*``)
      - setup
-     - -44.33 (``s3_axis_tvalid``)
-     - -43.14 (``s3_axis_tvalid``)
+     - -30.29 (``s1_axis_tvalid``)
+     - -35.51 (``s1_axis_tvalid``)
    * -
      - hold
-     - 332.96 (``s3_axis_tdata[95]``)
-     - 195.93 (``s3_axis_tdata[95]``)
+     - 302.86 (``s1_axis_tdata[49]``)
+     - 187.46 (``s0_axis_tdata[91]``)
    * -
      - clock to TREADY, late and early
-     - 763.39, 557.07
-     - 430.27, 326.28
+     - 673.19, 549.63
+     - 380.63, 318.56
    * - Egress (``mN_axis_*``)
      - setup of TREADY
-     - -18.91 (``m1_axis_tready``)
-     - -11.43 (``m0_axis_tready``)
+     - 27.57 (``m2_axis_tready``)
+     - 13.14 (``m1_axis_tready``)
    * -
      - hold of TREADY
-     - 303.47 (``m0_axis_tready``)
-     - 191.20 (``m0_axis_tready``)
+     - 281.04 (``m3_axis_tready``)
+     - 178.31 (``m3_axis_tready``)
    * -
      - clock to output, late and early
-     - 656.76, 486.98
-     - 373.34, 289.22
+     - 680.23, 485.58
+     - 384.53, 288.60
    * - APB
      - setup
-     - 148.74 (``psel``)
-     - 67.60 (``psel``)
+     - 125.22 (``psel``)
+     - 58.38 (``psel``)
    * -
      - hold
-     - 33.46 (``pwdata[31]``)
-     - 29.00 (``pwdata[11]``)
+     - 89.57 (``paddr[2]``)
+     - 59.21 (``paddr[2]``)
    * -
      - clock to output, late and early
-     - 361.12, 224.92
-     - 198.96, 127.05
+     - 477.58, 230.08
+     - 279.95, 134.98
 
-The block's own timing agreed with every figure within 0.44 ps at SS and
-0.54 ps at FF (``make model-check`` on the layout of run record "Layout of
+The block's own timing agreed with every figure within 1.76 ps at SS and
+1.36 ps at FF (``make model-check`` on the layout of run record "Layout of
 the mended RTL"). Delays to outputs are at the constraints' loads (10 fF on the
 egress data, 4 fF elsewhere) and zero clock transition.
 
@@ -429,12 +428,12 @@ counts the violations of each rule on the routed database into
 ``build/flow/eco/rules.rpt``. The layout of run record "Layout of the mended
 RTL" gives::
 
-    padding: 116648 placed cells of 182 padded masters
-    rule padding: 0 violations in 173092 padded neighbour pairs
+    padding: 117275 placed cells of 182 padded masters
+    rule padding: 0 violations in 174281 padded neighbour pairs
     rule reserved_tracks: 0 violations (0 signal, 0 supply shapes) on M6 M7
-    clock_trunk: clk judged on 122 routed nets of 122, through 15 coarse clock gates
-    clock_trunk: pclk judged on 12 routed nets of 12, through 0 coarse clock gates
-    rule clock_trunk: 0 violations on 134 routed trunk nets of 134
+    clock_trunk: clk judged on 99 routed nets of 99, through 15 coarse clock gates
+    clock_trunk: pclk judged on 7 routed nets of 7, through 0 coarse clock gates
+    rule clock_trunk: 0 violations on 106 routed trunk nets of 106
 
 Estimates
 ---------
