@@ -499,14 +499,17 @@ or a failing test, and each one is written in the runs folder (run record
      - Bench run ``multicast``: after egress back-pressure, multicast
        packets on one start bank were left out at 0.89 of line rate
 
-The layout flow changed three times after the freeze without touching the
+The layout flow changed five times after the freeze without touching the
 RTL: the M7 via pieces of the power grid were lengthened for the rule deck,
 the die and core were fixed at the freeze's figures, and the global router no
 longer counts the reserved tracks twice (run record "Global route without
-overflow"). The floorplan keeps the freeze's die and
-core, and the outline check reports the utilization that the current netlist
-gives inside them (46.83% with 45,438 um2 after the changes, floorplan of run
-record "Layout of the mended RTL").
+overflow"). The padding and trunk rules were then applied in full (run record
+"Padded scan flops and the whole clock trunk"), and the ECO stage repairs
+hold from the reset pins as the ``shift`` mode times it (run record "Layout
+of the mended RTL"). The floorplan keeps the freeze's die and core, and the
+outline check reports the utilization that the current netlist gives inside
+them (46.84% with 45,452 um2 after the changes, floorplan of run record
+"Layout of the mended RTL").
 
 Unit interfaces
 ---------------
