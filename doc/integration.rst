@@ -406,14 +406,14 @@ Idle power
 ----------
 
 With every port quiet and both clocks running, the standard cells draw
-8.02 mW against 64.23 mW in the sustained workload, which is 12.5% (limit
+9.05 mW against 66.51 mW in the sustained workload, which is 13.6% (limit
 15%). ``make idle-power`` measures both with sign-off's power check on the
 final netlist and its parasitics, at TT, with the activity of the testbench's
 workload run: the workload over 4,000 cycles of back-to-back packets on all
 four ports, and the idle case over the 2,000 quiet cycles that follow once
 the buffer has drained. The macros (58.87 mW in the idle window) are not
-counted. These figures are from the layout of run "Global route without
-overflow".
+counted. These figures are from the layout of run record "Layout of the
+mended RTL".
 
 Manufacturability rules
 -----------------------
