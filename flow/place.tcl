@@ -19,6 +19,13 @@ global_placement -incremental -timing_driven -density 0.65
 # Every port gets its own buffer, so no port pin meets logic, such as the reset gates on the handshakes.
 buffer_ports -inputs -outputs
 
+# Keep the ports' own nets
+# Timing repair can otherwise move a load onto a port's net ahead of its buffer, as it did with the
+# APB slave's PREADY gate on presetn. Clock ports are left to the tree.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set_dont_touch [get_nets [get_full_name $port]]
+}
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
