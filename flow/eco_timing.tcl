@@ -1,5 +1,10 @@
 # Timing repair on routed wires
 
+# Repair slew and capacitance
+# Placement repaired them on estimated wires only. The margins cover the sign-off's own extraction,
+# which put a reset synchronizer's test term 3% over its capacitance limit.
+repair_design -slew_margin 10 -cap_margin 10
+
 # Repair setup, then hold
 # The margins cover the difference between this extraction and the sign-off's.
 repair_timing -setup -setup_margin 5
