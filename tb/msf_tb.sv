@@ -1283,7 +1283,11 @@ module msf_tb;
     multicast_cell_reuse();
     multicast_held_start_bank();
     multicast_round_robin();
-    multicast_counted_streams();
+    multicast_counted_streams('{STREAMS_PER_PORT * 3 + 11, STREAMS_PER_PORT * 3 + 13}, '{14, 15});
+
+    // Repeat on streams nine apart, so that the round-robin search passes
+    // eight streams with nothing waiting on one side and wraps on the other
+    multicast_counted_streams('{STREAMS_PER_PORT * 3 + 2, STREAMS_PER_PORT * 3 + 11}, '{17, 18});
   endtask
 
   // A queue of 48 packets, the egress share, on one stream while its egress port is stopped
@@ -1474,10 +1478,8 @@ module msf_tb;
   // The stopped port reads at most 12 one-cell packets ahead, so the 16
   // heads and the 16 counted packets between them are out before the last
   // four. The order is empty by then, and the two streams must alternate.
-  task automatic multicast_counted_streams();
+  task automatic multicast_counted_streams(int streams [2], int flows [2]);
     int port = 3;
-    int streams [2] = '{STREAMS_PER_PORT * 3 + 11, STREAMS_PER_PORT * 3 + 13};
-    int flows [2] = '{14, 15};
     int total = EGRESS_SHARE;
     int round_robin = 4;
     msf_packet packets [$];
