@@ -3331,6 +3331,7 @@ module msf_tb;
 
     // Keep egress 3's acceptance order before and after a reset in mid-packet
     core_reset_order();
+    core_reset_full_order();
 
     // Drop rst_n around the TLAST beat of every egress port
     for (int p = 0; p < 4; p++) begin
@@ -3346,17 +3347,17 @@ module msf_tb;
     for (int delay = 0; delay <= 18; delay++) reset_under_apb_write(delay);
   endtask
 
-  // Egress 3 is stopped and filled with 256-byte packets of a fourth stream,
-  // so that it takes none of the one-cell packets of three streams that then
+  // Egress 3 is stopped and filled with packets of a fourth stream (eight of
+  // 256 bytes by default), so that it takes none of the one-cell packets of three streams that then
   // arrive in a fixed interleaving on ingress 0. Each has a place in the
   // port's order, so once the port runs they must leave in acceptance order.
   // The order holds stream numbers, and a packet that the idle port starts
   // as it arrives still leaves one for its stream. Two more fill packets
-  // follow the interleaving, so that every fill place ahead of it finds a
-  // fill packet.
-  task automatic check_acceptance_order(string what, int streams [4], int flows [4], int pattern [$]);
+  // follow the interleaving by default, so that every fill place ahead of it
+  // finds a fill packet.
+  task automatic check_acceptance_order(string what, int streams [4], int flows [4], int pattern [$], int fill = 8,
+                                        int fill_length = 256, int trailing = 2);
     int port = 3;
-    int fill = 8;
     msf_packet packets [$];
     int order [$];
     string text = "";
@@ -3364,14 +3365,14 @@ module msf_tb;
     foreach (streams[i]) map_stream(streams[i], flows[i]);
     set_ready(port, 0, 1);
     wait_until(cycle + 20);
-    for (int i = 0; i < fill; i++) send(0, new_packet(flows[3], 256, 0), cycle + 4);
+    for (int i = 0; i < fill; i++) send(0, new_packet(flows[3], fill_length, 0), cycle + 4);
     settle();
     foreach (pattern[i]) begin
       msf_packet packet = new_packet(flows[pattern[i]], 100, 0);
       packets.push_back(packet);
       send(0, packet, cycle + 4);
     end
-    for (int i = 0; i < 2; i++) send(0, new_packet(flows[3], 256, 0), cycle + 4);
+    for (int i = 0; i < trailing; i++) send(0, new_packet(flows[3], 256, 0), cycle + 4);
     settle();
     set_ready(port, 100, 0);
     wait_idle();
@@ -3420,6 +3421,31 @@ module msf_tb;
     note($sformatf("acceptance order: rst_n low with egress %0d inside a packet", port));
 
     check_acceptance_order("after the reset", streams, flows, '{2, 1, 1, 0, 2, 0, 0, 1, 2, 1, 2, 0});
+    foreach (streams[i]) check_sent(streams[i]);
+    check_free_cells();
+  endtask
+
+  // Four 640-byte fill packets take the stopped port's slots, so that every
+  // one-cell packet of the interleaving after them waits for a place in the
+  // order. Sixteen fill all of its places, and after a core reset at idle
+  // they must leave in acceptance order, which no rotation of the
+  // interleaving keeps. The rounds leave 16, 13 and 16 entries, so that the
+  // three resets come after different numbers of entries.
+  task automatic core_reset_full_order();
+    int streams [4] = '{STREAMS_PER_PORT * 3 + 3, STREAMS_PER_PORT * 3 + 7, STREAMS_PER_PORT * 3 + 12, STREAMS_PER_PORT * 3 + 1};
+    int flows [4] = '{24, 25, 26, 27};
+
+    for (int round = 0; round < 3; round++) begin
+      int pattern [$];
+      case (round)
+        0: pattern = '{1, 0, 2, 2, 0, 1, 1, 1, 2, 0, 0, 2, 1, 0, 2, 2};
+        1: pattern = '{2, 0, 1, 1, 2, 2, 0, 1, 0, 2, 1, 0, 0};
+        default: pattern = '{0, 2, 1, 0, 0, 2, 2, 1, 2, 1, 0, 1, 1, 2, 0, 2};
+      endcase
+      core_reset(20, 0.4);
+      note($sformatf("full order: rst_n low at idle before round %0d", round));
+      check_acceptance_order($sformatf("of %0d after a reset at idle", pattern.size()), streams, flows, pattern, 4, 640, 0);
+    end
     foreach (streams[i]) check_sent(streams[i]);
     check_free_cells();
   endtask
