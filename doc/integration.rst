@@ -192,15 +192,15 @@ edge at the pin:
      - Model latency, SS
      - Model latency, FF
    * - ``clk``
-     - 381.06
-     - 232.35
-     - 351.18 to 424.89
-     - 217.66 to 254.30
+     - 379.80
+     - 233.40
+     - 350.02 to 411.97
+     - 214.67 to 250.38
    * - ``pclk``
-     - 136.17
-     - 86.90
-     - 130.24 to 140.13
-     - 84.05 to 89.65
+     - 135.81
+     - 86.69
+     - 129.28 to 139.44
+     - 83.42 to 89.40
 
 The mean is midway between early and late arrival, with the block's 5%
 derates. The model's latency is the earliest and latest arrival at a register
@@ -239,7 +239,7 @@ differ by more than 2 ps. Setup, hold and latency come from the same paths in
 both and agree to the 0.01 ps that the model is written in. A clock-to-output
 delay is read from the model's load table, which is linear between points a
 few femtofarads apart where the driver's delay is not, and this put the model
-up to 1.76 ps from the block, at PREADY at SS, and under 0.9 ps elsewhere. A model of the wrong
+up to 1.18 ps from the block, at TVALID at SS, and under 0.9 ps elsewhere. A model of the wrong
 corner fails on every figure. The SS model of an earlier layout (run record
 "Global route without overflow") checked against the FF block (``scripts/model_check.py`` given the SS model and the FF figures)
 differs by 2.91 ps in its nearest figure, the egress setup of TREADY, and by
@@ -255,43 +255,43 @@ up to 290 ps. The bad case (``make model-check-bad``) raises one hold arc by
      - FF
    * - Ingress (``sN_axis_*``)
      - setup
-     - -30.29 (``s1_axis_tvalid``)
-     - -35.51 (``s1_axis_tvalid``)
+     - -12.53 (``s2_axis_tvalid``)
+     - -33.25 (``s2_axis_tvalid``)
    * -
      - hold
-     - 302.86 (``s1_axis_tdata[49]``)
-     - 187.46 (``s0_axis_tdata[91]``)
+     - 301.04 (``s3_axis_tuser[4]``)
+     - 190.08 (``s3_axis_tdata[109]``)
    * -
      - clock to TREADY, late and early
-     - 673.19, 549.63
-     - 380.63, 318.56
+     - 676.12, 541.53
+     - 382.58, 315.16
    * - Egress (``mN_axis_*``)
      - setup of TREADY
-     - 27.57 (``m2_axis_tready``)
-     - 13.14 (``m1_axis_tready``)
+     - 13.93 (``m2_axis_tready``)
+     - 4.85 (``m2_axis_tready``)
    * -
      - hold of TREADY
-     - 281.04 (``m3_axis_tready``)
-     - 178.31 (``m3_axis_tready``)
+     - 296.96 (``m1_axis_tready``)
+     - 187.09 (``m1_axis_tready``)
    * -
      - clock to output, late and early
-     - 680.23, 485.58
-     - 384.53, 288.60
+     - 693.69, 478.45
+     - 396.73, 282.97
    * - APB
      - setup
-     - 125.22 (``psel``)
-     - 58.38 (``psel``)
+     - 132.86 (``psel``)
+     - 66.93 (``psel``)
    * -
      - hold
-     - 89.57 (``paddr[2]``)
-     - 59.21 (``paddr[2]``)
+     - 94.87 (``pwrite``)
+     - 60.85 (``pwrite``)
    * -
      - clock to output, late and early
-     - 477.58, 230.08
-     - 279.95, 134.98
+     - 490.47, 229.55
+     - 281.54, 134.65
 
-The block's own timing agreed with every figure within 1.76 ps at SS and
-1.36 ps at FF (``make model-check`` on the layout of run record "Layout of
+The block's own timing agreed with every figure within 1.18 ps at SS and
+0.34 ps at FF (``make model-check`` on the layout of run record "Layout of
 the mended RTL"). Delays to outputs are at the constraints' loads (10 fF on the
 egress data, 4 fF elsewhere) and zero clock transition.
 
@@ -406,7 +406,7 @@ Idle power
 ----------
 
 With every port quiet and both clocks running, the standard cells draw
-9.05 mW against 66.51 mW in the sustained workload, which is 13.6% (limit
+8.93 mW against 66.57 mW in the sustained workload, which is 13.4% (limit
 15%). ``make idle-power`` measures both with sign-off's power check on the
 final netlist and its parasitics, at TT, with the activity of the testbench's
 workload run: the workload over 4,000 cycles of back-to-back packets on all
@@ -428,12 +428,12 @@ counts the violations of each rule on the routed database into
 ``build/flow/eco/rules.rpt``. The layout of run record "Layout of the mended
 RTL" gives::
 
-    padding: 117275 placed cells of 182 padded masters
-    rule padding: 0 violations in 174281 padded neighbour pairs
+    padding: 117252 placed cells of 182 padded masters
+    rule padding: 0 violations in 174018 padded neighbour pairs
     rule reserved_tracks: 0 violations (0 signal, 0 supply shapes) on M6 M7
-    clock_trunk: clk judged on 99 routed nets of 99, through 15 coarse clock gates
+    clock_trunk: clk judged on 104 routed nets of 104, through 15 coarse clock gates
     clock_trunk: pclk judged on 7 routed nets of 7, through 0 coarse clock gates
-    rule clock_trunk: 0 violations on 106 routed trunk nets of 106
+    rule clock_trunk: 0 violations on 111 routed trunk nets of 111
 
 Estimates
 ---------

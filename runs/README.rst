@@ -149,3 +149,12 @@ from global routing on.
      - 0
      - 0 (router)
      - 50,269 (239,439 cells)
+   * - Layout of the mended RTL (final layout, commit 3d5081a)
+     - ECO stage, GDS, sign-off in groups (22 checks passed, audit, gatesim
+       and rtl not run)
+     - +29.0 (sign-off, SS)
+     - 0
+     - +9.0 (sign-off, FF)
+     - 0
+     - 0 (router); deck clean in 214 of 1,066 windows
+     - 48,654 (241,535 cells)
