@@ -150,8 +150,8 @@ from global routing on.
      - 0 (router)
      - 50,269 (239,439 cells)
    * - Layout of the mended RTL (final layout, commit 3d5081a)
-     - ECO stage, GDS, sign-off in groups (22 checks passed, audit, gatesim
-       and rtl not run)
+     - ECO stage, GDS, sign-off in groups (23 checks passed, audit and rtl
+       not run)
      - +29.0 (sign-off, SS)
      - 0
      - +9.0 (sign-off, FF)

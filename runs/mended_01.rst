@@ -184,11 +184,13 @@ run of the final layout, so there is no verdict.
    * - design, bench, coverage, mutants
      - pass in CI at commit 551b711; lines 99.80%, branches 99.47%, mutants
        28 of 30 and 18 of 20
-   * - clocks, sdc, constrained, exceptions, levels, gatesim, rtl
+   * - gatesim
+     - pass, 24 of 24 items in 1,383 s at 12 threads, run last
+   * - clocks, sdc, constrained, exceptions, levels, rtl
      - not run on the final layout. They were started once the other groups
        had ended, and stopped for the end of the session. On the layout of
-       commit a6fc87f, gatesim and rtl passed (above), and the audit was
-       stopped unfinished
+       commit a6fc87f, rtl passed (above), and the audit was stopped
+       unfinished
 
 .. list-table:: Worst slack of the final layout (ps), from the sign-off's extraction
    :header-rows: 1
