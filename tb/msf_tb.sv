@@ -292,6 +292,7 @@ module msf_tb;
   longint last_out_cycle = 0;
   longint ingress_first [int unsigned];
   longint egress_first [longint];
+  longint egress_last [longint];
 
   // Egress beat counts at every cycle, while a test records them
   bit history_active = 0;
@@ -414,6 +415,20 @@ module msf_tb;
     end
   end
 
+  // Times of the last core reset pulse, and of the second clk edge after it
+  // ended, from which the core is out of reset
+  realtime rst_fall_ns = 0;
+  realtime rst_rise_ns = 0;
+  realtime core_release_ns = 0;
+
+  always @(negedge rst_n) rst_fall_ns = $realtime;
+
+  always @(posedge rst_n) begin
+    rst_rise_ns = $realtime;
+    repeat (2) @(posedge clk);
+    core_release_ns = $realtime;
+  end
+
   // Hand what the ports saw to the model
   function automatic void collect();
     msf_send batch[$];
@@ -449,6 +464,7 @@ module msf_tb;
         int unsigned tag = {packet.beats[2][7:0], packet.beats[2][15:8], packet.beats[2][23:16], packet.beats[2][31:24]};
         longint key = (longint'(packet.port) << 32) | tag;
         if (!egress_first.exists(key)) egress_first[key] = packet.first_cycle;
+        if (!egress_last.exists(key)) egress_last[key] = packet.last_cycle;
       end
       model.egress_packet(packet.port, packet.user, packet.beats, packet.keeps, packet.last_cycle);
     end
@@ -500,6 +516,7 @@ module msf_tb;
           // process's own updates of psel to other processes at the same edge
           if (pready) begin
             if (!rst_n) fail($sformatf("APB access to %03h completed while rst_n is low", request.address));
+            request.finish_ns = $realtime;
             request.read_data = prdata;
             request.error = pslverr;
             break;
@@ -904,6 +921,7 @@ module msf_tb;
     note($sformatf("all ports starting together: largest latency %0d cycles", worst));
 
     latency_busy(worst);
+    latency_start_bank(worst);
 
     $display("FIGURE latency_cycles %0d", worst);
     if (worst > 30) fail($sformatf("latency %0d cycles misses the specification's 30", worst));
@@ -1002,6 +1020,215 @@ module msf_tb;
       wait_idle();
     end
     note($sformatf("busy egress ports idled for at most %0d cycles under a probe", worst_busy));
+  endtask
+
+  // Latency into an idle egress port while the other three catch up on one
+  // start bank. Each ingress w repeats the 72 beats of the one-start-bank
+  // pattern, a 17-beat packet of flow 20 + w read by one stream on each of
+  // egress 0, 1 and 2, and 55 beats of flow 24 + w, which no stream reads,
+  // and starts 7 cycles after the ingress before it. A 16-beat packet of
+  // flow 28 + w for egress 3 goes in front of one of its 17-beat packets, so
+  // that it starts on the same bank and keeps the bank of those behind it.
+  // The traffic runs in groups of 4 to 6 periods, and ingress w sends its
+  // 16-beat packet in period w of each group, so that each ingress sends one
+  // every 304 to 448 cycles and egress 3 has sent the one before. Egress 0, 1
+  // and 2 are held not ready from 1,000, 1,040 and 1,080 cycles after the
+  // traffic starts until 1,200, and the traffic runs on for 2,000 cycles.
+  task automatic latency_start_bank(inout int worst);
+    int period = 72;
+    int hold_from [3] = '{1000, 1040, 1080};
+    int hold_to = 1200;
+    int traffic_cycles = 3200;
+    int idle_gap = 400;
+    int phases [3] = '{2, 5, 7};
+    int limit = 30;
+    int worst_all = 0;
+    int over_all = 0;
+    int probes_all = 0;
+    longint quiet_from;
+    logic [31:0] value;
+
+    // Unbind the earlier streams of these flows, then bind the pattern's
+    for (int p = 0; p < 4; p++) begin
+      apb_write(stream_map_addr(STREAMS_PER_PORT * p + 3), 0);
+      apb_write(stream_map_addr(STREAMS_PER_PORT * p + 7), 0);
+      apb_write(stream_map_addr(STREAMS_PER_PORT * p + 8), 0);
+    end
+    for (int w = 0; w < 4; w++) begin
+      for (int p = 0; p < 3; p++) map_stream(STREAMS_PER_PORT * p + 4 + w, 20 + w);
+      map_stream(STREAMS_PER_PORT * 3 + 4 + w, 28 + w);
+    end
+    wait_idle();
+    quiet_from = cycle;
+
+    foreach (phases[round]) begin
+      string what = $sformatf("start bank latency, slot phase %0d", phases[round]);
+      longint start = quiet_from + idle_gap;
+      longint ready_at;
+      longint stall_start [4];
+      int drops_before [3];
+      int drops_after [3];
+      int missing [3];
+      int groups [$];
+      int length = 0;
+      msf_packet probes [$];
+      int probe_ingress [$];
+      int segment_worst [3] = '{0, 0, 0};
+      int segment_over [3] = '{0, 0, 0};
+      int segment_count [3] = '{0, 0, 0};
+      string segment_name [3] = '{"before the hold", "during the hold", "after the hold"};
+      int round_worst = 0;
+      longint packets_before = sink_packets(3);
+
+      if (start < cycle + 16) start = cycle + 16;
+      while ((start - release_cycle) % 8 != phases[round]) start++;
+      for (int w = 0; w < 4; w++) stall_start[w] = stalls[w];
+
+      // Queue the groups of periods, the same on every ingress
+      while (length < traffic_cycles) begin
+        int periods = rng.range(4, 6);
+        groups.push_back(periods);
+        length += period * periods + 16;
+      end
+      start_bank_multicast.delete();
+      start_bank_ingress.delete();
+      for (int w = 0; w < 4; w++) begin
+        foreach (groups[g]) begin
+          for (int k = 0; k < groups[g]; k++) begin
+            msf_packet packet;
+            if (k == w) begin
+              packet = new_packet(28 + w, 256, 0);
+              probes.push_back(packet);
+              probe_ingress.push_back(w);
+              start_bank_multicast.push_back(packet);
+              start_bank_ingress.push_back(w);
+              send(w, packet, start + 7 * w);
+            end
+            packet = new_packet(20 + w, 272, 0);
+            start_bank_multicast.push_back(packet);
+            start_bank_ingress.push_back(w);
+            send(w, packet, start + 7 * w);
+            send(w, new_packet(24 + w, 880, 0), start + 7 * w);
+          end
+        end
+      end
+      note($sformatf("%s: %0d groups of 4 to 6 periods, %0d packets of 16 beats for egress 3", what, groups.size(), probes.size()));
+
+      // Hold egress 0, 1 and 2, then run them again
+      for (int p = 0; p < 3; p++) begin
+        wait_until(start + hold_from[p]);
+        set_ready(p, 0, 1);
+      end
+      wait_until(start + hold_to);
+      for (int p = 0; p < 3; p++) set_ready(p, 100, 0);
+      ready_at = cycle;
+      window_open();
+      for (int p = 0; p < 3; p++) begin
+        apb_read(egress_drop_addr(p), value);
+        drops_before[p] = int'(value);
+      end
+      wait_until(start + traffic_cycles);
+      window_close();
+      for (int p = 0; p < 3; p++) begin
+        real rate = real'(window_out_beats[p]) / real'(window_start);
+        note($sformatf("%s: egress %0d carried %0.3f beats a cycle in the %0d cycles after it was ready again", what, p, rate,
+                       window_start));
+      end
+
+      // Drain, then check every packet for egress 3
+      for (int w = 0; w < 4; w++) while (source_busy(w) || in_open[w]) @(posedge clk);
+      wait_idle();
+      quiet_from = cycle;
+      check_start_bank(what);
+      foreach (probes[j]) begin
+        longint arrival;
+        longint departure;
+        int latency;
+        int segment;
+        if (!ingress_first.exists(probes[j].tag) || !egress_seen(3, probes[j])) begin
+          fail($sformatf("%s: %s from ingress %0d never left egress 3", what, probes[j].describe(), probe_ingress[j]));
+          continue;
+        end
+        arrival = ingress_first[probes[j].tag];
+        departure = egress_cycle(3, probes[j]);
+        latency = int'(departure - arrival);
+        segment = arrival < start + hold_from[0] ? 0 : arrival < ready_at ? 1 : 2;
+        segment_count[segment]++;
+        if (latency > segment_worst[segment]) segment_worst[segment] = latency;
+        if (latency > limit) segment_over[segment]++;
+        if (latency > round_worst) round_worst = latency;
+
+        // Check that egress 3 had sent every earlier packet when this one came
+        foreach (probes[i]) begin
+          longint other = (longint'(3) << 32) | probes[i].tag;
+          if (i == j || !ingress_first.exists(probes[i].tag) || !egress_last.exists(other)) continue;
+          if (ingress_first[probes[i].tag] < arrival && egress_last[other] >= arrival) begin
+            fail($sformatf("%s: egress 3 was still sending %s when %s came, so it was not idle", what, probes[i].describe(),
+                           probes[j].describe()));
+          end
+        end
+        if (latency > limit) begin
+          note($sformatf("%s: %s from ingress %0d, in %0d cycles after the traffic started, left egress 3 after %0d cycles",
+                         what, probes[j].describe(), probe_ingress[j], arrival - start, latency));
+          fail($sformatf("%s: a 16-beat packet from ingress %0d into idle egress 3 left after %0d cycles, %0d cycles after the traffic started, above the specification's %0d",
+                         what, probe_ingress[j], latency, arrival - start, limit));
+        end
+      end
+      if (sink_packets(3) != packets_before + probes.size()) begin
+        fail($sformatf("%s: egress 3 sent %0d packets, expected only the %0d of 16 beats", what, sink_packets(3) - packets_before,
+                       probes.size()));
+      end
+      for (int s = 0; s < 3; s++) begin
+        note($sformatf("%s: %s, %0d packets for egress 3, largest latency %0d cycles, %0d over %0d", what, segment_name[s],
+                       segment_count[s], segment_worst[s], segment_over[s], limit));
+        over_all += segment_over[s];
+      end
+      probes_all += probes.size();
+      if (round_worst > worst_all) worst_all = round_worst;
+      if (round_worst > worst) worst = round_worst;
+
+      // Check that egress 0, 1 and 2 left out nothing accepted outside the hold
+      for (int p = 0; p < 3; p++) begin
+        apb_read(egress_drop_addr(p), value);
+        drops_after[p] = int'(value);
+        missing[p] = 0;
+      end
+      foreach (start_bank_multicast[i]) begin
+        msf_packet packet = start_bank_multicast[i];
+        longint entered;
+        if (packet.flow >= 24 || !ingress_first.exists(packet.tag)) continue;
+        entered = ingress_first[packet.tag];
+        for (int p = 0; p < 3; p++) begin
+          if (entered >= start + hold_from[p] && entered < ready_at) continue;
+          if (!egress_seen(p, packet)) missing[p]++;
+        end
+      end
+      for (int p = 0; p < 3; p++) begin
+        note($sformatf("%s: egress %0d EGRESS_DROP +%0d once ready again, %0d multicast packets from outside the hold missing", what,
+                       p, drops_after[p] - drops_before[p], missing[p]));
+        if (drops_after[p] != drops_before[p]) fail($sformatf("%s: EGRESS_DROP[%0d] counted %0d packets once the port was ready again",
+                                                              what, p, drops_after[p] - drops_before[p]));
+        if (missing[p] != 0) fail($sformatf("%s: egress %0d left out %0d multicast packets that entered outside the hold", what, p,
+                                            missing[p]));
+      end
+      for (int w = 0; w < 4; w++) begin
+        if (stalls[w] != stall_start[w]) fail($sformatf("%s: ingress %0d dropped TREADY for %0d cycles in gap-free traffic", what, w,
+                                                        stalls[w] - stall_start[w]));
+      end
+    end
+
+    // Nothing may be dropped at admission
+    for (int w = 0; w < 4; w++) begin
+      apb_read(port_count_addr(w, CNT_ADMIT_DROP), value);
+      if (value != 0) fail($sformatf("start bank latency: ingress %0d dropped %0d packets at admission", w, value));
+    end
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_NO_STREAM, CNT_ADMIT_DROP});
+    for (int w = 0; w < 4; w++) begin
+      for (int p = 0; p < 3; p++) check_sent(STREAMS_PER_PORT * p + 4 + w);
+      check_sent(STREAMS_PER_PORT * 3 + 4 + w);
+    end
+    note($sformatf("start bank latency: %0d packets into idle egress 3, largest latency %0d cycles, %0d over %0d", probes_all,
+                   worst_all, over_all, limit));
   endtask
 
   // Read-side patterns and lockstep ingress
@@ -1132,21 +1359,24 @@ module msf_tb;
   // Writer w owns bank (t + w) mod 8 in slot t, so a step of 7, or of -1,
   // puts every 17-beat packet on the same start bank.
   msf_packet start_bank_multicast [$];
+  int start_bank_ingress [$];
 
   function automatic void send_start_bank_periods(longint start, int step, int periods);
     int fillers [3] = '{288, 288, 304};
     start_bank_multicast.delete();
+    start_bank_ingress.delete();
     for (int w = 0; w < 4; w++) begin
       for (int k = 0; k < periods; k++) begin
         msf_packet packet = new_packet(20 + w, 272, 0);
         start_bank_multicast.push_back(packet);
+        start_bank_ingress.push_back(w);
         send(w, packet, start + step * w);
         foreach (fillers[i]) send(w, new_packet(24 + w, fillers[i], 0), start + step * w);
       end
     end
   endfunction
 
-  // Check that every 17-beat packet started on the common bank. A beat 0
+  // Check that every listed packet started on the common bank. A beat 0
   // taken in cycle c on ingress w is written into bank (c + w) mod 8 plus a
   // fixed latency, so c + w must agree modulo 8.
   task automatic check_start_bank(string what);
@@ -1155,7 +1385,7 @@ module msf_tb;
     collect();
     foreach (start_bank_multicast[i]) begin
       msf_packet packet = start_bank_multicast[i];
-      int w = packet.flow - 20;
+      int w = start_bank_ingress[i];
       int offset;
       if (!ingress_first.exists(packet.tag)) begin
         fail($sformatf("%s: ingress %0d never started %s", what, w, packet.describe()));
@@ -1169,7 +1399,7 @@ module msf_tb;
         misplaced++;
       end
     end
-    note($sformatf("%s: %0d of %0d multicast packets on the common start bank", what,
+    note($sformatf("%s: %0d of %0d packets on the common start bank", what,
                    start_bank_multicast.size() - misplaced, start_bank_multicast.size()));
   endtask
 
@@ -3345,6 +3575,9 @@ module msf_tb;
 
     // Drop rst_n under an APB write, 0 to 18 cycles into its access phase
     for (int delay = 0; delay <= 18; delay++) reset_under_apb_write(delay);
+
+    // Pulse rst_n for 2 to 20 cycles under an APB write, falling 27 to 57 cycles after its setup phase
+    reset_pulses_under_apb_write();
   endtask
 
   // Egress 3 is stopped and filled with packets of a fourth stream (eight of
@@ -3585,6 +3818,87 @@ module msf_tb;
     end
     model.write_register(ADDR_RESYNC, 9, access_start, access_end);
     apb_expect(ADDR_RESYNC, 9, 32'hFFFF_FFFF, $sformatf("RESYNC written across a core reset %0d cycles into the access phase", delay));
+  endtask
+
+  // Short core reset pulses under an APB write of 9 to RESYNC. The pin falls
+  // 0.3 ns after the 27th to 57th clk edge after the setup phase, at every
+  // other edge, and rises 2 to 20 cycles later, so that the access
+  // completes before, during or after the pulse. The write may be
+  // undone only when its completing pclk edge comes before the fall, less
+  // than 5 ns after it, or less than 25 ns after it with rst_n high again.
+  // Otherwise it must be carried out again and hold. No access may complete
+  // while the core is in reset, up to the second clk edge after the pin
+  // rises.
+  task automatic reset_pulses_under_apb_write();
+    int pulses [6] = '{2, 3, 5, 8, 12, 20};
+    int placements = 0;
+    int before_fall = 0;
+    int in_reset = 0;
+    int window_lost = 0;
+    int window_held = 0;
+    int after_held = 0;
+    int after_lost = 0;
+    real latest_lost = -1.0;
+
+    for (int delay = 27; delay <= 57; delay += 2) begin
+      foreach (pulses[i]) begin
+        msf_tb_apb_request request = new();
+        realtime setup_ns;
+        real after_fall;
+        real after_rise;
+        bit in_window;
+        logic [31:0] value;
+        string place;
+        string verdict = "";
+
+        // Start the write and drop rst_n during it
+        request.write = 1;
+        request.address = ADDR_RESYNC;
+        request.data = 9;
+        apb_requests.push_back(request);
+        wait (psel);
+        setup_ns = $realtime;
+        repeat (delay - 1) @(posedge clk);
+        core_reset(pulses[i], 0.3);
+        while (!request.done) @(posedge pclk);
+        apb_read(ADDR_RESYNC, value);
+        placements++;
+
+        // Place the completing edge against the pulse
+        after_fall = request.finish_ns - rst_fall_ns;
+        after_rise = request.finish_ns - rst_rise_ns;
+        in_window = after_fall >= 0.0 && after_fall < 5.0;
+        place = $sformatf("pulse of %0d cycles falling %0.1f ns after the setup phase", pulses[i], rst_fall_ns - setup_ns);
+        if (request.aborted || request.error) begin
+          verdict = $sformatf("PSLVERR %0d, cut short %0d", request.error, request.aborted);
+        end else if (after_fall < 0.0) begin
+          before_fall++;
+          if (value != 4) verdict = "expected 4, because the reset came after the write";
+        end else if (in_window) begin
+          if (value == 9) window_held++;
+          else window_lost++;
+          if (value == 4 && after_fall > latest_lost) latest_lost = after_fall;
+          if (value != 4 && value != 9) verdict = "expected 4 or 9";
+        end else if (request.finish_ns <= core_release_ns) begin
+          in_reset++;
+          verdict = $sformatf("completed while the core was in reset, %0.1f ns before its second clk edge after rst_n rose",
+                              core_release_ns - request.finish_ns);
+        end else begin
+          if (value == 9) after_held++;
+          else after_lost++;
+          if (value != 9) verdict = "expected 9, because the write was carried out again after the reset";
+        end
+        note($sformatf("short core reset, %s: PREADY %0.1f ns after the fall, %0.1f ns after the rise, RESYNC reads %0d%s",
+                       place, after_fall, after_rise, value, verdict == "" ? "" : {", ", verdict}));
+        if (verdict != "") fail($sformatf("APB write of 9 to RESYNC with a core reset %s: PREADY %0.1f ns after the fall, RESYNC reads %0d, %s",
+                                           place, after_fall, value, verdict));
+        if (value == 9) model.write_register(ADDR_RESYNC, 9, request.start, request.finish);
+      end
+    end
+    note($sformatf("short core reset: %0d placements, %0d completed before the fall, %0d in reset, %0d within the windows (%0d lost, %0d held), %0d after them (%0d held, %0d lost)",
+                   placements, before_fall, in_reset, window_lost + window_held, window_lost, window_held, after_held + after_lost,
+                   after_held, after_lost));
+    if (latest_lost >= 0.0) note($sformatf("short core reset: latest lost write completed %0.1f ns after the fall", latest_lost));
   endtask
 
   // Core reset falling in the cycle of an egress beat with TREADY high, from two
@@ -4146,7 +4460,7 @@ module msf_tb;
   end
 
   initial begin
-    wait_for_bench("latency", 20000.0);
+    wait_for_bench("latency", 40000.0);
     if (test_name == "latency") begin
       test_latency();
       finish_run();
@@ -4202,7 +4516,7 @@ module msf_tb;
   end
 
   initial begin
-    wait_for_bench("core_reset", 60000.0);
+    wait_for_bench("core_reset", 100000.0);
     if (test_name == "core_reset") begin
       test_core_reset();
       test_reset_start();

@@ -43,6 +43,7 @@ package msf_tb_pkg;
     bit aborted;
     longint start;
     longint finish;
+    realtime finish_ns;
     bit done;
   endclass
 
