@@ -60,11 +60,13 @@ set_max_delay 20000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Core reset into PREADY
-# rst_n also closes PREADY at once, because the core's settled flag reaches pclk two edges later and
-# the reset may already have undone the access. A write whose completing pclk edge comes before the
-# gate has acted is lost, so the gate gets 500 ps inside the block beyond the 4.5 ns output budget,
-# which is also what the shift mode leaves this port-to-port path.
+# rst_n closes PREADY at once, and then the core's reset synchronizer and the registers' busy flag keep
+# it closed until the slave's own copy of the flag has arrived, because the reset may already have
+# undone the access. A write whose completing pclk edge comes before the pin's gate has acted is lost,
+# so each of these paths gets 500 ps inside the block beyond the 4.5 ns output budget, which is also
+# what the shift mode leaves the port-to-port path.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports pready]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_ports pready]
 
 # Scan ports
 # Chain 15 shifts on pclk and the others on clk. Scan data moves only while scan_en is high, which the

@@ -61,9 +61,11 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 10000 -from [get_ports presetn] -to [get_clocks clk]
 
 # Core reset into PREADY
-# rst_n, a port on clk here, also gates PREADY on pclk. The path runs from port to port, so it takes the
-# shift period less both port budgets, and not the one core cycle of the crossings above.
+# rst_n, a port on clk here, and the core's reset synchronizer and busy flag on clk also gate PREADY on
+# pclk. These paths take the shift period less both port budgets, and not the one core cycle of the
+# crossings above.
 set_max_delay 10000 -from [get_ports rst_n] -to [get_ports pready]
+set_max_delay 10000 -from [get_clocks clk] -to [get_ports pready]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -416,25 +416,25 @@ interface document.
        it a cycle against 0.5, so a packet into the idle fourth port that
        starts on that bank could wait past the 30-cycle latency limit.
      - serious
-     - A reader with nothing on its way out that needs a bank goes first.
-     - Bench run ``latency`` (27 cycles, unchanged); the three-port case
-       itself has no bench check, and the read-side model keeps every
-       back-pressure case with the rule
+     - A reader whose output waits for the first beat of a packet goes
+       first until that beat is granted, and the allocator's augmenting
+       move never takes its bank. Its first beat then waits at most one
+       read window of its bank.
+     - Bench run ``latency`` (three egress ports held and then behind on one
+       start bank beside 16-beat packets into the idle fourth port)
    * - R39
      - A core reset pulse that ends before the completing ``pclk`` edge is
        seen by the slave only through a synchronizer, about 23 ns late, so
        an access can complete up to 25 ns after ``rst_n`` falls and lose its
        write, outside the 5 ns the interface gave.
      - serious
-     - No logic change: the block has no asynchronous path that could
-       record a pulse shorter than the synchronizer's delay. The interface
-       now gives both windows and notes that a core reset of 30 ns or more
-       leaves only the 5 ns one. The plan states that the slave starts an
-       access whenever PSEL is high and none is open, so an access left
-       open by the reset is answered.
-     - Bench run ``core_reset`` (a RESYNC write with ``rst_n`` falling 0 to
-       18 cycles into the access phase); the short-pulse window is not
-       tested
+     - The registers raise a busy flag at every core reset and hold it until
+       the slave's synchronized copy has come back. The slave neither starts
+       nor finishes an access while its copy is up, and ``rst_n``, the core's
+       reset synchronizer and the flag close PREADY until the copy arrives,
+       so only the 5 ns window is left.
+     - Bench run ``core_reset`` (RESYNC writes cut by pulses of 2 to 20
+       cycles placed along the access phase)
    * - R40
      - A reset pulse of two cycles whose edges fall in the flip-flops' setup
        windows can be seen at one edge only, and a port then opens while the

@@ -362,10 +362,10 @@ interface document (section Resets) gives the full behaviour.
    * - APB
      - An access in progress waits with PREADY low until the core is out of
        reset and has settled, then is carried out again and completes, about
-       ten ``pclk`` cycles after the pin rises. An access that completes
-       within 5 ns after the pin falls, or within 25 ns when the pin has
-       risen again by then, can have its write undone. Registers on ``clk``
-       and the counters are cleared.
+       ten ``pclk`` cycles after the pin rises, after a pulse of any legal
+       length. An access that completes within 5 ns after the pin falls can
+       have its write undone. Registers on ``clk`` and the counters are
+       cleared.
      - PREADY is low while the pin is low, and the slave returns to idle.
        An access in progress gets no PREADY, so assert ``presetn`` together
        with the APB master's own reset. The registers keep their values.

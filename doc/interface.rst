@@ -460,17 +460,17 @@ reset. ``clk`` must run while ``rst_n`` is low.
 
 An APB access in progress waits, with PREADY low, until the core is out of
 reset, and then completes. The registers take no access for 32 cycles of
-``clk`` after the core reset ends, and the slave neither starts nor finishes
-an access until it has seen them settle, so an access that the core reset
-cut is carried out again and its write holds. Such an access completes about
-ten ``pclk`` cycles after ``rst_n`` rises (at most 103 cycles of ``clk`` in
-bench run ``core_reset``). The slave learns of a core reset through a
-synchronizer, about 23 ns after ``rst_n`` falls, and ``rst_n`` itself closes
-PREADY within 5 ns of falling (the 4.5 ns output budget and 500 ps inside the
-block). An access whose completing ``pclk`` edge comes less than 5 ns after
-``rst_n`` falls, or less than 25 ns after it when ``rst_n`` has risen again
-by that edge, can therefore still complete, and the core reset then undoes
-its write. A core reset of 30 ns or more leaves only the first window.
+``clk`` after the core reset ends. They raise a busy flag at every core reset
+and keep it up until the slave's synchronized copy of it has come back, so
+the slave sees every core reset, however short. It neither starts nor
+finishes an access while its copy is up, and ``rst_n``, the core's reset
+synchronizer and the flag keep PREADY low until the copy has arrived. An
+access that the core reset cut is therefore carried out again and its write
+holds. Such an access completes about ten ``pclk`` cycles after ``rst_n``
+rises (at most 104 cycles of ``clk`` in bench run ``core_reset``). Only an
+access whose completing ``pclk`` edge comes less than 5 ns after ``rst_n``
+falls (the 4.5 ns output budget and 500 ps inside the block) can still
+complete, and the core reset then undoes its write.
 
 An APB reset alone returns the slave to idle and leaves traffic running. The
 registers keep their values.
@@ -605,7 +605,7 @@ Where requests meet
    * - Packets of two streams of one egress port
      - Each stream's packets leave in acceptance order. Between streams the port follows acceptance order over the last 16 packets accepted for it (see Order between streams), and the order is otherwise free.
    * - APB access while ``rst_n`` falls
-     - Carried out again once the core has settled, unless its completing ``pclk`` edge comes less than 5 ns after ``rst_n`` falls, or less than 25 ns after it with ``rst_n`` high again at that edge. Such an access completes, and a write is undone by the reset.
+     - Carried out again once the core has settled, unless its completing ``pclk`` edge comes less than 5 ns after ``rst_n`` falls. Such an access completes, and a write is undone by the reset.
    * - Packets of a flow with no enabled stream
      - Dropped and counted as NO_STREAM. The flow's merge entry is still updated.
 
@@ -615,4 +615,5 @@ Latency
 The first beat of a packet of a flow with no switch pending leaves an idle
 egress port at most 30 cycles after it entered the ingress port, even when
 the other three ingress ports start packets for other egress ports in the
-same cycle, and those egress ports are busy.
+same cycle, and those egress ports are busy or behind on packets that start
+on the same bank.

@@ -76,13 +76,16 @@ every cycle, except that a reader whose scheduler holds five or more packets
 in its order goes first, the one with the most first (above ten they count
 as equal). That reader has fallen behind, and going first lets it catch up
 and read its multicast packets together with the others again. A reader
-with no beat on its way out (output register, reorder buffer and reads in
-flight all empty) goes before that, so that readers behind cannot hold up
-the first beat of a packet into an idle port past the latency limit. A greedy match alone loses read slots when a reader's only
-requested bank goes to a reader that could have taken another one, so one
-augmenting move follows: the first reader left without a bank takes a bank
-from a reader that also wants a bank still free, and that reader moves to the
-free bank. It registers the match as one-hot selects, and each select is
+whose output waits for the first beat of a packet (output register empty
+after a last beat, and that beat neither in the reorder buffer nor in
+flight) goes before that until the beat is granted, so that readers behind
+cannot hold up the first beat of a packet past the latency limit. A greedy
+match alone loses read slots when a reader's only requested bank goes to a
+reader that could have taken another one, so one augmenting move follows:
+the first reader left without a bank takes a bank from a reader that also
+wants a bank still free, and that reader moves to the free bank. A first
+reader that waits for a first beat is never moved, so its first beat waits
+at most for one read window of its bank. It registers the match as one-hot selects, and each select is
 ANDed with its reader's valid before it is registered, so that an idle read
 multiplexer outputs constant zero. The bank is read in the next cycle, and the
 8:1 read multiplexer takes the data into the reader's reorder register in the
@@ -250,13 +253,15 @@ Control
 The APB slave on ``pclk`` passes each access to the ``clk`` domain by a
 four-phase request and acknowledge, each through a two-stage synchronizer,
 with the address and data held stable meanwhile. PREADY stays low until the
-access is done. The registers' settled flag, which is low during a core reset
-and for 32 cycles after it, enters ``pclk`` through a third synchronizer, and
-the slave neither starts nor finishes an access while it is low, so an access
-that a core reset cuts is carried out again afterwards. The slave starts an
-access whenever PSEL is high and it has none open, in the access phase too.
-``rst_n`` also gates PREADY directly, because the flag arrives two ``pclk``
-edges late. The registers
+access is done. The registers raise a busy flag during a core reset and for
+32 cycles after it, and keep it up until the slave's copy of it, taken through
+a third synchronizer into ``pclk``, has come back through a fourth, so that a
+reset pulse shorter than a ``pclk`` period still reaches the slave. The slave
+neither starts nor finishes an access while its copy is up, so an access that
+a core reset cuts is carried out again afterwards. The slave starts an access
+whenever PSEL is high and it has none open, in the access phase too.
+``rst_n``, the core's reset synchronizer and the busy flag also gate PREADY
+directly, because the copy arrives two ``pclk`` edges late. The registers
 and counters are listed in the interface document.
 
 Clocks, resets and test
@@ -402,7 +407,12 @@ the reorder register and the output register take 3. Accepts take priority
 over reference-count decrements in the switch controller, so they never wait
 behind them. The bench's latency run measures 26 cycles in the contended case
 (all four ports start a packet in the same cycle, at every slot phase)
-against the limit of 30.
+against the limit of 30. The wait for the bank holds whatever the depth of
+the other readers, because a reader that waits for a first beat goes first
+among them and keeps its bank, and readers that wait together take the first
+place in turn within the bank's four read cycles. With three egress ports
+behind on multicast packets that start on the same bank, the run measures 25
+cycles.
 
 .. list-table:: Size at the first synthesis
    :header-rows: 1
@@ -486,8 +496,9 @@ or a failing test, and each one is written in the runs folder (run record
        gates TREADY and TVALID with the pin
      - Bench run ``core_reset``: a reset pin low at exactly two edges let
        ports transfer one edge before the synchronous reset ended
-   * - The registers' settled flag synchronized into ``pclk``, and PREADY
-       gated by it and by ``rst_n``
+   * - The registers' busy flag, held until the APB slave's copy returns,
+       and PREADY gated by it, by the core's reset synchronizer and by
+       ``rst_n``
      - Bench run ``core_reset``: an APB write completed during a core reset,
        which then undid it
    * - Switch waits end once the deadline has passed, and at once for a

@@ -174,6 +174,11 @@ class Writer:
         self.stall_cycles = 0
         self.dropped = 0
 
+    def waits_for_start(self):
+        """The next beat out is a packet's first, and it is neither held nor in flight."""
+        return (self.head in self.packet_starts and self.head not in self.valid_from
+                and all(position != self.head for _, position, _ in self.in_flight))
+
     def step(self, cycle, model):
         manager = model.manager
 
@@ -262,6 +267,7 @@ class Egress:
         self.tail = 0
         self.valid_from = {}
         self.in_flight = collections.deque()
+        self.packet_starts = set()
         self.need = [None] * BANKS
         self.grant = None
         self.sent = 0
@@ -344,6 +350,11 @@ class Egress:
                 self.joined = True
                 return
 
+    def waits_for_start(self):
+        """The next beat out is a packet's first, and it is neither held nor in flight."""
+        return (self.head in self.packet_starts and self.head not in self.valid_from
+                and all(position != self.head for _, position, _ in self.in_flight))
+
     def step(self, cycle, model):
         # Mark the beat granted for this cycle
         if self.grant is not None:
@@ -370,6 +381,7 @@ class Egress:
         stopped = any(start <= cycle < start + length for start, length in self.stops)
         if not stopped and self.valid_from.get(self.head, cycle + 1) <= cycle:
             del self.valid_from[self.head]
+            self.packet_starts.discard(self.head)
             self.head += 1
             if model.measuring:
                 self.sent += 1
@@ -380,6 +392,8 @@ class Egress:
             self.response = None
             if complete:
                 slot = self.frontier[0]
+                if slot.beats == 0:
+                    self.packet_starts.add(self.tail)
                 self.trackers.append(Tracker(cell, self.tail, slot, cycle))
                 self.tail += cell.beats
                 slot.beats += cell.beats
@@ -471,8 +485,8 @@ def shared_greedy(order, banks, requests, prefer):
     return grants
 
 
-def shared_augment(order, banks, requests, grants):
-    # Only a reader that holds its bank alone can move to a free bank
+def shared_augment(order, banks, requests, grants, locked=None):
+    # Only a reader that holds its bank alone can move to a free bank, and never the locked reader
     taken = set(grants.values())
     holders = collections.defaultdict(list)
     for reader, bank in grants.items():
@@ -484,6 +498,8 @@ def shared_augment(order, banks, requests, grants):
             if bank not in requests[reader] or len(holders[bank]) != 1:
                 continue
             holder = holders[bank][0]
+            if holder == locked:
+                continue
             free = [other for other in banks if other in requests[holder] and other not in taken]
             if free:
                 grants[holder] = free[0]
@@ -604,6 +620,7 @@ class Model:
 
         # Match readers to banks with a rotating priority
         order = [(cycle + step) % PORTS for step in range(PORTS)]
+        locked = None
 
         # Start the order at the port whose oldest packet was accepted first
         # Or at the port that is furthest behind, from DEPTH_FLOOR up to DEPTH_CAP
@@ -616,11 +633,11 @@ class Model:
                 metric = self.queued
             keys = [min(queued, DEPTH_CAP[0]) if queued >= DEPTH_FLOOR[0] else 0 for queued in metric]
             first = max(range(PORTS), key=lambda reader: (keys[reader], -order.index(reader)))
-            # A reader with no beat on its way out goes first
-            starting = [reader for reader in order if requests[reader] and not self.egress[reader].in_flight
-                        and not self.egress[reader].valid_from]
+            # A reader whose next beat out is a packet's first, not yet granted, goes first
+            starting = [reader for reader in order if requests[reader] and self.egress[reader].waits_for_start()]
             if starting and STARTING_FIRST[0]:
                 first = starting[0]
+                locked = first
             order = [(first + step) % PORTS for step in range(PORTS)]
         if self.policy.endswith("_oldest"):
             ages = [min((slot.packet.accepted for slot in egress.slots), default=1 << 40) for egress in self.egress]
@@ -631,7 +648,7 @@ class Model:
             grants = maximum(order, banks, requests)
         elif self.policy.startswith("share"):
             grants = shared_greedy(order, banks, requests, self.policy.startswith("share_prefer"))
-            grants = shared_augment(order, banks, requests, grants)
+            grants = shared_augment(order, banks, requests, grants, locked)
         else:
             grants = greedy(order, banks, requests)
             if self.policy == "augment":

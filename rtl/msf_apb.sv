@@ -4,8 +4,9 @@ module msf_apb (
   input  logic        pclk,
   input  logic        rst_n,
   input  logic        port_enable,
-  input  logic        core_rst_pin_n,
-  input  logic        core_settled,
+  input  logic        core_port_enable,
+  input  logic        core_busy,
+  output logic        core_busy_seen,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -38,14 +39,17 @@ module msf_apb (
   );
 
   // Follow the core's reset
-  // The registers signal that they have settled after a core reset. An
-  // access neither starts nor finishes without it, so one that a core reset
-  // cuts is carried out again once the core is back.
-  msf_sync u_settled_sync (
+  // The registers raise a busy flag at every core reset and hold it until
+  // this copy of it has come back to them. An access neither starts nor
+  // finishes while the copy is up, so one that a core reset cuts is carried
+  // out again once the core is back.
+  msf_sync u_busy_sync (
     .clk (pclk),
-    .d   (core_settled),
-    .q   (core_ready)
+    .d   (core_busy),
+    .q   (core_busy_seen)
   );
+
+  assign core_ready = !core_busy_seen;
 
   // Start once the previous acknowledge has fallen
   assign start = psel && !req && !ready && !ack_synced && core_ready;
@@ -102,9 +106,11 @@ module msf_apb (
     port_open <= rst_n;
   end
 
-  // The core's reset pin closes PREADY at once too, because the settled flag
-  // reaches pclk only two edges later and the reset may already have undone
-  // the access.
-  assign pready = ready && port_enable && port_open && core_ready && core_rst_pin_n;
+  // Close PREADY at once on a core reset
+  // The pin and the core's reset synchronizer close it until the busy flag
+  // is up, and the flag until its copy here has arrived. An acknowledge that
+  // the reset undid can still finish an access in the meantime, and its
+  // PREADY must not be seen, also after a pulse much shorter than a pclk period.
+  assign pready = ready && port_enable && port_open && core_ready && core_port_enable && !core_busy;
 
 endmodule

@@ -17,7 +17,7 @@ module msf_buffer
   output logic [3:0][7:0]                  rd_read_cell,
   input  logic [PORTS-1:0][3:0]            rd_join,
   input  logic [PORTS-1:0][4:0]            port_depth,
-  input  logic [PORTS-1:0]                 rd_idle,
+  input  logic [PORTS-1:0]                 rd_start,
   output logic [PORTS-1:0]                 rd_data_valid,
   output logic [PORTS-1:0][127:0]          rd_data
 );
@@ -41,11 +41,13 @@ module msf_buffer
   // first, so that it catches up and reads its multicast packets together
   // with the other ports again. Above ten the ports count as equal, because
   // a port that is offered more than its line rate stays that full and must
-  // not keep the first place. A port with no beat on its way out goes before
-  // that, so that ports behind cannot hold up a packet that starts from idle.
+  // not keep the first place. A port whose output waits for the first beat
+  // of a packet goes before that until the beat is granted, so that ports
+  // behind cannot hold up the start of a packet.
   logic [1:0]            rotation;
   logic [PORTS-1:0][4:0] depth_key;
   logic [PORTS-1:0]      first_onehot;
+  logic                  first_starting;
   logic [PORTS-1:0]      leader;
   logic [PORTS-1:0]      starting;
   logic [PORTS-1:0]      starting_first;
@@ -66,7 +68,7 @@ module msf_buffer
     logic [1:0] place;
     logic [1:0] other_place;
     for (int port = 0; port < PORTS; port++) begin
-      starting[port] = rd_idle[port] && rd_need[port] != '0;
+      starting[port] = rd_start[port] && rd_need[port] != '0;
     end
     for (int port = 0; port < PORTS; port++) begin
       leader[port] = 1'b1;
@@ -89,9 +91,11 @@ module msf_buffer
     if (!rst_n) begin
       rotation <= 2'd1;
       first_onehot <= PORTS'(1);
+      first_starting <= 1'b0;
     end else begin
       rotation <= rotation + 2'd1;
       first_onehot <= (starting != '0) ? starting_first : leader;
+      first_starting <= starting != '0;
     end
   end
 
@@ -127,18 +131,19 @@ module msf_buffer
   logic [BANKS-1:0][7:0] read_cell;
 
   msf_buffer_alloc u_alloc (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .slot_onehot   (slot_onehot),
-    .first_onehot  (first_onehot),
-    .rd_need       (rd_need),
-    .rd_need_cell  (rd_need_cell),
-    .rd_need_older (rd_need_older),
-    .rd_grant      (rd_grant),
-    .rd_read       (rd_read),
-    .rd_read_cell  (rd_read_cell),
-    .read_enable   (read_enable),
-    .read_cell     (read_cell)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .slot_onehot    (slot_onehot),
+    .first_onehot   (first_onehot),
+    .first_starting (first_starting),
+    .rd_need        (rd_need),
+    .rd_need_cell   (rd_need_cell),
+    .rd_need_older  (rd_need_older),
+    .rd_grant       (rd_grant),
+    .rd_read        (rd_read),
+    .rd_read_cell   (rd_read_cell),
+    .read_enable    (read_enable),
+    .read_cell      (read_cell)
   );
 
   // Map each port's join from read banks to banks

@@ -7,6 +7,7 @@ module msf_buffer_alloc
   input  logic                                  rst_n,
   input  logic [BANKS-1:0]                      slot_onehot,
   input  logic [PORTS-1:0]                      first_onehot,
+  input  logic                                  first_starting,
   input  logic [PORTS-1:0][3:0]                 rd_need,
   input  logic [PORTS-1:0][3:0][7:0]            rd_need_cell,
   input  logic [PORTS-1:0][3:0][3:0]            rd_need_older,
@@ -102,6 +103,8 @@ module msf_buffer_alloc
 
     // Find a port left without a bank whose bank's holder can move to a free one
     // Only a holder that reads its bank alone can move, because the others would lose the beat.
+    // A first port that waits for the first beat of a packet keeps its bank, or the move could take that
+    // beat's bank from it in every cycle of the bank's read window.
     // A holder's destination is its lowest requested free bank, a priority pick over four bits.
     always_comb begin
       read_set_t spare;
@@ -115,7 +118,7 @@ module msf_buffer_alloc
           end
         end
         spare = request[holder] & free;
-        reachable[holder] = greedy[holder] & ~others & {READ_BANKS{spare != '0}};
+        reachable[holder] = greedy[holder] & ~others & {READ_BANKS{spare != '0 && !(first_starting && holder == first)}};
         destination[holder] = spare & (~spare + 1'b1);
       end
       for (int step = 0; step < PORTS; step++) begin

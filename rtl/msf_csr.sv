@@ -15,7 +15,8 @@ module msf_csr
   output logic                  ack,
   output logic [31:0]           rdata,
   output logic                  error,
-  output logic                  settled,
+  output logic                  core_busy,
+  input  logic                  core_busy_seen,
   output logic [3:0]            resync_count,
   output logic [15:0]           switch_timeout,
   output logic [8:0]            hold_limit,
@@ -72,6 +73,8 @@ module msf_csr
   access_state_t state;
   logic          req_synced;
   logic [5:0]    settle_count;
+  logic          settled;
+  logic          busy_seen_synced;
   logic          accept;
   logic [11:0]   access_addr;
   logic [15:0]   access_value;
@@ -96,6 +99,23 @@ module msf_csr
       settle_count <= '0;
     end else if (!settled) begin
       settle_count <= settle_count + 1'b1;
+    end
+  end
+
+  // Hold the busy flag until the APB slave has seen it
+  // A reset pulse can be shorter than a pclk period, so the flag stays up
+  // after the registers have settled until the slave's copy comes back.
+  msf_sync u_busy_seen_sync (
+    .clk (clk),
+    .d   (core_busy_seen),
+    .q   (busy_seen_synced)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_busy <= 1'b1;
+    end else if (settled && busy_seen_synced) begin
+      core_busy <= 1'b0;
     end
   end
 

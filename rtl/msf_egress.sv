@@ -35,7 +35,7 @@ module msf_egress
   output logic [3:0]           rd_need,
   output logic [3:0][7:0]      rd_need_cell,
   output logic [3:0][3:0]      rd_need_older,
-  output logic                 rd_idle,
+  output logic                 rd_start,
   input  logic [BANKS-1:0]     rd_grant,
   input  logic [3:0]           rd_read,
   input  logic [3:0][7:0]      rd_read_cell,
@@ -877,8 +877,12 @@ module msf_egress
 
   assign m_tvalid = out_valid & port_enable & port_open;
 
-  // No beat on its way out
-  assign rd_idle = !out_valid && entry_valid == '0 && !flight1_valid && !flight2_valid;
+  // Wait for the first beat of a packet
+  // The output is between packets and the head beat is neither held nor in flight. Later beats of the
+  // packet may already be granted, because the allocator takes whatever bank is readable.
+  assign rd_start = !out_valid && m_tlast && !head_ready
+                    && !(flight1_valid && flight1_entry == head_entry)
+                    && !(flight2_valid && flight2_entry == head_entry);
 
   // Record an open packet across a core reset
   // A core reset alone keeps this flag, and only a reset of both domains clears it.

@@ -93,6 +93,7 @@ module msf_top
   // Resets
   logic rst_core_n;
   logic rst_apb_n;
+  logic core_port_enable;
   logic apb_port_enable;
 
   msf_reset_sync u_core_reset (
@@ -100,7 +101,7 @@ module msf_top
     .rst_in_n    (rst_n),
     .test_mode   (test_mode),
     .rst_out_n   (rst_core_n),
-    .port_enable ()
+    .port_enable (core_port_enable)
   );
 
   msf_reset_sync u_apb_reset (
@@ -266,7 +267,7 @@ module msf_top
   logic [PORTS-1:0][3:0]             rd_need;
   logic [PORTS-1:0][3:0][7:0]        rd_need_cell;
   logic [PORTS-1:0][3:0][3:0]        rd_need_older;
-  logic [PORTS-1:0]                  rd_idle;
+  logic [PORTS-1:0]                  rd_start;
   logic [PORTS-1:0][BANKS-1:0]       rd_grant;
   logic [3:0]                        rd_read;
   logic [3:0][7:0]                   rd_read_cell;
@@ -297,7 +298,8 @@ module msf_top
   logic                     csr_ack;
   logic [31:0]              csr_rdata;
   logic                     csr_error;
-  logic                     csr_settled;
+  logic                     csr_busy;
+  logic                     apb_busy_seen;
 
   // Ingress ports
   for (genvar port = 0; port < PORTS; port++) begin : g_ingress
@@ -397,7 +399,7 @@ module msf_top
     .rd_read_cell  (rd_read_cell),
     .rd_join       (rd_join),
     .port_depth    (order_depth),
-    .rd_idle       (rd_idle),
+    .rd_start       (rd_start),
     .rd_data_valid (rd_data_valid),
     .rd_data       (rd_data)
   );
@@ -507,7 +509,7 @@ module msf_top
       .rd_need_cell   (rd_need_cell[port]),
       .slot           (slot),
       .rd_need_older  (rd_need_older[port]),
-      .rd_idle        (rd_idle[port]),
+      .rd_start        (rd_start[port]),
       .rd_grant       (rd_grant[port]),
       .rd_read        (rd_read),
       .rd_read_cell   (rd_read_cell),
@@ -519,26 +521,27 @@ module msf_top
 
   // APB slave, pclk domain
   msf_apb u_apb (
-    .pclk           (pclk),
-    .rst_n          (rst_apb_n),
-    .port_enable    (apb_port_enable),
-    .core_rst_pin_n (rst_n),
-    .core_settled   (csr_settled),
-    .psel           (psel),
-    .penable        (penable),
-    .pwrite         (pwrite),
-    .paddr          (paddr),
-    .pwdata         (pwdata),
-    .prdata         (prdata),
-    .pready         (pready),
-    .pslverr        (pslverr),
-    .req            (apb_req),
-    .addr           (apb_addr),
-    .wdata          (apb_wdata),
-    .write          (apb_write),
-    .ack            (csr_ack),
-    .rdata          (csr_rdata),
-    .error          (csr_error)
+    .pclk             (pclk),
+    .rst_n            (rst_apb_n),
+    .port_enable      (apb_port_enable),
+    .core_port_enable (core_port_enable),
+    .core_busy        (csr_busy),
+    .core_busy_seen   (apb_busy_seen),
+    .psel             (psel),
+    .penable          (penable),
+    .pwrite           (pwrite),
+    .paddr            (paddr),
+    .pwdata           (pwdata),
+    .prdata           (prdata),
+    .pready           (pready),
+    .pslverr          (pslverr),
+    .req              (apb_req),
+    .addr             (apb_addr),
+    .wdata            (apb_wdata),
+    .write            (apb_write),
+    .ack              (csr_ack),
+    .rdata            (csr_rdata),
+    .error            (csr_error)
   );
 
   // Registers and counters
@@ -555,7 +558,8 @@ module msf_top
     .ack               (csr_ack),
     .rdata             (csr_rdata),
     .error             (csr_error),
-    .settled           (csr_settled),
+    .core_busy         (csr_busy),
+    .core_busy_seen    (apb_busy_seen),
     .resync_count      (resync_count),
     .switch_timeout    (switch_timeout),
     .hold_limit        (hold_limit),

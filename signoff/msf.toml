@@ -77,9 +77,16 @@ modes = ["func"]
 reason = "the core reset pin is synchronized to clk before the logic uses it, once for the core and once beside each stream port for its handshake gate"
 
 [[crossing]]
+scheme = "other"
+from = ["u_core_reset.stage2", "u_csr.core_busy"]
+to = ["pready"]
+modes = ["func"]
+reason = "the core reset synchronizer's second stage and the registers' busy flag gate PREADY at once, after the reset pin and before the slave's synchronized copy of the flag, so that a completion on an acknowledge that the reset undid is never seen; each is a single flip-flop output into an AND with the slave's registered ready"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.settle_count"]
-reason = "the registers' settled flag, a register bit, enters pclk through a two-stage synchronizer before the APB slave uses it"
+from = ["u_csr.core_busy", "u_apb.u_busy_sync.stage2"]
+reason = "the registers' busy flag enters pclk through a two-stage synchronizer before the APB slave uses it, and the slave's copy returns to clk through another, which clears the flag"
 
 [[crossing]]
 scheme = "other"
