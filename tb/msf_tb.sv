@@ -2658,6 +2658,8 @@ module msf_tb;
     check_free_cells();
 
     admission_edge();
+
+    short_wait();
   endtask
 
   // Stop the egress ports, so that no cell leaves and admission is exact
@@ -2794,6 +2796,145 @@ module msf_tb;
     together.push_back(opener);
     admission_drain(together, '{1, 2, 3, 0});
     note("admission: three packets together done");
+  endtask
+
+  // Stalls on the first beats of a packet after SHORT packets
+  // Each run of SHORT packets on an idle port goes gap-free into a 20-beat
+  // packet of a read flow, at a slot phase that moves with the run's length.
+  task automatic short_wait();
+    int limit = 12;
+    int worst_total [2] = '{0, 0};
+    int worst_beat [3] = '{0, 0, 0};
+    int worst_waits [2][3];
+    string worst_case [2] = '{"none", "none"};
+    string scope [2] = '{"one port", "four ports"};
+    bit length_seen [49];
+    msf_packet delivered [$];
+    int delivered_port [$];
+
+    foreach (length_seen[i]) length_seen[i] = 0;
+    for (int together = 0; together < 2; together++) begin
+      for (int count = 1; count <= 12; count++) begin
+        for (int beats = 0; beats <= 3; beats++) begin
+          int ports [$];
+          int waits [4][3];
+          int phase = (count + 3 * beats) % 8;
+          string text = "";
+          string run = beats == 0 ? $sformatf("%0d SHORT packets of 1 to 48 bytes", count)
+                                  : $sformatf("%0d SHORT packets of %0d beats", count, beats);
+
+          // Run the case and keep the worst port
+          if (together) ports = '{0, 1, 2, 3};
+          else ports = '{(count + beats) % 4};
+          short_wait_run(ports, count, beats, phase, waits, length_seen, delivered, delivered_port);
+          foreach (ports[i]) begin
+            int p = ports[i];
+            int total = waits[p][0] + waits[p][1] + waits[p][2];
+            text = {text, $sformatf(" %0d/%0d/%0d", waits[p][0], waits[p][1], waits[p][2])};
+            for (int b = 0; b < 3; b++) if (waits[p][b] > worst_beat[b]) worst_beat[b] = waits[p][b];
+            if (total > worst_total[together]) begin
+              worst_total[together] = total;
+              worst_waits[together] = waits[p];
+              worst_case[together] = $sformatf("%s on ingress %0d at slot phase %0d", run, p, phase);
+            end
+          end
+          note($sformatf("%s on %s, phase %0d: waits on beats 0/1/2 of the 20-beat packet%s", run,
+                         together ? "every ingress" : $sformatf("ingress %0d", ports[0]), phase, text));
+        end
+      end
+      note($sformatf("SHORT runs on %s: worst %0d cycles (%0d/%0d/%0d) after %s", scope[together], worst_total[together],
+                     worst_waits[together][0], worst_waits[together][1], worst_waits[together][2], worst_case[together]));
+
+      // Check that the dropped packets gave back their cells
+      wait_idle();
+      check_free_cells();
+    end
+
+    // Check the lengths, the outcomes and the delivery
+    for (int length = 1; length <= 3 * BEAT_BYTES; length++) begin
+      if (!length_seen[length]) fail($sformatf("bench: no SHORT packet of %0d bytes was sent", length));
+    end
+    foreach (delivered[i]) begin
+      if (!egress_seen(delivered_port[i], delivered[i])) begin
+        fail($sformatf("SHORT runs: %s never left egress %0d", delivered[i].describe(), delivered_port[i]));
+      end
+    end
+    check_all_port_counters('{CNT_RX, CNT_ACCEPTED, CNT_SHORT, CNT_MALFORMED, CNT_ADMIT_DROP});
+    for (int f = 1; f <= 4; f++) check_flow_counters(f);
+
+    $display("FIGURE short_wait_cycles %0d", worst_total[0] > worst_total[1] ? worst_total[0] : worst_total[1]);
+    $display("FIGURE short_wait_one_port_cycles %0d", worst_total[0]);
+    $display("FIGURE short_wait_four_ports_cycles %0d", worst_total[1]);
+    for (int b = 0; b < 3; b++) $display("FIGURE short_wait_beat%0d_cycles %0d", b, worst_beat[b]);
+    for (int together = 0; together < 2; together++) begin
+      if (worst_total[together] > limit) begin
+        fail($sformatf("SHORT runs on %s: %0d cycles of TREADY low on beats 0 to 2, more than %0d", scope[together],
+                       worst_total[together], limit));
+      end
+    end
+  endtask
+
+  // One run of SHORT packets and the 20-beat packet on each given port, with
+  // the cycles of TVALID high and TREADY low on that packet's beats 0, 1 and 2
+  task automatic short_wait_run(int ports [$], int count, int beats, int phase, output int waits [4][3],
+                                inout bit length_seen [49], inout msf_packet delivered [$], inout int delivered_port [$]);
+    msf_packet long_packets [4];
+    int ended [4];
+    int taken [4];
+    longint start = cycle + 4;
+
+    // Queue the packets
+    while ((start - release_cycle) % 8 != phase) start++;
+    foreach (ports[i]) begin
+      int p = ports[i];
+      for (int k = 0; k < count; k++) begin
+        int length = beats == 0 ? rng.range(1, 3 * BEAT_BYTES)
+                                : BEAT_BYTES * (beats - 1) + 1 + (k + count + 5 * p) % BEAT_BYTES;
+        length_seen[length] = 1;
+        send(p, new_packet(5 + p, length, 0), start);
+      end
+      long_packets[p] = new_packet(1 + p, 20 * BEAT_BYTES, 0);
+      send(p, long_packets[p], start);
+      delivered.push_back(long_packets[p]);
+      delivered_port.push_back(p);
+      ended[p] = 0;
+      taken[p] = 0;
+      waits[p] = '{0, 0, 0};
+    end
+
+    // Count the stalls, sampled between clock edges
+    forever begin
+      bit done = 1;
+      @(negedge clk);
+      foreach (ports[i]) begin
+        int p = ports[i];
+        if (ended[p] < count || taken[p] < 3) done = 0;
+        if (ended[p] == count && taken[p] < 3 && s_tvalid[p] && !s_tready[p]) waits[p][taken[p]]++;
+        if (s_tvalid[p] && s_tready[p]) begin
+          if (s_tlast[p]) ended[p]++;
+          else if (ended[p] == count) taken[p]++;
+        end
+      end
+      if (done) break;
+      if (cycle - start > 400) begin
+        fail($sformatf("SHORT runs: the 20-beat packets after %0d SHORT packets did not pass beat 2", count));
+        break;
+      end
+    end
+
+    // Let the ports and the merge settle, then check the decisions
+    for (int p = 0; p < 4; p++) while (source_busy(p) || in_open[p]) @(posedge clk);
+    wait_until(cycle + 40);
+    collect();
+    foreach (ports[i]) begin
+      int p = ports[i];
+      int outcome = -1;
+      foreach (model.sends[j]) if (model.sends[j].packet == long_packets[p]) outcome = model.sends[j].outcome;
+      if (outcome != CNT_ACCEPTED) begin
+        fail($sformatf("SHORT runs: %s on ingress %0d was %s, not accepted", long_packets[p].describe(), p,
+                       outcome < 0 ? "never started" : counter_name(outcome)));
+      end
+    end
   endtask
 
   // Egress share
