@@ -16,7 +16,8 @@ tests of the finished design left open, and rows R32 to R35 from defects
 seen at the ports of the laid-out design, each first shown by a bench check
 that failed. Rows R36 to R41 come from a review of the plan and interface as
 changed for R32 to R35, given only the requirements, the plan and the
-interface document.
+interface document. Row R42 comes from a bench check written to measure the
+ingress waits after SHORT packets, which failed.
 
 .. list-table::
    :header-rows: 1
@@ -450,3 +451,15 @@ interface document.
      - minor
      - Both documents corrected.
      - Reading of the plan and the interface
+   * - R42
+     - Runs of 10 to 12 one-beat SHORT packets on all four ingress ports
+       left 23 to 26 cells never freed. Each writer releases a dropped
+       packet at most once in five cycles, but the release walker took two
+       cycles for a one-cell chain, and the writers' release queues had no
+       back-pressure, so a push into a full queue was lost.
+     - serious
+     - The walker loads the next chain in the cycle that frees the last
+       cell of the one before, and a writer holds its release while its
+       queue is full.
+     - Bench run ``errors`` (FREE_CELLS reads 256 after runs of 1 to 12
+       SHORT packets on one port and on all four)

@@ -234,7 +234,10 @@ cycles after beat 0. The hold can therefore follow an accepted packet of up to
 13 beats (208 bytes), and lasts up to 10 cycles after a packet of four beats.
 After a dropped packet the release adds up to four cycles, so a hold can
 follow a dropped packet of up to 17 beats, for up to 11 cycles after one of
-four beats. Accepts also wait while the switch controller walks a stream's
+four beats. After a packet of up to three beats, beats 0 and 1 of the next
+packet can wait as well, for up to 12 cycles in all on beats 0 to 2 (4 on
+each after one-beat packets), as measured in bench run ``errors``. Accepts
+also wait while the switch controller walks a stream's
 queue for a switch, an abort or a STREAM_MAP write, so a hold can then follow
 a longer packet.
 

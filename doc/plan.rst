@@ -178,6 +178,8 @@ packet whose writer has not finished it (after a switch, an abort or a stream
 map write). When the walker meets a cell that is still being written, it
 sets that release aside and goes on with the others, and comes back to it
 later, so one paused sender never stops the return of cells to the bitmap.
+Writer releases go first, and each writer's queue holds back its next release
+while it is full.
 
 Switch controller
 -----------------
@@ -577,8 +579,12 @@ already taken for the next beat (don't care when ``last`` is set).
 cell manager walks ``next_cell`` from there and frees each cell up to and
 including the first with ``last`` set. A writer releases a packet only after
 the descriptor of its last written cell is written with ``last`` set, and
-never more often than once in four cycles. The cell manager queues these
-releases without back-pressure.
+never more often than once in five cycles. The cell manager queues these
+releases four deep for each writer and returns ``rel_room[w]``, a registered
+copy of the queue's room, and a writer holds its release while it is low.
+The walker frees one cell a cycle and loads the next writer chain in the
+cycle that frees the last cell of the one before, so four writers releasing
+one-cell packets as fast as they can do not fill their queues.
 
 Merge requests
 ~~~~~~~~~~~~~~

@@ -21,6 +21,7 @@ module msf_cell_mgr
   input  cell_desc_t [PORTS-1:0] desc_data,
   input  logic [PORTS-1:0]       rel_valid,
   input  logic [PORTS-1:0][7:0]  rel_cell,
+  output logic [PORTS-1:0]       rel_room,
 
   // releases from the switch controller
   input  logic                   sw_rel_valid,
@@ -142,6 +143,7 @@ module msf_cell_mgr
     .rst_n          (rst_n),
     .rel_valid      (rel_valid),
     .rel_cell       (rel_cell),
+    .rel_room       (rel_room),
     .sw_rel_valid   (sw_rel_valid),
     .sw_rel_cell    (sw_rel_cell),
     .sw_rel_ready   (sw_rel_ready),

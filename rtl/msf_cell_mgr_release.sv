@@ -7,6 +7,7 @@ module msf_cell_mgr_release
   input  logic                  rst_n,
   input  logic [PORTS-1:0]      rel_valid,
   input  logic [PORTS-1:0][7:0] rel_cell,
+  output logic [PORTS-1:0]      rel_room,
   input  logic                  sw_rel_valid,
   input  logic [7:0]            sw_rel_cell,
   output logic                  sw_rel_ready,
@@ -20,10 +21,11 @@ module msf_cell_mgr_release
   output logic [7:0]            free_cell
 );
 
-  // Queues from the writers, without back-pressure
+  // Queues from the writers
   logic [PORTS-1:0]      writer_queue_valid;
   logic [PORTS-1:0][7:0] writer_queue_cell;
   logic [PORTS-1:0]      writer_queue_pop;
+  logic [PORTS-1:0]      writer_queue_full;
 
   for (genvar writer = 0; writer < PORTS; writer++) begin : g_writer_queue
     msf_queue #(
@@ -38,9 +40,21 @@ module msf_cell_mgr_release
       .pop       (writer_queue_pop[writer]),
       .valid     (writer_queue_valid[writer]),
       .data      (writer_queue_cell[writer]),
-      .full      (),
+      .full      (writer_queue_full[writer]),
       .count     ()
     );
+  end
+
+  // Hold a writer's next release while its queue is full
+  // Long chains of the other writers can still keep a queue waiting for a
+  // while. A writer releases at most once in five cycles, so a room flag
+  // one cycle old still leaves a place for the release that it lets go.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_room <= '1;
+    end else begin
+      rel_room <= ~writer_queue_full;
+    end
   end
 
   // Queue from the switch controller
@@ -96,12 +110,19 @@ module msf_cell_mgr_release
   assign step_switch = !writer_active & switch_active & walk_complete;
 
   // Pick the next writer queue
+  // The next chain loads in the cycle that frees the last cell of the one
+  // before, so the walker frees a writer cell in every cycle. Writers release
+  // at most once in five cycles each, so their queues drain.
+  logic writer_free;
+
+  assign writer_free = !writer_active | (step_writer & walk_last);
+
   always_comb begin
     load_writer = 1'b0;
     load_port = '0;
     for (int offset = PORTS - 1; offset >= 0; offset--) begin
       if (writer_queue_valid[2'(writer_pointer + 2'(offset))]) begin
-        load_writer = !writer_active;
+        load_writer = writer_free;
         load_port = 2'(writer_pointer + 2'(offset));
       end
     end

@@ -39,6 +39,7 @@ module msf_ingress
   output cell_desc_t   desc_data,
   output logic         rel_valid,
   output logic [7:0]   rel_cell,
+  input  logic         rel_room,
 
   // merge
   output logic         mreq_valid,
@@ -385,9 +386,10 @@ module msf_ingress
   end
 
   // Release a dropped packet
-  // The release waits until the last descriptor is written. The next packet
-  // waits for the release, so releases come at least five cycles apart.
-  assign release_now = rel_wait_q & !open_q & !stage_valid_q & !desc_we;
+  // The release waits until the last descriptor is written and the release
+  // queue has room. The next packet waits for the release, so releases come
+  // at least five cycles apart.
+  assign release_now = rel_wait_q & !open_q & !stage_valid_q & !desc_we & rel_room;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin

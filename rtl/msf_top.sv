@@ -197,6 +197,7 @@ module msf_top
   cell_desc_t [PORTS-1:0]   desc_data;
   logic [PORTS-1:0]         rel_valid;
   logic [PORTS-1:0][7:0]    rel_cell;
+  logic [PORTS-1:0]         rel_room;
 
   // Merge requests
   logic [PORTS-1:0]         mreq_valid;
@@ -332,6 +333,7 @@ module msf_top
       .desc_data     (desc_data[port]),
       .rel_valid     (rel_valid[port]),
       .rel_cell      (rel_cell[port]),
+      .rel_room      (rel_room[port]),
       .mreq_valid    (mreq_valid[port]),
       .mreq_flow     (mreq_flow[port]),
       .mreq_cell     (mreq_cell[port]),
@@ -420,6 +422,7 @@ module msf_top
     .desc_data      (desc_data),
     .rel_valid      (rel_valid),
     .rel_cell       (rel_cell),
+    .rel_room       (rel_room),
     .sw_rel_valid   (sw_rel_valid),
     .sw_rel_cell    (sw_rel_cell),
     .sw_rel_ready   (sw_rel_ready),
