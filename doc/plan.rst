@@ -498,9 +498,8 @@ or a failing test, and each one is written in the runs folder (run record
        gates TREADY and TVALID with the pin
      - Bench run ``core_reset``: a reset pin low at exactly two edges let
        ports transfer one edge before the synchronous reset ended
-   * - The registers' busy flag, held until the APB slave's copy returns,
-       and PREADY gated by it, by the core's reset synchronizer and by
-       ``rst_n``
+   * - The registers' settled flag synchronized into ``pclk``, and PREADY
+       gated by it and by ``rst_n``
      - Bench run ``core_reset``: an APB write completed during a core reset,
        which then undid it
    * - Switch waits end once the deadline has passed, and at once for a
@@ -511,6 +510,20 @@ or a failing test, and each one is written in the runs folder (run record
        allocator lets the port furthest behind go first
      - Bench run ``multicast``: after egress back-pressure, multicast
        packets on one start bank were left out at 0.89 of line rate
+   * - The registers' busy flag, held until the APB slave's copy returns, in
+       place of the settled flag, and PREADY gated by it and by the core's
+       reset synchronizer
+     - Bench run ``core_reset``: writes completed after core reset pulses of
+       2 to 20 cycles and were lost
+   * - A reader that waits for a packet's first beat keeps the first place
+       until the beat is granted, and the allocator never moves it
+     - Bench run ``latency``: a packet into an idle egress port waited up to
+       41 cycles beside ports behind on its start bank
+   * - The release walker loads the next writer chain in the cycle that
+       frees the last cell of the one before, and a writer holds its release
+       while its queue is full
+     - Bench run ``errors``: cells were never freed after runs of one-beat
+       SHORT packets on all four ports
 
 The layout flow changed five times after the freeze without touching the
 RTL: the M7 via pieces of the power grid were lengthened for the rule deck,

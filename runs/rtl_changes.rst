@@ -256,3 +256,11 @@ EGRESS_DROP, on seeds 1 to 3.
    * - Floorplan utilization
      - 46.10%
      - 46.83%
+
+Later changes
+-------------
+
+Three more changes, to the APB slave's view of a core reset, the read
+priority of a packet's first beat and the release walker, each with the
+bench check that first failed, are in run record "Second mends: short core
+resets, first-beat priority, release queues".

@@ -1,0 +1,131 @@
+Second mends: short core resets, first-beat priority, release queues
+====================================================================
+
+Three defects were mended in the RTL, each first shown by a bench check that
+failed on the RTL of run record "Layout of the mended RTL", and the design
+was laid out once more from synthesis in the freeze's die and core. The flow
+ran at 8 threads on the RTL, constraints and scripts of commit ae4fdac.
+
+Defects and mends
+-----------------
+
+**APB write lost after a short core reset.** Bench run ``core_reset`` drops
+``rst_n`` for 2, 3, 5, 8, 12 and 20 cycles under an APB write of 9 to
+RESYNC, at 16 places along the access phase. On the old RTL 42 of the 96
+writes read 4 although PREADY came 5.5 to 21.5 ns after the pin fell, six
+of them completing before the core was out of reset. The slave learned of a
+core reset only through the settled flag and its synchronizer, and finished
+on an acknowledge that the reset had undone once the pin was high again.
+The registers now raise a busy flag at every core reset and hold it until
+the slave's synchronized copy has come back, so the slave sees pulses of
+any legal length. PREADY is gated by the pin, the core reset synchronizer's
+second stage and the flag until the copy arrives. All 72 writes whose
+PREADY came after the fall are now carried out again and read 9, and the
+longest completion is 104 ``clk`` cycles after the pin rises.
+
+**First beat held behind readers on one start bank.** The new third phase
+of bench run ``latency`` runs the one-start-bank multicast pattern on
+egress 0, 1 and 2 and puts 256-byte packets for the idle egress 3 on the
+same bank. Once egress 0 to 2 had been held not ready and were catching up,
+such a packet left up to 41 cycles after it entered (seeds 1 to 12, 2 to 9
+of 108 packets over 30). A reader's start priority ended with its first
+grant, which the allocator could give to a later beat, and the augmenting
+move could take the first beat's bank from it. The priority now holds while
+the output waits for a packet's first beat that is neither held nor in
+flight, and the move never takes that reader's bank. The case now leaves
+within 25 cycles on seeds 1 to 12; the contended latency stays at 26.
+
+**Cells lost after runs of SHORT packets.** A measurement added to bench run
+``errors`` for the ingress waits after SHORT packets also reads FREE_CELLS,
+which read 230 to 233 instead of 256 after runs of 10 to 12 one-beat SHORT
+packets on all four ports (seeds 1 to 5). A probe in a copy of the bench,
+not kept, counted the pushes into full writer release queues, which had no
+back-pressure: 24, the cells lost with seed 1. The walker took two cycles
+for a one-cell chain, against one release in five cycles from each of four
+writers. It now loads the next chain in the cycle that frees the last cell
+of the one before, and each writer holds its release while its queue is
+full. With the room flag alone the waits after SHORT packets on four ports
+grew to 21 cycles; with both changes they stay at 12, and FREE_CELLS reads
+256.
+
+The read-side cycle model follows the new priority rule and lock, and its
+default run still sustains every pattern at 4 cells with the same figures.
+
+Layout
+------
+
+.. list-table:: Layout of run record "Layout of the mended RTL" and this run
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - This run
+   * - Cells after synthesis, registers
+     - 186,133, 50,886
+     - 186,408, 50,894
+   * - Floorplan utilization, cells and macros with scan
+     - 46.84% (45,452 um2)
+     - 46.88% (45,489 um2)
+   * - Setup WNS / hold WNS at placement (ideal clocks)
+     - +49.2 / -8.0 ps
+     - +50.2 / -10.9 ps
+   * - Setup WNS / hold WNS after the clock tree
+     - +0.9 / +9.9 ps
+     - +4.6 / +10.0 ps
+   * - Overflow of the first routes
+     - 18,691 tracks on 10,724 edges
+     - 20,142 tracks on 11,422 edges
+   * - Extra global routing iterations, overflow at the end
+     - 4, 0
+     - 4, 0
+   * - Router violations, first pass and end
+     - 24,332, 0
+     - 24,369, 0
+   * - Detailed route wire length, vias
+     - 1,955,774 um, 2,624,999
+     - 1,942,532 um, 2,601,508
+   * - Setup WNS / hold WNS after the ECO stage (own extraction)
+     - +20.1 / +9.1 ps
+     - +25.0 / +9.2 ps
+   * - Cells after the ECO stage (buffers)
+     - 241,535 (48,654)
+     - 240,866 (47,709)
+   * - SLVT share
+     - 6.56%
+     - 7.66%
+
+The tightest spot of global routing was at (212.0, 166.4) um, above the bank
+row, at 117% of what the detailed router can fill, with 2.1% of the die
+above 100%. The worst setup path after the ECO stage ends at a scheduler's
+untracked count (``u_switch.g_sched[0].u_sched.untracked[13]``, +25.0 ps),
+and the bounded path from ``rst_n`` and the new ``clk`` gates into
+``pready`` meets by 292.5 ps. The rules report on the routed database after
+the ECO stage::
+
+    padding: 116861 placed cells of 182 padded masters
+    rule padding: 0 violations in 173542 padded neighbour pairs
+    rule reserved_tracks: 0 violations (0 signal, 0 supply shapes) on M6 M7
+    clock_trunk: clk judged on 101 routed nets of 101, through 15 coarse clock gates
+    clock_trunk: pclk judged on 14 routed nets of 14, through 0 coarse clock gates
+    rule clock_trunk: 0 violations on 115 routed trunk nets of 115
+
+Crossings
+---------
+
+The sign-off's crossing check, run on this layout, first listed two items:
+``u_core_reset.stage2`` into ``pready`` was unlisted, and the busy flag's
+synchronizer entry failed because the flag also reaches ``pready``, which is
+no flip-flop. Both gates are now one entry of scheme ``other`` with its
+reason, ahead of the synchronizer entries, and the check passed 10 of 10
+items. The tool takes an ``other`` entry on its reason alone and does not
+verify it; the bench's ``core_reset`` run covers it.
+
+Weaknesses
+----------
+
+* The writer's wait for room in its release queue was not seen to act in
+  any bench run, so the bench does not show that it works, and the
+  interface's bound of four cycles for a release is not proved when long
+  dropped packets on other ports keep the walker busy.
+* The PREADY gate from ``u_core_reset.stage2`` and the busy flag is judged
+  by the crossing check on its written reason only.
