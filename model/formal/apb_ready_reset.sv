@@ -3,8 +3,8 @@
 module apb_ready_reset (
   input  logic        pclk,
   input  logic        presetn,
-  input  logic        core_rst_pin_n,
-  input  logic        core_settled,
+  input  logic        core_port_enable,
+  input  logic        core_busy,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -33,10 +33,11 @@ module apb_ready_reset (
   logic [11:0] addr [2];
   logic [31:0] wdata [2];
   logic        write [2];
+  logic        core_busy_seen [2];
 
   msf_apb u_design (
     .pclk (pclk), .rst_n (rst_n), .port_enable (port_enable),
-    .core_rst_pin_n (core_rst_pin_n), .core_settled (core_settled),
+    .core_port_enable (core_port_enable), .core_busy (core_busy), .core_busy_seen (core_busy_seen[0]),
     .psel (psel), .penable (penable), .pwrite (pwrite), .paddr (paddr), .pwdata (pwdata),
     .prdata (prdata[0]), .pready (pready[0]), .pslverr (pslverr[0]),
     .req (req[0]), .addr (addr[0]), .wdata (wdata[0]), .write (write[0]),
@@ -45,7 +46,7 @@ module apb_ready_reset (
 
   msf_apb_mutant u_mutant (
     .pclk (pclk), .rst_n (rst_n), .port_enable (port_enable),
-    .core_rst_pin_n (core_rst_pin_n), .core_settled (core_settled),
+    .core_port_enable (core_port_enable), .core_busy (core_busy), .core_busy_seen (core_busy_seen[1]),
     .psel (psel), .penable (penable), .pwrite (pwrite), .paddr (paddr), .pwdata (pwdata),
     .prdata (prdata[1]), .pready (pready[1]), .pslverr (pslverr[1]),
     .req (req[1]), .addr (addr[1]), .wdata (wdata[1]), .write (write[1]),
@@ -86,6 +87,7 @@ module apb_ready_reset (
       assert (prdata[0] == prdata[1]);
       assert (pslverr[0] == pslverr[1]);
       assert (req[0] == req[1]);
+      assert (core_busy_seen[0] == core_busy_seen[1]);
       if (req[0]) begin
         assert (addr[0] == addr[1]);
         assert (wdata[0] == wdata[1]);
