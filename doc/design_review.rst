@@ -357,11 +357,11 @@ ingress waits after SHORT packets, which failed.
        core reset then undid it (11 of 19 placements of the reset in the
        access phase).
      - serious
-     - The registers' settled flag is synchronized into ``pclk``, and the
-       slave neither starts nor finishes an access without it; ``rst_n``
-       closes PREADY at once. A write whose completing edge comes within
-       5 ns of ``rst_n`` falling can still be lost, which the interface
-       states.
+     - The slave neither starts nor finishes an access while the core is
+       in reset or settling, which it learns through the registers' busy
+       flag (R39), and ``rst_n`` closes PREADY at once. A write whose
+       completing edge comes within 5 ns of ``rst_n`` falling can still be
+       lost, which the interface states.
      - Bench run ``core_reset`` (a RESYNC write with ``rst_n`` falling 0 to
        18 cycles into the access phase)
    * - R34
