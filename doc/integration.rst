@@ -239,7 +239,7 @@ differ by more than 2 ps. Setup, hold and latency come from the same paths in
 both and agree to the 0.01 ps that the model is written in. A clock-to-output
 delay is read from the model's load table, which is linear between points a
 few femtofarads apart where the driver's delay is not, and this put the model
-up to 1.18 ps from the block, at TVALID at SS, and under 0.9 ps elsewhere. A model of the wrong
+up to 1.12 ps from the block, at TVALID at SS, and under 0.8 ps elsewhere. A model of the wrong
 corner fails on every figure. The SS model of an earlier layout (run record
 "Global route without overflow") checked against the FF block (``scripts/model_check.py`` given the SS model and the FF figures)
 differs by 2.91 ps in its nearest figure, the egress setup of TREADY, and by
@@ -255,44 +255,44 @@ up to 290 ps. The bad case (``make model-check-bad``) raises one hold arc by
      - FF
    * - Ingress (``sN_axis_*``)
      - setup
-     - -12.53 (``s2_axis_tvalid``)
-     - -33.25 (``s2_axis_tvalid``)
+     - -54.65 (``s1_axis_tvalid``)
+     - -55.62 (``s1_axis_tvalid``)
    * -
      - hold
-     - 301.04 (``s3_axis_tuser[4]``)
-     - 190.08 (``s3_axis_tdata[109]``)
+     - 324.04 (``s3_axis_tdata[72]``)
+     - 197.31 (``s3_axis_tdata[72]``)
    * -
      - clock to TREADY, late and early
-     - 676.12, 541.53
-     - 382.58, 315.16
+     - 660.18, 552.26
+     - 369.99, 322.44
    * - Egress (``mN_axis_*``)
      - setup of TREADY
-     - 13.93 (``m2_axis_tready``)
-     - 4.85 (``m2_axis_tready``)
+     - -9.17 (``m3_axis_tready``)
+     - -4.58 (``m1_axis_tready``)
    * -
      - hold of TREADY
-     - 296.96 (``m1_axis_tready``)
-     - 187.09 (``m1_axis_tready``)
+     - 312.74 (``m1_axis_tready``)
+     - 193.49 (``m1_axis_tready``)
    * -
      - clock to output, late and early
-     - 693.69, 478.45
-     - 396.73, 282.97
+     - 706.78, 486.44
+     - 406.96, 289.16
    * - APB
      - setup
-     - 132.86 (``psel``)
-     - 66.93 (``psel``)
+     - 234.10 (``psel``)
+     - 112.04 (``psel``)
    * -
      - hold
-     - 94.87 (``pwrite``)
-     - 60.85 (``pwrite``)
+     - 99.91 (``pwrite``)
+     - 62.29 (``paddr[7]``)
    * -
      - clock to output, late and early
-     - 490.47, 229.55
-     - 281.54, 134.65
+     - 466.22, 229.64
+     - 265.61, 134.94
 
-The block's own timing agreed with every figure within 1.18 ps at SS and
-0.34 ps at FF (``make model-check`` on the layout of run record "Layout of
-the mended RTL"). Delays to outputs are at the constraints' loads (10 fF on the
+The block's own timing agreed with every figure within 1.12 ps at SS and
+0.72 ps at FF (``make model-check`` on the layout of run record "Second
+mends: short core resets, first-beat priority, release queues"). Delays to outputs are at the constraints' loads (10 fF on the
 egress data, 4 fF elsewhere) and zero clock transition.
 
 What the models leave out
@@ -425,15 +425,15 @@ more pins other than supply pins, the reserved tracks above, and clock
 trunks on M6 and M7 from each clock port down to the coarse clock gates and
 the first buffer level below them. ``make rules-report RULES_STAGE=eco``
 counts the violations of each rule on the routed database into
-``build/flow/eco/rules.rpt``. The layout of run record "Layout of the mended
-RTL" gives::
+``build/flow/eco/rules.rpt``. The layout of run record "Second mends: short
+core resets, first-beat priority, release queues" gives::
 
-    padding: 117252 placed cells of 182 padded masters
-    rule padding: 0 violations in 174018 padded neighbour pairs
+    padding: 116861 placed cells of 182 padded masters
+    rule padding: 0 violations in 173542 padded neighbour pairs
     rule reserved_tracks: 0 violations (0 signal, 0 supply shapes) on M6 M7
-    clock_trunk: clk judged on 104 routed nets of 104, through 15 coarse clock gates
-    clock_trunk: pclk judged on 7 routed nets of 7, through 0 coarse clock gates
-    rule clock_trunk: 0 violations on 111 routed trunk nets of 111
+    clock_trunk: clk judged on 101 routed nets of 101, through 15 coarse clock gates
+    clock_trunk: pclk judged on 14 routed nets of 14, through 0 coarse clock gates
+    rule clock_trunk: 0 violations on 115 routed trunk nets of 115
 
 Estimates
 ---------

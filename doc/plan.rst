@@ -534,8 +534,8 @@ overflow"). The padding and trunk rules were then applied in full (run record
 hold from the reset pins as the ``shift`` mode times it (run record "Layout
 of the mended RTL"). The floorplan keeps the freeze's die and core, and the
 outline check reports the utilization that the current netlist gives inside
-them (46.84% with 45,452 um2 after the changes, floorplan of run record
-"Layout of the mended RTL").
+them (46.88% with 45,489 um2 after the changes, floorplan of run record
+"Second mends: short core resets, first-beat priority, release queues").
 
 Unit interfaces
 ---------------

@@ -149,7 +149,7 @@ from global routing on.
      - 0
      - 0 (router)
      - 50,269 (239,439 cells)
-   * - Layout of the mended RTL (final layout, commit 3d5081a)
+   * - Layout of the mended RTL (commit 3d5081a)
      - ECO stage, GDS, sign-off in groups (23 checks passed, audit and rtl
        not run)
      - +29.0 (sign-off, SS)
@@ -158,3 +158,12 @@ from global routing on.
      - 0
      - 0 (router); deck clean in 214 of 1,066 windows
      - 48,654 (241,535 cells)
+   * - Second mends: short core resets, first-beat priority, release queues
+       (final layout)
+     - ECO stage, GDS, whole sign-off started (see the record)
+     - +25.0 (ECO stage, SS)
+     - 0
+     - +9.2 (ECO stage)
+     - 0
+     - 0 (router)
+     - 50,695 (240,866 cells)
