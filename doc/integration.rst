@@ -406,14 +406,14 @@ Idle power
 ----------
 
 With every port quiet and both clocks running, the standard cells draw
-8.93 mW against 66.57 mW in the sustained workload, which is 13.4% (limit
+9.29 mW against 65.95 mW in the sustained workload, which is 14.1% (limit
 15%). ``make idle-power`` measures both with sign-off's power check on the
 final netlist and its parasitics, at TT, with the activity of the testbench's
 workload run: the workload over 4,000 cycles of back-to-back packets on all
 four ports, and the idle case over the 2,000 quiet cycles that follow once
 the buffer has drained. The macros (58.87 mW in the idle window) are not
-counted. These figures are from the layout of run record "Layout of the
-mended RTL".
+counted. These figures are from the layout of run record "Second mends:
+short core resets, first-beat priority, release queues".
 
 Manufacturability rules
 -----------------------

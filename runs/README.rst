@@ -160,10 +160,11 @@ from global routing on.
      - 48,654 (241,535 cells)
    * - Second mends: short core resets, first-beat priority, release queues
        (final layout)
-     - ECO stage, GDS, whole sign-off started (see the record)
-     - +25.0 (ECO stage, SS)
+     - ECO stage, GDS, whole sign-off (23 checks passed, routing and audit
+       not ended)
+     - +35.4 (sign-off, SS)
      - 0
-     - +9.2 (ECO stage)
+     - +7.8 (sign-off, FF)
      - 0
      - 0 (router)
      - 50,695 (240,866 cells)

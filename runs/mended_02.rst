@@ -120,6 +120,87 @@ reason, ahead of the synchronizer entries, and the check passed 10 of 10
 items. The tool takes an ``other`` entry on its reason alone and does not
 verify it; the bench's ``core_reset`` run covers it.
 
+Sign-off
+--------
+
+The whole sign-off of this layout was started at 21:26 with ``make signoff
+RECORD=1 THREADS=6`` on commit 4df7c00's views, with the project's own checks
+beside it. Local CI ran beside it on a clean clone at commit 3061d7c and
+passed 7 of 7 steps. When this record was written, at 2 h 20 min, the run
+had passed these checks, with frozen and antenna not applicable, and
+routing, the constraint audit (clocks, sdc, constrained, exceptions,
+levels), goals, faults and record had not ended, so there is no verdict and
+``runs/signoff.csv`` was not written::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 3 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  design       14 of 14 items passed, 61 s
+    PASS  structure    7 of 7 items passed, 142 s
+    PASS  placement    4 of 4 items passed, 786 s
+    PASS  equiv        6 of 6 items passed, 811 s
+    PASS  lvs          7 of 7 items passed, 919 s
+    PASS  bench        16 of 16 items passed, 1021 s
+    PASS  crossings    10 of 10 items passed, 2864 s
+    PASS  coverage     3 of 3 items passed, 4587 s
+    PASS  gatesim      24 of 24 items passed, 5660 s
+    PASS  grid         7 of 7 items passed, 6436 s
+    PASS  rtl          7 of 7 items passed, 6764 s
+    PASS  power        4 of 4 items passed, 7212 s
+    PASS  macros       11 of 11 items passed, 7266 s
+    PASS  drc          3 of 3 items passed, 7588 s
+    PASS  ir           2 of 2 items passed, 7838 s
+    PASS  electrical   13 of 13 items passed, 7858 s
+    PASS  parasitics   3 of 3 items passed, 7862 s
+    PASS  slack        36 of 36 items passed, 7876 s
+    PASS  corners      11 of 11 items passed, 7876 s
+    PASS  mutants      2 of 2 items passed, 7982 s
+
+The RTL comparison rests 62 of 154,506 compare points on 20,000 random
+cycles, DRC ran on 214 of the die's 1,066 windows, and the mutant check
+caught 28 of 30 and 18 of 20 in control logic (survivors 13, 22, 90 and 92,
+as in run record "Mutant survivors").
+
+.. list-table:: Worst slack of the final layout (ps), from the sign-off's extraction
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - SS
+     - +35.4 (``u_buffer.u_alloc.rd_grant[6]``)
+     - +18.1 (``u_apb.addr[7]``)
+   * - ``func``
+     - TT
+     - +160.7
+     - +13.4
+   * - ``func``
+     - FF
+     - +217.1
+     - +7.8
+   * - ``shift``
+     - SS
+     - +319.9 (``pready``)
+     - +18.1
+   * - ``shift``
+     - TT
+     - +485.2
+     - +13.4
+   * - ``shift``
+     - FF
+     - +576.8
+     - +7.8
+
+Static drop is VDD 2.56% and VSS 2.44% (limit 3%). The own checks beside
+the run passed: every one of 16 chains shifts 64 bits through, all 30
+control outputs are known after reset in the four-state simulation, the
+SLVT share is 7.66%, the outline holds 46.88% in the freeze's core, and the idle
+standard-cell power is 9.29 mW against 65.95 mW in the workload, 14.1%
+(limit 15%; 13.4% on the layout before). ``make model-check`` agreed with
+the new models within 1.12 ps at SS and 0.72 ps at FF.
+
 Weaknesses
 ----------
 
