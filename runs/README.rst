@@ -160,8 +160,8 @@ from global routing on.
      - 48,654 (241,535 cells)
    * - Second mends: short core resets, first-beat priority, release queues
        (final layout)
-     - ECO stage, GDS, whole sign-off (23 checks passed, routing and audit
-       not ended)
+     - ECO stage, GDS, three whole sign-off runs (23 checks passed, none
+       failed; routing, audit, goals, faults and record not ended)
      - +35.4 (sign-off, SS)
      - 0
      - +7.8 (sign-off, FF)

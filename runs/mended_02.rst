@@ -123,38 +123,48 @@ verify it; the bench's ``core_reset`` run covers it.
 Sign-off
 --------
 
-The whole sign-off of this layout was started at 21:26 with ``make signoff
-RECORD=1 THREADS=6`` on commit 4df7c00's views, with the project's own checks
-beside it. Local CI ran beside it on a clean clone at commit 3061d7c and
-passed 7 of 7 steps. When this record was written, at 2 h 20 min, the run
-had passed these checks, with frozen and antenna not applicable, and
-routing, the constraint audit (clocks, sdc, constrained, exceptions,
-levels), goals, faults and record had not ended, so there is no verdict and
-``runs/signoff.csv`` was not written::
+Three whole sign-off runs of this layout have been started with ``make
+signoff RECORD=1``, each from an empty build folder, and none has ended, so
+there is no verdict and ``runs/signoff.csv`` still holds the figures of run
+"Whole sign-off". The first (THREADS=6, on commit 4df7c00's views, beside
+local CI on a clean clone at commit 3061d7c, which passed 7 of 7 steps)
+and the second (THREADS=10, commit 2fc4d83) were stopped after 2 h 13 min
+by the end of the session and after about 1 h 9 min by a restart of the
+machine, when 23 and 8 checks had passed. The third (THREADS=10, commit 2fc4d83, started at 02:38)
+rebuilt the layout in 14 min from the committed files, with views
+byte-identical to the committed ones, and ran with the project's own checks
+beside it. When this record was written, at 5 h 15 min, it had passed these
+checks, with frozen and antenna not applicable; macros, ir, routing, the
+constraint audit (clocks, sdc, constrained, exceptions, levels), goals,
+faults and record had not ended. Memory at ``-j 10`` reached 47 GB with
+31 GB of swap, which slowed the checks against the first run::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  rebuilt      4 of 4 items passed, 3 s
-    PASS  size         2 of 2 items passed, 58 s
-    PASS  design       14 of 14 items passed, 61 s
-    PASS  structure    7 of 7 items passed, 142 s
-    PASS  placement    4 of 4 items passed, 786 s
-    PASS  equiv        6 of 6 items passed, 811 s
-    PASS  lvs          7 of 7 items passed, 919 s
-    PASS  bench        16 of 16 items passed, 1021 s
-    PASS  crossings    10 of 10 items passed, 2864 s
-    PASS  coverage     3 of 3 items passed, 4587 s
-    PASS  gatesim      24 of 24 items passed, 5660 s
-    PASS  grid         7 of 7 items passed, 6436 s
-    PASS  rtl          7 of 7 items passed, 6764 s
-    PASS  power        4 of 4 items passed, 7212 s
-    PASS  macros       11 of 11 items passed, 7266 s
-    PASS  drc          3 of 3 items passed, 7588 s
-    PASS  ir           2 of 2 items passed, 7838 s
-    PASS  electrical   13 of 13 items passed, 7858 s
-    PASS  parasitics   3 of 3 items passed, 7862 s
-    PASS  slack        36 of 36 items passed, 7876 s
-    PASS  corners      11 of 11 items passed, 7876 s
-    PASS  mutants      2 of 2 items passed, 7982 s
+    PASS  rebuilt      4 of 4 items passed, 6 s
+    PASS  size         2 of 2 items passed, 112 s
+    PASS  design       14 of 14 items passed, 115 s
+    PASS  structure    7 of 7 items passed, 311 s
+    PASS  grid         7 of 7 items passed, 689 s
+    PASS  equiv        6 of 6 items passed, 1291 s
+    PASS  crossings    10 of 10 items passed, 1513 s
+    PASS  lvs          7 of 7 items passed, 1778 s
+    PASS  bench        16 of 16 items passed, 3149 s
+    PASS  coverage     3 of 3 items passed, 5777 s
+    PASS  placement    4 of 4 items passed, 6766 s
+    PASS  gatesim      24 of 24 items passed, 9888 s
+    PASS  drc          3 of 3 items passed, 10976 s
+    PASS  mutants      2 of 2 items passed, 11305 s
+    PASS  electrical   13 of 13 items passed, 12813 s
+    PASS  parasitics   3 of 3 items passed, 12821 s
+    PASS  corners      11 of 11 items passed, 12872 s
+    PASS  slack        36 of 36 items passed, 12883 s
+    PASS  rtl          7 of 7 items passed, 13116 s
+    PASS  power        4 of 4 items passed, 14324 s
+
+The first run also passed macros (11 of 11 items, 7,266 s) and ir (2 of 2,
+7,838 s). Every check that ended in both the first and the third run gave
+the same result, and the worst slacks below and the own checks' figures are
+the same in both.
 
 The RTL comparison rests 62 of 154,506 compare points on 20,000 random
 cycles, DRC ran on 214 of the die's 1,066 windows, and the mutant check
