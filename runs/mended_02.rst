@@ -133,10 +133,12 @@ by the end of the session and after about 1 h 9 min by a restart of the
 machine, when 23 and 8 checks had passed. The third (THREADS=10, commit 2fc4d83, started at 02:38)
 rebuilt the layout in 14 min from the committed files, with views
 byte-identical to the committed ones, and ran with the project's own checks
-beside it. When this record was written, at 5 h 15 min, it had passed these
-checks, with frozen and antenna not applicable; macros, ir, routing, the
+beside it. When this record was written, at 7 h 10 min, it had passed these
+checks, with frozen and antenna not applicable; ir, routing, the
 constraint audit (clocks, sdc, constrained, exceptions, levels), goals,
-faults and record had not ended. Memory at ``-j 10`` reached 47 GB with
+faults and record had not ended. The audit's single-threaded timing session
+for ``func`` at SS took 2 h 50 min, and the one for ``shift`` at SS had
+started. Memory at ``-j 10`` reached 47 GB with
 31 GB of swap, which slowed the checks against the first run::
 
     PASS  lock         2 of 2 items passed, 0 s
@@ -160,9 +162,9 @@ faults and record had not ended. Memory at ``-j 10`` reached 47 GB with
     PASS  slack        36 of 36 items passed, 12883 s
     PASS  rtl          7 of 7 items passed, 13116 s
     PASS  power        4 of 4 items passed, 14324 s
+    PASS  macros       11 of 11 items passed, 24152 s
 
-The first run also passed macros (11 of 11 items, 7,266 s) and ir (2 of 2,
-7,838 s). Every check that ended in both the first and the third run gave
+The first run also passed ir (2 of 2 items, 7,838 s). Every check that ended in both the first and the third run gave
 the same result, and the worst slacks below and the own checks' figures are
 the same in both.
 
