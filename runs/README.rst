@@ -160,7 +160,7 @@ from global routing on.
      - 48,654 (241,535 cells)
    * - Second mends: short core resets, first-beat priority, release queues
        (final layout)
-     - ECO stage, GDS, three whole sign-off runs (23 checks passed, none
+     - ECO stage, GDS, four whole sign-off runs (23 checks passed, none
        failed; routing, audit, goals, faults and record not ended)
      - +35.4 (sign-off, SS)
      - 0

@@ -123,23 +123,24 @@ verify it; the bench's ``core_reset`` run covers it.
 Sign-off
 --------
 
-Three whole sign-off runs of this layout have been started with ``make
+Four whole sign-off runs of this layout have been started with ``make
 signoff RECORD=1``, each from an empty build folder, and none has ended, so
 there is no verdict and ``runs/signoff.csv`` still holds the figures of run
 "Whole sign-off". The first (THREADS=6, on commit 4df7c00's views, beside
 local CI on a clean clone at commit 3061d7c, which passed 7 of 7 steps)
 and the second (THREADS=10, commit 2fc4d83) were stopped after 2 h 13 min
 by the end of the session and after about 1 h 9 min by a restart of the
-machine, when 23 and 8 checks had passed. The third (THREADS=10, commit 2fc4d83, started at 02:38)
-rebuilt the layout in 14 min from the committed files, with views
-byte-identical to the committed ones, and ran with the project's own checks
-beside it. When this record was written, at 7 h 10 min, it had passed these
-checks, with frozen and antenna not applicable; ir, routing, the
-constraint audit (clocks, sdc, constrained, exceptions, levels), goals,
-faults and record had not ended. The audit's single-threaded timing session
-for ``func`` at SS took 2 h 50 min, and the one for ``shift`` at SS had
-started. Memory at ``-j 10`` reached 47 GB with
-31 GB of swap, which slowed the checks against the first run::
+machine, when 23 and 8 checks had passed. The third (THREADS=10, commit
+2fc4d83) and the fourth (THREADS=4, commit c2f462f) each rebuilt the layout
+from the committed files, in 14 min, with views byte-identical to the
+committed ones, and ran with the project's own checks beside them.
+
+The third run had passed the checks below by 7 h 10 min, with frozen and
+antenna not applicable; ir, routing, the constraint audit (clocks, sdc,
+constrained, exceptions, levels), goals, faults and record had not ended.
+The audit's single-threaded timing session for ``func`` at SS took 2 h 50
+min, and the one for ``shift`` at SS started only after it, at about 7 h.
+Memory at ``-j 10`` reached 47 GB with 31 GB of swap::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  rebuilt      4 of 4 items passed, 6 s
@@ -164,9 +165,48 @@ started. Memory at ``-j 10`` reached 47 GB with
     PASS  power        4 of 4 items passed, 14324 s
     PASS  macros       11 of 11 items passed, 24152 s
 
-The first run also passed ir (2 of 2 items, 7,838 s). Every check that ended in both the first and the third run gave
-the same result, and the worst slacks below and the own checks' figures are
-the same in both.
+The fourth run, at ``-j 4``, began its sign-off at 15:20. Its checking
+process alone held up to 43 GB, so the machine used up to 23 GB of swap
+from about 3 h on. When this record was written, at 5 h 15 min, it had
+passed these checks, with frozen and antenna not applicable, and the timing
+group (electrical, parasitics, corners, slack) had not yet ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 8 s
+    PASS  size         2 of 2 items passed, 128 s
+    PASS  design       14 of 14 items passed, 133 s
+    PASS  structure    7 of 7 items passed, 267 s
+    PASS  equiv        6 of 6 items passed, 2243 s
+    PASS  placement    4 of 4 items passed, 8032 s
+    PASS  bench        16 of 16 items passed, 10530 s
+    PASS  coverage     3 of 3 items passed, 11451 s
+    PASS  crossings    10 of 10 items passed, 12473 s
+    PASS  lvs          7 of 7 items passed, 15203 s
+    PASS  rtl          7 of 7 items passed, 16079 s
+    PASS  gatesim      24 of 24 items passed, 17728 s
+    PASS  grid         7 of 7 items passed, 17943 s
+
+Its own checks gave the same figures as the third run's: 16 of 16 chains
+shift 64 bits through, 30 of 30 control outputs known after reset, SLVT
+share 7.66% and outline 46.88%.
+
+The first run also passed ir (2 of 2 items, 7,838 s). Every check that
+ended in more than one of the runs gave the same result, and the worst
+slacks below and the own checks' figures are those of the first and the
+third run.
+
+A whole run does not fit in the machine's session, at the end of which
+every run stops. In the third run the timing group ended at 3 h 35 min; the
+constraint audit then ran one single-threaded session a mode at SS, one
+after the other: ``func`` from about 4 h to 6 h 42 min, and ``shift`` from
+6 h 52 min. With ``shift`` as long as ``func``, the audit alone ends at
+about 9 h 40 min, with routing, ir, goals, faults and record still to come,
+against a session of 8 h. The audit runs on one thread, so more threads do
+not shorten it, and in the fourth run, at ``-j 4``, the timing group had not
+ended at 5 h 15 min. In the run of record "Whole sign-off" (repository at
+commit 21ce083, 6 h 20 min in all) the same four audit checks had ended by
+21,142 s. The layout, the RTL and the constraints of this record are
+therefore not signed off, and no check has failed on them.
 
 The RTL comparison rests 62 of 154,506 compare points on 20,000 random
 cycles, DRC ran on 214 of the die's 1,066 windows, and the mutant check
